@@ -11,8 +11,10 @@ not taken and the front end is redirected to the exit.
 
 This document says what is seen at the ports and registers. It is written to
 verify from: the testbench and the reference model follow it, not the RTL.
-Cycle numbers count ``clk`` rising edges. "Cycle *c*" is the clock period that
-ends at edge *c*; an input is sampled and an output changes at that edge.
+Cycle numbers count ``clk`` rising edges. Cycle *c* is the clock period that
+ends at edge *c*. Inputs are sampled at edge *c*, and an output that a register
+loads at edge *c* is seen in cycle *c* + 1. "At most *n* cycles after cycle
+*a*" means in cycle *a* + *n* at the latest.
 
 Parameters
 ----------
@@ -158,7 +160,7 @@ An accepted bundle with no valid slot sends nothing. Pass-through lanes have
 ``dq_lane_iter`` = 0.
 
 The time from acceptance to the port is fixed by the pipeline, at most eight
-cycles when credits are available. ``pd_ready`` is low while the credit
+cycles when credits are available and no replay is in the way. ``pd_ready`` is low while the credit
 counter, the tag window or the block's own state keeps it from taking more,
 during replay, in the cycle of ``pd_redirect_valid``, and while the core is in
 reset.
@@ -194,7 +196,9 @@ slot left invalid, when the iteration is not straight-line: a bundle that is
 not the next fetch block, an invalid slot between *S* and *B*, or a
 predicted-taken branch before *B*. A loop slot is *live* while a replay bundle
 that reads it is outstanding; a capture takes only a slot that is not live,
-and with no such slot the loop stays in pass-through.
+and with no such slot the loop stays in pass-through. A capture takes an
+invalid slot if there is one, else a valid slot that is not live; which one of
+several is free.
 
 The loop directory records each valid slot's *S* and *L*. When the loop branch
 of a loop that is already in the directory (same *S* and *L*) is seen, no
@@ -220,7 +224,7 @@ In the bundle that holds the back branch of iteration *N* - 1, bit 43 of that
 branch is cleared, and the lanes after it are invalid. In the same cycle as
 that bundle is on the ``dq_`` ports, ``pd_redirect_valid`` is high with
 ``pd_redirect_pc`` = *B* + 4, and replay ends. ``pd_ready`` goes high again
-in a later cycle.
+at most 4 cycles later.
 
 Replay also ends early when ``REPLAY_EN`` is cleared or the APB domain is
 reset. It then ends after the current bundle, and ``pd_redirect_pc`` is the
@@ -252,7 +256,8 @@ Squash and retire
   the squash cycle with ``pd_redirect_pc`` set to the PC of *T*'s first valid
   instruction, and the bundles that predecode then sends are delivered as
   usual. The loop iteration count *k* is restored as it was before *T*, so a
-  loop that is refetched keeps its exact exit.
+  loop that is refetched keeps its exact exit. The first corrected bundle
+  then follows as fast as the front end refetches it.
 * A **redirecting squash** (``be_squash_redirect`` = 1) keeps *T*, which holds
   the mispredicted branch, and discards every younger bundle. The back end
   drops the lanes of *T* after the branch. The next bundle that the block
@@ -322,10 +327,11 @@ a write to a read-only register and a read of ``COUNT_CLEAR`` end with
 ``apb_pslverr`` and change nothing. Counters wrap at 2^32.
 
 ``CTRL`` and ``CONF_THRESHOLD`` are held on the APB side and copied to the
-core. A write to them completes once the core has taken the new value, a few
-``apb_pclk`` cycles later. Reading them returns the APB side's value at once.
-The counters live in the core. A read of a counter returns a snapshot taken by
-the core when the request reaches it, and completes some cycles later. The
+core. A write to them completes once the core has taken the new value, at
+most 16 ``apb_pclk`` cycles after its setup phase. Reading them returns the
+APB side's value with no wait state. The counters live in the core. A read of
+a counter returns a snapshot taken by the core when the request reaches it,
+and completes at most 16 ``apb_pclk`` cycles after its setup phase. The
 order of a counter's increment and the snapshot in the same cycle is free.
 
 Resets
@@ -333,13 +339,14 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each is
 asynchronous at its port and is synchronized in its own domain before it acts.
-Each must be held low for at least 4 ``apb_pclk`` periods (40 ns, 44 ``clk``
-cycles). Either can be reset alone, and both can be reset together in any
+Each must be held low for at least 4 ``apb_pclk`` periods (40 ns, which is
+45 ``clk`` cycles). Either can be reset alone, and both can be reset together in any
 order and overlap.
 
 Core reset alone
   From the third ``clk`` edge after ``rst_n`` falls until at least the second
-  edge after it rises, ``pd_ready``, ``dq_valid`` and ``pd_redirect_valid``
+  edge after it rises (and at most the eighth, when ``pd_ready`` is high
+  again), ``pd_ready``, ``dq_valid`` and ``pd_redirect_valid``
   are low, and ``be_`` inputs and ``dq_credit`` are ignored. Afterwards tags
   restart at 0, the credit counter at ``DQ_CREDITS``, the loop directory is
   empty, the counters read 0, and the predictor is cleared over 256 cycles.
@@ -347,10 +354,15 @@ Core reset alone
   configuration again, which it does by itself once it sees the core out of
   reset. An APB access to a counter, or a write to ``CTRL``,
   ``CONF_THRESHOLD`` or ``COUNT_CLEAR``, that overlaps a core reset ends with
-  ``apb_pslverr`` and changes nothing. Overlap means that the core's reset,
-  seen through the APB domain's synchronizer, is active at any time from the
-  access's setup phase until three ``apb_pclk`` cycles after the core's reply
-  was captured.
+  ``apb_pslverr`` and changes nothing. At the ports: if ``rst_n`` is low at
+  any time from the access's setup phase until the ``apb_pclk`` edge three
+  cycles before it completes, the access ends with ``apb_pslverr``; if
+  ``rst_n`` stays high from the setup phase until it completes, it ends
+  without error; otherwise either outcome is allowed. A counter read that
+  ends without error returns a value that the counter held before any reset.
+  Inside, the APB side waits three ``apb_pclk`` cycles after capturing the
+  core's reply and checks the core's reset, seen through its synchronizer,
+  before it completes.
 
 APB reset alone
   While ``apb_presetn`` is low, no APB transfer completes (``apb_pready`` is
@@ -389,6 +401,9 @@ Capture and replay on the body store               Never at once: writes happen 
                                                    when replay starts is abandoned.
 APB access during a core reset                     As under Resets: error, no change.
 APB access during an APB reset                     Does not complete.
+APB write while the configuration is being sent    The write waits until the transfer in progress
+again after a core reset                           ends, then goes on as usual; the core ends with
+                                                   the written value.
 Credits at zero with 32 bundles outstanding        Nothing is sent until a credit returns and a
                                                    bundle retires. A squash frees its bundles, and
                                                    the first bundle after it may use the held-back

@@ -1,0 +1,223 @@
+Tekoa-LB design review
+======================
+
+Before design work the Tekoa-LB architecture plan was read against the
+requirements by working concrete cases through it: areas and pin counts against
+the floorplan, budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Each row below is a fault shown by a failing case,
+with the change made to the plan and the test or run that is to cover it. Bench
+runs are named by their ``test=`` argument. None of them has run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-01
+     - A loop body fetched as one bundle from a mid-block PC and the next from
+       an aligned one. With the rotation fixed per loop and ``pd_pc`` naming
+       only slot 0, slots of one iteration landed in the wrong banks.
+     - serious
+     - ``pd_pc`` is always the 64-byte aligned block address and slots outside
+       the fetched range are invalid, so every bundle rotates by bits 5:2 of
+       the loop start.
+     - ``test=capture``: loops starting at each of the 16 slot positions and
+       spanning up to five bundles, partial bundles included, checked against
+       the model.
+     - not yet run
+   * - DR-02
+     - At ``LANES`` = 8, a five-instruction basic block went out as two
+       bundles, the second empty. Pass-through was halved, and a tag, a credit
+       and a queue entry were wasted per bundle.
+     - serious
+     - Pass-through packs the valid slots into lanes in order, each with its
+       own offset, and splits a bundle only when more than ``LANES`` slots are
+       valid.
+     - The ``LANES`` = 8 project test in tests/, which simulates the RTL at 8
+       lanes and counts output bundles per predecode bundle.
+       ``test=passthrough`` at 16 lanes.
+     - not yet run
+   * - DR-03
+     - A clear squash (a memory-ordering replay at 0x4048, with the bundles up
+       to 0x4080 already sent) named a pass-through bundle. The block had
+       nothing to re-send and no PC, and 0x4040 to 0x40BF were lost.
+     - serious
+     - Checkpoints hold the bundle's restart PC, and a clear squash of a
+       pass-through bundle drives ``pd_redirect`` to it. Only a redirecting
+       squash means that the back end has redirected fetch.
+     - ``test=squash_pass`` and ``test=squash_replay``, clear and redirecting,
+       checked against the model for lost or repeated instructions.
+     - not yet run
+   * - DR-04
+     - A confident entry of 8 trips for a loop that now runs 4,000 forced an
+       exit every 8 iterations, about 500 mispredicts in one execution, since
+       the trainer writes only at the real exit.
+     - serious
+     - A redirecting squash of a replay bundle blocks lookups of that branch
+       until the trainer next writes its entry.
+     - ``test=exit``: a loop whose trip count grows, counting forced exits
+       (one expected).
+     - not yet run
+   * - DR-05
+     - With the decode queue full, the re-send after a squash waited for the
+       first returned credit and reached the port in cycle 7, and the optional
+       extra crossbar stage made it 8. The steady credit loop took 8 cycles for
+       8 credits.
+     - serious
+     - Issue also looks at the registered ``dq_credit`` (a 7-cycle loop),
+       ordinary issue keeps one credit in reserve for the re-send, and the
+       extra crossbar stage is dropped.
+     - ``test=squash_replay``: squash to first re-sent bundle with the queue
+       full and empty, at most 7 cycles. ``test=workload``:
+       ``replay_bundles_per_cycle`` of 1.0.
+     - not yet run
+   * - DR-06
+     - The output register loaded bundle *n* + 1 at the edge after a squash of
+       *n* + 1, and a discarded bundle reached the decode queue. An exit
+       redirect could also follow the back end's redirect and send fetch down
+       the wrong path.
+     - serious
+     - The unregistered squash clears the D inputs of ``dq_valid`` (for
+       discarded tags) and ``pd_redirect_valid``. The bundle on the ports in
+       the squash cycle is left to the decode queue's flush.
+     - Bench assertion in all runs that no discarded bundle appears after the
+       squash cycle. ``test=squash_replay`` with a squash on the final replay
+       bundle.
+     - not yet run
+   * - DR-07
+     - Nine short loops in a row with retirement held filled the eight loop
+       slots. The ninth overwrote slot 0, and a clear squash of the first loop
+       then re-sent the ninth loop's instructions.
+     - serious
+     - Each loop slot has a live bit and its youngest unretired replay tag.
+       Capture takes only a slot that is not live, an abandoned capture leaves
+       its slot invalid, and with no free slot the loop stays in pass-through.
+     - ``test=resident``: nine loops with retirement stalled, then a squash
+       into the oldest.
+     - not yet run
+   * - DR-08
+     - An APB reset alone after an even number of configuration writes left the
+       toggle handshake in step. The core kept replay enabled while the
+       registers read 0.
+     - serious
+     - Each domain sees the other's reset through a synchronizer. While the
+       APB domain is in reset the core holds the default enables and its half
+       of each handshake at reset.
+     - ``test=reset_apb`` in mid-replay, after odd and even numbers of writes.
+     - not yet run
+   * - DR-09
+     - A core reset of 8 ``clk`` cycles (7.3 ns) fell between two ``apb_pclk``
+       edges. A write in flight completed without error and was lost, and a
+       completed write could be applied again after the reset.
+     - serious
+     - Both resets last at least 4 ``apb_pclk`` periods. An APB access to a
+       core register that overlaps a core reset ends with ``pslverr``, and the
+       APB side sends the configuration again.
+     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``: resets
+       at the minimum length, alone and together, in each cycle of a transfer
+       between the clocks, and an access in the first cycle after each reset.
+     - not yet run
+   * - DR-10
+     - With the macros clocked 40 ps early, most of the 60 ps skew limit was
+       used, and at FF the offset shrank to about 22 ps. The 1,872 macro
+       inputs still needed hold buffers for 50 ps of hold plus 8 ps.
+     - serious
+     - Macros are balanced with the flops, at most 20 ps early. Macro-input
+       hold is closed with two or three delay cells per input, inside the 7%
+       hold-buffer limit.
+     - Clock report with per-macro arrivals at SS and FF. Skew and insertion
+       script (planned). Hold-buffer area script (planned).
+     - not yet run
+   * - DR-11
+     - The ``dq_`` inside budget was given as 319 ps, leaving out the 27 ps
+       uncertainty.
+     - minor
+     - Inside budgets are given after uncertainty (292 ps for ``dq_``), and
+       port registers are kept near the mean arrival. A further claim, that
+       the whole insertion delay counts against the port, was rejected because
+       budgets count from the mean clock arrival.
+     - Sign-off port budget items in both modes.
+     - not yet run
+   * - DR-12
+     - With 5 um channels the body array (x 48 to 137) overlapped the predictor
+       row (x 129 to 185) by 7.5 x 6.4 um, and the address registers sat in
+       channels meant to stay free.
+     - minor
+     - Columns are mirrored in pairs sharing one channel, the array moves west,
+       address registers go above and below each column, and read data may
+       cross the macros on M5 and M7.
+     - ``scripts/check_floorplan.py`` on the placed design (overlap,
+       keep-outs, orientation).
+     - not yet run
+
+Later reading
+-------------
+
+A second reading of the corrected plan found five more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R2-1
+     - A pass-through bundle entered mid-block, at 0x4048 in the block at
+       0x4040, was cleared by a clear squash. The redirect went to 0x4040, and
+       the two instructions skipped on entry were run again.
+     - serious
+     - The checkpoint holds the PC of the bundle's first valid instruction,
+       and the redirect goes there.
+     - ``test=squash_pass`` with bundles entered at several slot positions.
+     - not yet run
+   * - R2-2
+     - A branch mispredicted in the middle of a bundle had no safe squash tag.
+       Naming its bundle discarded the correct lanes before the branch, and
+       naming the next bundle kept the wrong lanes after it.
+     - serious
+     - A redirecting squash names the branch's own bundle *T*, keeps it and
+       discards only younger bundles, and the next tag is *T* + 1. A clear
+       squash stays inclusive.
+     - ``test=squash_pass`` and ``test=squash_replay`` with redirecting
+       squashes at several lane positions, checking the tag sequence.
+     - not yet run
+   * - R2-3
+     - An exit redirect on ``pd_redirect_valid`` in the cycle of a redirecting
+       squash could win over the back end's redirect at the front end.
+     - serious
+     - The front end ignores ``pd_redirect_valid`` in the cycle of a
+       redirecting squash (Tekoa-LB interface, Predecode rules).
+     - ``test=squash_replay`` with a redirecting squash in the cycle of the
+       exit redirect, the bench's front end following that rule.
+     - not yet run
+   * - R2-4
+     - A counter read could complete without error, with cleared or changing
+       data, when the core was reset around the time its reply was captured.
+     - serious
+     - After capturing the reply the APB side waits three ``apb_pclk`` cycles,
+       and ends the access with ``pslverr`` if the synchronized core reset
+       appears. Overlap means a core reset that begins before the capture.
+     - ``test=reset_core`` and ``test=reset_both`` with counter reads in each
+       cycle of the transfer. ``test=registers`` for reads without a reset.
+     - not yet run
+   * - R2-5
+     - A clear squash of a bundle in the captured iteration restarted the trip
+       count, and the replay that followed missed the exact exit.
+     - serious
+     - Pass-through checkpoints also hold the loop's iteration count, which a
+       clear squash restores.
+     - ``test=squash_pass`` with clear squashes during capture, checking the
+       exit iteration. ``test=capture``.
+     - not yet run

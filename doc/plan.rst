@@ -1,0 +1,552 @@
+Tekoa-LB plan
+=============
+
+Tekoa-LB is the loop-stream buffer of one core's front end. It sits between
+predecode and the decode queue, and most of the time it simply passes each
+predecode bundle through. When the loop predictor is confident about a short
+backward branch, the block copies one iteration of the loop body into its body
+store, holds predecode off, and replays the remaining iterations from the store
+at one bundle per cycle. Each bundle is packed with as many instructions as
+there are lanes, so a four-instruction loop goes out four iterations at a time.
+On the last counted iteration the back branch is sent as not taken and the
+front end is redirected to the exit.
+
+The block is one flat level, ``tekoa_lb``, in ASAP7 at 1.1 GHz (909 ps). It
+holds 36 SRAM macros from the kit and about 80,000 cells, with no hardened
+partition, so there is one sign-off configuration and one limits file. What is
+seen at the ports and registers is specified in the Tekoa-LB interface, and we
+refer to its sections rather than repeat them. This document says how the block
+is built and derives its sizes and margins. The starting figures come from the
+Tekoa-LB architecture plan. They are estimates until synthesis and the layout
+give measured ones, and no flow run has been made yet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Contents and operation
+   * - Loop predictor
+     - 4 ways of 256 sets, one ``fakeram7_256x34`` macro per way, indexed by PC
+       bits 9:2. An entry holds valid, a 16-bit tag (PC bits 25:10), a 12-bit
+       trip count, a 3-bit confidence and a 2-bit age, 34 bits in all. It is
+       looked up with the first predicted-taken short backward branch of a
+       predecode bundle. A trainer counts iterations of retired backward
+       branches in flops and writes the predictor once per loop execution.
+       After a core reset a sweep clears the 256 sets.
+   * - Capture writer
+     - Writes one iteration of the body into both copies of the body store
+       while it passes through. Since ``pd_pc`` is always 64-byte aligned, each
+       bundle is rotated by bits 5:2 of the loop start *S*, so that body
+       instruction *i* lands in bank *i* mod 16, row *i* div 16. A capture that
+       is not straight-line up to the back branch is abandoned.
+   * - Body store
+     - 16 banks in two copies (A and B), 32 ``fakeram_32x46`` macros. The row
+       address is {loop slot, body row}, 3 + 2 bits, which gives 8 loops of up
+       to 64 instructions. A loop directory in flops holds, for each loop slot,
+       *S*, the length *L*, the constants *q* and *r* below, a live bit and the
+       tag of its youngest unretired replay bundle. Writes happen only in
+       pass-through and reads only in replay.
+   * - Iteration sequencer
+     - Holds offset (6 bits, body index of lane 0), iteration (6 bits) and
+       remaining trips (12 bits), and steps them once per cycle.
+   * - Lane crossbar
+     - Gives each lane one of the 32 macro outputs, and stamps it with its PC
+       offset and iteration tag.
+   * - Checkpoint queue
+     - 32 entries of flops, indexed by bundle tag. An entry is written when its
+       bundle is issued, freed in order by retire and read by a squash.
+   * - APB register file
+     - Enables, the confidence threshold and the event counters, in the
+       ``apb_pclk`` domain, with a toggle handshake to the core.
+
+The lane count ``LANES`` is the sizing parameter, 8 to 16, planned at 16. The
+16 predecode slots and the 16 banks do not change with it. Below 16 lanes,
+pass-through packs the valid slots into lanes in order and takes a second cycle
+only when more than ``LANES`` slots are valid (Tekoa-LB interface,
+Pass-through). Everything below is sized for 16 lanes unless it says otherwise.
+
+Replay
+~~~~~~
+
+When a loop is entered we compute *q* = ``LANES`` div *L* and *r* = ``LANES``
+mod *L*. Each cycle the offset moves on by *r* and wraps at most once, and the
+iteration and remaining counts move by *q*, or by *q* + 1 when the offset
+wrapped. That is the whole one-cycle recurrence, and it is what lets one bundle
+leave per cycle.
+
+As an example take the interface's five-instruction body with *N* = 10, whose
+replay starts at iteration 2. With 16 lanes *q* = 3 and *r* = 1.
+
+=======  ======  =========  =========  ==========================================
+Bundle   Offset  Iteration  Remaining  Lanes
+=======  ======  =========  =========  ==========================================
+1        0       2          8          Iterations 2 to 4, then offset 0 of 5
+2        1       5          5          Offsets 1 to 4 of 5, iterations 6 and 7,
+                                       offsets 0 and 1 of 8
+3        2       8          2          Offsets 2 to 4 of 8 and iteration 9. The
+                                       back branch in lane 7 ends the loop
+=======  ======  =========  =========  ==========================================
+
+For a body of 16 or more, lane *j* reads body index offset + *j* from copy A
+up to the end of the body, and index offset + *j* - *L* from copy B after it.
+Copy B is only ever read at row 0. For a body under 16 every lane reads row 0
+of copy A. Take *L* = 20 at offset 10. Lanes 0 to 9 read indices 10 to 19 from
+copy A, which is banks 10 to 15 in row 0 and banks 0 to 3 in row 1. Lanes 10
+to 15 read indices 0 to 5 from copy B, banks 0 to 5 in row 0. Bank 0 is needed
+at two rows in one cycle, which is why the store keeps two copies. The lane
+selects, iteration tags and offsets depend only on the sequencer state, so they
+are computed a stage ahead of the data.
+
+Squash
+~~~~~~
+
+The checkpoint entry of a bundle holds its kind, its restart PC and the state
+to restore. For a replay bundle the restart PC is *S* and the state is the
+sequencer's at the start of that bundle. For a pass-through bundle the restart
+PC is that of the bundle's first valid instruction, not the block address, and
+the state is the loop's iteration count *k*. A clear squash restores the entry
+of its bundle *T* and restarts at *T*, from the body store or by
+``pd_redirect``. A redirecting squash keeps *T*, which holds the mispredicted
+branch, discards only younger bundles and continues at tag *T* + 1. A
+redirecting squash of a replay bundle also blocks lookups of that loop's branch
+until the trainer next writes its entry. Without that, a loop whose trip count
+has grown would be cut short again at the old count on each entry. The outcomes
+at the ports are specified in the Tekoa-LB interface, Squash and retire.
+
+Pipeline
+--------
+
+The ``pd_``, ``be_`` and ``apb_`` inputs are registered at the port before any
+logic. The one exception is the squash, which also acts unregistered on two
+output registers, as described below. Each ``dq_`` output comes straight from a
+flop and ``dq_credit`` goes straight into one, because the decode queue takes
+590 ps of the cycle outside. A bundle takes a credit and a tag when it is
+issued, so nothing after issue ever stalls.
+
+The replay path, counted in clock edges from the sequencer register:
+
+====  ======================================================================
+Edge  Stage
+====  ======================================================================
+e0    Sequencer holds the state of bundle *n*. Its next state is computed
+      in this cycle, and so are the per-bank addresses.
+e1    Addresses in the address registers above and below each macro column.
+      Lane selects, iteration tags and offsets registered.
+e2    Macros sample the address. Read data follows about 240 ps later
+      (218 ps typical plus the 10% derate on the typical-only views).
+e3    Crossbar result registered in the south band.
+e4    Output registers drive the ``dq_`` ports.
+====  ======================================================================
+
+Pass-through and replay bundles meet at the output stage. The pass-through path
+is the shorter one, so when replay ends we wait until the replay stages are
+empty before the first pass-through bundle goes out, and order is kept.
+
+Squash to re-sent bundle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The squash latency counts from the squash cycle *a*, the cycle in which
+``be_squash_valid`` is high. Edge *a* ends that cycle.
+
+========  ==============================================================
+Edge      Step
+========  ==============================================================
+*a*       Squash registered at the port. The unregistered squash also
+          clears the D inputs of ``dq_valid`` (for the discarded tags)
+          and ``pd_redirect_valid``, so nothing discarded leaves after
+          the squash cycle.
+*a* + 1   Checkpoint of *T* read into the sequencer (e0 of the re-sent
+          bundle). It is issued at once, on the reserve credit if the
+          decode queue is full.
+*a* + 2   e1, address registers.
+*a* + 3   e2, macros sample the address.
+*a* + 4   e3, crossbar registered.
+*a* + 5   e4, the re-sent bundle is on the ``dq_`` ports in cycle
+          *a* + 6.
+========  ==============================================================
+
+That is six cycles against the limit of seven (Tekoa-LB requirements, Known
+risks). Without the reserve credit a
+full queue would hold the re-send until its first returned credit, one cycle
+more. We keep that cycle as margin and add no stage to the crossbar, which
+must therefore close between e2 and e3. A clear squash of a pass-through bundle
+needs only the port register and the checkpoint read before
+``pd_redirect_valid`` can be driven, and a redirecting squash the same before
+``pd_ready`` rises, which fits well inside the bound.
+
+Credit loop
+~~~~~~~~~~~
+
+The decode queue starts with 8 credits (``DQ_CREDITS``). Issue looks at the
+registered ``dq_credit`` as well as the counter, which makes the round trip 7
+cycles.
+
+=======  =================================================================
+Edge     Step
+=======  =================================================================
+0        Bundle *n* issued, one credit taken.
+1 to 4   e1 to e4. The bundle is on the ports in cycle 5.
+5        The decode queue takes it, and returns a credit in cycle 6 at
+         the earliest.
+6        ``dq_credit`` registered at the port.
+7        Issue sees the registered credit and uses it for bundle *n* + 7.
+=======  =================================================================
+
+Seven credits are therefore in flight at one bundle per cycle. Ordinary issue
+needs two available credits, so the eighth stays in reserve for the first
+bundle after a squash. A bundle discarded before the port gives its credit back
+inside the block.
+
+Clocks and resets
+-----------------
+
+============  ============  ===========  =======================================
+Clock         Port          Functional   Shift
+============  ============  ===========  =======================================
+``clk``       ``clk``       909 ps       10 ns
+``apb_pclk``  ``apb_pclk``  10 ns        10 ns, asynchronous to ``clk`` in both
+============  ============  ===========  =======================================
+
+The two domains meet only in the APB register file. Configuration goes to the
+core through a toggle handshake with two-flop synchronizers, and a counter
+comes back as a snapshot held stable under the same handshake.
+
+``rst_n`` and ``apb_presetn`` are asynchronous at their ports. Each goes
+through a two-flop synchronizer in its own domain and is synchronous after it,
+because ASAP7 has no scan flop with an asynchronous reset. Each domain also
+sees the other's reset through a synchronizer. The minimum reset length follows
+from the APB side, the slower one. A core reset that starts just after an
+``apb_pclk`` edge is seen by the APB domain's synchronizer at the third edge at
+worst, and one more edge clears that side's half of each handshake. Both resets
+must therefore be held for 4 ``apb_pclk`` periods, 40 ns, which is just over 44
+``clk`` periods.
+
+A counter read whose reply has been captured on the APB side waits three more
+``apb_pclk`` cycles before it completes, and ends with ``pslverr`` if the
+synchronized core reset appears in that time. Three cycles cover the
+worst-case delay of that synchronizer, and a core reset that began before the
+capture is caught. What each reset alone does at the ports is in the Tekoa-LB
+interface, Resets.
+
+Modes
+-----
+
+=========  ===========  =========  ============  ==========================================
+Mode       ``scan_en``  ``clk``    ``apb_pclk``  Port budgets
+=========  ===========  =========  ============  ==========================================
+``func``   0            909 ps     10 ns         By interface, as in the next section
+``shift``  1            10 ns      10 ns         All ports at 50% of their clock
+=========  ===========  =========  ============  ==========================================
+
+All flops are scan flops. Clock gates sit behind a wrapper around the kit's
+integrated clock gate, with its test enable on ``scan_en``. There are 17
+chains, 16 on ``clk`` and one on ``apb_pclk``. A core chain holds about 500 of
+the 8,000 flops. The chains are stitched by location after the first
+global placement. A chain never mixes the two clocks and never ends on the
+first stage of a synchronizer.
+
+Timing budgets
+--------------
+
+The targets are those of the Tekoa-LB requirements, Targets. Setup is checked at
+SS (0.63 V, 100 C) and hold at FF, with 27 ps setup and 8 ps hold uncertainty on
+both clocks. Cells and nets get a 5% OCV derate and the macros 10%, because
+their views are typical only. SLVT cells may make up at most 32% of the cells,
+and LVT cells are not limited.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, which takes
+the tree's insertion delay out of them. What stays is the distance of each port
+register's clock from that mean. For example, a ``dq_`` output register
+clocked 15 ps after the mean has 277 ps left instead of 292, which is why port
+registers are kept near the mean. The outside minimum delays are zero. An
+input register clocked after the mean therefore needs that much delay on its
+input path, plus its hold time and 8 ps.
+
+=================================  ==========  ==================================
+Ports                              Outside     Inside, after 27 ps uncertainty
+=================================  ==========  ==================================
+``dq_`` outputs and ``dq_credit``  590 ps      292 ps
+``pd_`` inputs and outputs         410 ps      472 ps
+``be_`` inputs                     455 ps      427 ps
+``apb_``                           5,000 ps    4,973 ps
+Scan ports on ``clk``, ``func``    454.5 ps    427.5 ps
+Scan ports in ``shift``            5,000 ps    4,973 ps
+=================================  ==========  ==================================
+
+The ``be_squash_valid`` and ``be_squash_tag`` inputs are the one place where a
+port feeds logic before a register. Their path to the D inputs of ``dq_valid``
+and ``pd_redirect_valid`` has the 427 ps inside budget. Those two registers,
+and the tag compare in front of them, therefore sit in the east half of the
+block, near the back end's pins.
+
+Inside the block
+~~~~~~~~~~~~~~~~
+
+The time available to each replay stage at SS, before the clock-to-output and
+setup of its flops:
+
+===========================  ================================================  =======
+Path                         Derivation                                        Time
+===========================  ================================================  =======
+e0 to e1, sequencer to       909 - 27                                          882 ps
+address registers
+e1 to e2, address            909 - 27 - 50 macro setup - 20 early macro clock  812 ps
+registers to macros
+e2 to e3, macros to          909 - 27 - 240 macro read                         642 ps
+crossbar registers
+e3 to e4                     909 - 27                                          882 ps
+e4 to the ``dq_`` pins       Port budget                                       292 ps
+===========================  ================================================  =======
+
+The e0 to e1 path is long in distance rather than logic. The sequencer sits
+east of the array and its state fans out to the address registers of all 32
+macros, up to about 100 um away. The e2 to e3 path is the tightest. Each of the
+16 lanes selects one of 32 macro outputs, and the read data has to reach lanes
+spread along the whole south edge. The 240 ps read time rests on the typical
+macro model, so it is an estimate.
+
+The two clocks are asynchronous. Each crossing, and each reset port, is bounded
+by ``set_max_delay`` of one core period with the hold check removed.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for cells and macros at 62% starting utilization and an
+aspect ratio of 1.6:1.
+
+=====================  ===================  ==============================================
+Item                   Figure               Basis
+=====================  ===================  ==============================================
+Cells                  9,500 um2            80,000 cells. 8,000 scan flops of 0.36 um2
+                                            (2,900 um2) and 72,000 others averaging
+                                            0.09 um2 (6,600 um2)
+Taps                   about 90 um2         About 3,200 tap and end cells of 0.029 um2
+Body store macros      2,179 um2            32 x 6.08 x 11.20 um
+Predictor macros       1,500 um2            4 x 8.93 x 42.00 um
+Core area              21,410 um2           (9,500 + 90 + 3,680) / 0.62
+Core                   185.1 x 115.7 um     Width is the square root of 1.6 x area.
+                                            115.7 um is about 428 rows of 0.27 um
+=====================  ===================  ==============================================
+
+The cell area is the architecture plan's estimate. At RTL freeze the synthesized netlist's
+cell area replaces it, the outline is recomputed the same way, and the frozen
+figure joins the limits. The body array and the predictor row keep about 2,000
+um2 free for channels and keep-outs. The cells then see a local density of
+about 60% at the start.
+
+Placement
+~~~~~~~~~
+
+North is at the top. The APB and scan pins are on the west edge and the back
+end's on the east.
+
+::
+
+    +----------------------------------------------+-----------------+
+    | capture writer and predecode registers       | loop predictor  |
+    |                                              | 4 macros        |
+    |            +------------------------+        +-----------------+
+    |            | body store             |                          |
+    |  APB       | 4 rows of 8 columns    |  sequencer and           |
+    |  register  | of 32x46 macros        |  checkpoint queue        |
+    |  file      +------------------------+                          |
+    |                                                                |
+    | lane crossbar and output registers, lanes 0 to 15 west to east |
+    +----------------------------------------------------------------+
+
+* The body store is an array of 4 rows by 8 columns, about 76 x 48 um, a
+  little west of centre (about x 37 to 113, y 36 to 84). A column holds two
+  banks, and the two copies of a bank sit next to each other. Columns are
+  mirrored in pairs so that their pin edges face one shared channel of about 6
+  um, kept free of cells. The width is 8 x 6.08 um of macros, 4 channels of 6
+  um and the gaps between pairs.
+* The address registers sit above and below each column.
+* The capture writer and the predecode input registers form a band along the
+  north edge, over the array.
+* The lane crossbar and output registers fill the band south of the array,
+  with the lanes in order along the south edge.
+* The four predictor macros stand in a row in the north-east corner (about x
+  128 to 184, above y 73), next to the lookup logic and the retire inputs.
+  That leaves about 15 um between the array and the predictor.
+* The sequencer and checkpoint queue sit east of the array, between the squash
+  inputs and the address registers.
+* The APB register file and its synchronizers sit on the west side.
+
+The signal pins of a macro are all on M4 along one long edge, 100 on each body
+macro and 79 on each predictor macro. The busiest horizontal cut through a pair
+of columns carries the read data of six macros and the write data of one bank
+per column, about 370 wires. The pair is 18.2 um wide and offers about 700
+vertical tracks on M3, M5 and M7 once the supply straps are taken out, which
+makes the cut about half full. Read data that the channel cannot carry goes
+over the macros on M5 and M7, between the straps of the macro grid. Pass-through data
+for the lanes south of the array also crosses it on those layers.
+
+Pins
+~~~~
+
+Pin counts are taken from the port list in the Tekoa-LB interface. ``clk`` and
+``rst_n`` are at the centre of the north edge, and the scan ports are with the
+APB port on the west edge.
+
+=====  ======================================  =========  =========  ======  ============
+Edge   Ports                                   16 lanes   8 lanes    Layers  Mean spacing
+=====  ======================================  =========  =========  ======  ============
+North  ``pd_``, ``clk``, ``rst_n``             837        837        M5, M7  0.22 um
+South  ``dq_``                                 983        519        M5, M7  0.19 um
+East   ``be_``                                 68         68         M4, M6  1.7 um
+West   ``apb_``, ``scan_``                     118        118        M4, M6  1.0 um
+=====  ======================================  =========  =========  ======  ============
+
+With the north and south pins split between two layers, each layer has a pin
+every 0.4 um or so, which is 8 M5 or 6 M7 tracks, so the edges have room. The
+slot pins run in slot order along the north edge, and the lane pins in lane
+order along the south edge. A pass-through slot then travels roughly straight
+down the block.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only the supply. The grid starts from
+M1 and M2 rails along the rows and then alternates direction upwards.
+
+=====  ===========  ===========  ==========================================
+Layer  Direction    Pitch        Role
+=====  ===========  ===========  ==========================================
+M1/M2  horizontal   each row     Cell rails
+M5     vertical     2.7 um       Straps over the cells
+M5     vertical     1.2 um       Macro grid over each macro, tied to the
+                                 macro's M4 supply pins
+M6     horizontal   5.4 um       Straps
+M7     vertical     5.4 um       Straps, shared with signals
+M8     horizontal   10.8 um      Mesh, 1.6 um wide
+M9     vertical     10.8 um      Mesh, 1.6 um wide, the block's supply pins
+=====  ===========  ===========  ==========================================
+
+The pitches are those of one net pair. The M9 straps are pins along their
+whole length, where the chip's grid lands on them from above.
+
+IR-drop estimate
+~~~~~~~~~~~~~~~~
+
+Static drop is judged at the typical corner, 0.7 V, where the 3% limit is 21 mV
+on each of VDD and VSS. The macro figures are the specification's estimates. The
+cells' power is not known until the workload runs on the netlist, so we assume
+20 mW for them.
+
+===========================  =========  ===========  ==========  ===============
+Load                         Power      Current      Area        Current density
+===========================  =========  ===========  ==========  ===============
+32 body macros at 1.5 mW     48 mW      68.6 mA      2,179 um2   31 uA/um2
+4 predictor macros at 3 mW   12 mW      17.1 mA      1,500 um2   11 uA/um2
+Cells (assumed)              20 mW      28.6 mA      15,700 um2  1.8 uA/um2
+Total                        80 mW      114 mA
+===========================  =========  ===========  ==========  ===============
+
+The body macros set the grid. Each one draws 2.1 mA from an area of 6 x 11 um,
+three times the density under a predictor macro. Over one body macro the grid
+above has about one M8 strap and one M7 strap of each net, two M6 straps and
+five macro-grid M5 straps, so the current funnels through one M8 to M7
+crossing and a few microns of M7 before it spreads out again. The estimate
+below uses the platform's RC figures, about 8 to 12 ohm per via cut and 1.4
+ohm per um along a 0.288 um strap. Sign-off uses the kit's values, which may
+differ.
+
+==============================================================  ===========
+Part of the path to one body macro                              Drop
+==============================================================  ===========
+M9 pins and the M8 straps                                       about 1 mV
+M8 to M7 vias, and the M7 strap down to the M6 crossings        about 6 mV
+M6 straps and their vias to M7 and M5                           about 3 mV
+Macro grid and its vias to the M4 pins                          about 1 mV
+Total                                                           about 11 mV
+==============================================================  ===========
+
+That is about half the limit. The M7 link over the array carries most of the
+drop, so a tighter M7 pitch over the body store is the first change to make if
+the measured drop comes out high. The sign-off IR check, at the workload's
+power, replaces this estimate.
+
+Clock tree
+----------
+
+The ``clk`` root enters at the centre of the north edge, and the tree is built
+on M5 to M7 with double-width, double-spaced trunks. The farthest sinks, in the
+south corners, are about 208 um of route from the root. ``apb_pclk`` enters on
+the west edge and drives a small tree for the APB register file.
+
+Insertion delay must stay within 380 ps at each flop and macro clock pin, and
+the spread over all of them, macros included, within 60 ps at SS. Both figures
+are also reported at FF. An estimate for the longest branch at SS, from the
+library's delays for LVT buffers driving 20 to 45 fF:
+
+=========================================================  ======  =========
+Part                                                       Stages  SS
+=========================================================  ======  =========
+Root buffer and trunk on M7 to the middle of the block     2       90 ps
+Branches down to clusters of a few hundred sinks           3       135 ps
+Clock gate, the wrapper's x1 RVT cell, into its group      1       80 ps
+Leaf buffer and wire to the flop pins                      1       50 ps
+Total                                                      7       355 ps
+=========================================================  ======  =========
+
+This leaves about 25 ps to the limit, which is tight. Wire on the double-width
+trunks adds only a few ps per segment, and the stage count, not the distance,
+sets the insertion delay. The clock gate is the slowest stage, at 60 to 100 ps
+for 6 to 12 fF. A gated group that needs a leaf buffer as well costs a full
+stage, so gated groups are kept small enough to be driven by the gate alone
+where they can be. If the tree still comes out long, a stronger or LVT gate
+cell in the wrapper is the first change to try.
+
+Macros
+~~~~~~
+
+The 36 macro clock pins, 25 fF each, are taken off the tree builder's macro
+tree and each gets a buffer of its own. Their branches are short and tend to
+arrive early, and the builder balances them with the flops around them. An
+early offset of up to 20 ps is allowed where it saves hold buffers. A larger
+offset would eat into the 60 ps skew limit, and it shrinks to about half at FF
+anyway.
+
+Hold into the macros is closed with delay cells. Each macro input needs its
+data 50 ps after the clock (the typical-only view gives the same figure at
+all corners), plus 8 ps of uncertainty. A flop's clock-to-output at FF is only
+35 to 40 ps. The early macro clock gives back about 10 ps at FF, and local skew
+can take 20 ps or so the other way. That leaves about 30 ps to make up, which
+is two or three of the smallest hold buffers at 16 to 20 ps each. The hold
+buffers as a whole must stay under 7% of the cell area.
+
+====================================  =====================================
+Item                                  Figure
+====================================  =====================================
+Macro inputs                          32 x 53 + 4 x 44 = 1,872
+Delay cells at three per input        5,616 of 0.058 um2, 330 um2
+Share of 9,500 um2 of cells           3.4%
+Left for flop-to-flop hold fixes      3.6% of the 7% limit
+====================================  =====================================
+
+Sign-off names
+--------------
+
+===========================  ===============================================
+Item                         Name
+===========================  ===============================================
+Level and top module         ``tekoa_lb``
+Configuration                ``signoff/tekoa_lb.toml``, with the locked
+                             ``signoff/tekoa_lb.limits.toml``
+Modes                        ``func``, ``shift``
+Clocks                       ``clk``, ``apb_pclk``
+Resets                       ``rst_n`` (main), ``apb_presetn``
+Throughput figure            ``FIGURE replay_bundles_per_cycle``, printed by
+                             the workload run over its sustained replay
+                             window, at least 1.0
+===========================  ===============================================
