@@ -1,0 +1,337 @@
+// APB half of the register file
+//
+// CTRL and CONF_THRESHOLD live here and are copied to the core over a toggle
+// handshake; a write completes when the core has taken the new value. Counter
+// reads and COUNT_CLEAR go to the core over a second handshake, and a read
+// returns the snapshot that the core loaded for it. An access that needs the
+// core ends with an error if the core's reset is seen at any time from its
+// setup phase until three cycles after the core's answer, and the
+// configuration is sent again by itself whenever the core leaves reset. We
+// watch the core reset port through a synchronizer of our own.
+module tekoa_apb_regs (
+  input  logic        apb_pclk,
+  input  logic        apb_rst,
+  input  logic        scan_en,
+
+  // APB slave
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // Core reset port, asynchronous
+  input  logic        rst_n,
+
+  // To the core half
+  output logic        cfg_req,
+  output logic [5:0]  cfg_data,
+  output logic        cmd_req,
+  output logic [3:0]  cmd_code,
+
+  // From the core half
+  input  logic        cfg_ack,
+  input  logic        cmd_ack,
+  input  logic [31:0] snapshot
+);
+
+  localparam logic [2:0] CONF_THRESHOLD_RESET = 3'd1;
+  localparam int HOLD_CYCLES = 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LAUNCH,
+    WAIT_ACK,
+    HOLD,
+    RESPOND,
+    SKIP
+  } state_t;
+
+  // Port registers
+  logic       psel_q;
+  logic       penable_q;
+  logic       pwrite_q;
+  logic [9:0] word_q;
+  logic [2:0] pwdata_q;
+  logic       port_clk;
+
+  always_ff @(posedge apb_pclk) begin
+    psel_q <= apb_psel;
+    penable_q <= apb_penable;
+  end
+
+  tekoa_clock_gate u_port_gate (
+    .clk      (apb_pclk),
+    .enable   (apb_psel),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    pwrite_q <= apb_pwrite;
+    word_q <= apb_paddr[11:2];
+    pwdata_q <= apb_pwdata[2:0];
+  end
+
+  // Address bits 1:0 and data bits 31:3 are ignored.
+  logic unused_port_bits;
+  assign unused_port_bits = ^{apb_paddr[1:0], apb_pwdata[31:3]};
+
+  // Crossings from the core
+  logic       rst_n_seen;
+  logic       core_reset_seen;
+  logic       core_reset_seen_q;
+  logic [1:0] ack_sync;
+
+  tekoa_sync u_sync_core_reset (
+    .clk(apb_pclk),
+    .rst(1'b0),
+    .d  (rst_n),
+    .q  (rst_n_seen)
+  );
+
+  assign core_reset_seen = !rst_n_seen;
+
+  tekoa_sync #(.WIDTH(2)) u_sync_ack (
+    .clk(apb_pclk),
+    .rst(1'b0),
+    .d  ({cmd_ack, cfg_ack}),
+    .q  (ack_sync)
+  );
+
+  always_ff @(posedge apb_pclk) begin
+    core_reset_seen_q <= core_reset_seen;
+  end
+
+  // Decode
+  logic       is_ctrl;
+  logic       is_threshold;
+  logic       is_status;
+  logic       is_clear;
+  logic       is_counter;
+  logic [2:0] counter_index;
+  logic       local_read;
+  logic       cfg_write;
+  logic       cmd_access;
+
+  assign is_ctrl = word_q == 10'd0;
+  assign is_threshold = word_q == 10'd1;
+  assign is_status = word_q == 10'd2;
+  assign is_clear = word_q == 10'd3;
+  assign is_counter = word_q >= 10'd4 && word_q <= 10'd10;
+  assign counter_index = word_q[2:0] - 3'd4;
+
+  assign local_read = !pwrite_q && (is_ctrl || is_threshold || is_status);
+  assign cfg_write = pwrite_q && (is_ctrl || is_threshold);
+  assign cmd_access = pwrite_q ? is_clear : is_counter;
+
+  // Registers held here
+  logic [2:0] ctrl;
+  logic [2:0] threshold;
+  logic [2:0] ctrl_written;
+  logic [2:0] threshold_written;
+
+  assign ctrl_written = is_ctrl ? pwdata_q : ctrl;
+  assign threshold_written = is_threshold ? pwdata_q : threshold;
+
+  // Handshake state
+  logic cfg_free;
+  logic cmd_free;
+  logic resend;
+  logic resend_launch;
+  logic launch_cfg;
+  logic launch_cmd;
+  logic busy;
+
+  assign cfg_free = !core_reset_seen && cfg_req == ack_sync[0];
+  assign cmd_free = cmd_req == ack_sync[1];
+  assign resend_launch = resend && cfg_free;
+  assign busy = resend || cfg_req != ack_sync[0];
+
+  // Transfer sequence
+  state_t      state;
+  state_t      state_next;
+  logic [1:0]  hold_count;
+  logic        finish;
+  logic        finish_error;
+  logic        commit;
+  logic        load_rdata;
+  logic [31:0] rdata_next;
+  logic        overlap_at_start;
+
+  assign overlap_at_start = core_reset_seen || (core_reset_seen_q && !penable_q);
+
+  always_comb begin
+    state_next = state;
+    finish = 1'b0;
+    finish_error = 1'b0;
+    commit = 1'b0;
+    launch_cfg = 1'b0;
+    launch_cmd = 1'b0;
+    load_rdata = 1'b0;
+    rdata_next = 32'd0;
+
+    case (state)
+      IDLE: begin
+        if (psel_q) begin
+          if (local_read) begin
+            finish = 1'b1;
+            load_rdata = 1'b1;
+            if (is_ctrl) rdata_next[2:0] = ctrl;
+            if (is_threshold) rdata_next[2:0] = threshold;
+            if (is_status) rdata_next[1:0] = {busy, core_reset_seen};
+          end else if ((cfg_write || cmd_access) && !overlap_at_start) begin
+            state_next = LAUNCH;
+          end else begin
+            finish_error = 1'b1;
+          end
+        end
+      end
+
+      LAUNCH: begin
+        if (core_reset_seen) begin
+          finish_error = 1'b1;
+        end else if (cfg_write) begin
+          if (cfg_free && !resend) begin
+            launch_cfg = 1'b1;
+            state_next = WAIT_ACK;
+          end
+        end else if (cmd_free) begin
+          launch_cmd = 1'b1;
+          state_next = WAIT_ACK;
+        end
+      end
+
+      WAIT_ACK: begin
+        if (core_reset_seen) begin
+          finish_error = 1'b1;
+        end else if (cfg_write ? ack_sync[0] == cfg_req : ack_sync[1] == cmd_req) begin
+          load_rdata = !pwrite_q;
+          rdata_next = snapshot;
+          state_next = HOLD;
+        end
+      end
+
+      HOLD: begin
+        if (core_reset_seen) begin
+          finish_error = 1'b1;
+        end else if (hold_count == 2'(HOLD_CYCLES - 1)) begin
+          finish = 1'b1;
+          commit = cfg_write;
+        end
+      end
+
+      RESPOND: state_next = SKIP;
+
+      // The port registers still show the access that just ended.
+      SKIP: state_next = IDLE;
+
+      default: state_next = IDLE;
+    endcase
+
+    if (finish_error) begin
+      load_rdata = 1'b1;
+      rdata_next = 32'd0;
+    end
+
+    if (finish || finish_error) state_next = RESPOND;
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst) begin
+      state <= IDLE;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      state <= state_next;
+      apb_pready <= finish || finish_error;
+      apb_pslverr <= finish_error;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    hold_count <= state == HOLD ? hold_count + 2'd1 : 2'd0;
+  end
+
+  // Read data
+  logic rdata_clk;
+
+  tekoa_clock_gate u_rdata_gate (
+    .clk      (apb_pclk),
+    .enable   (apb_rst || load_rdata),
+    .scan_en  (scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (apb_rst) begin
+      apb_prdata <= 32'd0;
+    end else begin
+      apb_prdata <= rdata_next;
+    end
+  end
+
+  // CTRL and CONF_THRESHOLD
+  logic config_clk;
+
+  tekoa_clock_gate u_config_gate (
+    .clk      (apb_pclk),
+    .enable   (apb_rst || commit),
+    .scan_en  (scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (apb_rst) begin
+      ctrl <= 3'd0;
+      threshold <= CONF_THRESHOLD_RESET;
+    end else begin
+      ctrl <= ctrl_written;
+      threshold <= threshold_written;
+    end
+  end
+
+  // Handshakes. Either reset clears both requests and both answers, the
+  // answers long before our side leaves the reset.
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst || core_reset_seen) begin
+      cfg_req <= 1'b0;
+      cmd_req <= 1'b0;
+      resend <= 1'b1;
+    end else begin
+      if (resend_launch || launch_cfg) cfg_req <= !cfg_req;
+      if (launch_cmd) cmd_req <= !cmd_req;
+      if (resend_launch) resend <= 1'b0;
+    end
+  end
+
+  // Handshake data, held while a request is open
+  logic cfg_data_clk;
+  logic cmd_code_clk;
+
+  tekoa_clock_gate u_cfg_data_gate (
+    .clk      (apb_pclk),
+    .enable   (resend_launch || launch_cfg),
+    .scan_en  (scan_en),
+    .gated_clk(cfg_data_clk)
+  );
+
+  always_ff @(posedge cfg_data_clk) begin
+    cfg_data <= resend_launch ? {threshold, ctrl} : {threshold_written, ctrl_written};
+  end
+
+  tekoa_clock_gate u_cmd_code_gate (
+    .clk      (apb_pclk),
+    .enable   (launch_cmd),
+    .scan_en  (scan_en),
+    .gated_clk(cmd_code_clk)
+  );
+
+  always_ff @(posedge cmd_code_clk) begin
+    cmd_code <= pwrite_q ? {pwdata_q[0], 3'd7} : {1'b0, counter_index};
+  end
+
+endmodule
