@@ -28,5 +28,23 @@ package tekoa_pkg;
   // Sequencer state as stored in a checkpoint:
   // {slot, length - 1, offset, iteration, remaining}
   localparam int SEQ_STATE_W = LOOP_SLOT_W + 6 + OFFSET_W + ITER_W + TRIP_W;
+  localparam int SEQ_REMAINING_LSB = 0;
+  localparam int SEQ_ITER_LSB = SEQ_REMAINING_LSB + TRIP_W;
+  localparam int SEQ_OFFSET_LSB = SEQ_ITER_LSB + ITER_W;
+  localparam int SEQ_LENGTH_LSB = SEQ_OFFSET_LSB + OFFSET_W;
+  localparam int SEQ_SLOT_LSB = SEQ_LENGTH_LSB + 6;
+
+  // Outstanding bundles and the credit counter
+  localparam int WINDOW = 32;
+  localparam int WINDOW_W = 6;
+  localparam int CREDIT_W = 4;
+
+  // Checkpoint entry: {replay, restart PC, sequencer state and trip count or tracker state}
+  localparam int CHECKPOINT_W = 1 + PC_W + SEQ_STATE_W + TRIP_W;
+
+  // Tracker state in a pass-through checkpoint:
+  // {valid, k, length - 1, loop branch minus the bundle's block address in instructions}
+  localparam int TRACK_OFFSET_W = 7;
+  localparam int TRACK_W = 1 + TRIP_W + 6 + TRACK_OFFSET_W;
 
 endpackage
