@@ -1,0 +1,112 @@
+# Tekoa-LB build
+
+include tools/tools.mk
+
+DESIGN := tekoa_lb
+FLOW := build/flow
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/$(DESIGN).func.sdc
+# The functional constraints source the others beside them.
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+CONVERT ?= convert
+# A frozen outline (JSON from flow/outline.py); empty until RTL freeze
+OUTLINE ?=
+
+export FLOW_DIR := $(FLOW)
+export NETLIST SDC PLATFORM_DIR
+
+STAMP := $(PYTHON) flow/stamp.py
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+SETTINGS := flow/settings.tcl flow/flowlib.py PLATFORM_DIR=$(PLATFORM_DIR) "PNR=$(PNR) $(PNR_VERSION)"
+
+.PHONY: floorplan grid place ir-estimate picture check-floorplan check-floorplan-fails FORCE
+.DELETE_ON_ERROR:
+
+FORCE:
+
+floorplan: $(FLOW)/1_floorplan.odb
+grid: $(FLOW)/2_grid.odb
+place: $(FLOW)/3_place.odb
+
+# Runs one stage of the router, with its log and wall time in $(FLOW)/logs.
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s.%N); \
+	$(PNR) -exit -no_init -log $(FLOW)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW)/logs/$(1).log; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "$(1): %.1f s\n", end - start }' \
+	  | tee $(FLOW)/logs/$(1).time
+endef
+
+$(FLOW):
+	@mkdir -p $@
+
+# Floorplan: outline, macros, pins and the scan flop swap
+$(FLOW)/1_floorplan.digest: $(NETLIST) FORCE | $(FLOW)
+	@$(STAMP) $@ $(NETLIST) $(SDC_FILES) $(SETTINGS) OUTLINE=$(OUTLINE) $(OUTLINE) flow/1_floorplan.tcl \
+	  flow/outline.py flow/pins.py flow/macros.tcl flow/scan_swap.tcl
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.digest
+	$(PYTHON) flow/outline.py --netlist $(NETLIST) --settings flow/settings.tcl \
+	  --json $(FLOW)/outline.json --tcl $(FLOW)/outline.tcl $(if $(OUTLINE),--frozen $(OUTLINE))
+	$(PYTHON) flow/pins.py --netlist $(NETLIST) --settings flow/settings.tcl \
+	  --outline $(FLOW)/outline.json --tcl $(FLOW)/pins.tcl
+	$(call run_stage,1_floorplan)
+
+# Taps and power grid
+$(FLOW)/2_grid.digest: $(FLOW)/1_floorplan.digest FORCE
+	@$(STAMP) $@ $< flow/2_grid.tcl flow/pdn.tcl
+
+$(FLOW)/2_grid.odb: $(FLOW)/2_grid.digest $(FLOW)/1_floorplan.odb
+	$(call run_stage,2_grid)
+
+# Global placement, scan chains, repair and detailed placement
+$(FLOW)/3_place.digest: $(FLOW)/2_grid.digest FORCE
+	@$(STAMP) $@ $< flow/3_place.tcl flow/address_registers.tcl flow/scan_stitch.tcl
+
+$(FLOW)/3_place.odb: $(FLOW)/3_place.digest $(FLOW)/2_grid.odb
+	$(call run_stage,3_place)
+
+$(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
+$(FLOW)/2_grid.def: $(FLOW)/2_grid.odb
+$(FLOW)/3_place.def: $(FLOW)/3_place.odb
+
+# Static IR drop of the placed design, with the specification's macro power
+ir-estimate: $(FLOW)/3_place.odb
+	$(call run_stage,ir_estimate)
+	@grep -h "^Net\|Total power\|Worstcase IR\|Percentage" $(FLOW)/logs/ir_estimate.log
+
+# Layout picture for the documents
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(FLOW)/3_place.def flow/picture.tcl
+	@mkdir -p doc
+	PICTURE_DEF=$< PICTURE=$(FLOW)/layout_placed_large.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -threads 8 -log $(FLOW)/logs/picture.log flow/picture.tcl > /dev/null
+	$(CONVERT) $(FLOW)/layout_placed_large.png -resize 700x -colors 64 $@
+
+# Floorplan and scan targets on the placed design
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	--platform $(PLATFORM_DIR) --pdn flow/pdn.tcl
+
+check-floorplan: $(FLOW)/3_place.def $(FLOW)/2_grid.def
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_grid.def --placed $(FLOW)/3_place.def
+
+# The check must fail on a placed design with known faults, each in its own check, and
+# must not crash on it.
+check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
+	@mkdir -p $(FLOW)/bad
+	$(PYTHON) tests/cases/bad_floorplan.py $(FLOW)/2_grid.def $(FLOW)/bad/2_grid.def \
+	  $(FLOW)/3_place.def $(FLOW)/bad/3_place.def > $(FLOW)/bad/expected
+	@status=0; $(CHECK_FLOORPLAN) --floorplan $(FLOW)/bad/2_grid.def --placed $(FLOW)/bad/3_place.def \
+	  > $(FLOW)/bad/check.log 2>&1 || status=$$?; \
+	cat $(FLOW)/bad/check.log; \
+	test $$status -eq 1 || { echo "check_floorplan ended with $$status, not 1"; exit 1; }; \
+	while read -r check; do \
+	  grep -q "^FAIL $$check:" $(FLOW)/bad/check.log || { echo "check_floorplan missed: $$check"; exit 1; }; \
+	done < $(FLOW)/bad/expected; \
+	echo "check_floorplan failed the faulty layout on every planted fault"
