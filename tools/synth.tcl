@@ -52,7 +52,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 # so the leakier twin of each cell is priced well above the default.
 set_layout_estimate -figures {leak_price 0.3}
 
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 report_results
 write_netlist $out/$top.v
 

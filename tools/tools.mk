@@ -7,8 +7,10 @@
 #   EQUIV          equivalence checker (eqcheck)
 #   SYNTH_NETLIST  build/synth/tekoa_lb.v, the synthesized netlist
 #   SYNTH_COUNT    build/synth/cell_count.rpt, cells, flops and area
+#   SYNTH_STAGES   build/synth/stages, inner stages of synthesis that guide the equivalence check
 #   synth          phony target that makes both
 #   LANES          lane count for a trial build (make synth LANES=12); empty keeps the RTL's default
+#   equiv          phony target that proves NETLIST_TO_CHECK (default: the flow's last netlist) equal to the RTL
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
@@ -28,6 +30,7 @@ SYNTH_INCLUDES := $(call design_field,inc)
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_COUNT := $(SYNTH_DIR)/cell_count.rpt
+SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_PARAMETERS := $(if $(LANES),LANES=$(LANES))
 
 .PHONY: synth
@@ -48,3 +51,5 @@ $(SYNTH_NETLIST) $(SYNTH_COUNT) &: tools/synth.tcl design.json $(SYNTH_FILES) $(
 
 .PHONY: FORCE
 FORCE:
+
+include tools/equiv.mk
