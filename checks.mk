@@ -1,0 +1,144 @@
+# The project's own checks of the targets that sign-off does not measure
+
+include tools/simulate.mk
+
+FLOW ?= build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS := build/checks
+BAD := $(CHECKS)/bad
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Limits from the Tekoa-LB requirements, Targets
+CLOCK_INSERTION_PS := 380
+CLOCK_SKEW_PS := 60
+HOLD_AREA_PCT := 7
+SLVT_PCT := 32
+START_UTILIZATION_PCT := 62
+# The outline is cut from whole rows and sites, so the start is held to the target rounded to a percent.
+START_UTILIZATION_TOLERANCE := 0.5
+
+# Inputs, the final layout unless given (make checks FINAL=build/flow/3_place)
+FINAL ?= $(FLOW)/6_final
+CLOCK_DEF ?= $(FINAL).def
+CLOCK_SPEF_SLOW ?= $(wildcard $(basename $(CLOCK_DEF)).slow.spef)
+CLOCK_SPEF_FAST ?= $(wildcard $(basename $(CLOCK_DEF)).fast.spef)
+CLOCK_SDC ?= constraints/tekoa_lb.func.sdc
+HOLD_DEF ?= $(FINAL).def
+VT_DEF ?= $(FINAL).def
+START_DEF ?= $(FLOW)/2_grid.def
+FINAL_DEF ?= $(FINAL).def
+SCAN_NETLIST ?= $(FINAL).v
+XPROP_RTL ?= rtl
+
+# Outputs
+CLOCK_OUT ?= $(CHECKS)/clock
+SCAN_OUT ?= $(CHECKS)/scan
+XPROP_OUT ?= $(CHECKS)/xprop
+
+# Hold repair names its buffers hold1, hold2 and so on; delay cells count wherever they stand.
+HOLD_NAMES ?= hold[0-9]*
+HOLD_MASTERS ?= HB[0-9]*
+
+MACRO_MODELS := tb/models/fakeram_32x46.v tb/models/fakeram7_256x34.v
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+
+CHECK_TARGETS := check-clock check-hold-buffers check-vt check-utilization check-scan-shift check-xprop
+
+.PHONY: checks checks-fail $(CHECK_TARGETS) $(CHECK_TARGETS:%=%-fails)
+
+# Every check runs, and the target fails if any one did.
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "all checks passed"
+
+checks-fail:
+	@failed=""; \
+	for check in $(CHECK_TARGETS:%=%-fails); do $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks passed or could not judge a bad input:$$failed"; exit 1; fi; \
+	echo "every check failed its bad input"
+
+# Clock insertion delay and skew, and the clock report, one corner a session
+define clock_arrivals
+	@rm -f $(CLOCK_OUT)/arrivals_$(1).csv
+	CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(2) CLOCK_SDC=$(CLOCK_SDC) \
+	CLOCK_CSV=$(CLOCK_OUT)/arrivals_$(1).csv FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit -threads 8 -log $(CLOCK_OUT)/arrivals_$(1).log scripts/clock_arrivals.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CLOCK_OUT)/arrivals_$(1).log; echo "FAIL clock insertion and skew: could not be judged, the $(1) session stopped"; exit 1; }
+	@tail -1 $(CLOCK_OUT)/arrivals_$(1).log
+endef
+
+check-clock:
+	@mkdir -p $(CLOCK_OUT)
+	$(call clock_arrivals,slow,$(CLOCK_SPEF_SLOW))
+	$(call clock_arrivals,fast,$(CLOCK_SPEF_FAST))
+	$(PYTHON) scripts/check_clock.py --def $(CLOCK_DEF) --platform $(PLATFORM_DIR) \
+	  --slow $(CLOCK_OUT)/arrivals_slow.csv --fast $(CLOCK_OUT)/arrivals_fast.csv \
+	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) --report $(CLOCK_OUT)
+
+check-hold-buffers:
+	$(PYTHON) scripts/check_hold_buffers.py --def $(HOLD_DEF) --platform $(PLATFORM_DIR) \
+	  --names $(foreach name,$(HOLD_NAMES),'$(name)') --masters $(foreach name,$(HOLD_MASTERS),'$(name)') \
+	  --limit-pct $(HOLD_AREA_PCT)
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py --def $(VT_DEF) --platform $(PLATFORM_DIR) --limit-pct $(SLVT_PCT)
+
+check-utilization:
+	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF) --platform $(PLATFORM_DIR) \
+	  --target-pct $(START_UTILIZATION_PCT) --tolerance-pct $(START_UTILIZATION_TOLERANCE)
+
+# Runs a bench in its folder and takes its verdict only from a PASS line and a clean exit.
+define run_bench
+	@cd $(1) && $(call $(3),files.f,$(2)) > sim.log 2>&1; status=$$?; \
+	grep -h "^chain\|^PASS\|^FAIL" sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS" sim.log; then \
+	  grep -q "^FAIL" sim.log || { tail -5 sim.log; echo "FAIL $(4): could not be judged, no verdict in $(1)/sim.log"; }; \
+	  exit 1; \
+	fi
+endef
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --platform $(PLATFORM_DIR) \
+	  --models $(MACRO_MODELS) --bench scripts/scan_shift_tb.sv --out $(SCAN_OUT)
+	$(call run_bench,$(SCAN_OUT),scan_shift_tb,simulate_netlist,scan shift)
+
+check-xprop:
+	@mkdir -p $(XPROP_OUT)
+	@test -n "$(SYNTH_FILES)" || { echo "FAIL xprop: could not be judged, design.json lists no sources"; exit 1; }
+	@printf '%s\n' $(abspath $(patsubst rtl/%,$(XPROP_RTL)/%,$(SYNTH_FILES)) $(RTL_MODELS) scripts/xprop_tb.sv) \
+	  > $(XPROP_OUT)/files.f
+	$(call run_bench,$(XPROP_OUT),xprop_tb,simulate,xprop)
+
+# Each check on a copy of its input with one known fault. The target passes only where the check fails by its
+# own verdict, not because it could not read the input.
+define expect_fail
+	@mkdir -p $(BAD)
+	@$(PYTHON) tests/cases/checks/bad_inputs.py $(2) $(3) $(4)
+	@if $(CHECK_MAKE) $(1) $(5) > $(BAD)/$(1).log 2>&1; then \
+	  cat $(BAD)/$(1).log; echo "FAIL $(1) passed a bad input"; exit 1; fi
+	@if grep -q "^FAIL[^:]*: could not be judged" $(BAD)/$(1).log || ! grep -q "^FAIL" $(BAD)/$(1).log; then \
+	  cat $(BAD)/$(1).log; echo "FAIL $(1) did not judge its bad input"; exit 1; fi
+	@grep -h "^FAIL" $(BAD)/$(1).log | cut -c1-300; echo "PASS $(1) failed its bad input, as it must"
+endef
+
+# The bad layout gains nets that the SPEF does not hold, so its parasitics are estimated.
+check-clock-fails:
+	$(call expect_fail,check-clock,clock,$(CLOCK_DEF),$(BAD)/clock.def,CLOCK_DEF=$(BAD)/clock.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_OUT=$(BAD)/clock)
+
+check-hold-buffers-fails:
+	$(call expect_fail,check-hold-buffers,hold,$(HOLD_DEF),$(BAD)/hold.def,HOLD_DEF=$(BAD)/hold.def)
+
+check-vt-fails:
+	$(call expect_fail,check-vt,vt,$(VT_DEF),$(BAD)/vt.def,VT_DEF=$(BAD)/vt.def)
+
+check-utilization-fails:
+	$(call expect_fail,check-utilization,utilization,$(START_DEF),$(BAD)/start.def,START_DEF=$(BAD)/start.def)
+
+check-scan-shift-fails:
+	$(call expect_fail,check-scan-shift,scan,$(SCAN_NETLIST),$(BAD)/scan.v,SCAN_NETLIST=$(BAD)/scan.v SCAN_OUT=$(BAD)/scan)
+
+check-xprop-fails:
+	$(call expect_fail,check-xprop,xprop,$(XPROP_RTL),$(BAD)/rtl,XPROP_RTL=$(BAD)/rtl XPROP_OUT=$(BAD)/xprop)

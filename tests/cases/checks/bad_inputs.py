@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Copies of a layout, netlist or RTL with one known fault each, for the project's own checks to fail on."""
+import argparse
+import os
+import re
+import shutil
+import sys
+
+
+def replace_once(text, pattern, replacement, what, flags=re.M):
+    result, count = re.subn(pattern, replacement, text, count=1, flags=flags)
+    if count != 1:
+        sys.exit(f"bad_inputs: {what} not found")
+    return result
+
+
+def add_components(text, lines):
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = replace_once(text, r"^COMPONENTS \d+ ;", f"COMPONENTS {count + len(lines)} ;", "COMPONENTS")
+    return replace_once(text, r"^END COMPONENTS", "\n".join(lines) + "\nEND COMPONENTS", "END COMPONENTS")
+
+
+def clock(source, target):
+    """Eight delay cells put in series before the clock pin of the first body macro."""
+    text = open(source).read()
+    macro = re.search(r"^\s+- (\S+) fakeram_32x46 \+ \w+ \( (\d+) (\d+) \)", text, re.M)
+    name, x, y = macro.group(1), macro.group(2), macro.group(3)
+    pin = f"( {name} clk )"
+    match = re.search(r"^\s+- (\S+)((?:(?!;).)*?)" + re.escape(pin), text, re.M | re.S)
+    if not match:
+        sys.exit(f"bad_inputs: no net reaches {name} clk")
+    text = text[:match.start()] + text[match.start():match.end()].replace(pin, "( delay_0 A )") + text[match.end():]
+    stages = 8
+    text = add_components(text, [f"    - delay_{i} HB4xp67_ASAP7_75t_R + PLACED ( {x} {y} ) N ;" for i in range(stages)])
+    nets = [f"    - delay_net_{i} ( delay_{i} Y ) ( delay_{i + 1} A ) + USE CLOCK ;" for i in range(stages - 1)]
+    nets.append(f"    - delay_net_{stages - 1} ( delay_{stages - 1} Y ) {pin} + USE CLOCK ;")
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = replace_once(text, r"^NETS \d+ ;", f"NETS {count + stages} ;", "NETS")
+    text = replace_once(text, r"^END NETS", "\n".join(nets) + "\nEND NETS", "END NETS")
+    open(target, "w").write(text)
+    return f"{stages} delay cells before {name} clk"
+
+
+def hold(source, target):
+    """Hold buffers added, one for every five cells."""
+    text = open(source).read()
+    cells = len(re.findall(r"^\s+- \S+ \S+_ASAP7_75t_\w+ ", text, re.M))
+    lines = [f"    - hold{900000 + i} BUFx4_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for i in range(cells // 5)]
+    open(target, "w").write(add_components(text, lines))
+    return f"{len(lines)} BUFx4 cells named hold*"
+
+
+def vt(source, target):
+    """Two of every five logic cells turned to their SLVT twin."""
+    text = open(source).read()
+    index = 0
+
+    def swap(match):
+        nonlocal index
+        index += 1
+        return match.group(1) + ("SL" if index % 5 < 2 else match.group(2))
+    text = re.sub(r"^(\s+- \S+ (?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_)(R|L)\b", swap, text, flags=re.M)
+    open(target, "w").write(text)
+    return f"two of every five of {index} RVT and LVT cells made SLVT"
+
+
+def utilization(source, target):
+    """The top twentieth of the rows taken away, so the same cells fill a smaller core."""
+    text = open(source).read()
+    heights = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    top = set(heights[-len(heights) // 20:])
+    text = re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", lambda m: "" if int(m.group(1)) in top else m.group(0),
+                  text, flags=re.M)
+    open(target, "w").write(text)
+    return f"{len(top)} of {len(heights)} rows removed"
+
+
+def scan(source, target):
+    """The scan enable of one flop tied low, so the chain through it captures its D input."""
+    text = open(source).read()
+    match = re.search(r"^\s*SDFHx\d_ASAP7_75t_\w+\s+(\\\S+|\S+)\s*\(.*?\.SE\(([^)]*)\)", text, re.M | re.S)
+    if not match:
+        sys.exit("bad_inputs: no scan flop found")
+    text = text[:match.start(2)] + "1'b0" + text[match.end(2):]
+    open(target, "w").write(text)
+    return f"SE of {match.group(1)} tied low"
+
+
+def xprop(source, target):
+    """An RTL copy in which dq_valid keeps its value through reset."""
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = os.path.join(target, "tekoa_output_stage.sv")
+    text = open(path).read()
+    text = replace_once(text, r"^(\s+if \(rst\) begin\n)\s+dq_valid <= 1'b0;\n", r"\1", "the reset of dq_valid")
+    open(path, "w").write(text)
+    return "reset of dq_valid removed"
+
+
+def main():
+    faults = {"clock": clock, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(faults))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    os.makedirs(os.path.dirname(os.path.abspath(args.target)), exist_ok=True)
+    print(f"bad input {args.target}: {faults[args.fault](args.source, args.target)}")
+
+
+if __name__ == "__main__":
+    main()
