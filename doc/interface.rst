@@ -156,7 +156,8 @@ to ``pd_pc``. With 16 lanes, lane *j* carries slot *j* unchanged and
 lanes 0 upwards in slot order, each lane's offset being its slot number; when
 more than ``LANES`` slots are valid, the rest go out in a second bundle with
 the same ``dq_pc`` in the next cycle, and ``pd_ready`` is low for that cycle.
-An accepted bundle with no valid slot sends nothing. Pass-through lanes have
+An accepted bundle with no valid slot sends nothing and is ignored, as if it
+had not been offered. Pass-through lanes have
 ``dq_lane_iter`` = 0.
 
 The time from acceptance to the port is fixed by the pipeline, at most eight
@@ -168,7 +169,7 @@ reset.
 Loops
 ~~~~~
 
-A *loop branch* is the first slot of a pass-through bundle with bits 32
+A *loop branch* is the first slot, in slot order, of a pass-through bundle with bits 32
 (valid), 33 (branch), 34 (conditional), 35 (backward), 36 (short) and 43
 (predicted taken) all set. Its PC is *B*, its body length is *L* = *d* + 1,
 and the loop starts at *S* = *B* - 4 *d*. An iteration is the run of *L*
@@ -188,8 +189,9 @@ valid instruction outside *S* to *B*) ends the count.
 Capture
 ~~~~~~~
 
-The iteration after a sighting of *B* is captured into a free loop slot of the
-body store while it passes through (it still goes to the decode queue as
+The iteration after a sighting of *B* with a usable prediction, for a loop that
+is not resident, is captured into a free loop slot of the body store while it
+passes through (``REPLAY_EN`` is not needed for a capture) (it still goes to the decode queue as
 usual). Body instruction *i* (at PC *S* + 4 *i*) is written to bank *i* mod 16,
 row *i* div 16 of the slot, in both copies. A capture is abandoned, and its
 slot left invalid, when the iteration is not straight-line: a bundle that is
@@ -263,7 +265,8 @@ Squash and retire
   drops the lanes of *T* after the branch. The next bundle that the block
   sends has tag *T* + 1. The block leaves replay, and ``pd_ready`` is high
   again at most 7 cycles after the squash cycle. If *T* was a replay bundle,
-  lookups of that loop's branch are blocked (see Training).
+  lookups of that loop's branch are blocked (see Training). The iteration
+  count *k* ends.
 
 After the squash cycle no discarded bundle appears on the ``dq_`` ports and no
 ``pd_redirect_valid`` pulse from before the squash appears. The bundle on the
@@ -285,7 +288,11 @@ predictor:
 
 * same trip count as the entry: confidence rises by one, saturating at 7;
 * different trip count, or no entry: the entry takes the new trip count with
-  confidence 0, replacing an invalid way or else the way with the largest age.
+  confidence 0, replacing the lowest-numbered invalid way or else the way
+  with the largest age (the lowest-numbered one on a tie).
+
+Every trainer write sets the written entry's age to 0, and each valid way of
+the set that was younger ages by one (an invalid way counts as age 3).
 
 A trip count of 4,095 or more is stored as 4,095, which is never usable. With
 ``TRAIN_EN`` clear, records are ignored. The trainer holds one update; an
@@ -322,7 +329,10 @@ Address     Name                Access  Reset    Contents
 0x028       ``TRAINED``         RO      0        Predictor entries written by the trainer
 ==========  ==================  ======  =======  =============================================
 
-Unused bits read 0 and are ignored on writes. An access to any other address,
+``BUNDLES``, ``REPLAY_BUNDLES`` and ``EXITS`` count every bundle sent,
+resent bundles included. ``LOOPS`` counts replays started from pass-through,
+not restarts after a squash. A squash that abandons a capture counts in
+``ABANDONED``. Unused bits read 0 and are ignored on writes. An access to any other address,
 a write to a read-only register and a read of ``COUNT_CLEAR`` end with
 ``apb_pslverr`` and change nothing. Counters wrap at 2^32.
 
@@ -365,8 +375,8 @@ Core reset alone
   before it completes.
 
 APB reset alone
-  While ``apb_presetn`` is low, no APB transfer completes (``apb_pready`` is
-  low), and the core runs with ``CTRL`` = 0 and ``CONF_THRESHOLD`` = 1, so any
+  From the third ``apb_pclk`` edge after ``apb_presetn`` falls until it
+  rises, no APB transfer completes (``apb_pready`` is low), and the core runs with ``CTRL`` = 0 and ``CONF_THRESHOLD`` = 1, so any
   replay ends at the next bundle boundary with a redirect to the next
   instruction. The APB registers return to their reset values; the core's
   counters keep counting. After the reset the APB side sends its configuration
@@ -382,8 +392,8 @@ Case                                               Outcome
 =================================================  =================================================
 Squash and retire in one cycle                     Both act. The retired bundles are older than the
                                                    squashed one.
-Squash during capture                              The capture is abandoned and its slot left
-                                                   invalid. A clear squash restores *k* as above.
+Squash during capture                              Any squash abandons the capture and leaves its
+                                                   slot invalid. A clear squash restores *k* as above.
 Squash on the final replay bundle                  Clear: it is resent from the store, with the exit
                                                    redirect again. Redirecting: no exit redirect,
                                                    and lookups of *B* are blocked.
