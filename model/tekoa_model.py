@@ -473,6 +473,8 @@ class TekoaModel:
             return False
         slots = [slot & SLOT_MASK for slot in slots]
         valid = [i for i in range(SLOTS) if slot_valid(slots[i])]
+        if not valid:
+            return True
         branch_slot = next((i for i in valid if is_loop_branch(slots[i])), None)
 
         if self._capture is not None:

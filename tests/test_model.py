@@ -483,6 +483,12 @@ class CaptureTest(unittest.TestCase):
         model.offer_bundle(block, slots)
         self.check_abandoned(model)
 
+    def test_empty_bundle_keeps_capture(self):
+        model, program, branch = self.start_capture()
+        model.offer_bundle(0x9000, [0] * 16)
+        self.assertTrue(model.capturing)
+        self.assertEqual(read(model, ABANDONED), 0)
+
     def test_abandoned_loop_captures_again(self):
         model, program, branch = self.start_capture()
         model.offer_bundle(0x9000, [plain(0x9000)] + [0] * 15)
