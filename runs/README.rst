@@ -1,18 +1,21 @@
 Runs
 ====
 
-The table has one row per flow run. WNS, TNS and hold are the worst setup
-slack, the total negative slack and the worst hold slack in ps. Overflow is the
-global route's overflow, DRC count the router's violations, and area the cell
-area in um2. No run has been made yet.
+One row per flow run. WNS, TNS and hold are the worst setup slack, the total
+negative slack and the worst hold slack in ps, at the slow corner unless the
+record says otherwise. Overflow is the global route's overflow in tracks, DRC
+count the router's violations, and area the standard-cell area in um2.
 
-A run that decided something, failed ones included, also has a record in this
+A run that decided something, failed ones included, has a record in this
 folder, named in the last column. The record holds the failing paths or the
 sign-off report's lines, the diagnosis, the fix that followed, and the figures
 before and after.
 
-+-----+------+---------------+-----+-----+------+----------+-----------+------+--------+
-| Run | Date | Stage reached | WNS | TNS | Hold | Overflow | DRC count | Area | Record |
-+=====+======+===============+=====+=====+======+==========+===========+======+========+
-|     |      |               |     |     |      |          |           |      |        |
-+-----+------+---------------+-----+-----+------+----------+-----------+------+--------+
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| Run     | Commit  | Stage reached    | WNS    | TNS | Hold | Overflow | DRC count | Area  | Record                 |
++=========+=========+==================+========+=====+======+==========+===========+=======+========================+
+| synth-1 | e7a6492 | synthesis        | --     | --  | --   | --       | --        | 7,550 | first_synthesis.rst    |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| place-1 | 6ac8aa3 | detailed place   | +31.9  | 0   | -6.8 | 0 (GR    | --        | 8,929 | first_placement.rst    |
+|         |         | (ideal clocks)   |        |     |      | trial)   |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
