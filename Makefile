@@ -22,7 +22,8 @@ STAMP := $(PYTHON) flow/stamp.py
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 SETTINGS := flow/settings.tcl flow/flowlib.py PLATFORM_DIR=$(PLATFORM_DIR) "PNR=$(PNR) $(PNR_VERSION)"
 
-.PHONY: floorplan grid place ir-estimate picture check-floorplan check-floorplan-fails FORCE
+.PHONY: floorplan grid place cts route final gds picture-routed ir-estimate picture check-floorplan \
+	check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -30,6 +31,11 @@ FORCE:
 floorplan: $(FLOW)/1_floorplan.odb
 grid: $(FLOW)/2_grid.odb
 place: $(FLOW)/3_place.odb
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
+picture-routed: doc/layout_routed.png
 
 # Runs one stage of the router, with its log and wall time in $(FLOW)/logs.
 define run_stage
@@ -71,9 +77,54 @@ $(FLOW)/3_place.digest: $(FLOW)/2_grid.digest FORCE
 $(FLOW)/3_place.odb: $(FLOW)/3_place.digest $(FLOW)/2_grid.odb
 	$(call run_stage,3_place)
 
+# Clock tree, SRAM clock tuning, and setup and hold repair
+$(FLOW)/4_cts.digest: $(FLOW)/3_place.digest FORCE
+	@$(STAMP) $@ $< flow/4_cts.tcl
+
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.digest $(FLOW)/3_place.odb
+	$(call run_stage,4_cts)
+
+# Global route and repair on it, which stops short of a route that misses by far
+$(FLOW)/5_1_global_route.digest: $(FLOW)/4_cts.digest FORCE
+	@$(STAMP) $@ $< flow/5_1_global_route.tcl
+
+$(FLOW)/5_1_global_route.odb: $(FLOW)/5_1_global_route.digest $(FLOW)/4_cts.odb
+	$(call run_stage,5_1_global_route)
+
+# Detailed route and fill
+$(FLOW)/5_route.digest: $(FLOW)/5_1_global_route.digest FORCE
+	@$(STAMP) $@ $< flow/5_route.tcl
+
+$(FLOW)/5_route.odb: $(FLOW)/5_route.digest $(FLOW)/5_1_global_route.odb
+	$(call run_stage,5_route)
+
+# ECO round on the routed design for what extraction still shows
+$(FLOW)/6_1_eco.digest: $(FLOW)/5_route.digest FORCE
+	@$(STAMP) $@ $< flow/6_1_eco.tcl
+
+$(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.digest $(FLOW)/5_route.odb
+	$(call run_stage,6_1_eco)
+
+# Final database, netlist, parasitics and sign-off corner reports
+$(FLOW)/6_final.digest: $(FLOW)/6_1_eco.digest FORCE
+	@$(STAMP) $@ $< flow/6_final.tcl
+
+$(FLOW)/6_final.odb: $(FLOW)/6_final.digest $(FLOW)/6_1_eco.odb
+	$(call run_stage,6_final)
+
 $(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
 $(FLOW)/2_grid.def: $(FLOW)/2_grid.odb
 $(FLOW)/3_place.def: $(FLOW)/3_place.odb
+$(FLOW)/4_cts.def: $(FLOW)/4_cts.odb
+$(FLOW)/5_route.def: $(FLOW)/5_route.odb
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.slow.spef $(FLOW)/6_final.fast.spef: $(FLOW)/6_final.odb
+
+# GDS: the cells' layouts merged into the routed DEF
+KLAYOUT ?= klayout
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds_merge.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd allow_empty='fakeram.*' \
+	  -r flow/gds_merge.py > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+	@tail -3 $(FLOW)/logs/gds.log
 
 # Static IR drop of the placed design, with the specification's macro power
 ir-estimate: $(FLOW)/3_place.odb
@@ -88,6 +139,12 @@ doc/layout_placed.png: $(FLOW)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$(FLOW)/layout_placed_large.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads 8 -log $(FLOW)/logs/picture.log flow/picture.tcl > /dev/null
 	$(CONVERT) $(FLOW)/layout_placed_large.png -resize 700x -colors 64 $@
+
+doc/layout_routed.png: $(FLOW)/6_final.def flow/picture.tcl
+	@mkdir -p doc
+	PICTURE_DEF=$< PICTURE=$(FLOW)/layout_routed_large.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -threads 8 -log $(FLOW)/logs/picture_routed.log flow/picture.tcl > /dev/null
+	$(CONVERT) $(FLOW)/layout_routed_large.png -resize 700x -colors 64 $@
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -110,3 +167,5 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	  grep -q "^FAIL $$check:" $(FLOW)/bad/check.log || { echo "check_floorplan missed: $$check"; exit 1; }; \
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
+
+-include checks.mk ci.mk

@@ -81,3 +81,128 @@ proc set_layer_values {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
+
+# Corners: setup at SS, hold at FF. The SRAM views are typical only, so the same view
+# serves both corners, with the derate from the constraints.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lef [concat [list $::tech_lef] $::cell_lefs] { read_lef $lef }
+  foreach master $::macro_masters { read_lef $::platform/lef/$master.lef }
+  foreach corner {slow fast} libs [list $::slow_libs $::fast_libs] {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+    foreach master $::macro_masters { read_liberty -corner $corner $::platform/lib/NLDM/$master.lib }
+  }
+}
+
+# Clock tree
+set clock_trunk_layers M5-M7
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 15
+set macro_clock_pin clk
+set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_clock_early 20
+
+# Timing repair after the tree
+set setup_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
+set hold_prefix hold_
+set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+
+# Cells that hold repair added since the names in before were taken are renamed
+# hold_STAGE_N. The router names its own hold buffers holdN, which setup repair can
+# also add when it wins back hold, so those are counted too.
+proc name_hold_cells {before stage} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {![string match HB* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    $inst rename "${::hold_prefix}${stage}_[incr count]"
+  }
+  puts "hold cells added in $stage: $count"
+}
+
+# Cell counts: hold cells against the standard-cell area, and the SLVT share of cells
+proc report_cell_mix {} {
+  set cells 0
+  set area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set area [expr {$area + $size}]
+    if {[string match ${::hold_prefix}* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $size}]
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  puts [format "cells %d, area %.1f um2; hold cells %d, %.1f um2 (%.2f%%); SLVT %d (%.1f%%)" \
+    $cells $area $hold_count $hold_area [expr {100 * $hold_area / $area}] $slvt [expr {100.0 * $slvt / $cells}]]
+}
+
+# Clock arrival at the register and SRAM clock pins, midway between early and late,
+# by corner. The ICG clock pins are left out, which the stock skew reports count.
+proc report_clock_spread {} {
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner {slow fast} {
+    set flops {}
+    set macros {}
+    dict for {pin time} [dict get $sinks $corner] {
+      if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+        lappend macros $time
+      } else {
+        lappend flops $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    puts [format "clk at %s: flops %.1f to %.1f ps, mean %.1f ps, SRAMs %.1f to %.1f ps" $corner \
+      [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $mean \
+      [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+  }
+}
+
+# Timing of a stage: setup at SS, hold at FF, with the clock tree
+proc report_stage_timing {stem} {
+  with_output_to_variable text {
+    puts [format "setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (fast); hold at slow %.1f ps" \
+      [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+      [worst_slack -min -scene fast] [total_negative_slack -min -scene fast] [worst_slack -min -scene slow]]
+    report_cell_mix
+    report_design_area
+    report_clock_spread
+    report_clock_latency
+    report_clock_skew -scenes slow
+    report_clock_skew -hold -scenes fast
+    report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format end
+    report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format end
+    report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set out [open $stem.rpt w]
+  puts $out $text
+  close $out
+  puts [lindex [split $text "\n"] 0]
+  puts [lindex [split $text "\n"] 1]
+}
+
+# Routing
+# The body array's channels are the tightest place: lower layers keep a reserve there
+# for pin access, so that detailed routing can fill what global routing plans.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_setup_margin 5
+set route_slack_limit 30
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+# Hold repair on the routes keeps a smaller margin: at 10 ps it padded some 2,800 ends
+# that already met, and the hold cells came to 6.6% of cell area.
+set route_hold_margin 4
+set route_time_limit 3600
