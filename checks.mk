@@ -37,8 +37,8 @@ CLOCK_OUT ?= $(CHECKS)/clock
 SCAN_OUT ?= $(CHECKS)/scan
 XPROP_OUT ?= $(CHECKS)/xprop
 
-# Hold repair names its buffers hold1, hold2 and so on; delay cells count wherever they stand.
-HOLD_NAMES ?= hold[0-9]*
+# Hold repair names its cells hold_STAGE_N (flow/settings.tcl, name_hold_cells); delay cells count wherever they stand.
+HOLD_NAMES ?= hold_*
 HOLD_MASTERS ?= HB[0-9]*
 
 MACRO_MODELS := tb/models/fakeram_32x46.v tb/models/fakeram7_256x34.v
