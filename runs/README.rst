@@ -19,3 +19,6 @@ before and after.
 | place-1 | 6ac8aa3 | detailed place   | +31.9  | 0   | -6.8 | 0 (GR    | --        | 8,929 | first_placement.rst    |
 |         |         | (ideal clocks)   |        |     |      | trial)   |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 0709d0e | routed, whole    | +57.6  | 0   | -3.7 | 0        | 0         | 9,806 | signoff_run1.rst,      |
+| 1       |         | sign-off         |        |     | (FF) |          |           |       | checks_run1.rst        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
