@@ -51,7 +51,30 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "tekoa_lb_tb",
+  "files": [
+   "tb/tekoa_lb_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [],
+  "seconds": 4,
+  "plusargs": [
+   "+test=passthrough +seed=1",
+   "+test=capture +seed=2",
+   "+test=exit +seed=3",
+   "+test=resident +seed=4",
+   "+test=squash_replay +seed=5",
+   "+test=squash_pass +seed=6",
+   "+test=reset_core +seed=7",
+   "+test=reset_apb +seed=8",
+   "+test=reset_both +seed=9",
+   "+test=registers +seed=10",
+   "+test=workload +seed=11"
+  ]
+ },
  "spec": "doc/interface.rst",
  "model": "model/tekoa_model.py",
  "macros": [

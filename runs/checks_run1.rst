@@ -6,10 +6,10 @@ routed layout that signoff-1 judged (commit 0709d0e), with the flow's
 extracted parasitics. Every check passed::
 
   PASS clock insertion and skew: 13325 flops and 36 macros; latest insertion/spread in ps: apb_pclk slow 202/9, clk slow 329/38, apb_pclk fast 121/13, clk fast 206/37
-  PASS hold buffers: 8634 cells (8634 named hold_*, 0 more of HB[0-9]*), 550.9 um2, 5.62% of 9806.3 um2 of standard cells, limit under 7%, in build/flow/6_final.def
-  PASS SLVT share: 2943 SLVT cells of 60927, 4.83% (limit 32%), 9.7% LVT, in build/flow/6_final.def
-  PASS utilization: 61.98% at the start (build/flow/2_grid.def), target 62% within 0.5 point; 68.48% final (build/flow/6_final.def)
-  PASS scan chains traced: 17 chains of 83 to 828 flops, 13325 in all, traced in build/flow/6_final.v
+  PASS hold buffers: 8634 cells (8634 named hold_*, 0 more of HB[0-9]*), 550.9 um2, 5.62% of 9806.3 um2 of standard cells, limit under 7%, in build/lead/final1/6_final.def
+  PASS SLVT share: 2943 SLVT cells of 60927, 4.83% (limit 32%), 9.7% LVT, in build/lead/final1/6_final.def
+  PASS utilization: 61.98% at the start (build/lead/final1/2_grid.def), target 62% within 0.5 point; 68.48% final (build/lead/final1/6_final.def)
+  PASS scan chains traced: 17 chains of 83 to 828 flops, 13325 in all, traced in build/lead/final1/6_final.v
   PASS scan shift: 17 chains, 13325 flops, each loaded and unloaded with its own pattern in 1664 cycles
   PASS xprop: 1913 samples of pd_ready, pd_redirect_valid, dq_valid, apb_pready and apb_pslverr, none unknown, from 40 ns of reset on
   all checks passed
