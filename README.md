@@ -10,10 +10,13 @@ On the last counted iteration the back branch is sent as not taken and fetch
 is redirected to the exit. The block is one flat level, `tekoa_lb`, in ASAP7
 at 1.1 GHz, with 36 kit SRAM macros.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The block is **not signed off**. The layout has been placed; the clock tree,
-routing and a whole sign-off run are the next work (see Status).
+The block is **not signed off**. The first whole sign-off run (signoff-1, on
+the layout of commit 0709d0e) ended SIGNOFF FAIL with 17 checks passed,
+among them LVS, DRC, routing, equivalence, crossings and clocks; the misses
+are listed in `runs/signoff_run1.rst` and `signoff/pending`. The block is one
+flat level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
@@ -21,17 +24,19 @@ Figures come from the runs named in the last column (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 909 ps, WNS >= 0 | +31.9 ps, ideal clocks, placed | place-1 (6ac8aa3) |
-| Hold at FF | WNS >= 0 | not measured yet (no clock tree) | |
-| Insertion delay | <= 380 ps | not measured yet | |
-| Clock skew | <= 60 ps at SS | not measured yet | |
-| Hold buffers | < 7% of cell area | 0% (no hold repair yet) | place-1 |
-| SLVT cells | <= 32% | 4.0% | place-1 |
-| Starting utilization | 62% | 62.0% | place-1 |
+| Setup at SS, 909 ps | WNS >= 0 | +57.6 ps | signoff-1 (0709d0e) |
+| Hold at FF | WNS >= 0 | -3.7 ps, 4 endpoints (miss) | signoff-1 |
+| Insertion delay | <= 380 ps | 329 ps at SS, 206 ps at FF | checks-1 |
+| Clock skew | <= 60 ps at SS | 38 ps at SS, 37 ps at FF | checks-1 |
+| Hold buffers | < 7% of cell area | 5.62% | checks-1 |
+| SLVT cells | <= 32% | 4.83% | checks-1 |
+| Starting utilization | 62% | 61.98% (68.5% final) | checks-1 |
 | Aspect ratio | 1.6:1 | 177.82 x 111.24 um core | place-1 |
-| Static IR drop | <= 3% per rail | 1.07% (router's estimate, placed) | place-1 |
-| Replay throughput | 1.0 bundle per cycle | not measured yet (bench) | |
-| Squash to corrected bundle | <= 7 cycles | not measured yet (bench) | |
+| Router and DRC | 0 | 0 router violations, DRC pass | signoff-1 |
+| Slew, capacitance | Liberty | 357 scan-enable pins over slew at SS (miss) | signoff-1 |
+| Static IR drop | <= 3% per rail | not judged: needs the workload to pass | signoff-1 |
+| Replay throughput | 1.0 bundle per cycle | not judged: workload run fails | signoff-1 |
+| Squash to corrected bundle | <= 7 cycles | squash_replay and squash_pass runs pass | signoff-1 |
 | Cells | about 80,000 planned | 45,780 at LANES = 16 | synth-1 (e7a6492) |
 
 ## Layout of the repository
@@ -70,11 +75,15 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 ## Status
 
-Closed so far: specification and review table, reference model, RTL of all
-six units at full size, constraints, synthesis, and the flow through
-placement with scan chains stitched.
+Closed: specification, review table, reference model, RTL of all six units at
+full size, constraints for both modes, synthesis, and the flow through
+floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS.
 
-Open, each listed in `signoff/pending` where it is a sign-off item:
+Open, each listed in `signoff/pending` or in `runs/signoff_run1.rst`:
 
-- The testbench has not yet passed on the RTL.
-- Clock tree, routing, GDS and the whole sign-off run.
+- Eight bench runs fail on the RTL, and gate simulation fails every run with
+  an early `apb_pslverr`; so coverage, mutants, power, IR drop and the
+  throughput goal are not judged yet.
+- Hold misses by 3.7 ps on 4 endpoints at FF; 357 scan-enable pins are over
+  the slew limit; four ports have no input buffer.
+- `make signoff` and the RTL freeze are not done.
