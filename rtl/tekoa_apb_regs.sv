@@ -1,7 +1,8 @@
 // APB half of the register file
 //
 // CTRL and CONF_THRESHOLD live here and are copied to the core over a toggle
-// handshake; a write completes when the core has taken the new value. Counter
+// handshake; a write completes when the core has taken the new value. Reads
+// of the registers held here complete in the first access cycle. Counter
 // reads and COUNT_CLEAR go to the core over a second handshake, and a read
 // returns the snapshot that the core loaded for it. An access that needs the
 // core ends with an error if the core's reset is seen at any time from its
@@ -52,7 +53,6 @@ module tekoa_apb_regs (
 
   // Port registers
   logic       psel_q;
-  logic       penable_q;
   logic       pwrite_q;
   logic [9:0] word_q;
   logic [2:0] pwdata_q;
@@ -60,7 +60,6 @@ module tekoa_apb_regs (
 
   always_ff @(posedge apb_pclk) begin
     psel_q <= apb_psel;
-    penable_q <= apb_penable;
   end
 
   tekoa_clock_gate u_port_gate (
@@ -76,14 +75,14 @@ module tekoa_apb_regs (
     pwdata_q <= apb_pwdata[2:0];
   end
 
-  // Address bits 1:0 and data bits 31:3 are ignored.
+  // Address bits 1:0 and data bits 31:3 are ignored. An access starts with
+  // psel alone, because the cycle after each transfer is skipped.
   logic unused_port_bits;
-  assign unused_port_bits = ^{apb_paddr[1:0], apb_pwdata[31:3]};
+  assign unused_port_bits = ^{apb_penable, apb_paddr[1:0], apb_pwdata[31:3]};
 
   // Crossings from the core
   logic       rst_n_seen;
   logic       core_reset_seen;
-  logic       core_reset_seen_q;
   logic [1:0] ack_sync;
 
   tekoa_sync u_sync_core_reset (
@@ -101,10 +100,6 @@ module tekoa_apb_regs (
     .d  ({cmd_ack, cfg_ack}),
     .q  (ack_sync)
   );
-
-  always_ff @(posedge apb_pclk) begin
-    core_reset_seen_q <= core_reset_seen;
-  end
 
   // Decode
   logic       is_ctrl;
@@ -151,21 +146,33 @@ module tekoa_apb_regs (
   assign resend_launch = resend && cfg_free;
   assign busy = resend || cfg_req != ack_sync[0];
 
+  // Registers held here, read with no wait state
+  logic [31:0] local_rdata;
+
+  always_comb begin
+    local_rdata = 32'd0;
+    if (is_ctrl) local_rdata[2:0] = ctrl;
+    if (is_threshold) local_rdata[2:0] = threshold;
+    if (is_status) local_rdata[1:0] = {busy, core_reset_seen};
+  end
+
   // Transfer sequence
+  // In the first cycle after the setup edge the synchronizer shows rst_n as it
+  // was at the edge that began the setup phase. An older copy would flag a
+  // core reset that had ended before the access.
   state_t      state;
   state_t      state_next;
   logic [1:0]  hold_count;
+  logic        fast_read;
   logic        finish;
   logic        finish_error;
   logic        commit;
   logic        load_rdata;
   logic [31:0] rdata_next;
-  logic        overlap_at_start;
-
-  assign overlap_at_start = core_reset_seen || (core_reset_seen_q && !penable_q);
 
   always_comb begin
     state_next = state;
+    fast_read = 1'b0;
     finish = 1'b0;
     finish_error = 1'b0;
     commit = 1'b0;
@@ -178,12 +185,9 @@ module tekoa_apb_regs (
       IDLE: begin
         if (psel_q) begin
           if (local_read) begin
-            finish = 1'b1;
-            load_rdata = 1'b1;
-            if (is_ctrl) rdata_next[2:0] = ctrl;
-            if (is_threshold) rdata_next[2:0] = threshold;
-            if (is_status) rdata_next[1:0] = {busy, core_reset_seen};
-          end else if ((cfg_write || cmd_access) && !overlap_at_start) begin
+            fast_read = 1'b1;
+            state_next = SKIP;
+          end else if ((cfg_write || cmd_access) && !core_reset_seen) begin
             state_next = LAUNCH;
           end else begin
             finish_error = 1'b1;
@@ -240,24 +244,32 @@ module tekoa_apb_regs (
     if (finish || finish_error) state_next = RESPOND;
   end
 
+  logic ready_q;
+
   always_ff @(posedge apb_pclk) begin
     if (apb_rst) begin
       state <= IDLE;
-      apb_pready <= 1'b0;
+      ready_q <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       state <= state_next;
-      apb_pready <= finish || finish_error;
+      ready_q <= finish || finish_error;
       apb_pslverr <= finish_error;
     end
   end
+
+  // apb_rst rises one edge after a registered answer may have been loaded, so
+  // we mask pready with it. No transfer then completes from the third edge of
+  // an APB reset on.
+  assign apb_pready = !apb_rst && (ready_q || fast_read);
 
   always_ff @(posedge apb_pclk) begin
     hold_count <= state == HOLD ? hold_count + 2'd1 : 2'd0;
   end
 
   // Read data
-  logic rdata_clk;
+  logic        rdata_clk;
+  logic [31:0] rdata_q;
 
   tekoa_clock_gate u_rdata_gate (
     .clk      (apb_pclk),
@@ -268,11 +280,13 @@ module tekoa_apb_regs (
 
   always_ff @(posedge rdata_clk) begin
     if (apb_rst) begin
-      apb_prdata <= 32'd0;
+      rdata_q <= 32'd0;
     end else begin
-      apb_prdata <= rdata_next;
+      rdata_q <= rdata_next;
     end
   end
+
+  assign apb_prdata = fast_read ? local_rdata : rdata_q;
 
   // CTRL and CONF_THRESHOLD
   logic config_clk;

@@ -148,6 +148,7 @@ module tekoa_predictor (
   logic        read_valid;
   logic        read_allowed;
   logic [15:0] read_tag;
+  logic [7:0]  read_index;
   logic        read_clk;
 
   always_ff @(posedge clk) begin
@@ -171,12 +172,19 @@ module tekoa_predictor (
 
   always_ff @(posedge read_clk) begin
     read_tag <= lookup_pc[25:10];
+    read_index <= lookup_pc[9:2];
   end
 
   // Lookup, second cycle
+  // The refetch after a redirecting squash can look up the loop branch in the
+  // very cycle of block_set, so we check the block again here. PC[25:2] names
+  // the entry, which is all the predictor can tell apart.
   logic [3:0]  way_usable;
   logic [11:0] hit_trip;
   logic        answer_clk;
+  logic        read_blocked;
+
+  assign read_blocked = blocked && blocked_pc[25:2] == {read_tag, read_index};
 
   always_comb begin
     hit_trip = 12'd0;
@@ -203,7 +211,7 @@ module tekoa_predictor (
       lookup_usable <= 1'b0;
     end else begin
       lookup_done <= read_valid;
-      lookup_usable <= read_valid && read_allowed && |way_usable;
+      lookup_usable <= read_valid && read_allowed && !read_blocked && |way_usable;
     end
   end
 

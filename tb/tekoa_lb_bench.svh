@@ -1460,7 +1460,8 @@
       be_squash_redirect_next = squash_now && drove_squash_redirect;
 
       // training records, with a gap after each exit so the trainer is free for the next one
-      if (record_override || cycle < record_quiet_until) begin
+      if (record_override) begin
+      end else if (cycle < record_quiet_until) begin
         be_branch_valid_next = 1'b0;
       end else if (next_record(record_branch, record_taken, record_last)) begin
         be_branch_valid_next = 1'b1;
