@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 DESIGN := tekoa_lb
-FLOW := build/flow
+FLOW ?= build/flow
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/$(DESIGN).func.sdc
 # The functional constraints source the others beside them.
@@ -32,7 +32,8 @@ floorplan: $(FLOW)/1_floorplan.odb
 grid: $(FLOW)/2_grid.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
-route: $(FLOW)/5_route.odb
+# A routed design is one that the ECO rounds have closed.
+route: $(FLOW)/6_1_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 picture-routed: doc/layout_routed.png
@@ -77,9 +78,9 @@ $(FLOW)/3_place.digest: $(FLOW)/2_grid.digest FORCE
 $(FLOW)/3_place.odb: $(FLOW)/3_place.digest $(FLOW)/2_grid.odb
 	$(call run_stage,3_place)
 
-# Clock tree, SRAM clock tuning, and setup and hold repair
+# Clock tree, SRAM clock tuning, the scan enable tree, setup and hold repair, and input buffers
 $(FLOW)/4_cts.digest: $(FLOW)/3_place.digest FORCE
-	@$(STAMP) $@ $< flow/4_cts.tcl
+	@$(STAMP) $@ $< flow/4_cts.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.digest $(FLOW)/3_place.odb
 	$(call run_stage,4_cts)
@@ -100,7 +101,7 @@ $(FLOW)/5_route.odb: $(FLOW)/5_route.digest $(FLOW)/5_1_global_route.odb
 
 # ECO round on the routed design for what extraction still shows
 $(FLOW)/6_1_eco.digest: $(FLOW)/5_route.digest FORCE
-	@$(STAMP) $@ $< flow/6_1_eco.tcl
+	@$(STAMP) $@ $< flow/6_1_eco.tcl flow/port_buffers.tcl
 
 $(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.digest $(FLOW)/5_route.odb
 	$(call run_stage,6_1_eco)

@@ -11,13 +11,15 @@ ci_comma := ,
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(ci_comma)mutants)
 
 # Last flow target that CI builds, and the placed design that the early sign-off judges
-CI_LAST_STAGE ?= place
+CI_LAST_STAGE ?= route
 CI_EARLY_DEF ?= $(FLOW)/3_place.def
 
-# Routed results. Once the flow routes, CI_ROUTE_CHECK names a command that fails on a router DRC
-# violation or a negative slack that signoff/pending does not list. CI refuses a flow past
-# placement without one.
-CI_ROUTE_CHECK ?=
+# Routed results. CI_ROUTE_CHECK names a command that fails on a router DRC violation, an
+# unrouted net, or a negative slack or missed limit in the flow's timing after the ECO
+# rounds that signoff/pending does not list. CI refuses a flow past placement without one.
+ROUTE_CHECK = $(PYTHON) scripts/ci_route_check.py --design $(DESIGN)
+ROUTE_INPUTS = --drc $(FLOW)/reports/6_1_eco_check.rpt --def $(FLOW)/6_1_eco.def --timing $(FLOW)/reports/6_1_eco.rpt
+CI_ROUTE_CHECK ?= $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending signoff/pending
 CI_UNROUTED_STAGES := floorplan grid place
 
 # Runs one step, failing on its failure, and adds its wall time to the table.
@@ -29,7 +31,7 @@ define ci_step
 	  >> $(CI_DIR)/times.txt
 endef
 
-.PHONY: ci ci-route-check
+.PHONY: ci ci-route-check ci-route-check-fails
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
@@ -37,6 +39,7 @@ ci:
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
 	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)
+	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails)
 	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) --out $(CI_DIR)/early)
 	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
@@ -51,3 +54,27 @@ else ifneq ($(filter $(CI_LAST_STAGE),$(CI_UNROUTED_STAGES)),)
 else
 	@echo "route check: the flow reaches $(CI_LAST_STAGE) but CI_ROUTE_CHECK is empty"; exit 1
 endif
+
+# The route check on faulty copies of the routed design, one fault each. It must fail every
+# one by its own verdict, and name the fault.
+BAD_ROUTE := $(FLOW)/bad_route
+
+define route_check_fails
+	@status=0; $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending $(BAD_ROUTE)/pending $(2) > $(BAD_ROUTE)/$(1).log 2>&1 || status=$$?; \
+	grep -h "^FAIL" $(BAD_ROUTE)/$(1).log | cut -c1-200; \
+	test $$status -eq 1 || { cat $(BAD_ROUTE)/$(1).log; echo "route check ended with $$status on $(1), not 1"; exit 1; }; \
+	grep -q "^FAIL $(3): [^c]" $(BAD_ROUTE)/$(1).log || { cat $(BAD_ROUTE)/$(1).log; echo "route check missed: $(1)"; exit 1; }
+endef
+
+ci-route-check-fails: $(FLOW)/6_1_eco.odb
+	@rm -rf $(BAD_ROUTE) && mkdir -p $(BAD_ROUTE)
+	BAD_ROUTE_DB=$(FLOW)/6_1_eco.odb BAD_ROUTE_DIR=$(BAD_ROUTE) \
+	  $(PNR) -exit -no_init -log $(BAD_ROUTE)/bad_route.log tests/cases/ci_route/bad_route.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BAD_ROUTE)/bad_route.log; exit 1; }
+	$(PYTHON) tests/cases/ci_route/bad_timing.py $(FLOW)/reports/6_1_eco.rpt signoff/pending $(BAD_ROUTE)
+	$(call route_check_fails,drc,--drc $(BAD_ROUTE)/drc.rpt,router drc)
+	$(call route_check_fails,unrouted,--def $(BAD_ROUTE)/unrouted.def,routing)
+	$(call route_check_fails,setup,--timing $(BAD_ROUTE)/setup.rpt,setup/func/SS)
+	$(call route_check_fails,hold,--timing $(BAD_ROUTE)/hold.rpt,hold/func/FF)
+	$(call route_check_fails,limits,--timing $(BAD_ROUTE)/limits.rpt,limits)
+	@echo "the route check failed every faulty copy on its planted fault"

@@ -17,12 +17,7 @@ write_db $flow_dir/3_1_global.odb
 # Scan chains, then repair and legalization
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
-
-# The functional constraints hold the scan enable by case analysis, and repair leaves
-# such nets alone, so the case is lifted while the enable gets its buffer tree.
-unset_case_analysis [get_ports $scan_enable_port]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -42,7 +37,7 @@ report_worst_slack -min >> $reports/3_place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/3_place_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/3_place_timing.rpt
 report_design_area > $reports/3_place_area.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+with_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt }
 
 # Routability: a trial global route, not saved
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose

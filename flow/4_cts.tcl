@@ -134,20 +134,25 @@ estimate_parasitics -placement
 report_clock_spread
 write_db $flow_dir/4_1_tree.odb
 
+# Scan enable tree, on the clock gates' new places
+source flow/scan_enable_tree.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Setup at SS, then hold at both corners. Delay cells are freed for hold alone, and every
 # cell that hold repair adds is named with the hold prefix.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-
-# Shift-mode hold: the scan paths are timed only with the enable at 1, so the shift
-# constraints are read for one more round and the functional ones read back.
-read_sdc $shift_sdc
-repair_timing -hold -hold_margin $hold_margin
-read_sdc $::env(SDC)
+repair_hold_both_modes $hold_margin
+repair_limits_and_hold $hold_margin
 set_dont_use $hold_cells
+source flow/port_buffers.tcl
+buffer_inputs
+
+# Hold cells before the SRAMs' address pins can take what setup those paths had.
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -few_cells
 name_hold_cells $before cts
 
 detailed_placement

@@ -19,19 +19,27 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_1_before_repair
 
-# Repair on the routes, setup first, then hold at both modes
+# Repair on the routes: setup, hold at both modes, the limits, and hold again
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
-read_sdc $shift_sdc
-repair_timing -hold -hold_margin $route_hold_margin
-read_sdc $::env(SDC)
-set_dont_use $hold_cells
+repair_hold_both_modes $route_hold_margin -hold_missed_only
+repair_limits_and_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Routes laid again after legalization can take a delay cell's wire past its slew limit
+# (15 pins, up to 457 ps, in one run), so the limits get one more round on them.
+estimate_parasitics -global_routing
+if {[slew_violations] > 0} {
+  global_route -start_incremental
+  repair_limits_and_hold $route_hold_margin
+  detailed_placement
+  global_route -end_incremental
+}
+set_dont_use $hold_cells
 name_hold_cells $before route
 check_placement -verbose
 global_connect

@@ -13,6 +13,8 @@ file mkdir $reports
 # violations written out rather than running on.
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
+mend_route $reports/5_route_drc.rpt
+
 # Fill
 filler_placement $filler_cells
 global_connect
@@ -22,3 +24,7 @@ write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
 
 detailed_route -check_only -output_drc $reports/5_route_check.rpt
+
+# Timing on the extracted routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage_timing $reports/5_route

@@ -10,30 +10,48 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
+source flow/port_buffers.tcl
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_stage_timing $reports/6_1_before_eco
-set setup [worst_slack -max -scene slow]
-set hold [worst_slack -min -scene fast]
+# ECO rounds, only where extraction still shows a miss, hold under the ECO floor, a
+# missed limit, or an input that meets logic. Hold repair mends those ends alone, up to
+# the ECO margin: left to pad the narrow ones as well, it added 1,800 cells for one end
+# that missed by 2 ps. Cells that stand are locked while the new and resized ones are
+# legalized, and only the nets at changed cells lose their wires before the incremental
+# route. The new wires can take an end back under the floor, which the next round mends.
+set round 0
+while 1 {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set report $reports/[expr {$round == 0 ? "6_1_before_eco" : "6_1_eco_$round"}]
+  report_stage_timing $report
+  set setup [worst_slack -max -scene slow]
+  set hold [worst_slack -min -scene fast]
+  set limits [slew_violations]
+  set inputs [llength [unbuffered_inputs]]
+  if {$setup >= 0 && $hold >= $eco_hold_floor && $limits == 0 && $inputs == 0} {
+    puts "ECO: nothing to mend after $round rounds"
+    break
+  }
+  if {$round == $eco_rounds} {
+    puts "ECO: misses left after $round rounds"
+    break
+  }
+  incr round
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, limits missed %d, inputs without a buffer %d" \
+    $round $setup $hold $limits $inputs]
 
-# ECO round, only where extraction still shows a miss. Hold repair mends missed ends
-# alone: left to pad the narrow ones as well, it added 1,800 cells for one end that
-# missed by 2 ps. Cells that stand are locked while
-# the new and resized ones are legalized, and only the nets at changed cells lose their
-# wires before the incremental route.
-if {$setup < 0 || $hold < 0} {
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -few_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 0 -hold_missed_only
-  read_sdc $shift_sdc
-  repair_timing -hold -hold_margin 0 -hold_missed_only
-  read_sdc $::env(SDC)
+  if {$limits > 0} {
+    repair_design
+  }
+  repair_hold_both_modes $eco_hold_margin -hold_missed_only
   set_dont_use $hold_cells
-  name_hold_cells $masters eco
+  buffer_inputs
+  name_hold_cells $masters eco$round
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -58,15 +76,17 @@ if {$setup < 0 || $hold < 0} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  puts "ECO round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_time_limit $route_time_limit
+  mend_route $reports/6_1_eco_drc.rpt
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-} else {
-  puts "ECO: extraction shows no miss, nothing changed"
 }
 
+# The stage's own timing and router check, which CI reads
+file copy -force $report.rpt $reports/6_1_eco.rpt
 write_db $flow_dir/6_1_eco.odb
 write_def $flow_dir/6_1_eco.def
+detailed_route -check_only -output_drc $reports/6_1_eco_check.rpt

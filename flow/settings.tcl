@@ -60,6 +60,10 @@ set scan_out_port scan_out
 set sync_first_stage_pattern {u_sync.*(stage1|meta)}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_fanout 24
+# Nets above the leaves span much of the die, and their wire, not the pins, sets the slew:
+# at six to a net, a BUFx12f three levels up gave 327 ps on the routes.
+set scan_enable_trunk_fanout 4
+set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # Power grid
 set tap_distance 25
@@ -67,6 +71,8 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.72
+set clock_ports {clk apb_pclk}
+set port_buffer BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
 proc read_libraries {} {
@@ -112,6 +118,31 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set hold_margin 10
 set hold_prefix hold_
 set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+
+set slew_margin 10
+
+# Hold in the functional mode, then in shift: the scan paths are timed only with the
+# enable at 1, so the shift constraints are read for one round and the functional ones
+# read back.
+proc repair_hold_both_modes {margin args} {
+  repair_timing -hold -hold_margin $margin {*}$args
+  read_sdc $::shift_sdc
+  repair_timing -hold -hold_margin $margin {*}$args
+  read_sdc $::env(SDC)
+}
+
+# Hold repair does not check the slew limit, and a weak delay cell on a long wire or an
+# SRAM pin breaks it. The limits are mended while the delay cells are still free, so that
+# a delay cell can be sized up, and the ends that this costs hold are mended again.
+proc repair_limits_and_hold {margin} {
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_design -slew_margin $::slew_margin
+    repair_hold_both_modes $margin -hold_missed_only
+    set missed [slew_violations]
+    puts "limits and hold, round $round: limits missed $missed"
+    if {$missed == 0} break
+  }
+}
 
 # Cells that hold repair added since the names in before were taken are renamed
 # hold_STAGE_N. The router names its own hold buffers holdN, which setup repair can
@@ -170,12 +201,29 @@ proc report_clock_spread {} {
   }
 }
 
+# Both modes hold the scan enable by case analysis, which hides the slew on its tree.
+# Limits are therefore checked with the case lifted, in the mode of the SDC in force.
+proc with_enable_free {script} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set status [catch {uplevel 1 $script} result]
+  set_case_analysis $::scan_enable [get_ports $::scan_enable_port]
+  return -code $status $result
+}
+
+proc slew_violations {} {
+  with_enable_free {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  }
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
 # Timing of a stage: setup at SS, hold at FF, with the clock tree
 proc report_stage_timing {stem} {
+  set limits [slew_violations]
   with_output_to_variable text {
-    puts [format "setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (fast); hold at slow %.1f ps" \
+    puts [format "setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (fast); hold at slow %.1f ps; limits missed %d" \
       [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-      [worst_slack -min -scene fast] [total_negative_slack -min -scene fast] [worst_slack -min -scene slow]]
+      [worst_slack -min -scene fast] [total_negative_slack -min -scene fast] [worst_slack -min -scene slow] $limits]
     report_cell_mix
     report_design_area
     report_clock_spread
@@ -186,7 +234,7 @@ proc report_stage_timing {stem} {
     report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format end
     report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    with_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   }
   set out [open $stem.rpt w]
   puts $out $text
@@ -202,7 +250,45 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
 set route_slack_limit 30
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
-# Hold repair on the routes keeps a smaller margin: at 10 ps it padded some 2,800 ends
-# that already met, and the hold cells came to 6.6% of cell area.
+# Hold repair on the routes mends only the ends under its margin: padding every end as
+# well took some 2,800 ends that already met, and the hold cells came to 6.6% of cell
+# area. At 10 ps they came to 6.4% all the same, since hold on global routes is no
+# guide to hold on the detailed ones, so the ECO rounds mend what remains.
 set route_hold_margin 4
 set route_time_limit 3600
+
+# The router can settle with a few markers left (three shorts on M6 in one run). The
+# signal nets that a marker names lose their wires and are routed again, up to three
+# times; the count left is returned. Supply nets are never torn up.
+proc read_report {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc mend_route {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set text [read_report $report]
+    set markers [regexp -all {violation type} $text]
+    set nets [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set nets $name $net }
+    }
+    puts "router markers: $markers, naming [dict size $nets] signal nets"
+    if {$markers == 0 || [dict size $nets] == 0} { return $markers }
+    dict for {name net} $nets { odb::dbWire_destroy [$net getWire] }
+    detailed_route -output_drc $report -droute_time_limit $::route_time_limit
+  }
+  return [regexp -all {violation type} [read_report $report]]
+}
+
+# ECO rounds on the extracted routes. On the layout of signoff-1, sign-off's extraction read
+# hold up to 6.2 ps worse than the router's (2,834 ends under 25 ps compared, scan paths
+# the worst), so a round runs while an end is under 7 ps by the router's figure, and
+# mends such ends to 8 ps.
+set eco_hold_floor 7
+set eco_hold_margin 8
+set eco_rounds 3
