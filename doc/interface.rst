@@ -312,6 +312,10 @@ Registers
 
 The APB port is an APB slave on ``apb_pclk`` with 32-bit data. Addresses are
 byte addresses of 32-bit registers; bits 1:0 of ``apb_paddr`` are ignored.
+The block takes the cycle after the setup phase as the access phase, as the
+APB protocol defines it, and does not read ``apb_penable``. A master must
+therefore raise ``apb_penable`` in the cycle after ``apb_psel`` rises, and in the
+cycle after each setup phase of back-to-back transfers.
 
 ==========  ==================  ======  =======  =============================================
 Address     Name                Access  Reset    Contents

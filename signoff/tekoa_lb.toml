@@ -95,3 +95,10 @@ names = [
   "apb_pwdata[31]",
 ]
 reason = "address bits 1:0 and write-data bits 31:3 are ignored by every register (Tekoa-LB interface, Registers)"
+
+# The access phase always follows the setup phase by one cycle in APB, and the register file
+# starts an access from its registered psel.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the register file takes the cycle after the setup phase as the access phase, as the APB protocol fixes it (Tekoa-LB interface, Registers)"

@@ -624,6 +624,7 @@
   int cover_captured_starts = 0;
   int cover_exits = 0;
   int cover_early_ends = 0;
+  int squashes_driven = 0;
   int cover_forced_exits = 0;
   int cover_short_exits = 0;
   int cover_clear_replay = 0;
@@ -1455,6 +1456,7 @@
         end
       end
       drove_squash = squash_now;
+      if (squash_now) squashes_driven++;
       be_squash_valid_next = squash_now;
       be_squash_tag_next = 5'(drove_squash_tag);
       be_squash_redirect_next = squash_now && drove_squash_redirect;
@@ -1523,6 +1525,7 @@
     config_writes = 0;
     early_end_until = cycle + 80;
     replay_forbidden_after = cycle + int'(6.0 * APB_PERIOD_NS / 0.909) + 12;
+    if (verbose) $display("bench: cycle %0d apb_presetn falls", cycle);
   end
 
   always @(posedge apb_presetn) apb_reset_rise_ns = $realtime;
@@ -1751,6 +1754,16 @@
       waited++;
     end
     if (waited >= limit) fail($sformatf("no replay of the loop at %h within %0d cycles", pc_of(loop_start[id]), limit));
+  endtask
+
+  task automatic wait_replay_end(input int limit);
+    int waited;
+    waited = 0;
+    while (replay_active && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("replay still running after %0d cycles", limit));
   endtask
 
   task automatic wait_execution(input int id, input int execution, input int limit);

@@ -50,17 +50,23 @@
   endtask
 
   // With the decode queue held, the block stops with one credit in reserve
+  // The first bundle after a squash may take the held-back credit, so a squash while the
+  // credits are held allows one more bundle out.
   task automatic check_credit_reserve();
     int quiet;
+    int squashes_before;
+    int allowed;
     dq_hold = 1'b1;
+    squashes_before = squashes_driven;
     quiet = 0;
     for (int waited = 0; waited < 600 && quiet < 40; waited++) begin
       @(negedge clk);
       quiet = dq_valid ? 0 : quiet + 1;
     end
-    if (bundles_sent - credits_returned != DQ_CREDITS - 1)
+    allowed = squashes_driven == squashes_before ? DQ_CREDITS - 1 : DQ_CREDITS;
+    if (bundles_sent - credits_returned != allowed && bundles_sent - credits_returned != DQ_CREDITS - 1)
       fail($sformatf("with no credit returned the block holds %0d credits, %0d expected",
-                     bundles_sent - credits_returned, DQ_CREDITS - 1));
+                     bundles_sent - credits_returned, allowed));
     dq_hold = 1'b0;
   endtask
 
@@ -381,6 +387,7 @@
     check_counter(CNT_BUNDLES);
 
     // mid-replay, with a clear of the counters right after
+    wait_replay_end(2000);
     wait_replay_of(long_replay_loop, 8, 6000);
     fork
       core_reset(RESET_MIN_NS);
@@ -411,6 +418,9 @@
   task automatic apb_reset_in_replay(input int writes);
     int early_before;
     for (int index = 0; index < writes; index++) set_ctrl(CTRL_ALL);
+    // The writes take longer than a whole replay of the long loop, so the reset waits for
+    // a fresh one and lands in its ninth bundle, far from its exit.
+    wait_replay_end(2000);
     wait_replay_of(long_replay_loop, 8, 6000);
     early_before = cover_early_ends;
     fork
@@ -505,6 +515,7 @@
     expect_replay(1'b1, 1500);
 
     // core first, APB overlapping, in mid-replay
+    wait_replay_end(2000);
     wait_replay_of(long_replay_loop, 8, 6000);
     fork
       core_reset(RESET_MIN_NS);
@@ -520,6 +531,7 @@
     expect_replay(1'b1, 1500);
 
     // APB first, core overlapping, with an access right after the core reset
+    wait_replay_end(2000);
     wait_replay_of(long_replay_loop, 8, 6000);
     fork
       apb_reset(RESET_MIN_NS);
