@@ -60,6 +60,18 @@ for side in edges:
     declared = {port: n for n, port in enumerate(edges[side])}
     edges[side].sort(key=lambda port: (order_key(port), declared[port]))
 
+# Each clk chain of scan runs through a strip of the die, the first at the south, and
+# starts and ends at the west edge, so its two ports sit at the height of its strip. The
+# other west ports keep their order and fill the edge evenly around them.
+chain_pattern = re.compile(rf"^({settings['scan_in_port']}|{settings['scan_out_port']})$")
+strip_chains = int(dict(zip(settings["scan_chain_clocks"][0::2], settings["scan_chain_clocks"][1::2]))["clk"])
+west_other = [p for p in edges["west"] if not (chain_pattern.match(p[1]) and p[2] is not None and p[2] < strip_chains)]
+west_keys = {p: (n + 0.5) / len(west_other) for n, p in enumerate(west_other)}
+for port in edges["west"]:
+    if port not in west_keys:
+        west_keys[port] = (port[2] + 0.5) / strip_chains
+edges["west"].sort(key=lambda port: (west_keys[port], port[1] == settings["scan_out_port"]))
+
 # clk and rst_n take the middle of the north edge
 north = [p for p in edges["north"] if p[1] not in centre]
 middle = len(north) // 2

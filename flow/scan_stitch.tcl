@@ -1,13 +1,12 @@
 # Scan chains stitched by location
 #
 # Flops are grouped by the clock port that reaches them, through clock gates and
-# buffers. Each group is split into regions of equal count, and every region is
-# chained in a snake over bands, so that neighbours in a chain are neighbours on die.
+# buffers. Each group is split into strips of equal count, and every strip is chained
+# out and back along its length, so that neighbours in a chain are neighbours on die.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set band [expr {round(5.4 * $dbu)}]
 
 proc clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -54,22 +53,6 @@ proc split_even {items count index} {
   return $pieces
 }
 
-proc snake {items} {
-  set ordered {}
-  set bands [dict create]
-  foreach item $items {
-    dict lappend bands [expr {[lindex $item 2] / $::band}] $item
-  }
-  foreach key [lsort -integer [dict keys $bands]] {
-    set row [lsort -integer -index 1 [dict get $bands $key]]
-    if {$key % 2} {
-      set row [lreverse $row]
-    }
-    lappend ordered {*}$row
-  }
-  return $ordered
-}
-
 # Scan flops by clock
 set by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -81,26 +64,19 @@ foreach inst [$block getInsts] {
   dict lappend by_clock $port [list $inst {*}[centre $inst]]
 }
 
-# Regions: strips from west to east, each cut from south to north
+# Regions: strips from south to north across the whole width. Each chain runs east along
+# the lower half of its strip and back west along the upper half, so that both of its ends
+# lie at the west edge beside the scan ports. Ends in the east left chain outputs with
+# 160 um of wire to their ports, and setup and hold repair fought over those wires.
 set chains {}
 foreach {port count} $scan_chain_clocks {
   if {![dict exists $by_clock $port]} {
     error "no scan flops on $port"
   }
-  set strips [expr {int(ceil(sqrt($count)))}]
-  while {$count % $strips} {
-    incr strips -1
-  }
-  foreach strip [split_even [dict get $by_clock $port] $strips 1] {
-    foreach region [split_even $strip [expr {$count / $strips}] 2] {
-      set order [snake $region]
-      # End at the end nearer the west edge, where the scan ports are. The path to a
-      # scan output also carries the flop's clock-to-output delay, so it gets the shorter wire.
-      if {[lindex $order end 1] > [lindex $order 0 1]} {
-        set order [lreverse $order]
-      }
-      lappend chains [lmap item $order {lindex $item 0}]
-    }
+  foreach region [split_even [dict get $by_clock $port] $count 2] {
+    lassign [split_even $region 2 2] outward back
+    set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $back]]
+    lappend chains [lmap item $order {lindex $item 0}]
   }
 }
 if {[llength $chains] != $scan_chains} {

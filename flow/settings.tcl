@@ -248,7 +248,9 @@ proc report_stage_timing {stem} {
 # for pin access, so that detailed routing can fill what global routing plans.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
-set route_slack_limit 30
+# Setup on global routes reads pessimistic: one run went from -17.1 ps there to +25.5 ps
+# after detailed routing, so a route within 45 ps goes on, and the ECO rounds take the rest.
+set route_slack_limit 45
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # Hold repair on the routes mends only the ends under its margin: padding every end as
 # well took some 2,800 ends that already met, and the hold cells came to 6.6% of cell
