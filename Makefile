@@ -169,4 +169,24 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
 
+# Sign-off: every result rebuilt from the sources as far as GDS, then the sign-off command
+# and the project's own checks. Both run even when the first fails, and either failing
+# fails the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -4 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 -include checks.mk ci.mk

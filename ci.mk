@@ -2,13 +2,14 @@
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/tekoa_lb.toml
+SIGNOFF_CONFIG ?= signoff/tekoa_lb.toml
 CI_JOBS ?= 8
 
-# Mutants join the function checks once the testbench passes (make ci CI_MUTANTS=yes).
-CI_MUTANTS ?= no
+# Function checks of the sign-off command; make ci CI_MUTANTS=no leaves the mutants out
+# for a quick local run.
+CI_MUTANTS ?= yes
 ci_comma := ,
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(ci_comma)mutants)
+CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(ci_comma)mutants)
 
 # Last flow target that CI builds, and the placed design that the early sign-off judges
 CI_LAST_STAGE ?= route
