@@ -12,8 +12,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
 CONVERT ?= convert
-# A frozen outline (JSON from flow/outline.py); empty until RTL freeze
-OUTLINE ?=
+# The outline frozen at RTL freeze (written by flow/outline.py); OUTLINE= sizes it afresh
+OUTLINE ?= flow/outline_frozen.json
 
 export FLOW_DIR := $(FLOW)
 export NETLIST SDC PLATFORM_DIR

@@ -321,28 +321,32 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized for cells and macros at 62% starting utilization and an
-aspect ratio of 1.6:1.
+The core is sized for cells, taps and macros at 62% starting utilization and an
+aspect ratio of 1.6:1. The outline is frozen from the netlist synthesized at RTL freeze
+(commit 21894e9), with each flop counted at the size of its scan twin, since the swap
+follows the floorplan.
 
 =====================  ===================  ==============================================
 Item                   Figure               Basis
 =====================  ===================  ==============================================
-Cells                  9,500 um2            80,000 cells. 8,000 scan flops of 0.36 um2
-                                            (2,900 um2) and 72,000 others averaging
-                                            0.09 um2 (6,600 um2)
-Taps                   about 90 um2         About 3,200 tap and end cells of 0.029 um2
-Body store macros      2,179 um2            32 x 6.08 x 11.20 um
-Predictor macros       1,500 um2            4 x 8.93 x 42.00 um
-Core area              21,410 um2           (9,500 + 90 + 3,680) / 0.62
-Core                   185.1 x 115.7 um     Width is the square root of 1.6 x area.
-                                            115.7 um is about 428 rows of 0.27 um
+Cells                  8,529.6 um2          45,539 cells of the frozen netlist, flops as
+                                            their scan twins
+Taps                   54.7 um2             One tap each row every two tap distances,
+                                            and about one end cell a row
+Macros                 3,679.3 um2          32 x ``fakeram_32x46`` and
+                                            4 x ``fakeram7_256x34``
+Core area              19,786 um2           (8,529.6 + 54.7 + 3,679.3) / 0.62
+Core                   177.876 x 111.24 um  Width is the square root of 1.6 x area,
+                                            snapped to 3,294 sites and 412 rows
+Die                    180.036 x 113.40 um  A 1.08 um margin on each side
 =====================  ===================  ==============================================
 
-The cell area is the architecture plan's estimate. At RTL freeze the synthesized netlist's
-cell area replaces it, the outline is recomputed the same way, and the frozen
-figure joins the limits. The body array and the predictor row keep about 2,000
-um2 free for channels and keep-outs. The cells then see a local density of
-about 60% at the start.
+The architecture plan's estimate was 9,500 um2 of cells for 80,000 cells, which gave a
+core of 185.1 x 115.7 um. Synthesis at 16 lanes, the top of the range, gave 45,539
+cells, so the frozen core is smaller. The outline is written by ``flow/outline.py`` into
+``flow/outline_frozen.json``, which the floorplan reads as it is. The body array and the
+predictor row keep about 2,000 um2 free for channels and keep-outs, so the cells see a
+local density of about 60% at the start.
 
 Placement
 ~~~~~~~~~
