@@ -3,6 +3,7 @@
 # What the rest of the build may use from this file:
 #   SYNTH          synthesis (gatesyn), run only through the synth target below
 #   PNR            place and route; takes OpenROAD's command line and Tcl (laypnr)
+#   PNR_OPTIONS    Tcl file that sets the router's own repair options (tools/pnr_options.tcl)
 #   SIM            four-state simulator (poppy)
 #   EQUIV          equivalence checker (eqcheck)
 #   SYNTH_NETLIST  build/synth/tekoa_lb.v, the synthesized netlist
@@ -14,6 +15,8 @@
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
+# Router options beyond OpenROAD's, read by flow/settings.tcl
+export PNR_OPTIONS ?= $(abspath tools/pnr_options.tcl)
 SIM ?= poppy
 EQUIV ?= eqcheck
 
