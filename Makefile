@@ -20,7 +20,7 @@ export NETLIST SDC PLATFORM_DIR
 
 STAMP := $(PYTHON) flow/stamp.py
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
-SETTINGS := flow/settings.tcl flow/flowlib.py PLATFORM_DIR=$(PLATFORM_DIR) "PNR=$(PNR) $(PNR_VERSION)"
+SETTINGS := flow/settings.tcl flow/flowlib.py $(PNR_OPTIONS) PLATFORM_DIR=$(PLATFORM_DIR) "PNR=$(PNR) $(PNR_VERSION)"
 
 .PHONY: floorplan grid place cts route final gds picture-routed ir-estimate picture check-floorplan \
 	check-floorplan-fails FORCE
@@ -113,12 +113,14 @@ $(FLOW)/6_final.digest: $(FLOW)/6_1_eco.digest FORCE
 $(FLOW)/6_final.odb: $(FLOW)/6_final.digest $(FLOW)/6_1_eco.odb
 	$(call run_stage,6_final)
 
-$(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
-$(FLOW)/2_grid.def: $(FLOW)/2_grid.odb
-$(FLOW)/3_place.def: $(FLOW)/3_place.odb
-$(FLOW)/4_cts.def: $(FLOW)/4_cts.odb
-$(FLOW)/5_route.def: $(FLOW)/5_route.odb
-$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.slow.spef $(FLOW)/6_final.fast.spef: $(FLOW)/6_final.odb
+# Written by the stage that writes the database. Without the empty recipe, make would not
+# see them change, and the GDS and the picture stayed stale after a new route.
+$(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb ;
+$(FLOW)/2_grid.def: $(FLOW)/2_grid.odb ;
+$(FLOW)/3_place.def: $(FLOW)/3_place.odb ;
+$(FLOW)/4_cts.def: $(FLOW)/4_cts.odb ;
+$(FLOW)/5_route.def: $(FLOW)/5_route.odb ;
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.slow.spef $(FLOW)/6_final.fast.spef: $(FLOW)/6_final.odb ;
 
 # GDS: the cells' layouts merged into the routed DEF
 KLAYOUT ?= klayout

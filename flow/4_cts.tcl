@@ -150,9 +150,10 @@ repair_limits_and_hold $hold_margin
 set_dont_use $hold_cells
 source flow/port_buffers.tcl
 buffer_inputs
+buffer_outputs
 
 # Hold cells before the SRAMs' address pins can take what setup those paths had.
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -few_cells
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$::setup_few_cells_args
 name_hold_cells $before cts
 
 detailed_placement

@@ -25,14 +25,14 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
-repair_hold_both_modes $route_hold_margin -hold_missed_only
+repair_hold_both_modes $route_hold_margin {*}$::hold_missed_args
 repair_limits_and_hold $route_hold_margin
 
 # Delay cells and slew buffers from the rounds above can land on a path that setup repair
 # had closed (an HB1 on a long crossbar select wire cost 200 ps in one run), so setup gets
 # one more round, and hold one more for what that round takes back.
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
-repair_hold_both_modes $route_hold_margin -hold_missed_only
+repair_hold_both_modes $route_hold_margin {*}$::hold_missed_args
 detailed_placement
 global_route -end_incremental
 

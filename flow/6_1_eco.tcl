@@ -27,7 +27,8 @@ while 1 {
   set hold [worst_slack -min -scene fast]
   set limits [slew_violations]
   set inputs [llength [unbuffered_inputs]]
-  if {$setup >= 0 && $hold >= $eco_hold_floor && $limits == 0 && $inputs == 0} {
+  set outputs [llength [unbuffered_outputs]]
+  if {$setup >= 0 && $hold >= $eco_hold_floor && $limits == 0 && $inputs == 0 && $outputs == 0} {
     puts "ECO: nothing to mend after $round rounds"
     break
   }
@@ -36,21 +37,22 @@ while 1 {
     break
   }
   incr round
-  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, limits missed %d, inputs without a buffer %d" \
-    $round $setup $hold $limits $inputs]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, limits missed %d, ports without a buffer %d" \
+    $round $setup $hold $limits [expr {$inputs + $outputs}]]
 
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -few_cells
+  repair_timing -setup -skip_pin_swap {*}$::setup_few_cells_args
   unset_dont_use $hold_cells
   if {$limits > 0} {
     repair_design
   }
-  repair_hold_both_modes $eco_hold_margin -hold_missed_only
+  repair_hold_both_modes $eco_hold_margin {*}$::hold_missed_args
   set_dont_use $hold_cells
   buffer_inputs
+  buffer_outputs
   name_hold_cells $masters eco$round
 
   set changed {}

@@ -8,6 +8,9 @@ set flow_dir $::env(FLOW_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count 8
 
+# The router's own repair options (hold_missed_args, setup_few_cells_args)
+source $::env(PNR_OPTIONS)
+
 # Libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -137,7 +140,7 @@ proc repair_hold_both_modes {margin args} {
 proc repair_limits_and_hold {margin} {
   for {set round 1} {$round <= 3} {incr round} {
     repair_design -slew_margin $::slew_margin
-    repair_hold_both_modes $margin -hold_missed_only
+    repair_hold_both_modes $margin {*}$::hold_missed_args
     set missed [slew_violations]
     puts "limits and hold, round $round: limits missed $missed"
     if {$missed == 0} break
@@ -248,9 +251,10 @@ proc report_stage_timing {stem} {
 # for pin access, so that detailed routing can fill what global routing plans.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
-# Setup on global routes reads pessimistic: one run went from -17.1 ps there to +25.5 ps
-# after detailed routing, so a route within 45 ps goes on, and the ECO rounds take the rest.
-set route_slack_limit 45
+# Setup on global routes reads pessimistic on the long wires from the sequencer to the
+# west lanes: one end read -35.3 ps there, +2.8 ps after detailed routing and +18.7 ps in
+# sign-off. So a route within 60 ps goes on, and the ECO rounds take the rest.
+set route_slack_limit 60
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # Hold repair on the routes mends only the ends under its margin: padding every end as
 # well took some 2,800 ends that already met, and the hold cells came to 6.6% of cell
