@@ -196,6 +196,11 @@
     while (predictor_load[(cursor + length - 1) % 256] >= 4) emit_code(SLOTS);
   endfunction
 
+  // Pads with straight code until a loop of this length would end in the given predictor set
+  function automatic void align_to_set(int length, int set);
+    while ((cursor + length - 1) % 256 != set) emit_code(1);
+  endfunction
+
   // Straight code, with an occasional forward branch that is never taken
   function automatic void emit_code(int count);
     for (int i = 0; i < count; i++) begin
@@ -343,6 +348,7 @@
   int loop_forced [MAX_LOOPS][64];
   int loop_squashed_exec [MAX_LOOPS];
   bit loop_blocked [MAX_LOOPS];
+  int replay_floor [MAX_LOOPS];
   int last_progress_cycle = 0;
 
   // Per bundle tag, valid while the bundle is outstanding
@@ -371,6 +377,7 @@
       loop_resident[id] = 0;
       loop_squashed_exec[id] = -1;
       loop_blocked[id] = 1'b0;
+      replay_floor[id] = 0;
       for (int execution = 0; execution < 64; execution++) loop_forced[id][execution] = 0;
     end
   endfunction
@@ -743,6 +750,10 @@
         arch_lost = 1'b1;
         return;
       end
+      // a trip count reaches CONF_THRESHOLD only after that many trainings beyond the first
+      if (!last_delivered_replay && arch_exec[body] < replay_floor[body])
+        fail($sformatf("replay of the loop at %h started in its execution %0d, before its confidence can reach the threshold",
+                       dq_pc, arch_exec[body]));
     end
     for (int lane = 0; lane < LANES; lane++) begin
       slot = dq_lane_slot[lane*SLOT_W +: SLOT_W];

@@ -105,6 +105,8 @@
   task automatic run_capture();
     int id;
     int last;
+    int set;
+    int shared_lengths [4] = '{6, 13, 24, 41};
     program_clear();
     // every length, every start slot and every back-branch slot; then the longest body from each slot,
     // which spans five fetch blocks from slot 1 on
@@ -120,6 +122,15 @@
       spread_loop(64);
       last = emit_loop(64, 4 + slot % 3);
     end
+
+    // four loops in one predictor set, which takes all four ways
+    set = (cursor + 63) % 256;
+    while (predictor_load[set] != 0) set = (set + 1) % 256;
+    for (int way = 0; way < 4; way++) begin
+      emit_code(random_range(14, 22));
+      align_to_set(shared_lengths[way], set);
+      last = emit_loop(shared_lengths[way], 4 + way);
+    end
     emit_code(12);
     emit_jump(0);
     arch_reset();
@@ -127,7 +138,9 @@
     check_settled_exits = 1'b1;
     power_on(CTRL_ALL, 3'd0);
     start_traffic();
-    wait_execution(last, 3, 40000);
+    // A trainer that is still busy with the loop before drops a loop's exit record, so some loops
+    // are trained a pass late.
+    wait_execution(last, 4, 50000);
     id = 0;
     for (int loop = 0; loop < loop_total; loop++)
       if (loop_replays[loop] == 0) begin
@@ -184,20 +197,114 @@
                loop_replays[long_loop] >= 2);
   endtask
 
+  // Replay tags seen as the only outstanding bundle of a live loop while a ninth loop was refused a slot
+  bit held_tag_seen [TAGS];
+
+  function automatic int held_tags();
+    int total;
+    total = 0;
+    for (int tag = 0; tag < TAGS; tag++) total += int'(held_tag_seen[tag]);
+    return total;
+  endfunction
+
+  // Holds retirement from the next replay of the first of nine loops until the ninth has run or the
+  // window is full. The first eight then keep every loop slot live, so the ninth must stay in
+  // pass-through. The oldest replay bundle is then squashed and resent from its slot.
+  task automatic hold_nine_loops(input int loops [9]);
+    int first;
+    int last;
+    int starts;
+    int executions;
+    int oldest;
+    int live;
+    bit usable;
+    int bundles_of [MAX_LOOPS];
+    int executions_of [9];
+    first = loops[0];
+    last = loops[8];
+    starts = cover_replay_starts;
+    while (!(cover_replay_starts != starts && replay_loop_now == first) && cycle < 200000) @(negedge clk);
+    retire_hold = 1'b1;
+    executions = arch_exec[last];
+    foreach (loops[index]) executions_of[index] = arch_exec[loops[index]];
+
+    // A busy trainer drops records, so a loop may still be short of the threshold here. One that
+    // has replayed before stays usable, because its trip count never changes and it is never blocked.
+    usable = 1'b1;
+    for (int index = 1; index < 8; index++) if (loop_replays[loops[index]] == 0) usable = 1'b0;
+    for (int waited = 0; waited < 600; waited++) begin
+      @(negedge clk);
+      if (arch_exec[last] > executions || outstanding.size() >= TAGS - 1) break;
+    end
+    live = live_loops();
+    if (verbose) $display("bench: cycle %0d %0d loops live, %0d bundles outstanding with retirement held", cycle, live,
+                          outstanding.size());
+
+    foreach (outstanding[index])
+      if (bundle_replay[outstanding[index]] && bundle_loop[outstanding[index]] >= 0) bundles_of[bundle_loop[outstanding[index]]]++;
+
+    // The live loops only grow while retirement is held, so a loop that ran through in pass-through
+    // with fewer than eight live was refused a free slot. Once the ninth loop has run, the eight
+    // before it have all been sighted, so eight must be live.
+    if (usable && live < 8)
+      for (int index = 1; index < 8; index++)
+        if (arch_exec[loops[index]] > executions_of[index] && bundles_of[loops[index]] == 0)
+          fail($sformatf("loop at %h ran in pass-through with %0d loops live and retirement held", pc_of(loop_start[loops[index]]), live));
+    if (usable && arch_exec[last] > executions && live != 8)
+      fail($sformatf("%0d loops live after nine loops ran with retirement held, 8 expected", live));
+
+    // tags that alone keep their slot live while the ninth loop is refused one
+    if (usable && arch_exec[last] > executions && live == 8) begin
+      foreach (outstanding[index])
+        if (bundle_replay[outstanding[index]] && bundle_loop[outstanding[index]] >= 0 && bundles_of[bundle_loop[outstanding[index]]] == 1)
+          held_tag_seen[outstanding[index]] = 1'b1;
+    end
+
+    oldest = -1;
+    foreach (outstanding[index]) if (oldest < 0 && bundle_replay[outstanding[index]]) oldest = outstanding[index];
+    if (oldest < 0) begin
+      fail("no replay bundle outstanding with retirement held");
+    end else begin
+      request_squash_tag = oldest;
+      request_squash = 1'b1;
+      for (int waited = 0; waited < 200 && request_squash; waited++) @(negedge clk);
+      if (request_squash) fail("the squash into the oldest replay bundle was never sent");
+      request_squash = 1'b0;
+    end
+    clocks(30);
+    retire_hold = 1'b0;
+  endtask
+
   task automatic run_resident();
     int resident;
     int nine [9];
+    int wide [8];
     int region;
     int outer;
-    int oldest;
+    int wide_outer;
+    int holds;
+    int pass;
     program_clear();
+
+    // Eight bodies of 17 come first, so after reset they fill the eight invalid slots and then
+    // stay resident. Their wrapped lanes read the second copy of the store.
+    emit_code(6);
+    region = cursor;
+    for (int index = 0; index < 8; index++) begin
+      emit_code(3);
+      spread_loop(17);
+      wide[index] = emit_loop(17, 4);
+    end
+    wide_outer = emit_outer_loop(region, 6);
+
     emit_code(20);
+    region = cursor;
     align_to_slot(5);
     resident = emit_loop(6, 10);
     emit_code(20);
     void'(emit_loop(3, 8));
     emit_code(15);
-    void'(emit_outer_loop(0, 5));
+    void'(emit_outer_loop(region, 5));
     emit_code(6);
     align_to_slot(0);
     region = cursor;
@@ -214,35 +321,29 @@
     power_on(CTRL_ALL, 3'd1);
     start_traffic();
 
-    // Nine loops with retirement held from the first replay bundle of their seventh pass
-    while (!(arch_exec[outer] == 0 && arch_iter[outer] == 6) && cycle < 60000) @(negedge clk);
-    begin
-      int starts;
-      starts = cover_replay_starts;
-      while (cover_replay_starts == starts && cycle < 60000) @(posedge clk);
+    wait_execution(wide_outer, 1, 20000);
+    foreach (wide[index])
+      if (loop_resident[wide[index]] == 0)
+        fail($sformatf("loop at %h, one of eight captured into empty slots, was never replayed while resident",
+                       pc_of(loop_start[wide[index]])));
+
+    // Every third pass over the nine loops from the sixth on is held, until every tag has been a
+    // held replay bundle. The two passes between let the loops evict each other, so most holds
+    // start with eight captures.
+    pass = 5;
+    holds = 0;
+    while (holds < 48 && held_tags() < TAGS) begin
+      while (arch_exec[outer] * 9 + arch_iter[outer] < pass && cycle < 200000) @(negedge clk);
+      hold_nine_loops(nine);
+      holds++;
+      pass = arch_exec[outer] * 9 + arch_iter[outer] + 3;
     end
-    retire_hold = 1'b1;
-    for (int waited = 0; waited < 600; waited++) begin
-      @(negedge clk);
-      if (arch_exec[nine[8]] >= 7 || outstanding.size() >= TAGS - 1) break;
-    end
-    $display("bench: %0d loops live, %0d bundles outstanding with retirement held", live_loops(), outstanding.size());
-    oldest = -1;
-    foreach (outstanding[index]) if (oldest < 0 && bundle_replay[outstanding[index]]) oldest = outstanding[index];
-    if (oldest < 0) begin
-      fail("no replay bundle outstanding with retirement held");
-    end else begin
-      request_squash_tag = oldest;
-      request_squash = 1'b1;
-      for (int waited = 0; waited < 200 && request_squash; waited++) @(negedge clk);
-      if (request_squash) fail("the squash into the oldest replay bundle was never sent");
-      request_squash = 1'b0;
-    end
-    clocks(30);
-    retire_hold = 1'b0;
-    wait_execution(outer, 1, 20000);
+    $display("bench: %0d holds of the nine loops, %0d of %0d tags held alone in a live slot", holds, held_tags(), TAGS);
     traffic(300);
-    finish_run(loop_resident[resident] >= 1 && cover_live_loops_max >= 8 && cover_clear_replay >= 1);
+    // Below 16 lanes the nine loops take more bundles than a hold leaves room for, so no tag
+    // is ever the only one keeping a slot live. The tag goal holds at the built size only.
+    finish_run(loop_resident[resident] >= 1 && cover_live_loops_max >= 8 && cover_clear_replay >= 1 &&
+               (held_tags() == TAGS || LANES < 16));
   endtask
 
   task automatic run_squash_replay();
@@ -609,7 +710,8 @@
     bit aborted;
     int jumping;
     int stable;
-    longint abandoned;
+    logic [31:0] abandoned_before;
+    logic [31:0] trained_before;
     program_clear();
     emit_code(30);
     align_to_slot(2);
@@ -667,7 +769,8 @@
     counter_modeled[CNT_REPLAY_BUNDLES] = 1'b1;
     counter_modeled[CNT_LOOPS] = 1'b1;
     counter_modeled[CNT_EXITS] = 1'b1;
-    set_threshold(3'd1);
+    set_threshold(3'd2);
+    for (int id = 0; id < loop_total; id++) replay_floor[id] = arch_exec[id] + 3;
     set_ctrl(CTRL_ALL);
     clear_counters();
     start_traffic();
@@ -690,6 +793,24 @@
     check_counter(CNT_BUNDLES);
     clear_counters();
     for (int index = 0; index < COUNTERS; index++) expect_register(REG_COUNTER_BASE + 12'(4 * index), 32'h0);
+
+    // APB reset over traffic with CTRL = 0 before it
+    // The core keeps CTRL at 0 through the reset, so the jumping loop, which is trained, starts
+    // no capture to abandon and no record is trained. A capture or update that was under way
+    // when CTRL was cleared ends well within the settling time.
+    set_ctrl(3'd0);
+    start_traffic();
+    traffic(300);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_ABANDONED), abandoned_before, error);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_TRAINED), trained_before, error);
+    apb_reset(2000.0);
+    clocks(20);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_COUNTER_BASE + 12'(4 * CNT_ABANDONED), abandoned_before);
+    expect_register(REG_COUNTER_BASE + 12'(4 * CNT_TRAINED), trained_before);
+    drain();
+    set_threshold(3'd1);
+    set_ctrl(CTRL_ALL);
 
     // STATUS during a long core reset
     fork
