@@ -11,8 +11,9 @@ CI_MUTANTS ?= yes
 ci_comma := ,
 CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(ci_comma)mutants)
 
-# Last flow target that CI builds, and the placed design that the early sign-off judges
-CI_LAST_STAGE ?= route
+# Last flow target that CI builds (final writes the routed netlist, which the equivalence
+# check then takes), and the placed design that the early sign-off judges
+CI_LAST_STAGE ?= final
 CI_EARLY_DEF ?= $(FLOW)/3_place.def
 
 # Routed results. CI_ROUTE_CHECK names a command that fails on a router DRC violation, an
@@ -37,6 +38,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+	$(call ci_step,lanes8 test,$(MAKE) --no-print-directory -C tests lanes8-all)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
 	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)

@@ -72,14 +72,6 @@ puts "clock nets with the double rule: $ruled"
 # Each SRAM leaf buffer takes the tap (its parent net or the one above) and the size that
 # bring the SRAM clock closest to a little before the mean of the flops at SS, which
 # spares hold cells into the SRAMs. A tap takes two SRAM buffers at most.
-proc arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 proc macro_pin_of {buffer} {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {

@@ -13,7 +13,7 @@ file mkdir $reports
 source flow/port_buffers.tcl
 
 # ECO rounds, only where extraction still shows a miss, hold under the ECO floor, a
-# missed limit, or an input that meets logic. Hold repair mends those ends alone, up to
+# missed limit, a port that meets logic, or an SRAM clock that routing left early. Hold repair mends those ends alone, up to
 # the ECO margin: left to pad the narrow ones as well, it added 1,800 cells for one end
 # that missed by 2 ps. Cells that stand are locked while the new and resized ones are
 # legalized, and only the nets at changed cells lose their wires before the incremental
@@ -28,7 +28,8 @@ while 1 {
   set limits [slew_violations]
   set inputs [llength [unbuffered_inputs]]
   set outputs [llength [unbuffered_outputs]]
-  if {$setup >= 0 && $hold >= $eco_hold_floor && $limits == 0 && $inputs == 0 && $outputs == 0} {
+  set srams [early_srams]
+  if {$setup >= 0 && $hold >= $eco_hold_floor && $limits == 0 && $inputs == 0 && $outputs == 0 && $srams eq ""} {
     puts "ECO: nothing to mend after $round rounds"
     break
   }
@@ -37,13 +38,14 @@ while 1 {
     break
   }
   incr round
-  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, limits missed %d, ports without a buffer %d" \
-    $round $setup $hold $limits [expr {$inputs + $outputs}]]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, limits missed %d, ports without a buffer %d, early SRAM clocks %d" \
+    $round $setup $hold $limits [expr {$inputs + $outputs}] [llength $srams]]
 
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
+  trim_sram_clocks $srams
   repair_timing -setup -skip_pin_swap {*}$::setup_few_cells_args
   unset_dont_use $hold_cells
   if {$limits > 0} {

@@ -114,6 +114,57 @@ set clock_max_skew 15
 set macro_clock_pin clk
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_early 20
+# The ECO resizes the buffer of an SRAM that routing left more than this close to the
+# early limit, towards the same target as the tree stage.
+set macro_clock_trim_margin 3
+
+# Rising clk arrival at a pin, midway between early and late
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# SRAMs whose clock arrives more than the allowed time before the flops' mean at SS, each
+# with the buffer that drives its clock pin alone.
+proc early_srams {} {
+  set mean [mean_clock_arrival clk slow]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins "[$inst getName]/$::macro_clock_pin"]
+    if {[arrival $pin slow] >= $mean - $::macro_clock_early + $::macro_clock_trim_margin} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm $::macro_clock_pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lappend found [list $pin $driver]
+  }
+  return $found
+}
+
+# Sizes each early SRAM's clock buffer for the arrival nearest the tree stage's target on
+# the present parasitics, never after the mean.
+proc trim_sram_clocks {srams} {
+  set mean [mean_clock_arrival clk slow]
+  set target [expr {$mean - $::macro_clock_early / 2.0}]
+  foreach item $srams {
+    lassign $item pin buffer
+    set best ""
+    foreach size $::macro_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set time [arrival $pin slow]
+      set miss [expr {abs($time - $target) + ($time > $mean ? 10.0 : 0.0)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $size $time] }
+    }
+    lassign $best miss size time
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts [format "SRAM clock trim: %s with %s, %.1f ps against a target of %.1f ps" \
+      [get_full_name $pin] $size $time $target]
+  }
+}
 
 # Timing repair after the tree
 set setup_margin 10
