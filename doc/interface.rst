@@ -300,7 +300,10 @@ execution that ends while an update is pending is not trained.
 
 After a redirecting squash of a replay bundle, lookups of that loop's branch
 PC miss until the trainer next writes its entry. This keeps a loop whose trip
-count has grown from being cut short at every old count.
+count has grown from being cut short at every old count. The block holds eight
+such blocks at once, keyed by PC bits 25:2. A ninth loop blocked while all
+eight are held takes the place of one of them, in turn, and that loop's
+lookups can hit again.
 
 The predictor has 256 sets of 4 ways, indexed by PC bits 9:2, with a 16-bit
 tag from PC bits 25:10. After a core reset it is cleared over 256 cycles, and

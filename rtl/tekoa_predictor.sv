@@ -5,7 +5,7 @@
 // answer is registered one cycle later. The macros go first to the reset
 // sweep, then to lookups, and the trainer uses the cycles that are left. After
 // a redirecting squash of a replay bundle, lookups of that loop's branch PC
-// miss until the trainer writes its entry.
+// miss until the trainer writes its entry, for up to eight loops at once.
 module tekoa_predictor (
   input  logic        clk,
   input  logic        rst,
@@ -115,40 +115,78 @@ module tekoa_predictor (
     );
   end
 
-  // Lookup block
-  logic        blocked;
-  logic [47:0] blocked_pc;
-  logic        block_clk;
-  logic        block_clear;
+  logic [15:0] read_tag;
+  logic [7:0]  read_index;
 
-  tekoa_clock_gate u_block_gate (
-    .clk      (clk),
-    .enable   (block_set),
-    .scan_en  (scan_en),
-    .gated_clk(block_clk)
-  );
+  // Lookup blocks
+  // Each entry holds the predictor key, PC[25:2], of one blocked loop. A block on a key
+  // that is already held changes nothing. With every entry taken, a new block replaces
+  // the entries in turn.
+  localparam int BLOCKS = 8;
 
-  always_ff @(posedge block_clk) begin
-    blocked_pc <= block_pc;
+  logic [BLOCKS-1:0] blocked;
+  logic [23:0]       blocked_key [BLOCKS];
+  logic [2:0]        block_victim;
+  logic [BLOCKS-1:0] block_held;
+  logic [BLOCKS-1:0] block_load;
+  logic [BLOCKS-1:0] block_clear;
+  logic [BLOCKS-1:0] block_lookup;
+  logic [BLOCKS-1:0] block_read;
+
+  always_comb begin
+    block_load = '0;
+    if (block_set && !(|block_held)) begin
+      if (&blocked) begin
+        block_load[block_victim] = 1'b1;
+      end else begin
+        for (int e = BLOCKS - 1; e >= 0; e--) begin
+          if (!blocked[e]) block_load = BLOCKS'(1) << e;
+        end
+      end
+    end
   end
 
-  assign block_clear = train_grant && train_request && train_write && train_key == blocked_pc[25:2];
+  for (genvar e = 0; e < BLOCKS; e++) begin : g_block
+    logic key_clk;
+
+    assign block_held[e] = blocked[e] && blocked_key[e] == block_pc[25:2];
+    assign block_clear[e] = train_grant && train_request && train_write && train_key == blocked_key[e];
+    assign block_lookup[e] = blocked[e] && blocked_key[e] == lookup_pc[25:2];
+    assign block_read[e] = blocked[e] && blocked_key[e] == {read_tag, read_index};
+
+    tekoa_clock_gate u_key_gate (
+      .clk      (clk),
+      .enable   (block_load[e]),
+      .scan_en  (scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      blocked_key[e] <= block_pc[25:2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        blocked[e] <= 1'b0;
+      end else if (block_load[e]) begin
+        blocked[e] <= 1'b1;
+      end else if (block_clear[e]) begin
+        blocked[e] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      blocked <= 1'b0;
-    end else if (block_set) begin
-      blocked <= 1'b1;
-    end else if (block_clear) begin
-      blocked <= 1'b0;
+      block_victim <= 3'd0;
+    end else if (block_set && !(|block_held) && &blocked) begin
+      block_victim <= block_victim + 3'd1;
     end
   end
 
   // Lookup, first cycle
   logic        read_valid;
   logic        read_allowed;
-  logic [15:0] read_tag;
-  logic [7:0]  read_index;
   logic        read_clk;
 
   always_ff @(posedge clk) begin
@@ -160,7 +198,7 @@ module tekoa_predictor (
   end
 
   always_ff @(posedge clk) begin
-    read_allowed <= lookup_en && !sweep_active && !(blocked && blocked_pc == lookup_pc);
+    read_allowed <= lookup_en && !sweep_active && !(|block_lookup);
   end
 
   tekoa_clock_gate u_read_gate (
@@ -184,7 +222,7 @@ module tekoa_predictor (
   logic        answer_clk;
   logic        read_blocked;
 
-  assign read_blocked = blocked && blocked_pc[25:2] == {read_tag, read_index};
+  assign read_blocked = |block_read;
 
   always_comb begin
     hit_trip = 12'd0;
