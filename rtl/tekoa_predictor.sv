@@ -115,27 +115,22 @@ module tekoa_predictor (
     );
   end
 
-  logic [15:0] read_tag;
-  logic [7:0]  read_index;
-
   // Lookup blocks
-  // Each entry holds the predictor key, PC[25:2], of one blocked loop. A block on a key
-  // that is already held changes nothing. With every entry taken, a new block replaces
-  // the entries in turn.
+  // Each entry holds the predictor key, PC[25:2], of one blocked loop, and a write of
+  // that key by the trainer clears it. With every entry taken, a new block replaces the
+  // entries in turn.
   localparam int BLOCKS = 8;
 
   logic [BLOCKS-1:0] blocked;
   logic [23:0]       blocked_key [BLOCKS];
   logic [2:0]        block_victim;
-  logic [BLOCKS-1:0] block_held;
   logic [BLOCKS-1:0] block_load;
   logic [BLOCKS-1:0] block_clear;
   logic [BLOCKS-1:0] block_lookup;
-  logic [BLOCKS-1:0] block_read;
 
   always_comb begin
     block_load = '0;
-    if (block_set && !(|block_held)) begin
+    if (block_set) begin
       if (&blocked) begin
         block_load[block_victim] = 1'b1;
       end else begin
@@ -149,10 +144,8 @@ module tekoa_predictor (
   for (genvar e = 0; e < BLOCKS; e++) begin : g_block
     logic key_clk;
 
-    assign block_held[e] = blocked[e] && blocked_key[e] == block_pc[25:2];
     assign block_clear[e] = train_grant && train_request && train_write && train_key == blocked_key[e];
     assign block_lookup[e] = blocked[e] && blocked_key[e] == lookup_pc[25:2];
-    assign block_read[e] = blocked[e] && blocked_key[e] == {read_tag, read_index};
 
     tekoa_clock_gate u_key_gate (
       .clk      (clk),
@@ -179,12 +172,16 @@ module tekoa_predictor (
   always_ff @(posedge clk) begin
     if (rst) begin
       block_victim <= 3'd0;
-    end else if (block_set && !(|block_held) && &blocked) begin
+    end else if (block_set && &blocked) begin
       block_victim <= block_victim + 3'd1;
     end
   end
 
   // Lookup, first cycle
+  // The refetch after a redirecting squash can look up the loop branch in the very
+  // cycle of block_set, before the new entry is held, so block_pc is compared too.
+  logic [15:0] read_tag;
+  logic [7:0]  read_index;
   logic        read_valid;
   logic        read_allowed;
   logic        read_clk;
@@ -198,7 +195,8 @@ module tekoa_predictor (
   end
 
   always_ff @(posedge clk) begin
-    read_allowed <= lookup_en && !sweep_active && !(|block_lookup);
+    read_allowed <= lookup_en && !sweep_active && !(|block_lookup) &&
+                    !(block_set && block_pc[25:2] == lookup_pc[25:2]);
   end
 
   tekoa_clock_gate u_read_gate (
@@ -214,15 +212,9 @@ module tekoa_predictor (
   end
 
   // Lookup, second cycle
-  // The refetch after a redirecting squash can look up the loop branch in the
-  // very cycle of block_set, so we check the block again here. PC[25:2] names
-  // the entry, which is all the predictor can tell apart.
   logic [3:0]  way_usable;
   logic [11:0] hit_trip;
   logic        answer_clk;
-  logic        read_blocked;
-
-  assign read_blocked = |block_read;
 
   always_comb begin
     hit_trip = 12'd0;
@@ -249,7 +241,7 @@ module tekoa_predictor (
       lookup_usable <= 1'b0;
     end else begin
       lookup_done <= read_valid;
-      lookup_usable <= read_valid && read_allowed && !read_blocked && |way_usable;
+      lookup_usable <= read_valid && read_allowed && |way_usable;
     end
   end
 
