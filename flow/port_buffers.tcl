@@ -5,9 +5,8 @@
 # signoff-1. Those inputs get a buffer once hold repair is done, and set_dont_touch keeps
 # setup repair from taking it out. A buffer on every input at placement instead crowded
 # the rows under the pins, and the clock tree from clk came out 14 ps later.
-# Clock ports have their tree, and the scan enable its own. An output whose net a logic
-# gate drives, or that other cells also load, gets a buffer of its own in the same way
-# (the APB read data leave the read mux directly).
+# Clock ports have their tree, and the scan enable its own. An output that a logic gate
+# drives gets a buffer in the same way (the APB read data leave the read mux directly).
 
 proc is_buffer {master} {
   return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
@@ -52,7 +51,7 @@ proc unbuffered_outputs {} {
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isOutputSignal] || !([is_buffer $master] || [$master isSequential])} {
+      if {[$iterm isOutputSignal] && !([is_buffer $master] || [$master isSequential])} {
         lappend found $bterm
         break
       }
