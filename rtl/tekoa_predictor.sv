@@ -122,7 +122,6 @@ module tekoa_predictor (
   localparam int BLOCKS = 8;
 
   logic [BLOCKS-1:0] blocked;
-  logic [23:0]       blocked_key [BLOCKS];
   logic [2:0]        block_victim;
   logic [BLOCKS-1:0] block_load;
   logic [BLOCKS-1:0] block_clear;
@@ -142,10 +141,11 @@ module tekoa_predictor (
   end
 
   for (genvar e = 0; e < BLOCKS; e++) begin : g_block
-    logic key_clk;
+    logic        key_clk;
+    logic [23:0] key;
 
-    assign block_clear[e] = train_grant && train_request && train_write && train_key == blocked_key[e];
-    assign block_lookup[e] = blocked[e] && blocked_key[e] == lookup_pc[25:2];
+    assign block_clear[e] = train_grant && train_request && train_write && train_key == key;
+    assign block_lookup[e] = blocked[e] && key == lookup_pc[25:2];
 
     tekoa_clock_gate u_key_gate (
       .clk      (clk),
@@ -155,7 +155,7 @@ module tekoa_predictor (
     );
 
     always_ff @(posedge key_clk) begin
-      blocked_key[e] <= block_pc[25:2];
+      key <= block_pc[25:2];
     end
 
     always_ff @(posedge clk) begin
