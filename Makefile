@@ -189,6 +189,7 @@ signoff:
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -4 $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 -include checks.mk ci.mk
