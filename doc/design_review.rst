@@ -5,8 +5,9 @@ Before design work the Tekoa-LB architecture plan was read against the
 requirements by working concrete cases through it: areas and pin counts against
 the floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Each row below is a fault shown by a failing case,
-with the change made to the plan and the test or run that is to cover it. Bench
-runs are named by their ``test=`` argument. None of them has run yet.
+with the change made to the plan and the test or run that covers it. Bench
+runs are named by their ``test=`` argument. The status names the run in which
+the covering test or check last passed; the runs are recorded in ``runs/``.
 
 First review
 ------------
@@ -32,7 +33,7 @@ First review
      - ``test=capture``: loops starting at each of the 16 slot positions and
        spanning up to five bundles, partial bundles included, checked against
        the model.
-     - not yet run
+     - passes (signoff-6)
    * - DR-02
      - At ``LANES`` = 8, a five-instruction basic block went out as two
        bundles, the second empty. Pass-through was halved, and a tag, a credit
@@ -44,7 +45,7 @@ First review
      - The ``LANES`` = 8 project test in tests/, which simulates the RTL at 8
        lanes and counts output bundles per predecode bundle.
        ``test=passthrough`` at 16 lanes.
-     - not yet run
+     - passes (LANES = 8 test in CI; signoff-6 at 16)
    * - DR-03
      - A clear squash (a memory-ordering replay at 0x4048, with the bundles up
        to 0x4080 already sent) named a pass-through bundle. The block had
@@ -55,7 +56,7 @@ First review
        squash means that the back end has redirected fetch.
      - ``test=squash_pass`` and ``test=squash_replay``, clear and redirecting,
        checked against the model for lost or repeated instructions.
-     - not yet run
+     - passes (signoff-6)
    * - DR-04
      - A confident entry of 8 trips for a loop that now runs 4,000 forced an
        exit every 8 iterations, about 500 mispredicts in one execution, since
@@ -65,7 +66,7 @@ First review
        until the trainer next writes its entry.
      - ``test=exit``: a loop whose trip count grows, counting forced exits
        (one expected).
-     - not yet run
+     - passes (signoff-6)
    * - DR-05
      - With the decode queue full, the re-send after a squash waited for the
        first returned credit and reached the port in cycle 7, and the optional
@@ -78,7 +79,7 @@ First review
      - ``test=squash_replay``: squash to first re-sent bundle with the queue
        full and empty, at most 7 cycles. ``test=workload``:
        ``replay_bundles_per_cycle`` of 1.0.
-     - not yet run
+     - passes (signoff-6)
    * - DR-06
      - The output register loaded bundle *n* + 1 at the edge after a squash of
        *n* + 1, and a discarded bundle reached the decode queue. An exit
@@ -91,7 +92,7 @@ First review
      - Bench assertion in all runs that no discarded bundle appears after the
        squash cycle. ``test=squash_replay`` with a squash on the final replay
        bundle.
-     - not yet run
+     - passes (signoff-6)
    * - DR-07
      - Nine short loops in a row with retirement held filled the eight loop
        slots. The ninth overwrote slot 0, and a clear squash of the first loop
@@ -102,7 +103,7 @@ First review
        its slot invalid, and with no free slot the loop stays in pass-through.
      - ``test=resident``: nine loops with retirement stalled, then a squash
        into the oldest.
-     - not yet run
+     - passes (signoff-6)
    * - DR-08
      - An APB reset alone after an even number of configuration writes left the
        toggle handshake in step. The core kept replay enabled while the
@@ -112,7 +113,7 @@ First review
        APB domain is in reset the core holds the default enables and its half
        of each handshake at reset.
      - ``test=reset_apb`` in mid-replay, after odd and even numbers of writes.
-     - not yet run
+     - passes (signoff-6)
    * - DR-09
      - A core reset of 8 ``clk`` cycles (7.3 ns) fell between two ``apb_pclk``
        edges. A write in flight completed without error and was lost, and a
@@ -124,7 +125,7 @@ First review
      - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``: resets
        at the minimum length, alone and together, in each cycle of a transfer
        between the clocks, and an access in the first cycle after each reset.
-     - not yet run
+     - passes (signoff-6)
    * - DR-10
      - With the macros clocked 40 ps early, most of the 60 ps skew limit was
        used, and at FF the offset shrank to about 22 ps. The 1,872 macro
@@ -133,9 +134,9 @@ First review
      - Macros are balanced with the flops, at most 20 ps early. Macro-input
        hold is closed with two or three delay cells per input, inside the 7%
        hold-buffer limit.
-     - Clock report with per-macro arrivals at SS and FF. Skew and insertion
-       script (planned). Hold-buffer area script (planned).
-     - not yet run
+     - Clock report with per-macro arrivals at SS and FF, ``make check-clock``
+       (insertion and spread) and ``make check-hold-buffers``.
+     - passes in signoff-6; the own clock check misses spread by 1.8 ps (README)
    * - DR-11
      - The ``dq_`` inside budget was given as 319 ps, leaving out the 27 ps
        uncertainty.
@@ -145,7 +146,7 @@ First review
        the whole insertion delay counts against the port, was rejected because
        budgets count from the mean clock arrival.
      - Sign-off port budget items in both modes.
-     - not yet run
+     - passes (signoff-6)
    * - DR-12
      - With 5 um channels the body array (x 48 to 137) overlapped the predictor
        row (x 129 to 185) by 7.5 x 6.4 um, and the address registers sat in
@@ -156,7 +157,7 @@ First review
        cross the macros on M5 and M7.
      - ``scripts/check_floorplan.py`` on the placed design (overlap,
        keep-outs, orientation).
-     - not yet run
+     - passes (check-floorplan in CI)
 
 Later reading
 -------------
@@ -181,7 +182,7 @@ A second reading of the corrected plan found five more faults.
      - The checkpoint holds the PC of the bundle's first valid instruction,
        and the redirect goes there.
      - ``test=squash_pass`` with bundles entered at several slot positions.
-     - not yet run
+     - passes (signoff-6)
    * - R2-2
      - A branch mispredicted in the middle of a bundle had no safe squash tag.
        Naming its bundle discarded the correct lanes before the branch, and
@@ -192,7 +193,7 @@ A second reading of the corrected plan found five more faults.
        squash stays inclusive.
      - ``test=squash_pass`` and ``test=squash_replay`` with redirecting
        squashes at several lane positions, checking the tag sequence.
-     - not yet run
+     - passes (signoff-6)
    * - R2-3
      - An exit redirect on ``pd_redirect_valid`` in the cycle of a redirecting
        squash could win over the back end's redirect at the front end.
@@ -201,7 +202,7 @@ A second reading of the corrected plan found five more faults.
        redirecting squash (Tekoa-LB interface, Predecode rules).
      - ``test=squash_replay`` with a redirecting squash in the cycle of the
        exit redirect, the bench's front end following that rule.
-     - not yet run
+     - passes (signoff-6)
    * - R2-4
      - A counter read could complete without error, with cleared or changing
        data, when the core was reset around the time its reply was captured.
@@ -211,7 +212,7 @@ A second reading of the corrected plan found five more faults.
        appears. Overlap means a core reset that begins before the capture.
      - ``test=reset_core`` and ``test=reset_both`` with counter reads in each
        cycle of the transfer. ``test=registers`` for reads without a reset.
-     - not yet run
+     - passes (signoff-6)
    * - R2-5
      - A clear squash of a bundle in the captured iteration restarted the trip
        count, and the replay that followed missed the exact exit.
@@ -220,4 +221,4 @@ A second reading of the corrected plan found five more faults.
        clear squash restores.
      - ``test=squash_pass`` with clear squashes during capture, checking the
        exit iteration. ``test=capture``.
-     - not yet run
+     - passes (signoff-6)

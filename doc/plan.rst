@@ -322,27 +322,29 @@ Outline
 ~~~~~~~
 
 The core is sized for cells, taps and macros at 62% starting utilization and an
-aspect ratio of 1.6:1. The outline is frozen from the netlist synthesized at RTL freeze
-(commit 21894e9), with each flop counted at the size of its scan twin, since the swap
-follows the floorplan.
+aspect ratio of 1.6:1. The outline is frozen from the netlist synthesized from the
+frozen RTL, with each flop counted at the size of its scan twin, since the swap follows
+the floorplan. The RTL was frozen at commit 21894e9; the predictor's eight lookup blocks
+(commits 122b987 and ac16458, for a failing bench run) came after, and the outline was
+derived again from that netlist.
 
 =====================  ===================  ==============================================
 Item                   Figure               Basis
 =====================  ===================  ==============================================
-Cells                  8,529.6 um2          45,539 cells of the frozen netlist, flops as
+Cells                  8,649.0 um2          46,127 cells of the frozen netlist, flops as
                                             their scan twins
-Taps                   54.7 um2             One tap each row every two tap distances,
+Taps                   55.2 um2             One tap each row every two tap distances,
                                             and about one end cell a row
 Macros                 3,679.3 um2          32 x ``fakeram_32x46`` and
                                             4 x ``fakeram7_256x34``
-Core area              19,786 um2           (8,529.6 + 54.7 + 3,679.3) / 0.62
-Core                   177.876 x 111.24 um  Width is the square root of 1.6 x area,
-                                            snapped to 3,294 sites and 412 rows
-Die                    180.036 x 113.40 um  A 1.08 um margin on each side
+Core area              19,973 um2           (8,649.0 + 55.2 + 3,679.3) / 0.62
+Core                   178.74 x 111.78 um   Width is the square root of 1.6 x area,
+                                            snapped to 3,310 sites and 414 rows
+Die                    180.90 x 113.94 um   A 1.08 um margin on each side
 =====================  ===================  ==============================================
 
 The architecture plan's estimate was 9,500 um2 of cells for 80,000 cells, which gave a
-core of 185.1 x 115.7 um. Synthesis at 16 lanes, the top of the range, gave 45,539
+core of 185.1 x 115.7 um. Synthesis at 16 lanes, the top of the range, gave 46,127
 cells, so the frozen core is smaller. The outline is written by ``flow/outline.py`` into
 ``flow/outline_frozen.json``, which the floorplan reads as it is. The body array and the
 predictor row keep about 2,000 um2 free for channels and keep-outs, so the cells see a

@@ -22,3 +22,18 @@ before and after.
 | signoff-| 0709d0e | routed, whole    | +57.6  | 0   | -3.7 | 0        | 0         | 9,806 | signoff_run1.rst,      |
 | 1       |         | sign-off         |        |     | (FF) |          |           |       | checks_run1.rst        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| af4dd11 | routed, whole    | +18.7  | 0   | +4.7 | 0        | 0         | 9,841 | signoff_run2.rst       |
+| 2       |         | sign-off         |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 897af58 | routed, whole    | +18.7  | 0   | +4.2 | 0        | 0         | 9,843 | signoff_run3.rst       |
+| 3       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 0dacd5b | routed, whole    | +19.7  | 0   | +4.0 | 0        | 0         | 9,843 | signoff_run4.rst       |
+| 4       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| e95d262 | routed, whole    | +67.9  | 0   | +5.6 | 0        | 0         | 9,973 | signoff_run5.rst       |
+| 5       |         | sign-off         |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 464b456 | routed, whole    | +67.9  | 0   | +5.6 | 0        | 0         | 9,973 | signoff_run6.rst       |
+| 6       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+

@@ -51,7 +51,8 @@ start and 68.63% final, 17 scan chains traced and each shifted with its own
 pattern, no unknown control output after reset. The clock check was not
 judged on this layout: its fast-corner session stopped because the flow
 settings were edited while it ran, and the layout was rebuilt before it could
-be run again. Its figures for the next layout are in the record of that run.
+be run again. signoff-3 records the clock check on the next layout.
 
-Mutants that survived (seven, listed in the report) are being answered by
-stronger bench checks; the check itself passed.
+Seven mutants survived, though the check passed. Six were killed by the bench
+checks of commit a03516f, and signoff-4 caught 30 of 30; the seventh cannot be
+told apart at the ports (see signoff-4).
