@@ -16,7 +16,7 @@
 SYNTH ?= gatesyn
 PNR ?= laypnr
 # Router options beyond OpenROAD's, read by flow/settings.tcl
-export PNR_OPTIONS ?= $(abspath tools/pnr_options.tcl)
+export PNR_OPTIONS ?= tools/pnr_options.tcl
 SIM ?= poppy
 EQUIV ?= eqcheck
 
