@@ -61,26 +61,31 @@ for master, count in counts.items():
 if missing:
     sys.exit(f"outline: no LEF size for {', '.join(sorted(missing))}")
 
-# Taps: the checkerboard puts one in each row every two tap distances, and end caps
-# take about one more a row.
+# The 1.6:1 rectangle is the die, which the top places, so the core is the die less its
+# margin on each side. Taps: the checkerboard puts one in each row every two tap
+# distances, and end caps take about one more a row.
 tap_width, _ = masters[settings["tap_master"]]["size"]
 utilization = settings["start_utilization"]
 aspect = settings["aspect_ratio"]
+margin = settings["core_margin"]
 tap_area = 0.0
 for _ in range(5):
     core_area = (cell_area + macro_area + tap_area) / utilization
-    width = math.sqrt(core_area * aspect)
-    height = width / aspect
+    # (aspect * die_height - 2 margin) (die_height - 2 margin) = core_area
+    b = -2 * margin * (aspect + 1)
+    c = 4 * margin * margin - core_area
+    die_height = (-b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+    height = die_height - 2 * margin
+    width = aspect * die_height - 2 * margin
     rows = height / ROW_HEIGHT
     taps = rows * (width / (2 * settings["tap_distance"]) + 1)
     tap_area = taps * tap_width * ROW_HEIGHT
 
-# Snap to whole sites and an even number of rows.
-sites = round(width / SITE_WIDTH)
+# Snap to an even number of rows, then to the whole sites that keep the die closest to the aspect.
 rows = 2 * round(height / ROW_HEIGHT / 2)
-core_width = round(sites * SITE_WIDTH, 3)
 core_height = round(rows * ROW_HEIGHT, 3)
-margin = settings["core_margin"]
+sites = round((aspect * (core_height + 2 * margin) - 2 * margin) / SITE_WIDTH)
+core_width = round(sites * SITE_WIDTH, 3)
 outline = {
     "netlist_cells": cells,
     "cell_area_um2": round(cell_area, 2),
@@ -92,7 +97,10 @@ outline = {
     "sites": sites,
     "utilization": round((cell_area + macro_area + tap_area) / (core_width * core_height), 4),
 }
+outline["die_aspect"] = round(outline["die"][2] / outline["die"][3], 4)
+outline["die_area_um2"] = round(outline["die"][2] * outline["die"][3], 1)
 json.dump(outline, open(args.json, "w"), indent=2)
 write_tcl(outline)
-print(f"outline: core {core_width} x {core_height} um, cells {cell_area:.0f} um2, "
+print(f"outline: die {outline['die'][2]} x {outline['die'][3]} um ({outline['die_aspect']}:1, "
+      f"{outline['die_area_um2']} um2), core {core_width} x {core_height} um, cells {cell_area:.0f} um2, "
       f"macros {macro_area:.0f} um2, taps about {tap_area:.0f} um2, utilization {outline['utilization']:.3f}")

@@ -152,9 +152,7 @@ def main():
     report.result("utilization", abs(start - target) <= 0.01,
                   f"{100 * start:.1f}% at the start against {100 * target:.0f}% (within a point); "
                   f"{100 * utilization(placed):.1f}% after placement")
-    width, height = core[2] - core[0], core[3] - core[1]
-    report.result("aspect", abs(width / height - settings["aspect_ratio"]) < 0.02,
-                  f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
+    # The die's aspect and area are goals of the sign-off limits, and are not checked here.
 
     # Macro keep-outs: no cell in a channel blockage or in a macro's halo
     macros = {n: c for n, c in placed.components.items() if is_macro(c["master"])}

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 80,000 cells; the ceiling is twice that.
-cells = 160000
+# Planned size about 46,000 cells at 16 lanes, as the first synthesis corrected the estimate of
+# 80,000; the figure here is twice that.
+cells = 92000
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +80,16 @@ fakeram7_256x34 = 3.0
 [[goal]]
 figure = "bench_replay_bundles_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 62% starting utilization of the frozen netlist (cells, taps and
+# macros over the core), a 1.6:1 rectangle.
+[[goal]]
+figure = "die_area_um2"
+min = 20500
+max = 20720
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
