@@ -42,7 +42,7 @@ HOLD_NAMES ?= hold_*
 HOLD_MASTERS ?= HB[0-9]*
 
 MACRO_MODELS := tb/models/fakeram_32x46.v tb/models/fakeram7_256x34.v
-RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+RTL_MODELS := tb/models/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS)
 
 CHECK_TARGETS := check-clock check-hold-buffers check-vt check-utilization check-scan-shift check-xprop
 

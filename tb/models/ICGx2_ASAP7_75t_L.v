@@ -1,5 +1,5 @@
 // Integrated clock gate of the kit: enable latched while the clock is low
-module ICGx1_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,
