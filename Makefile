@@ -80,7 +80,7 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.digest $(FLOW)/2_grid.odb
 
 # Clock tree, SRAM clock tuning, the scan enable tree, setup and hold repair, and input buffers
 $(FLOW)/4_cts.digest: $(FLOW)/3_place.digest FORCE
-	@$(STAMP) $@ $< flow/4_cts.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
+	@$(STAMP) $@ $< flow/4_cts.tcl flow/clock_gate_clones.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl
 
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.digest $(FLOW)/3_place.odb
 	$(call run_stage,4_cts)

@@ -10,6 +10,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Clock gates beside their registers
+source flow/clock_gate_clones.tcl
+detailed_placement
+
 # Tree
 # The SRAM clock pins stay on the register tree: the builder gives each its own leaf buffer
 # and balances it with the flops, which is checked and tuned below.

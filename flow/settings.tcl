@@ -111,6 +111,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 15
+# A gate's registers are kept within this distance (Manhattan, um) of the gate or of a clone
+# of it. The check allows 80 um on the final layout (derived in the block plan, Clock tree),
+# and legalization and repair move cells after the clones are placed.
+set clock_gate_clone_reach 60
 set macro_clock_pin clk
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_early 20
