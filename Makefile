@@ -193,3 +193,4 @@ signoff:
 	exit $$status
 
 -include checks.mk ci.mk
+include views.mk
