@@ -45,8 +45,12 @@ equiv: $(SYNTH_NETLIST)
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 
 # Netlist copy without the scan outputs, and the synthesis stages as hints
-	@python3 tools/equiv_remove_ports.py $(NETLIST_TO_CHECK) $(EQUIV_DIR)/in/net.v --top $(SYNTH_TOP) \
+	@python3 tools/equiv_remove_ports.py $(NETLIST_TO_CHECK) $(EQUIV_DIR)/in/net_ports.v --top $(SYNTH_TOP) \
 	  $(addprefix --port ,$(EQUIV_REMOVED_PORTS))
+# eqcheck finds no register relation across a clock gate split into clones; each clone is
+# shown to repeat its original's inputs and is folded back into it first.
+	@python3 tools/equiv_merge_clones.py $(EQUIV_DIR)/in/net_ports.v $(EQUIV_DIR)/in/net.v
+	@rm $(EQUIV_DIR)/in/net_ports.v
 	@cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 
 # Job file. Only the physical cells that the netlist holds are named, so that the verdict lists
@@ -68,3 +72,13 @@ equiv: $(SYNTH_NETLIST)
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "equiv: %.1f s\n", end - start }' | tee equiv.time; \
 	grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "equiv: $(NETLIST_TO_CHECK) is not proved equal to the RTL (exit $$status)"; exit 1; fi
+
+# The clone fold must refuse a clone whose enable is inverted.
+.PHONY: equiv-clones-fails
+equiv-clones-fails:
+	@mkdir -p build/equiv_fails
+	@status=0; python3 tools/equiv_merge_clones.py tests/cases/equiv/bad_clone.v build/equiv_fails/bad_clone.v \
+	  > build/equiv_fails/bad_clone.log 2>&1 || status=$$?; cat build/equiv_fails/bad_clone.log; \
+	test $$status -eq 1 && grep -q "u_icg_clone1/ENA does not reach" build/equiv_fails/bad_clone.log \
+	  || { echo "equiv-clones-fails: the fold took a clone with an inverted enable"; exit 1; }; \
+	echo "equiv-clones-fails: the fold refused the faulty clone"
