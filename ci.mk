@@ -43,10 +43,13 @@ ci:
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
 	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)
 	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails)
+	$(call ci_step,views,$(MAKE) --no-print-directory gds views)
+	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails)
 	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) --out $(CI_DIR)/early)
 	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails)
 	@awk '{ total += $$(NF - 1); print } END { printf "%-24s %8.1f s\n", "total", total }' $(CI_DIR)/times.txt
 
 ci-route-check:
