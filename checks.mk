@@ -13,6 +13,8 @@ CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Limits from the Tekoa-LB requirements, Targets
 CLOCK_INSERTION_PS := 380
 CLOCK_SKEW_PS := 60
+# Derived in the Tekoa-LB plan, Clock tree
+CLOCK_GATE_REACH_UM := 70
 HOLD_AREA_PCT := 7
 SLVT_PCT := 32
 START_UTILIZATION_PCT := 62
@@ -24,6 +26,8 @@ FINAL ?= $(FLOW)/6_final
 CLOCK_DEF ?= $(FINAL).def
 CLOCK_SPEF_SLOW ?= $(wildcard $(basename $(CLOCK_DEF)).slow.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(basename $(CLOCK_DEF)).fast.spef)
+# A layout without SPEF files is judged on parasitics estimated from placement only with CLOCK_ESTIMATE=yes.
+CLOCK_ESTIMATE ?=
 CLOCK_SDC ?= constraints/tekoa_lb.func.sdc
 HOLD_DEF ?= $(FINAL).def
 VT_DEF ?= $(FINAL).def
@@ -60,23 +64,27 @@ checks-fail:
 	if [ -n "$$failed" ]; then echo "checks passed or could not judge a bad input:$$failed"; exit 1; fi; \
 	echo "every check failed its bad input"
 
-# Clock insertion delay and skew, and the clock report, one corner a session
-define clock_arrivals
-	@rm -f $(CLOCK_OUT)/arrivals_$(1).csv
-	CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(2) CLOCK_SDC=$(CLOCK_SDC) \
-	CLOCK_CSV=$(CLOCK_OUT)/arrivals_$(1).csv FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -exit -threads 8 -log $(CLOCK_OUT)/arrivals_$(1).log scripts/clock_arrivals.tcl > /dev/null 2>&1 \
-	  || { tail -5 $(CLOCK_OUT)/arrivals_$(1).log; echo "FAIL clock insertion and skew: could not be judged, the $(1) session stopped"; exit 1; }
-	@tail -1 $(CLOCK_OUT)/arrivals_$(1).log
-endef
+# Clock insertion delay, skew and gate reach, and the clock report. Each corner has a session of its own, and the
+# two run side by side on four threads each.
+CLOCK_SESSIONS := clock-session-slow clock-session-fast
 
 check-clock:
 	@mkdir -p $(CLOCK_OUT)
-	$(call clock_arrivals,slow,$(CLOCK_SPEF_SLOW))
-	$(call clock_arrivals,fast,$(CLOCK_SPEF_FAST))
-	$(PYTHON) scripts/check_clock.py --def $(CLOCK_DEF) --platform $(PLATFORM_DIR) \
-	  --slow $(CLOCK_OUT)/arrivals_slow.csv --fast $(CLOCK_OUT)/arrivals_fast.csv \
-	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) --report $(CLOCK_OUT)
+	@$(CHECK_MAKE) -j2 -O $(CLOCK_SESSIONS)
+	$(PYTHON) scripts/check_clock.py --def $(CLOCK_DEF) --platform $(PLATFORM_DIR) --sessions $(CLOCK_OUT) \
+	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) --gate-reach-um $(CLOCK_GATE_REACH_UM) \
+	  --report $(CLOCK_OUT)
+
+.PHONY: $(CLOCK_SESSIONS)
+clock-session-slow: CLOCK_SPEF = $(CLOCK_SPEF_SLOW)
+clock-session-fast: CLOCK_SPEF = $(CLOCK_SPEF_FAST)
+$(CLOCK_SESSIONS): clock-session-%:
+	@rm -f $(CLOCK_OUT)/*_$*.csv
+	CLOCK_CORNER=$* CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_OUT=$(CLOCK_OUT) \
+	CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_THREADS=4 FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/clock_arrivals.tcl > $(CLOCK_OUT)/session_$*.log 2>&1 \
+	  || { tail -5 $(CLOCK_OUT)/session_$*.log; echo "FAIL clock tree: could not be judged, the $* session stopped"; exit 1; }
+	@tail -1 $(CLOCK_OUT)/session_$*.log
 
 check-hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py --def $(HOLD_DEF) --platform $(PLATFORM_DIR) \
@@ -124,9 +132,15 @@ define expect_fail
 	@grep -h "^FAIL" $(BAD)/$(1).log | cut -c1-300; echo "PASS $(1) failed its bad input, as it must"
 endef
 
-# The bad layout gains nets that the SPEF does not hold, so its parasitics are estimated.
+# Both bad layouts gain nets that the SPEF does not hold, so their parasitics are estimated. The present layout
+# may fail on its own, so each bad run must also fail for the fault that was put in.
 check-clock-fails:
-	$(call expect_fail,check-clock,clock,$(CLOCK_DEF),$(BAD)/clock.def,CLOCK_DEF=$(BAD)/clock.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_OUT=$(BAD)/clock)
+	$(call expect_fail,check-clock,clock,$(CLOCK_DEF),$(BAD)/clock.def,CLOCK_DEF=$(BAD)/clock.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_ESTIMATE=yes CLOCK_OUT=$(BAD)/clock)
+	@grep -q "^FAIL clock tree: .*clk insertion" $(BAD)/check-clock.log \
+	  || { echo "FAIL check-clock did not fail on the delay cells before a macro"; exit 1; }
+	$(call expect_fail,check-clock,clock_reach,$(CLOCK_DEF),$(BAD)/clock_reach.def,CLOCK_DEF=$(BAD)/clock_reach.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_ESTIMATE=yes CLOCK_OUT=$(BAD)/clock_reach)
+	@grep -q "^FAIL clock tree: .*_clone1 (clone of [^)]*) reaches" $(BAD)/check-clock.log \
+	  || { echo "FAIL check-clock did not fail on the far clone of a clock gate"; exit 1; }
 
 check-hold-buffers-fails:
 	$(call expect_fail,check-hold-buffers,hold,$(HOLD_DEF),$(BAD)/hold.def,HOLD_DEF=$(BAD)/hold.def)

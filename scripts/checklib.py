@@ -1,4 +1,5 @@
 """Readers for the project's own checks: DEF components and rows, LEF masters, netlists."""
+import csv
 import fnmatch
 import os
 import re
@@ -105,3 +106,21 @@ class Netlist:
                 continue
             master, name, pins = match.groups()
             self.instances[name.strip()] = (master, {pin: net.strip() for pin, net in self.PIN.findall(pins)})
+
+
+def read_csv(path, columns):
+    """Rows of a CSV file that the check's own tool session wrote; a missing file, column or cell is an error."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        missing = [column for column in columns if column not in (reader.fieldnames or [])]
+        if missing:
+            raise CheckError(f"{path} has no column {missing[0]}")
+        rows = list(reader)
+    for number, row in enumerate(rows, 2):
+        if None in row or None in row.values():
+            raise CheckError(f"{path} line {number} has {'more' if None in row else 'fewer'} fields than its header")
+    if not rows:
+        raise CheckError(f"{path} has no rows")
+    return rows

@@ -41,6 +41,63 @@ def clock(source, target):
     return f"{stages} delay cells before {name} clk"
 
 
+def net_around(text, position):
+    """Start and end of the DEF net statement that holds a position, and its connections."""
+    start = text.rfind("\n    - ", 0, position) + 1
+    end = text.index(";", position) + 1
+    head = re.split(r"\s\+\s", text[start:end], maxsplit=1)[0]
+    return start, end, re.findall(r"\( (\S+) (\S+) \)", head)
+
+
+def clock_reach(source, target):
+    """A clone of the smallest clock gate, placed across the die from it, takes half of the gate's loads."""
+    text = open(source).read()
+    gates = dict(re.findall(r"^\s+- (\S+) (ICG\w+) \+ (?:PLACED|FIXED) ", text, re.M))
+    outputs = []
+    for match in re.finditer(r"\( (\S+) GCLK \)", text):
+        if match.group(1) in gates:
+            start, end, pins = net_around(text, match.start())
+            loads = [pin for pin in pins if pin != (match.group(1), "GCLK")]
+            if len(loads) >= 2:
+                outputs.append((len(loads), match.group(1), start, end, loads))
+    if not outputs:
+        sys.exit("bad_inputs: no clock gate drives two loads or more")
+    _, gate, start, end, loads = min(outputs)
+    moved = loads[len(loads) // 2:]
+    clone = f"{gate}_clone1"
+
+    # Moved loads onto the clone's own output net
+    statement = text[start:end]
+    for instance, pin in moved:
+        statement = statement.replace(f" ( {instance} {pin} )", "", 1)
+    name = re.match(r"\s*- (\S+)", statement).group(1)
+    text = text[:start] + statement + text[end:]
+    edits = 0
+    for pin in ("CLK", "ENA", "SE"):
+        match = re.search(rf"\( {re.escape(gate)} {pin} \)", text)
+        if match:
+            net_start, _, _ = net_around(text, match.start())
+            head = re.match(r"\s*- \S+", text[net_start:]).end() + net_start
+            text = text[:head] + f" ( {clone} {pin} )" + text[head:]
+            edits += 1
+    if edits != 3:
+        sys.exit(f"bad_inputs: {gate} lacks a clock, enable or test enable net")
+    loads_text = " ".join(f"( {instance} {pin} )" for instance, pin in moved)
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = replace_once(text, r"^NETS \d+ ;", f"NETS {count + 1} ;", "NETS")
+    text = replace_once(text, r"^END NETS", f"    - {name}_clone1 ( {clone} GCLK ) {loads_text} + USE CLOCK ;\nEND NETS",
+                        "END NETS")
+
+    # The clone stands across the die from the gate.
+    x0, y0, x1, y1 = (int(value) for value in
+                      re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups())
+    place = re.search(rf"^\s+- {re.escape(gate)} \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M)
+    x, y = x0 + x1 - int(place.group(1)), y0 + y1 - int(place.group(2))
+    text = add_components(text, [f"    - {clone} {gates[gate]} + PLACED ( {x} {y} ) N ;"])
+    open(target, "w").write(text)
+    return f"{clone} at ( {x / 1000:.1f} {y / 1000:.1f} ) drives {len(moved)} of the {len(loads)} loads of {gate}"
+
+
 def hold(source, target):
     """Hold buffers added, one for every five cells."""
     text = open(source).read()
@@ -99,7 +156,7 @@ def xprop(source, target):
 
 
 def main():
-    faults = {"clock": clock, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
+    faults = {"clock": clock, "clock_reach": clock_reach, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
