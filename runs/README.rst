@@ -37,3 +37,6 @@ before and after.
 | signoff-| 464b456 | routed, whole    | +67.9  | 0   | +5.6 | 0        | 0         | 9,973 | signoff_run6.rst       |
 | 6       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 541754b | routed, whole    | +72.4  | 0   | +4.6 | 0        | 0         | 9,841 | signoff_run7.rst       |
+| 7       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
