@@ -348,8 +348,10 @@ proc mend_route {report} {
 
 # ECO rounds on the extracted routes. On the layout of signoff-1, sign-off's extraction read
 # hold up to 6.2 ps worse than the router's (2,834 ends under 25 ps compared, scan paths
-# the worst), so a round runs while an end is under 7 ps by the router's figure, and
-# mends such ends to 8 ps.
-set eco_hold_floor 7
-set eco_hold_margin 8
+# the worst), so a round runs while an end is under 12 ps by the router's figure, and
+# mends such ends to 13 ps. That keeps about 6 ps of hold in sign-off for flat timing at
+# the top, where the block's internal hold reads a few ps worse than alone (signoff-7 had
+# 4.6 ps with a floor of 7).
+set eco_hold_floor 12
+set eco_hold_margin 13
 set eco_rounds 3
