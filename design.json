@@ -72,7 +72,8 @@
    "+test=reset_apb +seed=8",
    "+test=reset_both +seed=9",
    "+test=registers +seed=10",
-   "+test=workload +seed=11"
+   "+test=workload +seed=11",
+   "+test=blocks +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -160,6 +160,8 @@
   int cursor = 0;
   int forward_branch_rate = 9;
   int predictor_load [256];
+  int trip_change_exec [MAX_LOOPS];
+  int trip_change_value [MAX_LOOPS];
 
   function automatic int word_of(logic [PC_W-1:0] pc);
     logic [PC_W-1:0] offset;
@@ -186,6 +188,7 @@
       code_body[word] = -1;
     end
     for (int set = 0; set < 256; set++) predictor_load[set] = 0;
+    for (int id = 0; id < MAX_LOOPS; id++) trip_change_exec[id] = -1;
     loop_total = 0;
     cursor = 0;
   endfunction
@@ -278,7 +281,14 @@
   endfunction
 
   function automatic int trip_of(int id, int execution);
+    if (execution == trip_change_exec[id]) return trip_change_value[id];
     return loop_trips[id][execution % loop_trip_total[id]];
+  endfunction
+
+  // Gives one future execution of a loop another trip count
+  function automatic void change_trip(int id, int execution, int trip);
+    trip_change_exec[id] = execution;
+    trip_change_value[id] = trip;
   endfunction
 
   // The same trip count in this execution and the three before it
@@ -349,7 +359,20 @@
   int loop_squashed_exec [MAX_LOOPS];
   bit loop_blocked [MAX_LOOPS];
   int replay_floor [MAX_LOOPS];
+  int replay_due_from [MAX_LOOPS];
+  int loop_replay_exec [MAX_LOOPS];
   int last_progress_cycle = 0;
+
+  // Lookup blocks that the design holds, as far as the bench can tell. A block that replaces a held
+  // one releases a loop that the bench cannot name, so it stays counted until that loop replays.
+  localparam int BLOCK_ENTRIES = 8;
+  int block_held [$];
+  int held_since [MAX_LOOPS];
+  int block_replacements = 0;
+  int release_credits = 0;
+  int cover_blocks = 0;
+  int cover_block_releases = 0;
+  int cover_block_retrained = 0;
 
   // Per bundle tag, valid while the bundle is outstanding
   int bundle_serial [TAGS];
@@ -378,8 +401,70 @@
       loop_squashed_exec[id] = -1;
       loop_blocked[id] = 1'b0;
       replay_floor[id] = 0;
+      replay_due_from[id] = 32'h7fff_ffff;
+      loop_replay_exec[id] = -1;
       for (int execution = 0; execution < 64; execution++) loop_forced[id][execution] = 0;
     end
+    blocks_clear();
+  endfunction
+
+  function automatic void blocks_clear();
+    block_held.delete();
+    release_credits = 0;
+    for (int id = 0; id < MAX_LOOPS; id++) loop_blocked[id] = 1'b0;
+  endfunction
+
+  function automatic int held_index(int id);
+    foreach (block_held[index]) if (block_held[index] == id) return index;
+    return -1;
+  endfunction
+
+  // Redirecting squash of a replay bundle of the loop
+  function automatic void block_loop(int id);
+    if (loop_blocked[id]) return;
+    loop_blocked[id] = 1'b1;
+    cover_blocks++;
+    held_since[id] = -BLOCK_ENTRIES;
+    if (block_held.size() - release_credits >= BLOCK_ENTRIES) begin
+      block_replacements++;
+      release_credits++;
+      held_since[id] = block_replacements;
+    end
+    block_held.push_back(id);
+  endfunction
+
+  // A held loop replayed, so a replacement released it. Places are taken in turn, so the loop that
+  // took a place in replacement r can be released no sooner than replacement r + 8.
+  function automatic bit block_release(int id);
+    int index;
+    int replacement;
+    index = held_index(id);
+    if (index < 0 || release_credits == 0) return 1'b0;
+    replacement = block_replacements - release_credits + 1;
+    if (release_credits == 1 && held_since[id] > replacement - BLOCK_ENTRIES)
+      fail($sformatf("replacement %0d released the loop at %h, which took its place in replacement %0d",
+                     replacement, pc_of(loop_start[id]), held_since[id]));
+    block_held.delete(index);
+    release_credits--;
+    loop_blocked[id] = 1'b0;
+    cover_block_releases++;
+    if (verbose) $display("bench: cycle %0d replacement %0d released the loop at %h", cycle, replacement,
+                          pc_of(loop_start[id]));
+    return 1'b1;
+  endfunction
+
+  // Exit record of the loop, which the trainer may take. Its write clears the loop's block and, in
+  // runs with one trip count per loop, makes the loop's replay due from the execution after next.
+  function automatic void block_retrain(int id, bit sure);
+    int index;
+    if (loop_blocked[id]) begin
+      index = held_index(id);
+      if (index >= 0) block_held.delete(index);
+      loop_blocked[id] = 1'b0;
+      cover_block_retrained++;
+      if (!sure) replay_due_from[id] = 32'h7fff_ffff;
+    end
+    if (sure && replay_due_from[id] > arch_exec[id] + 1) replay_due_from[id] = arch_exec[id] + 1;
   endfunction
 
   function automatic void arch_save(int tag);
@@ -419,6 +504,13 @@
   bit check_passthrough_latency = 1'b0;
   bit check_settled_exits = 1'b0;
   bit check_forced_once = 1'b0;
+  bit check_replay_due = 1'b0;
+
+  // Training records may be taken from the start of a CTRL write that sets TRAIN_EN until a write
+  // that clears it completes, and surely are from the end of one that sets it. Resets leave the
+  // first set, which only spares blocks from the check.
+  bit train_possible = 1'b1;
+  bit train_sure = 1'b0;
   bit model_replay_counters = 1'b0;
   bit fetch_enable = 1'b0;
   bit record_override = 1'b0;
@@ -744,7 +836,9 @@
         return;
       end
       bundle_loop[tag] = body;
-      if (!last_delivered_replay && loop_blocked[body] && !(wait_resend_seen && tag == resend_tag_seen)) begin
+      if (!last_delivered_replay) loop_replay_exec[body] = arch_exec[body];
+      if (!last_delivered_replay && loop_blocked[body] && !(wait_resend_seen && tag == resend_tag_seen) &&
+          !block_release(body)) begin
         fail($sformatf("replay of the loop at %h started after a redirecting squash of its replay, before its next training",
                        dq_pc));
         arch_lost = 1'b1;
@@ -824,6 +918,10 @@
             arch_iter[id]++;
             arch_pc = pc_of(loop_start[id]);
           end else begin
+            if (check_replay_due && !loop_blocked[id] && arch_exec[id] >= replay_due_from[id] &&
+                loop_replay_exec[id] != arch_exec[id])
+              fail($sformatf("execution %0d of the loop at %h ran without a replay, with its trip count trained and no block",
+                             arch_exec[id], pc_of(loop_start[id])));
             arch_iter[id] = 0;
             arch_exec[id]++;
             arch_pc = arch_pc + 4;
@@ -918,7 +1016,8 @@
     outcome_taken.delete();
     accepted_queue.delete();
     record_open = 1'b0;
-    for (int id = 0; id < MAX_LOOPS; id++) loop_blocked[id] = 1'b0;
+    blocks_clear();
+    train_sure = 1'b0;
     mispredict_pending = 1'b0;
     request_squash = 1'b0;
     plan_active = 1'b0;
@@ -1150,7 +1249,7 @@
       last_delivered_replay = 1'b0;
       if (bundle_replay[tag]) begin
         cover_redirect_replay++;
-        if (bundle_loop[tag] >= 0) loop_blocked[bundle_loop[tag]] = 1'b1;
+        if (bundle_loop[tag] >= 0) block_loop(bundle_loop[tag]);
       end else begin
         cover_redirect_pass++;
       end
@@ -1484,7 +1583,8 @@
         if (record_last) begin
           exit_records++;
           record_quiet_until = cycle + record_gap;
-          if (code_kind[word_of(record_branch)] == KIND_LOOP) loop_blocked[code_loop[word_of(record_branch)]] = 1'b0;
+          if (code_kind[word_of(record_branch)] == KIND_LOOP && train_possible)
+            block_retrain(code_loop[word_of(record_branch)], train_sure);
         end
       end else begin
         be_branch_valid_next = 1'b0;
@@ -1533,6 +1633,7 @@
     apb_reset_fall_ns = $realtime;
     apb_ctrl = 3'd0;
     apb_threshold = 3'd1;
+    train_sure = 1'b0;
     config_writes = 0;
     early_end_until = cycle + 80;
     replay_forbidden_after = cycle + int'(6.0 * APB_PERIOD_NS / 0.909) + 12;
@@ -1630,12 +1731,16 @@
     bit aborted;
     if (address == REG_CTRL && data[1] && data[0]) replay_forbidden_after = -1;
     if (address == REG_CTRL && !(data[1] && data[0])) early_end_until = cycle + 400;
+    if (address == REG_CTRL && data[2]) train_possible = 1'b1;
+    if (address == REG_CTRL) train_sure = 1'b0;
     apb_access(1'b1, address, data, read_data, error, aborted);
     if (aborted) return;
     check_core_error($sformatf("write of %h to %h", data, address), error);
     if (!error) begin
       config_writes++;
       if (address == REG_CTRL) apb_ctrl = data[2:0];
+      if (address == REG_CTRL && !data[2]) train_possible = 1'b0;
+      if (address == REG_CTRL) train_sure = data[2] && !core_reset_mode;
       if (address == REG_CONF_THRESHOLD) apb_threshold = data[2:0];
       if (address == REG_CTRL && !(data[1] && data[0])) begin
         replay_forbidden_after = cycle + 12;

@@ -284,6 +284,7 @@
     int wide_outer;
     int holds;
     int pass;
+    int short_length;
     program_clear();
 
     // Eight bodies of 17 come first, so after reset they fill the eight invalid slots and then
@@ -305,12 +306,15 @@
     void'(emit_loop(3, 8));
     emit_code(15);
     void'(emit_outer_loop(region, 5));
+    // Each of the nine loops replays in a single bundle, resident or captured, so a hold can leave
+    // one tag alone in a live slot at any lane count.
+    short_length = LANES >= 12 ? 3 : 2;
     emit_code(6);
     align_to_slot(0);
     region = cursor;
     for (int index = 0; index < 9; index++) begin
       emit_code(2);
-      nine[index] = emit_loop(3, 6);
+      nine[index] = emit_loop(short_length, 1 + LANES / short_length);
     end
     outer = emit_outer_loop(region, 9);
     emit_code(10);
@@ -340,10 +344,7 @@
     end
     $display("bench: %0d holds of the nine loops, %0d of %0d tags held alone in a live slot", holds, held_tags(), TAGS);
     traffic(300);
-    // Below 16 lanes the nine loops take more bundles than a hold leaves room for, so no tag
-    // is ever the only one keeping a slot live. The tag goal holds at the built size only.
-    finish_run(loop_resident[resident] >= 1 && cover_live_loops_max >= 8 && cover_clear_replay >= 1 &&
-               (held_tags() == TAGS || LANES < 16));
+    finish_run(loop_resident[resident] >= 1 && cover_live_loops_max >= 8 && cover_clear_replay >= 1 && held_tags() == TAGS);
   endtask
 
   task automatic run_squash_replay();
@@ -395,6 +396,64 @@
     finish_run(cover_clear_pass >= 40 && cover_clear_pass_midblock >= 5 && cover_clear_in_loop >= 5 &&
                cover_redirect_pass >= 10 && cover_replay_starts >= 10 && cover_exit_after_squash >= 1 &&
                cover_squash_full >= 3);
+  endtask
+
+  // Lookup blocks. With training off, sixteen loops are blocked one at a time by an execution that
+  // runs three iterations past the trained count, so the last eight take the places of the first
+  // eight in turn. Every loop that is not blocked must replay in each execution, the unrelated one
+  // included, and each block past the eighth must release one held loop. Training is then turned
+  // back on, and its writes must clear every block.
+  task automatic run_blocks();
+    int blocking [16];
+    int unrelated;
+    int length;
+    int id;
+    program_clear();
+    forward_branch_rate = 0;
+    emit_code(8);
+    foreach (blocking[index]) begin
+      emit_code(random_range(36, 48));
+      if (chance(50)) align_to_slot(random_below(SLOTS));
+      length = random_range(3, 9);
+      spread_loop(length);
+      blocking[index] = emit_loop(length, random_range(4, 6));
+    end
+    emit_code(40);
+    spread_loop(5);
+    unrelated = emit_loop(5, 6);
+    emit_code(20);
+    emit_jump(0);
+    arch_reset();
+    pd_bubble_percent = 5;
+    retire_min_age = 3;
+    mispredict_delay_max = 1;
+    check_replay_due = 1'b1;
+    power_on(CTRL_ALL, 3'd0);
+    start_traffic();
+    wait_execution(unrelated, 3, 6000);
+
+    // one block per pass over the program, each with a pass after it to release a loop
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY);
+    foreach (blocking[index]) begin
+      id = blocking[index];
+      wait_execution(unrelated, arch_exec[unrelated] + 1, 2000);
+      change_trip(id, arch_exec[id], loop_trips[id][0] + 3);
+      wait_execution(unrelated, arch_exec[unrelated] + 1, 2000);
+      if (!loop_blocked[id]) fail($sformatf("the loop at %h was not blocked after its replay exited three iterations early",
+                                            pc_of(loop_start[id])));
+      wait_execution(unrelated, arch_exec[unrelated] + 1, 2000);
+      if (release_credits != 0) fail($sformatf("no held loop replayed again in the pass after block %0d", index + 1));
+    end
+
+    // retraining
+    set_ctrl(CTRL_ALL);
+    wait_execution(unrelated, arch_exec[unrelated] + 3, 6000);
+    foreach (blocking[index])
+      if (loop_blocked[blocking[index]]) fail($sformatf("the loop at %h is still blocked after its exits were trained",
+                                                        pc_of(loop_start[blocking[index]])));
+    $display("bench: %0d blocks, %0d released by a later block, %0d cleared by training", cover_blocks, cover_block_releases,
+             cover_block_retrained);
+    finish_run(cover_blocks == 16 && cover_block_releases == 8 && cover_block_retrained == 8 && loop_replays[unrelated] >= 40);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -893,6 +952,7 @@
       "resident": run_resident();
       "squash_replay": run_squash_replay();
       "squash_pass": run_squash_pass();
+      "blocks": run_blocks();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();

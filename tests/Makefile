@@ -22,7 +22,7 @@ lanes8: $(BUILD)/lanes8/tekoa_lb_lanes8_tb
 # Every run of the bench at 8 lanes
 lanes8-all: $(BUILD)/lanes8/tekoa_lb_lanes8_tb
 	@cd $(ROOT) && status=0; for run in passthrough capture exit resident squash_replay squash_pass \
-	    reset_core reset_apb reset_both registers workload; do \
+	    reset_core reset_apb reset_both registers workload blocks; do \
 	  $< +test=$$run +seed=$(SEED) > $(BUILD)/lanes8/$$run.log 2>&1; \
 	  printf '%-14s %s\n' $$run "$$(grep '^BENCH' $(BUILD)/lanes8/$$run.log | tail -1)"; \
 	  grep -q '^BENCH PASS' $(BUILD)/lanes8/$$run.log || status=1; \
