@@ -39,6 +39,7 @@ ci:
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
 	$(call ci_step,lanes8 test,$(MAKE) --no-print-directory -C tests lanes8-all)
+	$(call ci_step,head proof,$(MAKE) --no-print-directory -C tests formal formal-fails)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
 	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)

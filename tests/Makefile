@@ -33,3 +33,25 @@ $(BUILD)/lanes8/tekoa_lb_lanes8_tb: lanes8/tekoa_lb_lanes8_tb.sv $(BENCH) $(RTL)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module tekoa_lb_lanes8_tb -Mdir $(BUILD)/lanes8/obj \
 	  -o $@ $(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv) > $(BUILD)/lanes8/build.log 2>&1 || \
 	  { grep -A3 '%Error' $(BUILD)/lanes8/build.log | head -40; exit 1; }
+
+# Proof that no head bundle is held outside pass-through mode, which shows that the issue
+# stage's head pop does not depend on its mode term (see formal/issue_head.py). The faulty
+# copy, whose input stage accepts in any mode, must fail it with a trace from reset.
+SBY ?= sby
+FORMAL := $(BUILD)/formal
+
+.PHONY: formal formal-fails
+formal:
+	@rm -rf $(FORMAL)/issue_head && mkdir -p $(FORMAL)/issue_head
+	@python3 formal/issue_head.py --rtl $(ROOT)/rtl --out $(FORMAL)/issue_head
+	@cd $(FORMAL)/issue_head && timeout 900 $(SBY) -f issue_head.sby > sby.log 2>&1; status=$$?; \
+	tail -2 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log \
+	  || { echo "formal: issue_head not proved (exit $$status)"; exit 1; }
+
+formal-fails:
+	@rm -rf $(FORMAL)/issue_head_bad && mkdir -p $(FORMAL)/issue_head_bad
+	@python3 formal/issue_head.py --rtl $(ROOT)/rtl --out $(FORMAL)/issue_head_bad --bad
+	@cd $(FORMAL)/issue_head_bad && timeout 900 $(SBY) -f issue_head.sby > sby.log 2>&1; status=$$?; \
+	tail -2 sby.log; test $$status -eq 2 && grep -q "DONE (FAIL" sby.log && grep -q "failed assertion" sby.log \
+	  || { echo "formal-fails: the faulty copy was not refuted (exit $$status)"; exit 1; }; \
+	echo "formal-fails: the faulty copy fails the proof, as it must"
