@@ -1,13 +1,13 @@
 Tekoa-LB design review
 ======================
 
-Before design work the Tekoa-LB architecture plan was read against the
-requirements by working concrete cases through it: areas and pin counts against
-the floorplan, budgets across boundaries and corners, the clock and power plans,
+Before design work the block plan was read against the Tekoa-LB requirements
+by working concrete cases through it: areas and pin counts against the
+floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Each row below is a fault shown by a failing case,
-with the change made to the plan and the test or run that covers it. Bench
-runs are named by their ``test=`` argument. The status names the run in which
-the covering test or check last passed; the runs are recorded in ``runs/``.
+with the change made to the plan and the test or run that covers it. Bench runs
+are named by their ``test=`` argument. The status names the run in which the
+covering test or check last passed, as listed in the table of runs.
 
 First review
 ------------
@@ -136,7 +136,8 @@ First review
        hold-buffer limit.
      - Clock report with per-macro arrivals at SS and FF, ``make check-clock``
        (insertion and spread) and ``make check-hold-buffers``.
-     - passes in signoff-6; the own clock check misses spread by 1.8 ps (README)
+     - hold buffers pass (5.31%, signoff-6), the clock check misses on
+       spread (61.8 ps at SS, signoff-6)
    * - DR-11
      - The ``dq_`` inside budget was given as 319 ps, leaving out the 27 ps
        uncertainty.

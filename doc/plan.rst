@@ -12,13 +12,13 @@ On the last counted iteration the back branch is sent as not taken and the
 front end is redirected to the exit.
 
 The block is one flat level, ``tekoa_lb``, in ASAP7 at 1.1 GHz (909 ps). It
-holds 36 SRAM macros from the kit and about 80,000 cells, with no hardened
-partition, so there is one sign-off configuration and one limits file. What is
-seen at the ports and registers is specified in the Tekoa-LB interface, and we
-refer to its sections rather than repeat them. This document says how the block
-is built and derives its sizes and margins. The starting figures come from the
-Tekoa-LB architecture plan. They are estimates until synthesis and the layout
-give measured ones, and no flow run has been made yet.
+holds 36 SRAM macros from the kit and about 46,000 cells at 16 lanes, with no
+hardened partition, so there is one sign-off configuration and one limits file.
+What is seen at the ports and registers is specified in the Tekoa-LB interface,
+and we refer to its sections rather than repeat them. This document says how the
+block is built and derives its sizes and margins. A figure that a flow run has
+measured is given with that run and its commit, and a figure that no run has
+measured yet is called an estimate.
 
 Units
 -----
@@ -68,6 +68,31 @@ The lane count ``LANES`` is the sizing parameter, 8 to 16, planned at 16. The
 pass-through packs the valid slots into lanes in order and takes a second cycle
 only when more than ``LANES`` slots are valid (Tekoa-LB interface,
 Pass-through). Everything below is sized for 16 lanes unless it says otherwise.
+
+Size
+~~~~
+
+We first estimated the block at about 80,000 cells with about 8,000 flops.
+Synthesis at 16 lanes, the top of the range, gave far fewer cells but more
+flops. The lane crossbar and the capture rotation came out smaller than
+estimated, and the replay engine, the checkpoint queue and the predecode input
+stage hold most of the flops.
+
+=========================  ==============  ===============  ========================
+Figure                     First estimate  Measured         Run
+=========================  ==============  ===============  ========================
+Cells, synthesized         about 80,000    45,780           synth-1, commit e7a6492
+Cells, frozen netlist                      46,127           signoff-6, commit 464b456
+Flops                      about 8,000     13,325           synth-1, commit e7a6492
+Scan flops, routed                         13,455           signoff-6, commit 464b456
+Cells placed and routed                    61,604           signoff-6, commit 464b456
+Standard-cell area         9,500 um2       7,550 um2        synth-1, commit e7a6492
+Standard-cell area, final                  9,973.3 um2      signoff-6, commit 464b456
+=========================  ==============  ===============  ========================
+
+The planned size is therefore about 46,000 cells at 16 lanes, in place of the
+80,000 first estimated. The sign-off limits set the block's cell figure at
+twice the planned size, 92,000 cells.
 
 Replay
 ~~~~~~
@@ -199,7 +224,9 @@ Edge     Step
 Seven credits are therefore in flight at one bundle per cycle. Ordinary issue
 needs two available credits, so the eighth stays in reserve for the first
 bundle after a squash. A bundle discarded before the port gives its credit back
-inside the block.
+inside the block. The workload of signoff-6 (commit 464b456) kept up 1.0
+bundle per cycle over its replay window of 2,416 cycles, 15.97 instructions per
+cycle.
 
 Clocks and resets
 -----------------
@@ -244,10 +271,13 @@ Mode       ``scan_en``  ``clk``    ``apb_pclk``  Port budgets
 
 All flops are scan flops. Clock gates sit behind a wrapper around the kit's
 integrated clock gate, with its test enable on ``scan_en``. There are 17
-chains, 16 on ``clk`` and one on ``apb_pclk``. A core chain holds about 500 of
-the 8,000 flops. The chains are stitched by location after the first
-global placement. A chain never mixes the two clocks and never ends on the
-first stage of a synchronizer.
+chains, 16 on ``clk`` and one on ``apb_pclk``. We first expected about 500
+flops in a core chain, out of about 8,000. The first routed layout traced
+chains of 83 to 828 flops, 13,325 in all (checks-1, commit 0709d0e), and
+signoff-6 shifts 13,455 flops through its 17 chains (commit 464b456). The
+chains are stitched by location after the first global placement. A chain
+never mixes the two clocks and never ends on the first stage of a
+synchronizer.
 
 Timing budgets
 --------------
@@ -307,10 +337,15 @@ e4 to the ``dq_`` pins       Port budget                                       2
 
 The e0 to e1 path is long in distance rather than logic. The sequencer sits
 east of the array and its state fans out to the address registers of all 32
-macros, up to about 100 um away. The e2 to e3 path is the tightest. Each of the
-16 lanes selects one of 32 macro outputs, and the read data has to reach lanes
-spread along the whole south edge. The 240 ps read time rests on the typical
-macro model, so it is an estimate.
+macros, up to about 100 um away. The e2 to e3 path has the least time. Each of
+the 16 lanes selects one of 32 macro outputs, and the read data has to reach
+lanes spread along the whole south edge. The 240 ps read time rests on the
+typical macro model, so it is still an estimate.
+
+The worst setup path recorded in the runs is a different one, from the
+registered squash tag into the replay engine's lane constants (place-1 and
+signoff-3). The signoff-6 layout (commit 464b456, on the previous outline, see
+Outline) closes setup at SS with +67.9 ps and hold at FF with +5.6 ps.
 
 The two clocks are asynchronous. Each crossing, and each reset port, is bounded
 by ``set_max_delay`` of one core period with the hold check removed.
@@ -321,34 +356,56 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized for cells, taps and macros at 62% starting utilization and an
-aspect ratio of 1.6:1. The outline is frozen from the netlist synthesized from the
-frozen RTL, with each flop counted at the size of its scan twin, since the swap follows
-the floorplan. The RTL was frozen at commit 21894e9; the predictor's eight lookup blocks
-(commits 122b987 and ac16458, for a failing bench run) came after, and the outline was
-derived again from that netlist.
+The top places the block as a 1.6:1 rectangle, so it is the die, not the core,
+that has that aspect. The die is sized so that cells, taps and macros fill 62%
+of the core at the start. The areas are those of the netlist synthesized from
+the frozen RTL, with each flop counted at the size of its scan twin, since the
+swap follows the floorplan. The RTL was frozen at commit 21894e9. The
+predictor's eight lookup blocks came after it, for a failing bench run (commits
+122b987 and ac16458, and 464b456 for their key registers), so the outline is
+derived from the netlist of commit 464b456.
 
-=====================  ===================  ==============================================
-Item                   Figure               Basis
-=====================  ===================  ==============================================
-Cells                  8,649.0 um2          46,127 cells of the frozen netlist, flops as
-                                            their scan twins
-Taps                   55.2 um2             One tap each row every two tap distances,
-                                            and about one end cell a row
-Macros                 3,679.3 um2          32 x ``fakeram_32x46`` and
-                                            4 x ``fakeram7_256x34``
-Core area              19,973 um2           (8,649.0 + 55.2 + 3,679.3) / 0.62
-Core                   178.74 x 111.78 um   Width is the square root of 1.6 x area,
-                                            snapped to 3,310 sites and 414 rows
-Die                    180.90 x 113.94 um   A 1.08 um margin on each side
-=====================  ===================  ==============================================
+=====================  ====================  ============================================
+Item                   Figure                Basis
+=====================  ====================  ============================================
+Cells                  46,127                Frozen netlist
+Cell area              8,648.96 um2          Flops at the size of their scan twins
+Macros                 3,679.31 um2          32 x ``fakeram_32x46`` and
+                                             4 x ``fakeram7_256x34``
+Taps                   about 55.17 um2       One tap in each row every two tap
+                                             distances, and about one end cell a row
+Total                  12,383.4 um2
+Core area needed       19,973 um2            12,383.4 / 0.62
+Die height             113.48 um             (1.6 H - 2.16) (H - 2.16) = 19,973, with
+                                             a 1.08 um margin on each side
+Core height            111.24 um             Snapped to 412 rows of 0.27 um, an even
+                                             number
+Core width             179.28 um             Snapped to 3,320 sites of 0.054 um, the
+                                             count that keeps the die nearest 1.6:1
+Core                   179.28 x 111.24 um
+Die                    181.44 x 113.40 um    1.600:1, 20,575.3 um2
+Starting utilization   62.1%                 12,383.4 / (179.28 x 111.24)
+=====================  ====================  ============================================
 
-The architecture plan's estimate was 9,500 um2 of cells for 80,000 cells, which gave a
-core of 185.1 x 115.7 um. Synthesis at 16 lanes, the top of the range, gave 46,127
-cells, so the frozen core is smaller. The outline is written by ``flow/outline.py`` into
-``flow/outline_frozen.json``, which the floorplan reads as it is. The body array and the
-predictor row keep about 2,000 um2 free for channels and keep-outs, so the cells see a
-local density of about 60% at the start.
+The sign-off limits hold the die area between 20,500 and 20,720 um2 and the
+aspect between 1.592 and 1.608, as goals. Our first estimate, 9,500 um2 of
+cells for 80,000 cells, gave a core of 185.1 x 115.7 um. The netlist is smaller,
+so the die is too.
+
+Up to signoff-6 the outline script made the core 1.6:1 instead. For this
+netlist that gave a core of 178.74 x 111.78 um in a die of 180.90 x 113.94 um,
+which is 1.588:1 and lies outside the aspect goal. The layouts of signoff-5 and
+signoff-6 were built on that outline, and the earlier runs on outlines derived
+the same way from earlier netlists.
+
+The outline is written by ``flow/outline.py`` into ``flow/outline_frozen.json``,
+which the floorplan reads as it is. The macro and pin placement
+(``flow/macros.tcl`` and ``flow/pins.py``) take the die and core from the
+outline, so no other file holds these figures. The body array and the predictor
+row keep about 2,000 um2 free for channels and keep-outs, so the cells see a
+local density of about 61% at the start. That is an estimate, since the checks
+measure only the utilization over the whole core (62.02% at the start on the
+signoff-6 layout).
 
 Placement
 ~~~~~~~~~
@@ -370,23 +427,36 @@ end's on the east.
     | lane crossbar and output registers, lanes 0 to 15 west to east |
     +----------------------------------------------------------------+
 
-* The body store is an array of 4 rows by 8 columns, about 76 x 48 um, a
-  little west of centre (about x 37 to 113, y 36 to 84). A column holds two
-  banks, and the two copies of a bank sit next to each other. Columns are
-  mirrored in pairs so that their pin edges face one shared channel of about 6
-  um, kept free of cells. The width is 8 x 6.08 um of macros, 4 channels of 6
-  um and the gaps between pairs.
+* The body store is an array of 4 rows by 8 columns, 75.6 x 48.0 um, west of
+  centre. A column holds two banks, and the two copies of a bank sit next to
+  each other. Columns are mirrored in pairs so that their pin edges face one
+  shared channel of 6 um, kept free of cells. The width is 8 x 6.08 um of
+  macros, 4 channels of 6 um and 3 gaps of 1 um between pairs, and the height
+  is 4 x 11.2 um of macros and 3 gaps of 1.08 um.
 * The address registers sit above and below each column.
 * The capture writer and the predecode input registers form a band along the
   north edge, over the array.
 * The lane crossbar and output registers fill the band south of the array,
   with the lanes in order along the south edge.
-* The four predictor macros stand in a row in the north-east corner (about x
-  128 to 184, above y 73), next to the lookup logic and the retire inputs.
-  That leaves about 15 um between the array and the predictor.
+* The four predictor macros stand in a row in the north-east corner, flush
+  with the core's north and east edges and 5 um apart, next to the lookup
+  logic and the retire inputs.
+* The array ends 21.0 um west of the predictor. That is a 3 um keep-out
+  beside each of them, a 14 um row between, the shortest that still gets
+  taps, and 1 um to spare.
 * The sequencer and checkpoint queue sit east of the array, between the squash
   inputs and the address registers.
 * The APB register file and its synchronizers sit on the west side.
+
+The floorplan script computes the macro positions from the core, so they
+follow the outline. For the 181.44 x 113.40 um die they are:
+
+=====================  ==================  ==================
+Macros                 x                   y
+=====================  ==================  ==================
+Body array             33.0 to 108.6 um    34.9 to 82.9 um
+Predictor row          129.6 to 180.4 um   70.3 to 112.3 um
+=====================  ==================  ==================
 
 The signal pins of a macro are all on M4 along one long edge, 100 on each body
 macro and 79 on each predictor macro. The busiest horizontal cut through a pair
@@ -396,6 +466,11 @@ vertical tracks on M3, M5 and M7 once the supply straps are taken out, which
 makes the cut about half full. Read data that the channel cannot carry goes
 over the macros on M5 and M7, between the straps of the macro grid. Pass-through data
 for the lanes south of the array also crosses it on those layers.
+
+These wire and track counts are still estimates. The trial global route of
+place-1 (commit 6ac8aa3) had no overflow, but put its tightest area in the
+body-array channels near (63, 80) um, at 126% of what detailed routing can
+fill. Detailed routing left no violations in signoff-6 (commit 464b456).
 
 Pins
 ~~~~
@@ -407,17 +482,22 @@ APB port on the west edge.
 =====  ======================================  =========  =========  ======  ============
 Edge   Ports                                   16 lanes   8 lanes    Layers  Mean spacing
 =====  ======================================  =========  =========  ======  ============
-North  ``pd_``, ``clk``, ``rst_n``             837        837        M5, M7  0.22 um
-South  ``dq_``                                 983        519        M5, M7  0.19 um
-East   ``be_``                                 68         68         M4, M6  1.7 um
-West   ``apb_``, ``scan_``                     118        118        M4, M6  1.0 um
+North  ``pd_``, ``clk``, ``rst_n``             837        837        M5, M7  0.21 um
+South  ``dq_``                                 983        519        M5, M7  0.18 um
+East   ``be_``                                 68         68         M4, M6  0.90 um
+West   ``apb_``, ``scan_``                     118        118        M4, M6  0.87 um
 =====  ======================================  =========  =========  ======  ============
 
-With the north and south pins split between two layers, each layer has a pin
-every 0.4 um or so, which is 8 M5 or 6 M7 tracks, so the edges have room. The
-slot pins run in slot order along the north edge, and the lane pins in lane
-order along the south edge. A pass-through slot then travels roughly straight
-down the block.
+The spacing is that of 16 lanes on the 181.44 x 113.40 um die. The pin
+placement spreads the north and south pins over the core width less 1 um at
+each end (177.28 um), the west pins over the core height less 4 um at each end
+(103.24 um), and the east pins from 4 um above the core's south edge to 4 um
+below the predictor row (61.24 um). With the north and south pins split
+between two layers, each layer has a pin every 0.36 to 0.42 um, which is 7 or
+more M5 tracks and 5 or more M7 tracks, so the edges have room. The slot pins
+run in slot order along the north edge, and the lane pins in lane order along
+the south edge. A pass-through slot then travels roughly straight down the
+block.
 
 Power grid
 ----------
@@ -447,14 +527,15 @@ IR-drop estimate
 Static drop is judged at the typical corner, 0.7 V, where the 3% limit is 21 mV
 on each of VDD and VSS. The macro figures are the specification's estimates. The
 cells' power is not known until the workload runs on the netlist, so we assume
-20 mW for them.
+20 mW for them, spread over the core less the macros and about 2,000 um2 of
+channels.
 
 ===========================  =========  ===========  ==========  ===============
 Load                         Power      Current      Area        Current density
 ===========================  =========  ===========  ==========  ===============
 32 body macros at 1.5 mW     48 mW      68.6 mA      2,179 um2   31 uA/um2
 4 predictor macros at 3 mW   12 mW      17.1 mA      1,500 um2   11 uA/um2
-Cells (assumed)              20 mW      28.6 mA      15,700 um2  1.8 uA/um2
+Cells (assumed)              20 mW      28.6 mA      14,300 um2  2.0 uA/um2
 Total                        80 mW      114 mA
 ===========================  =========  ===========  ==========  ===============
 
@@ -479,57 +560,105 @@ Total                                                           about 11 mV
 
 That is about half the limit. The M7 link over the array carries most of the
 drop, so a tighter M7 pitch over the body store is the first change to make if
-the measured drop comes out high. The sign-off IR check, at the workload's
-power, replaces this estimate.
+the measured drop comes out high.
+
+The sign-off power and IR checks run at the workload's power, and sign-off
+adds the specification's macro estimates to it. On the signoff-6 layout
+(commit 464b456, previous outline) they measured:
+
+=========================  ======================  =========================
+Figure                     Estimate above          signoff-6
+=========================  ======================  =========================
+Power, workload at TT      80 mW                   191.0 mW
+Static drop, VDD           about 11 mV             2.48%, about 17.4 mV
+Static drop, VSS           about 11 mV             2.58%, about 18.0 mV
+=========================  ======================  =========================
+
+The power is more than twice the 80 mW assumed, and the drop is well above
+the estimate, but both rails stay within the 21 mV limit. The grid was kept
+as in the table above.
 
 Clock tree
 ----------
 
 The ``clk`` root enters at the centre of the north edge, and the tree is built
-on M5 to M7 with double-width, double-spaced trunks. The farthest sinks, in the
-south corners, are about 208 um of route from the root. ``apb_pclk`` enters on
-the west edge and drives a small tree for the APB register file.
+on M5 to M7 with double-width, double-spaced trunks. ``apb_pclk`` enters on the
+west edge and drives a small tree for the APB register file.
 
 Insertion delay must stay within 380 ps at each flop and macro clock pin, and
 the spread over all of them, macros included, within 60 ps at SS. Both figures
-are also reported at FF. An estimate for the longest branch at SS, from the
-library's delays for LVT buffers driving 20 to 45 fF:
+are also reported at FF. ``make check-clock`` measures them on the extracted
+layout and writes the clock report that goes to integration.
 
-=========================================================  ======  =========
-Part                                                       Stages  SS
-=========================================================  ======  =========
-Root buffer and trunk on M7 to the middle of the block     2       90 ps
-Branches down to clusters of a few hundred sinks           3       135 ps
-Clock gate, the wrapper's x1 RVT cell, into its group      1       80 ps
-Leaf buffer and wire to the flop pins                      1       50 ps
-Total                                                      7       355 ps
-=========================================================  ======  =========
+The first estimate for the longest branch at SS, from the library's delays for
+LVT buffers driving 20 to 45 fF, is set beside what the layout of signoff-7
+(commit 541754b) measured on its latest branch:
 
-This leaves about 25 ps to the limit, which is tight. Wire on the double-width
-trunks adds only a few ps per segment, and the stage count, not the distance,
-sets the insertion delay. The clock gate is the slowest stage, at 60 to 100 ps
-for 6 to 12 fF. A gated group that needs a leaf buffer as well costs a full
-stage, so gated groups are kept small enough to be driven by the gate alone
-where they can be. If the tree still comes out long, a stronger or LVT gate
-cell in the wrapper is the first change to try.
+=======================================================  ================  ===================
+Part                                                     Estimate          signoff-7
+=======================================================  ================  ===================
+Port, root buffer and trunk to the middle of the block   2 stages, 90 ps   2 stages, 175.6 ps
+Branches down to clusters of a few hundred sinks         3 stages, 135 ps  2 stages, 94.1 ps
+Clock gate into its group                                1 stage, 80 ps    1 stage, 43.7 ps
+Buffer below the gate and wire to the flop pins          1 stage, 50 ps    1 stage, 40.5 ps
+Total                                                    7 stages, 355 ps  6 stages, 353.9 ps
+=======================================================  ================  ===================
+
+The trunk, not the stage count, turned out to be the expensive part: the wire
+from the port to the root buffer and from the root to the first branch
+buffer take 39 and 41 ps. In signoff-6 the latest branch was 376 ps, 4 ps
+under the limit. It ran through the x1 RVT gate cell (40 ps) and ended on a
+106 um leaf wire to a configuration register (42 ps). The wrapper now uses
+the x2 LVT gate (``ICGx2_ASAP7_75t_L``), which is 12 ps faster at 3 fF and
+32 ps faster at 10 fF at SS, and the leaf is gone with the clones below.
+
+Clock gates and their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder hangs a gate's registers below the gate wherever they are
+placed. A register far from its gate ends on a long leaf that nothing
+balances. ``u_core_regs.replay_en`` sat 110 um from its gate in signoff-6 and
+arrived 36 ps after the rest of its group, which took the spread to 61.8 ps.
+
+A leaf's wire delay grows with the square of its length, so a leaf of *d* um
+costs about 36 x (*d* / 106)\ :sup:`2` ps. Holding that to a quarter of the
+60 ps spread limit, 15 ps, gives *d* of 68 um. The clock check therefore
+fails any register more than 70 um (Manhattan) from its gate. Before the tree
+is built, the flow cuts each gate's registers into clusters that fit within
+60 um of their middle, moves the gate to the first cluster and gives every
+other cluster a clone of the gate on the same clock, enable and test enable.
+The 10 um between the two figures is left for legalization and repair, which
+move cells after the clones are placed. In signoff-7, 73 of the 145 gates were
+cut or moved and 69 clones added. The widest reach on the final layout is
+59.2 um. The equivalence check folds each clone back into its original after
+showing that its inputs reach the same nets (``tools/``).
+
+========================  =====================  =====================
+Figure                    signoff-6              signoff-7
+========================  =====================  =====================
+``clk`` insertion, SS     376.2 ps               353.9 ps
+``clk`` spread, SS        61.8 ps (miss)         51.3 ps
+``clk`` insertion, FF     238.6 ps               226.1 ps
+``clk`` spread, FF        56.1 ps                37.7 ps
+Clock slew at TT          59.4 ps                30.1 ps
+Widest gate reach         150.2 um               59.2 um
+========================  =====================  =====================
 
 Macros
 ~~~~~~
 
 The 36 macro clock pins, 25 fF each, are taken off the tree builder's macro
-tree and each gets a buffer of its own. Their branches are short and tend to
-arrive early, and the builder balances them with the flops around them. An
-early offset of up to 20 ps is allowed where it saves hold buffers. A larger
-offset would eat into the 60 ps skew limit, and it shrinks to about half at FF
-anyway.
+tree and each gets a buffer of its own. Each buffer takes the tap and size
+that bring its macro closest to 10 ps before the mean of the flops at SS, as
+an early macro clock spares hold cells into the macro. An offset larger than
+20 ps either way would eat into the 60 ps spread limit.
 
 Hold into the macros is closed with delay cells. Each macro input needs its
 data 50 ps after the clock (the typical-only view gives the same figure at
 all corners), plus 8 ps of uncertainty. A flop's clock-to-output at FF is only
-35 to 40 ps. The early macro clock gives back about 10 ps at FF, and local skew
-can take 20 ps or so the other way. That leaves about 30 ps to make up, which
-is two or three of the smallest hold buffers at 16 to 20 ps each. The hold
-buffers as a whole must stay under 7% of the cell area.
+35 to 40 ps, which leaves about 30 ps to make up, two or three of the
+smallest hold buffers. The hold buffers as a whole must stay under 7% of the
+cell area. The estimate, with the first estimate of the cell area, was:
 
 ====================================  =====================================
 Item                                  Figure
@@ -539,6 +668,21 @@ Delay cells at three per input        5,616 of 0.058 um2, 330 um2
 Share of 9,500 um2 of cells           3.4%
 Left for flop-to-flop hold fixes      3.6% of the 7% limit
 ====================================  =====================================
+
+The clock report of the final layout (flow-8, commit 6a2f748, ``make
+check-clock``) gives each macro's arrival against the mean of the flops it
+exchanges data with. At SS the offsets run from 25.5 ps early
+(``g_bank[14].u_copy_b``) to 17.0 ps late (``g_bank[5].u_copy_a``), and three
+of the 36 macros lie more than 20 ps from their flops. At FF they run from
+21.2 ps early to 10.8 ps late. The macros' clock pins are still within the
+spread limit, since it is taken over all clock pins (51.3 ps). The worst setup
+from a macro to a flop is +89.1 ps at SS (predictor way 0), and the worst hold
+from a flop into a macro is +13.3 ps at FF (predictor way 2), both by the
+report's own timing. Sign-off timing of the same layout reads the worst hold
+at FF as +10.1 ps, into ``g_bank[5].u_copy_a``. The hold cells came to 4.77%
+of the cell area, against the 3.4% estimated for the macros alone, because
+the ECO rounds now mend every end to 13 ps to keep margin for flat timing at
+the top.
 
 Sign-off names
 --------------
