@@ -171,9 +171,10 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
 
-# Sign-off: every result rebuilt from the sources as far as GDS, then the sign-off command
-# and the project's own checks. Both run even when the first fails, and either failing
-# fails the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv.
+# Sign-off: every result rebuilt from the sources as far as GDS and the hand-off views, then
+# the sign-off command and the project's own checks. Both run even when the first fails, and
+# either failing fails the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv, and
+# SIGNOFF_ARGS="--release --record" is the release run.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
@@ -184,6 +185,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
