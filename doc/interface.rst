@@ -357,7 +357,7 @@ Resets
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each is
 asynchronous at its port and is synchronized in its own domain before it acts.
 Each must be held low for at least 4 ``apb_pclk`` periods (40 ns, which is
-45 ``clk`` cycles). Either can be reset alone, and both can be reset together in any
+just over 44 ``clk`` cycles). Either can be reset alone, and both can be reset together in any
 order and overlap.
 
 Core reset alone

@@ -675,7 +675,7 @@ exchanges data with. At SS the offsets run from 25.5 ps early
 (``g_bank[14].u_copy_b``) to 17.0 ps late (``g_bank[5].u_copy_a``), and three
 of the 36 macros lie more than 20 ps from their flops. At FF they run from
 21.2 ps early to 10.8 ps late. The macros' clock pins are still within the
-spread limit, since it is taken over all clock pins (51.3 ps). The worst setup
+spread limit, since it is taken over all clock pins (51.2 ps). The worst setup
 from a macro to a flop is +89.1 ps at SS (predictor way 0), and the worst hold
 from a flop into a macro is +13.3 ps at FF (predictor way 2), both by the
 report's own timing. Sign-off timing of the same layout reads the worst hold

@@ -1,0 +1,513 @@
+Tekoa-LB integration
+====================
+
+Tekoa-LB is the loop-stream buffer of one core's front end. It is one flat
+level, ``tekoa_lb``, in ASAP7 with 36 kit SRAM macros, and the processor
+places it 96 times, once per core. The block runs ``clk`` at 909 ps (1.1 GHz)
+and its APB port on ``apb_pclk`` at 10 ns, asynchronous to ``clk``. These notes
+give what the top needs to place, connect, clock, constrain and time an
+instance. What is seen at the ports and registers is specified in the
+Tekoa-LB interface, and the block's sizes and margins are derived in the
+Tekoa-LB plan.
+
+Each figure names the run or report it comes from. Two runs are used:
+
+=========  =======  ==============================================================
+Run        Commit   What it is
+=========  =======  ==============================================================
+signoff-7  541754b  The whole sign-off of the flow-7 layout, SIGNOFF PASS (record
+                    in ``runs/``)
+flow-8     6a2f748  The layout that is handed off. It differs from flow-7 in the
+                    ECO rounds, which now mend hold to 13 ps by the router's
+                    figure, and has the same clock figures. ``make views`` and
+                    ``make check-clock`` read it. Sign-off's slack and electrical
+                    checks passed on it, but the whole sign-off has not been run
+=========  =======  ==============================================================
+
+The release run will replace both.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views/`` (``VIEWS=`` puts them elsewhere). It never rebuilds the
+layout, so ``make final gds`` has to come first. The rules are in ``views.mk``
+and the sessions in ``flow/views_abstract.tcl``, ``flow/views_model.tcl``,
+``flow/views_sdc.tcl`` and ``flow/views_check.tcl``. Each view but the GDS is
+read back by the kind of tool that takes it, and ``make views-fails`` shows
+each read-back failing on copies with planted faults. CI runs both.
+
+======================  ==========================================  ==========================================
+File                    Contents                                    Read back
+======================  ==========================================  ==========================================
+``tekoa_lb.gds``        Layout, a copy of the flow's merged GDS     Not read back
+``tekoa_lb.lef``        Abstract: size, signal and supply pins,     By the router with a one-instance wrapper
+                        obstructions                                of the netlist's ports, then placed in a
+                                                                    small top for pin access
+``tekoa_lb.slow.lib``   Timing model at SS (0.63 V, 100 C),         Linked into the wrapper and timed
+                        functional mode
+``tekoa_lb.fast.lib``   Timing model at FF (0.77 V, 0 C),           As the SS model; each registered output
+                        functional mode                             must also be faster than at SS
+``tekoa_lb.v``          Final netlist, without taps, fill or        Timed with both SPEF files and each mode's
+                        supply connections                          SDC
+``tekoa_lb.slow.spef``  Parasitics for SS, the router's extraction  Every driver with a load annotated
+``tekoa_lb.fast.spef``  Parasitics for FF, the same extraction      As above
+``tekoa_lb.func.sdc``   Constraints of the functional mode, as the  Must be self-contained, define both
+                        final layout resolves them                  clocks and time paths
+``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
+======================  ==========================================  ==========================================
+
+The read-back of flow-8's views (``make views``) gave:
+
+=================================  =========================================================
+Read-back                          Result on flow-8
+=================================  =========================================================
+Netlist, SPEF and func SDC         60,722 cells, 2,006 ports; setup +32.2 ps at SS, hold
+                                   +13.0 ps at FF
+Netlist, SPEF and shift SDC        Setup +397.2 ps at SS, hold +13.0 ps at FF
+LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
+                                   ``VSS`` with 17 shapes each on M9; obstructions on M1
+                                   to M8; access found on every pin
+Liberty, each corner               2,006 pins and 3,950 arcs; clock to output over the
+                                   1,083 outputs 270.9 to 849.9 ps at SS and 152.7 to
+                                   423.0 ps at FF
+=================================  =========================================================
+
+The two SPEF files have the same content, because the kit has one set of RC
+rules. The corners therefore differ only in the cell libraries. Sign-off
+extracts the layout again, and on flow-8 it reads the worst
+hold at FF as +10.1 ps, against +13.0 ps from the handed-off SPEF.
+
+The GDS holds the two SRAM masters as empty cells, since the kit has no layout
+for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
+them alone. The top's GDS merge has to treat them the same way.
+
+Outline and macros
+------------------
+
+The top places the block as a 1.6:1 rectangle. The outline was frozen at RTL
+freeze by ``flow/outline.py`` in ``flow/outline_frozen.json``, and the LEF has
+the same size.
+
+====================  ==========================================================
+Item                  Figure
+====================  ==========================================================
+Die                   181.44 x 113.40 um, 1.600:1, 20,575.3 um2, origin at the
+                      lower-left corner
+Core                  179.28 x 111.24 um, 1.08 um inside the die on each side
+Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
+====================  ==========================================================
+
+``flow/macros.tcl`` computes the macro positions from the core and the
+floorplan settings in ``flow/settings.tcl``. In the final layout of flow-8 they
+are:
+
+===========================  ==========================  ================  =================
+Macros                       Master and size             x                 y
+===========================  ==========================  ================  =================
+Body store, 4 rows of 8      32 ``fakeram_32x46``,       33.00 to 108.64   34.94 to 82.96
+                             6.08 x 11.20 um
+Loop predictor, one row      4 ``fakeram7_256x34``,      129.64 to 180.36  70.32 to 112.32
+                             8.93 x 42.00 um
+===========================  ==========================  ================  =================
+
+The body store's columns are mirrored in pairs around 6 um pin channels, and
+the predictor is flush with the core's north and east edges, 5 um between
+macros. The LEF hides the macros under its obstructions, but they carry most of
+the block's power and both points of worst IR drop.
+
+Pins
+----
+
+``flow/pins.py`` places the signal pins from the outline and from the edge and
+layer settings in ``flow/settings.tcl`` (``pin_sides``,
+``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
+edge spreads its pins evenly over a span, alternating between its two layers
+pin by pin, on each layer's track grid. The counts below are those of the LEF
+of flow-8 (``build/flow/views/tekoa_lb.lef``).
+
+=====  =============================================  =====  ===============  ==================  ================
+Edge   Ports                                          Pins   Layers           Span                Mean pitch
+=====  =============================================  =====  ===============  ==================  ================
+North  ``pd_`` (785 in, 50 out), ``clk``, ``rst_n``   837    M5 419, M7 418   x 2.08 to 179.36    0.21 um (0.42 on
+                                                                                                  each layer)
+South  ``dq_`` (982 out), ``dq_credit``               983    M5 492, M7 491   x 2.08 to 179.36    0.18 um (0.36)
+East   ``be_`` (68 in)                                68     M4 34, M6 34     y 5.08 to 66.32     0.90 um (1.80)
+West   ``apb_`` (83), ``scan_`` (35)                  118    M4 59, M6 59     y 5.08 to 108.32    0.87 um (1.75)
+All                                                   2,006  M4 93, M5 911,
+                                                             M6 93, M7 909
+=====  =============================================  =====  ===============  ==================  ================
+
+Each pin is a rectangle 0.24 um deep from the die edge, 0.024 um wide on M4
+and M5 and 0.032 um on M6 and M7. The predecode slots run in slot order from
+west to east along the north edge and the lanes in lane order along the south
+edge, with the 46 bits of one slot or lane side by side. The east edge stops
+4 um below the predictor row.
+
+=================================  ======  ======  ===================  ==================================
+Port                               Edge    Layer   Position (um)        Notes
+=================================  ======  ======  ===================  ==================================
+``clk``                            North   M7      x 90.51              Centre of the north edge
+``rst_n``                          North   M5      x 90.73              Beside ``clk``
+``apb_pclk``                       West    M4      y 5.53               South end of the west edge
+``apb_presetn``                    West    M6      y 6.42
+``scan_in[i]``, ``scan_out[i]``    West    M4, M6  y 8.14 (chain 0) to  Chains 0 to 15, each pair at the
+                                                   105.28 (chain 15)    height of its chain's strip
+``scan_en``                        West    M6      y 106.13
+``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
+=================================  ======  ======  ===================  ==================================
+
+The SS model of flow-8 gives the loads that the top drives: 20.0 fF on
+``clk``, 15.7 fF on ``apb_pclk``, 33.6 fF on ``scan_en`` and up to 28.3 fF on
+the other inputs (the largest on ``pd_slot``). The constraints assume that
+each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output sees 10 fF
+(see Port budgets).
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
+wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
+``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
+each pair is 1.0 um apart (LEF of flow-8). They are the block's top straps,
+pins along their whole length, and the top's grid lands on them from above
+(V9 from the Pad layer) or continues them on M9 at the same positions. Each
+of the 34 shapes should be reached, because the IR-drop figures below treat
+each one as an ideal source.
+
+The grid below them, from ``flow/pdn.tcl``, with the pitch of one VDD and VSS
+pair:
+
+=====  ============  =========  =========  ===============================================
+Layer  Direction     Width      Pitch      Role
+=====  ============  =========  =========  ===============================================
+M1/M2  along rows    0.018 um   each row   Cell rails
+M5     vertical      0.12 um    2.7 um     Straps over the cells
+M5     vertical      0.12 um    1.2 um     Over each macro, down to its M4 supply pins
+M6     horizontal    0.288 um   5.4 um     Straps
+M7     vertical      0.288 um   5.4 um     Straps, shared with signals
+M8     horizontal    1.6 um     10.8 um    Mesh
+M9     vertical      1.6 um     10.8 um    Mesh, the supply pins
+=====  ============  =========  =========  ===============================================
+
+The LEF blocks M1 to M8 over the whole die, from (0, 0) to (181.44, 113.40).
+Signals use M1 to M7 and the block's M8 mesh crosses the whole die, so M8 is
+blocked as well. M9 holds nothing but the 34 pin shapes, and the top may route
+over the block on M9 between them and on the Pad layer.
+
+Clocks
+------
+
+``make check-clock`` measures the clock tree of the final layout, one corner
+a session, and writes ``build/checks/clock/clock_report.txt``. For flow-8 it
+gave the figures below. They are late arrivals counted from the clock port,
+with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
+driving cell on the port. The limits are 380 ps of insertion and 60 ps of
+spread at SS (Tekoa-LB requirements, Targets).
+
+======  ============  ======  =============  =========  ===========  ===========
+Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
+======  ============  ======  =============  =========  ===========  ===========
+SS      ``clk``       13,410  302.4          323.0      353.6        51.2
+SS      SRAMs only    36      307.1          331.0      352.6        45.5
+SS      ``apb_pclk``  81      182.8          184.6      186.8        4.1
+FF      ``clk``       13,410  188.2          202.6      225.9        37.7
+FF      SRAMs only    36      188.8          207.5      220.8        32.0
+FF      ``apb_pclk``  81      108.7          110.0      112.1        3.4
+======  ============  ======  =============  =========  ===========  ===========
+
+The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
+root and runs its trunks on M5 to M7 at double width and spacing. The two
+trees hold 214 clock gates (``ICGx2_ASAP7_75t_L``, 145 from the RTL and 69
+clones placed beside distant groups of their registers), and ``clk`` reaches
+each sink through 5 to 8 cells. Each SRAM clock pin hangs on a separate
+buffer. ``apb_pclk`` enters at the south end of the west edge and reaches its
+81 registers through 5 cells.
+
+What the top balances
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top's tree should therefore see each instance's ``clk`` pin as a sink whose
+registers are clocked that mean later, about 300 ps at SS and 190 ps at FF,
+and likewise about 174 ps and 104 ps behind the ``apb_pclk`` pin. Sign-off
+checks that the registers on port paths lie close to that mean. In
+signoff-7 the items ``port_skew`` gave:
+
+============  ======  =========  ==================================  ===========  ========  ==============
+Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
+============  ======  =========  ==================================  ===========  ========  ==============
+``clk``       SS      300.2 ps   ``u_output.dq_lane_slot[45]``,      21.0 ps      45.5 ps   1,914
+                                 321.2 ps
+``clk``       TT      229.6 ps   The same, 247.5 ps                  18.0 ps      45.5 ps
+``clk``       FF      190.1 ps   The same, 206.3 ps                  16.2 ps      45.5 ps
+``apb_pclk``  SS      173.5 ps   ``u_apb_regs.psel_q``, 176.0 ps     2.5 ps       500 ps    63
+``apb_pclk``  TT      128.7 ps   The same, 131.3 ps                  2.5 ps       500 ps
+``apb_pclk``  FF      103.8 ps   ``u_apb_regs.u_sync_core_reset``    2.5 ps       500 ps
+                                 ``.sync_stage2``, 106.3 ps
+============  ======  =========  ==================================  ===========  ========  ==============
+
+The clock report lists late arrivals, which carry the 5% late derate, so its
+mean is some 20 ps above sign-off's. Taken midway between early and late, the report's arrival files (``arrivals_slow.csv`` and
+``arrivals_fast.csv``) give a ``clk`` mean of 300.8 ps at SS and 189.1 ps at FF
+for flow-8, close to signoff-7's. The Liberty model carries the tree's delay
+as clock-tree-path arcs on both clock pins, so a tree builder that reads the
+model sees it too.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each SRAM's buffer is sized for an arrival about 10 ps before the mean of the
+flops at SS, which saves hold cells into the macros. The
+clock report gives each of the 36 macros' arrival against the mean of those
+flops, with the worst setup out of it and hold into it. On flow-8:
+
+==============================  ==================================  ==================================
+Figure                          SS                                  FF
+==============================  ==================================  ==================================
+Earliest against its flops      -25.5 ps, ``g_bank[14].u_copy_b``   -21.2 ps, ``g_bank[13].u_copy_a``
+Latest against its flops        +17.0 ps, ``g_bank[5].u_copy_a``    +10.8 ps, ``g_bank[5].u_copy_b``
+Macros more than 20 ps early    3                                   2
+Worst setup, macro to flop      +89.1 ps, predictor way 0
+Worst hold, flop to macro                                           +13.3 ps, predictor way 2
+==============================  ==================================  ==================================
+
+The bank names are those of ``u_replay.u_store``. The offsets are internal to
+the block, and the top sees them only when it times the block flat.
+
+Resets
+------
+
+=================  =========  ============  ==================================
+Port               Edge       Domain        Minimum time low
+=================  =========  ============  ==================================
+``rst_n``          North, M5  ``clk``       4 ``apb_pclk`` periods, 40 ns
+``apb_presetn``    West, M6   ``apb_pclk``  4 ``apb_pclk`` periods, 40 ns
+=================  =========  ============  ==================================
+
+Both resets are active low and asynchronous at their ports, so the top may
+assert and release them at any time. Inside, each port drives only two-flop
+synchronizers, one in its own domain and one in the other, and the logic is
+reset synchronously from their outputs, because ASAP7 has no scan flop with an
+asynchronous reset. Assertion therefore passes through the synchronizer as
+well as release, and ``pd_ready``, ``dq_valid`` and ``pd_redirect_valid`` are
+low from the third ``clk`` edge after ``rst_n`` falls. Both clocks must run while a reset is held, or
+nothing is reset. The minimum length, 4 ``apb_pclk`` periods, is the
+specification's (Tekoa-LB interface, Resets), derived from the slower APB side
+in the Tekoa-LB plan, Clocks and resets. What each reset alone does at the
+ports is in the interface.
+
+The testbench holds each reset for 40 ns, the minimum, from a random point in
+the clock period, in its core, APB and both-resets runs (``RESET_MIN_NS`` in
+``tb/tekoa_lb_bench.svh``). One APB run holds 80 ns across a transfer, and
+power-on holds ``apb_presetn`` for 43 ns and ``rst_n`` for 44.3 ns.
+
+The constraints bound the wire from each reset port to its synchronizers to
+909 ps, with the clock latency ignored and no hold check
+(``constraints/tekoa_lb.async.sdc``).
+
+Scan
+----
+
+All 13,455 flops are scan flops in 17 chains, stitched by location after the
+first global placement. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]``
+gives it out. The chain count and clocks are set in ``flow/settings.tcl``
+(``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift`` traced and
+shifted the chains of flow-8's netlist as follows:
+
+===============  ============  =========  ========================================
+Chains           Clock         Flops      Notes
+===============  ============  =========  ========================================
+0 and 8          ``clk``       835 each   ``scan_out`` gives the complement of
+                                          what was shifted in
+1 to 7, 9 to 15  ``clk``       836 each
+16               ``apb_pclk``  81         Gives the complement, like chains 0
+                                          and 8
+All                            13,455
+===============  ============  =========  ========================================
+
+In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
+(``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
+check loads and unloads each chain with its own pattern in the simulator
+(1,680 cycles, zero delay), and the same check on signoff-7's layout gave the
+same chains. Shift timing is checked by sign-off. In the shift mode signoff-7
+had setup +407.0 ps at SS and hold +4.6 ps at FF, and sign-off's slack check on
+flow-8 gives +407.0 ps and +10.1 ps.
+
+``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
+the functional mode and at 1 in shift, so its switching between shift and
+capture is not timed. It drives a buffer tree to the scan flops and to the test
+enables of the 214 clock gates, and loads the pin with 33.6 fF (SS model).
+
+APB port
+--------
+
+The APB port is a 32-bit slave on ``apb_pclk`` with a 12-bit byte address,
+holding the enables, the confidence threshold and seven event counters. The
+block takes the cycle after the setup phase as the access phase and does not
+read ``apb_penable``, so the master must raise ``apb_penable`` in that cycle,
+as the APB protocol requires. Writes to the configuration registers and reads
+of the counters cross to the core and complete within 16 ``apb_pclk`` cycles.
+Such an access ends with ``apb_pslverr`` if it overlaps a core reset. The
+register map and the error cases are in the Tekoa-LB interface, Registers.
+
+``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:3]`` are not read, so
+their timing does not matter to the block.
+
+Port budgets
+------------
+
+``make views`` hands off the constraints of each mode as
+``tekoa_lb.func.sdc`` and ``tekoa_lb.shift.sdc``. They are written from the
+final layout by ``flow/views_sdc.tcl`` and are self-contained, with times in ps
+and loads in fF. They hold the clocks with their uncertainty (27 ps setup,
+8 ps hold), propagated clocks, the derates (5% on cells and nets, 10% on the
+SRAMs), the case analysis on ``scan_en``, the driving cell and load of each
+port, the port delays and the exceptions.
+
+The port delays that the top must meet are those of
+``constraints/tekoa_lb.ports.sdc``, derived in the Tekoa-LB plan, Timing
+budgets. An input delay is the latest time, after the clock edge at the block's
+mean register arrival (see Clocks), at which the top delivers the signal to the
+pin. An output delay is the time that the top needs from the pin to its own
+capturing register, counted to the next edge at the same point. The minimum
+delays are all zero.
+
+======  ===================================  ============  ========  ======================
+Mode    Ports                                Clock         Outside   Inside, after 27 ps
+                                                                     uncertainty
+======  ===================================  ============  ========  ======================
+func    ``dq_`` outputs and ``dq_credit``    ``clk``       590 ps    292 ps
+func    ``pd_`` inputs and outputs           ``clk``       410 ps    472 ps
+func    ``be_`` inputs                       ``clk``       455 ps    427 ps
+func    ``apb_`` inputs and outputs          ``apb_pclk``  5,000 ps  4,973 ps
+func    ``scan_in`` and ``scan_out`` 0 to    ``clk``       454.5 ps  427.5 ps
+        15, ``scan_en``
+func    ``scan_in[16]``, ``scan_out[16]``,   ``apb_pclk``  5,000 ps  4,973 ps
+        ``scan_en``
+shift   Every port                           Its clock,    5,000 ps  4,973 ps
+                                             10 ns
+======  ===================================  ============  ========  ======================
+
+The ``be_squash_valid`` and ``be_squash_tag`` inputs also reach the D inputs of
+``dq_valid`` and ``pd_redirect_valid`` through logic in the same cycle, within
+the same 427 ps. Each input is assumed to be driven by ``BUFx4_ASAP7_75t_L``
+and each output to see 10 fF.
+
+The two clocks are asynchronous. Each crossing between them is bounded to
+909 ps with the clock latency ignored and the hold check removed, and so are
+the reset ports (``constraints/tekoa_lb.async.sdc``). The top needs the same
+treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
+
+In the handed-off SDC each port delay counts from a named reference pin, the
+clock pin of the register nearest the mean arrival of its clock. On flow-8 this
+is ``u_output.dq_lane_slot[283]`` for ``clk`` and ``u_apb_regs.pwdata_q[1]`` for
+``apb_pclk``, in both modes. These are internal register clock pins, so the
+handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
+which has no such pins. The pin follows the extraction, and sign-off's timing
+of flow-8 picks ``u_apb_regs.cfg_data[2]`` for ``apb_pclk``. With the Liberty
+model the top times the port paths from the model's arcs, which count from the
+block's clock pins and hold the tree's delay.
+
+Power and IR drop
+-----------------
+
+Sign-off measured the power of the workload run (``test=workload``, seed 11,
+6,781.5 ns) in the functional mode at TT, in signoff-7:
+
+==================================================================  ==========
+Part                                                                Power
+==================================================================  ==========
+Standard cells (clock network 6.1, registers 8.1, logic 5.3)        19.5 mW
+SRAMs, from their Liberty                                           112.1 mW
+SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW
+Total                                                               191.6 mW
+==================================================================  ==========
+
+Of the 131.6 mW that the libraries account for, 4.7 mW is leakage. At 0.7 V
+the total is about 274 mA per instance. Sign-off notes that the activity comes
+from a run without cell delays, so glitch power is left out, and that the
+SRAMs' power is only what their Liberty and the power settings state, so the
+power and the IR drop are estimates.
+
+The static IR drop of signoff-7, against 3% of 0.7 V (21 mV) on each rail:
+
+=====  ==========  =======  ================================================
+Rail   Drop        mV       Worst point
+=====  ==========  =======  ================================================
+VDD    2.4259 %    17.0     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+VSS    2.5334 %    17.7     ``g_bank[5].u_copy_b`` at (55.20, 40.368) um
+=====  ==========  =======  ================================================
+
+The analysis is static, with an ideal supply on each of the 17 M9 pin shapes
+of each rail. Whatever the top's grid drops before the pins, or any difference
+between the shapes, adds to these figures. If the 3% is to hold for the sum of
+both levels, the top's share is 0.57% (4.0 mV) on VDD and 0.47% (3.3 mV) on
+VSS.
+
+Timing model
+------------
+
+``tekoa_lb.slow.lib`` and ``tekoa_lb.fast.lib`` model the block at its ports.
+The top should keep the following in mind when it times with them.
+
+* The SRAM views of the kit are typical only, so any figure that passes
+  through an SRAM is an estimate at both corners.
+* The model carries the block's derates, 5% on cells and nets and 10% on the
+  SRAMs. The top must not derate the instance again.
+* The ``minimum_period`` of ``clk`` (845.2 ps at SS, 657.0 ps at FF) and of
+  ``apb_pclk`` (972.4 ps and 482.0 ps) includes the block's 27 ps setup
+  uncertainty. The port setup and hold arcs carry no uncertainty, so the
+  uncertainty that the top sets is the only one on the port paths.
+* The writer leaves out exceptions with ``-to`` or ``-through``, and says that
+  the model may then be too tight. Paths that the block bounds across its two
+  clocks are therefore timed as ordinary paths. At the ports this shows on
+  ``rst_n`` and ``apb_presetn``, which have setup arcs to both clocks and no
+  hold arcs, where the block's constraints set a 909 ps bound.
+* The model is of the functional mode only. ``scan_en`` is held at 0 and has
+  no arc, only its pin load. The ``scan_in`` and ``scan_out`` arcs are those of
+  the functional mode at the ``clk`` period, not of shift. Shift timing at the
+  top needs the netlist with the shift SDC.
+* Each corner's model was written in a session with only that corner's
+  libraries loaded, since with both loaded the fast model took the slow
+  clock-to-output and hid hold misses. Both were written from constraints
+  without ``set_driving_cell`` on the clock ports, so that the drive does not
+  count into each arc.
+
+The block keeps hold margin inside for flat timing at the top. Sign-off's
+slack check on the final layout (flow-8, ``signoff run --only
+slack,clocks,electrical``) gives the worst hold inside the block as +10.1 ps
+at FF, into ``u_replay.u_store.g_bank[5].u_copy_a``. Hold inside a block reads
+a few ps worse in flat timing at the top than when the block is timed alone, and
+the model cannot show that loss. If the top's margin is under that figure, the
+top should be timed flat, with both netlists and both sets of SPEF.
+
+Not checked
+-----------
+
+* The LEF's pin access was tested in a small top only. The read-back places
+  one instance, unrotated, 20 um inside an otherwise empty die and finds
+  access points on every pin. No wire was routed to a pin, and no neighbouring,
+  mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
+* The GDS is copied and not read back by ``make views``, and its SRAM cells are
+  empty. Sign-off's DRC of signoff-7 ran its deck on 46 of the die's 228
+  windows and did not judge 52,580 markers in 13 rules that stock blocks also
+  break. Its LVS traced metal and vias to the cells' pins and extracted no
+  devices, since the kit has no LVS deck. Neither has been run on flow-8.
+* The LEF has no antenna data. The kit has no antenna rules, and sign-off's
+  antenna check does not apply (signoff-7).
+* Flat timing of the top has not been run, and the Liberty model has not been
+  compared with timing of the netlist. Its read-back only links it, counts its
+  pins and arcs, times it and compares the corners.
+* SRAM timing and power come from typical-only views, and the SRAM power
+  includes the specification's estimates.
+* The power is that of one workload run, without glitches. The IR drop is
+  static only, and no dynamic drop or electromigration was checked.
+* The shift check runs at zero delay. The switching of ``scan_en`` is not
+  timed, no capture timing other than the functional mode's was run, and no
+  test patterns were generated, so there is no fault coverage.
+* No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
+  which the design does not support.
+* The power, IR drop, port skew, DRC and LVS figures are those of signoff-7 on
+  the flow-7 layout. The whole sign-off of flow-8, the layout that is handed
+  off, had not been run when these notes were written.
