@@ -40,3 +40,6 @@ before and after.
 | signoff-| 541754b | routed, whole    | +72.4  | 0   | +4.6 | 0        | 0         | 9,841 | signoff_run7.rst       |
 | 7       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 77f0b80 | routed, whole    | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | signoff_run8.rst       |
+| 8       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
