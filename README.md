@@ -12,37 +12,39 @@ at 1.1 GHz, with 36 kit SRAM macros.
 
 ![Routed layout](doc/layout_routed.png)
 
-The sign-off command passes the block: the whole run signoff-6, on the
-layout of commit 464b456 rebuilt from the frozen RTL, ended **SIGNOFF PASS**
-with 28 checks passed and six not applicable. One of the project's own checks
-misses on that layout: the clock spread is 61.8 ps at SS against the 60 ps
-target, from one register on a long gated branch (see Status). The block is
-one flat level, so there is no hierarchy to time flat.
+The sign-off command passes the block: the whole run signoff-8, on the layout
+that commit 77f0b80 builds, ended **SIGNOFF PASS** with 28 checks passed and
+six not applicable, and every one of the project's own checks passed on the
+same layout.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
+Figures come from the runs named in the last column, whose records are in
+`runs/`. signoff-8 is commit 77f0b80, and its layout is flow-8 (commit
+6a2f748, the same layout, rebuilt).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 909 ps | WNS >= 0 | +67.9 ps | signoff-6 |
-| Hold at FF | WNS >= 0 | +5.6 ps | signoff-6 |
-| Clock insertion delay | <= 380 ps | 376 ps at SS, 239 ps at FF | checks on signoff-6 layout |
-| Clock spread, flops and SRAMs | <= 60 ps at SS | **61.8 ps at SS (miss)**, 56.1 ps at FF | checks on signoff-6 layout |
-| Clock port skew, clk | <= 45.5 ps | 16.2 ps at SS | signoff-6 |
-| Clock slew | <= 60 ps at TT | 59.4 ps | signoff-6 |
-| Data slew, capacitance | Liberty, 320 ps | 0 pins over, worst 310 ps at SS | signoff-6 |
-| Hold buffers | < 7% of cell area | 5.31% | checks on signoff-6 layout |
-| SLVT cells | <= 32% | 6.45% | checks on signoff-6 layout |
-| Starting utilization | 62% | 62.02% (68.64% final) | checks on signoff-6 layout |
-| Outline, 1.6:1 | from the frozen netlist | core 178.74 x 111.78 um, die 180.90 x 113.94 um | synthesis of 464b456 |
-| Router and DRC | 0 | 0 router violations, DRC pass | signoff-6 |
-| Static IR drop | <= 3% per rail | 2.58% (VSS), 2.48% (VDD) | signoff-6 |
-| Power, workload at TT | reported | 191.0 mW | signoff-6 |
-| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 instructions per cycle) | signoff-6 |
-| Squash to corrected bundle | <= 7 cycles | squash_replay and squash_pass runs pass | signoff-6 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.8% branches | signoff-6 |
-| Cells | about 46,000 planned at LANES = 16, 92,000 in the sign-off limits | 46,127 synthesized, 61,604 placed | signoff-6 |
+| Setup at SS, 909 ps | WNS >= 0 | +72.7 ps (flop to port; +74.4 ps flop to flop) | signoff-8 |
+| Hold at FF | WNS >= 0 | +10.1 ps (flop to SRAM) | signoff-8 |
+| Clock insertion delay | <= 380 ps at SS | 354 ps at SS, 226 ps at FF | checks on signoff-8 |
+| Clock spread, flops and SRAMs | <= 60 ps at SS | 51.2 ps at SS, 37.7 ps at FF | checks on signoff-8 |
+| Clock gate reach | <= 70 um (block plan) | 59.2 um | checks on signoff-8 |
+| Clock port skew, clk | <= 45.5 ps | 20.9 ps at SS | signoff-8 |
+| Clock slew | <= 60 ps at TT | 30.1 ps | signoff-8 |
+| Data slew, capacitance | Liberty, 320 ps | 0 pins over, worst 281 ps at SS | signoff-8 |
+| Hold buffers | < 7% of cell area | 4.77% | checks on signoff-8 |
+| SLVT cells | <= 32% | 6.43% | checks on signoff-8 |
+| Starting utilization | 62% | 62.08% (68.81% final) | checks on signoff-8 |
+| Die, 1.6:1 at 62% of the frozen netlist | 20,500 to 20,720 um2, 1.592 to 1.608 | 181.44 x 113.40 um, 20,575 um2, 1.600 | signoff-8 |
+| Router and DRC | 0 | 0 router violations, DRC pass | signoff-8 |
+| Static IR drop | <= 3% per rail | 2.53% (VSS), 2.43% (VDD) | signoff-8 |
+| Power, workload at TT | reported | 191.7 mW | signoff-8 |
+| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 instructions per cycle) | signoff-8 |
+| Squash to corrected bundle | <= 7 cycles | squash_replay and squash_pass runs pass | signoff-8 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | signoff-8 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the one left proved equivalent) | signoff-8 |
+| Cells | about 46,000 planned at LANES = 16, 92,000 in the sign-off limits | 46,131 synthesized, 60,686 placed | signoff-8 |
 
 ## Layout of the repository
 
@@ -67,77 +69,87 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage
-and mutants), the bench at LANES = 8, synthesis, the flow at full size
-through detailed routing, the ECO rounds and the final stage, a check of the
-routed design's timing and router results with its bad-input counterpart,
-the early sign-off on the placed design, the floorplan check and its
-bad-input counterpart, and the equivalence of the routed netlist with the RTL.
+and mutants), the bench at LANES = 8, the proof behind the one surviving
+mutant and its bad-input counterpart, synthesis, the flow at full size
+through the final stage, a check of the routed design's timing and router
+results with its bad-input counterpart, the hand-off views and their
+read-back with its bad-input counterpart, the early sign-off on the placed
+design, the floorplan check and its bad-input counterpart, and the
+equivalence of the routed netlist with the RTL with its bad-input
+counterpart.
 
     make signoff
 
-rebuilds every result from the sources to GDS and the layout picture, then
-runs the whole sign-off command (`signoff run signoff/tekoa_lb.toml`) and the
-project's own checks (`make checks`): insertion delay and spread, hold-cell
-area, SLVT share, starting and final utilization, pin sides and layers, the
-scan chains traced and shifted on the routed netlist, and a four-state
-simulation in which no control output is unknown after reset. Each own check
-is seen to fail on a bad input by `make checks-fail`. Other targets:
-`make synth`, `make place`, `make route`, `make gds`, `make equiv`,
-`make -C tests lanes8-all`, `python3 -m unittest tests.test_model`.
+rebuilds every result from the sources to GDS, the layout picture and the
+hand-off views, then runs the whole sign-off command (`signoff run
+signoff/tekoa_lb.toml`) and the project's own checks (`make checks`):
+insertion delay, spread and gate reach of the clock tree with the clock
+report, hold-cell area, SLVT share, starting and final utilization, pin sides
+and layers, the scan chains traced and shifted on the routed netlist, and a
+four-state simulation in which no control output is unknown after reset. Each
+own check is seen to fail on a bad input by `make checks-fail`.
+`make signoff SIGNOFF_ARGS="--release --record"` is the release run. Other
+targets: `make synth`, `make place`, `make route`, `make gds`, `make views`,
+`make equiv`, `make -C tests lanes8-all`, `make -C tests formal`,
+`python3 -m unittest tests.test_model`.
 
 Only SIGNOFF PASS from the sign-off command counts as signed off; the
 project's own checks cover what it does not measure. The block is one flat
-level, so there is no hierarchy to time flat.
+level, so there is no hierarchy to time flat inside it. How the top places,
+connects, clocks and times the block is in `doc/integration.rst`, and the
+clock report handed to integration is `doc/clock_report.txt`.
 
 Required tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts'
-ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3, GNU
-make, and the synthesis, place-and-route, simulation and equivalence tools
-named in `tools/README.rst`, which also says which tool runs each step.
+ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, SymbiYosys with
+Yices, Python 3, GNU make, and the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, which also says which tool
+runs each step.
 
 ## RTL freeze
 
-The RTL was frozen at commit 21894e9. One change came after it, for a failing
-bench run: the predictor's eight lookup blocks (commits 122b987 and ac16458).
-The outline was derived again from that netlist at 62% starting utilization
-and 1.6:1 (`flow/outline_frozen.json`, from `flow/outline.py`): die 180.90 x
-113.94 um, core 178.74 x 111.78 um. Any later RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL was frozen at commit 21894e9. Two changes came after it, each with
+its reason in its commit: the predictor's eight lookup blocks (commits
+122b987, ac16458 and 464b456), for a failing bench run, and the clock gate
+wrapper's cell, ICGx2 LVT in place of ICGx1 RVT (a57d441), from the clock
+report of signoff-6, whose latest branch was 376 ps against 380. The outline
+was derived from the netlist of 464b456 at 62% starting utilization with a
+1.6:1 die (`flow/outline_frozen.json`, from `flow/outline.py`): die 181.44 x
+113.40 um, core 179.28 x 111.24 um. Any later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
 ## Status
 
 Closed: specification, review table, reference model, RTL of all six units at
 full size, testbench, constraints for both modes, synthesis, the flow through
-floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS, the
+floorplan, power grid, placement, scan, clock gate clones, clock tree,
+routing, ECO and GDS, the hand-off views and integration notes, the
 project's own checks and `make signoff`.
 
 Open, or known weak:
 
-- Clock spread misses by 1.8 ps at SS on the signed layout. The register
-  `u_core_regs.replay_en`, behind the configuration clock gate in the west,
-  is placed near its loads in the east, 110 um from the gate, so its leaf
-  hangs on a 106 um wire. Without it the spread is 46.9 ps. A larger leaf
-  buffer does not help; the gate's registers need to be kept near it, or the
-  gate repeated near the register. Not fixed.
-- The mutation check passes (signoff-6: 27 of 30, 19 of 20 in control), but
-  four mutants survive and have no better test yet. Three sit in the new
-  lookup blocks: entry 1 never cleared, the scan enable of one key gate
-  inverted, and an entry's key comparison stuck at 1, so that one held block
-  stops every lookup. The bench has no run in which two blocked loops are
-  retrained in turn, or an unrelated loop replays while another is blocked.
-  The fourth (the issue stage's head pop with its mode term stuck at 1)
-  cannot be told apart at the ports, since nothing waits at the input head
-  outside pass-through; the checker could not prove that in its time limit.
-  The replacement of a ninth block is not covered (coverage lists its lines).
-- The predictor holds eight lookup blocks; a ninth replaces one in turn, as
-  the interface specification now states.
+- The mutation check passes (signoff-8: 30 of 30, 19 of 20 in control). The
+  one survivor, the issue stage's head pop with its mode term stuck at 1, is
+  shown to change no output by the k-induction proof of `make -C tests
+  formal` (no head bundle is ever held outside pass-through mode). The
+  sign-off command does not read that proof, so it still lists the mutant.
+- Three SRAMs' clocks sit more than 20 ps from the mean of the flops they
+  exchange data with at SS (25.5 ps early at most), beyond the 20 ps the plan
+  allows for an early macro clock. Spread, setup and hold all pass with it.
 - `apb_penable` is not read: the register file takes the cycle after the
   setup phase as the access phase, as APB fixes it (interface specification,
   Registers).
-- In the LANES = 8 test the resident run's tag goal is not required, since at
-  8 lanes no tag is ever the only one keeping a slot live.
 - Global route is allowed to start detailed routing within 60 ps of setup:
   on this design it reads pessimistic on the long lane-select wires (one end
   read -35.3 ps there and +18.7 ps in sign-off).
+- The equivalence checker finds no register relation across a clock gate
+  split into clones, so the check folds each clone back into its original
+  after showing that its inputs reach the same nets (`tools/`). The
+  sign-off command's own equivalence check reads the netlist with the clones.
+- The reference model keeps blocked loops in an unbounded set, not in the
+  predictor's eight places replaced in turn, so it does not model the ninth
+  block; the bench checks that case against the specification itself.
+- The SRAM views are typical only, so SRAM timing and power are estimates at
+  every corner, in the block and in its timing model.
 - The planned size is about 46,000 cells at LANES = 16, the top of the
   allowed range, as the first synthesis measured (synth-1: 45,780 cells), in
   place of the 80,000 first estimated. The sign-off limits carry twice the
