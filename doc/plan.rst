@@ -83,11 +83,12 @@ Figure                     First estimate  Measured         Run
 =========================  ==============  ===============  ========================
 Cells, synthesized         about 80,000    45,780           synth-1, commit e7a6492
 Cells, frozen netlist                      46,127           signoff-6, commit 464b456
+Cells, final netlist                       46,131           signoff-8, commit 77f0b80
 Flops                      about 8,000     13,325           synth-1, commit e7a6492
-Scan flops, routed                         13,455           signoff-6, commit 464b456
-Cells placed and routed                    61,604           signoff-6, commit 464b456
+Scan flops, routed                         13,455           signoff-8, commit 77f0b80
+Cells placed and routed                    60,686           signoff-8, commit 77f0b80
 Standard-cell area         9,500 um2       7,550 um2        synth-1, commit e7a6492
-Standard-cell area, final                  9,973.3 um2      signoff-6, commit 464b456
+Standard-cell area, final                  9,981.7 um2      signoff-8, commit 77f0b80
 =========================  ==============  ===============  ========================
 
 The planned size is therefore about 46,000 cells at 16 lanes, in place of the
@@ -224,7 +225,7 @@ Edge     Step
 Seven credits are therefore in flight at one bundle per cycle. Ordinary issue
 needs two available credits, so the eighth stays in reserve for the first
 bundle after a squash. A bundle discarded before the port gives its credit back
-inside the block. The workload of signoff-6 (commit 464b456) kept up 1.0
+inside the block. The workload of signoff-8 (commit 77f0b80) kept up 1.0
 bundle per cycle over its replay window of 2,416 cycles, 15.97 instructions per
 cycle.
 
@@ -274,7 +275,7 @@ integrated clock gate, with its test enable on ``scan_en``. There are 17
 chains, 16 on ``clk`` and one on ``apb_pclk``. We first expected about 500
 flops in a core chain, out of about 8,000. The first routed layout traced
 chains of 83 to 828 flops, 13,325 in all (checks-1, commit 0709d0e), and
-signoff-6 shifts 13,455 flops through its 17 chains (commit 464b456). The
+signoff-8 shifts 13,455 flops through its 17 chains of 81 to 836 (commit 77f0b80). The
 chains are stitched by location after the first global placement. A chain
 never mixes the two clocks and never ends on the first stage of a
 synchronizer.
@@ -344,8 +345,9 @@ typical macro model, so it is still an estimate.
 
 The worst setup path recorded in the runs is a different one, from the
 registered squash tag into the replay engine's lane constants (place-1 and
-signoff-3). The signoff-6 layout (commit 464b456, on the previous outline, see
-Outline) closes setup at SS with +67.9 ps and hold at FF with +5.6 ps.
+signoff-3). The final layout of signoff-8 (commit 77f0b80) closes setup at SS
+with +72.7 ps, on a path from an output register to its port, and +74.4 ps
+from flop to flop. Hold at FF closes with +10.1 ps, into a body SRAM.
 
 The two clocks are asynchronous. Each crossing, and each reset port, is bounded
 by ``set_max_delay`` of one core period with the hold check removed.
@@ -404,8 +406,8 @@ which the floorplan reads as it is. The macro and pin placement
 outline, so no other file holds these figures. The body array and the predictor
 row keep about 2,000 um2 free for channels and keep-outs, so the cells see a
 local density of about 61% at the start. That is an estimate, since the checks
-measure only the utilization over the whole core (62.02% at the start on the
-signoff-6 layout).
+measure only the utilization over the whole core (62.08% at the start on the
+signoff-8 layout, commit 77f0b80).
 
 Placement
 ~~~~~~~~~
@@ -470,7 +472,8 @@ for the lanes south of the array also crosses it on those layers.
 These wire and track counts are still estimates. The trial global route of
 place-1 (commit 6ac8aa3) had no overflow, but put its tightest area in the
 body-array channels near (63, 80) um, at 126% of what detailed routing can
-fill. Detailed routing left no violations in signoff-6 (commit 464b456).
+fill. Detailed routing left no violations in signoff-6 (commit 464b456, on the
+previous outline), nor in signoff-8 (commit 77f0b80).
 
 Pins
 ~~~~
@@ -563,15 +566,15 @@ drop, so a tighter M7 pitch over the body store is the first change to make if
 the measured drop comes out high.
 
 The sign-off power and IR checks run at the workload's power, and sign-off
-adds the specification's macro estimates to it. On the signoff-6 layout
-(commit 464b456, previous outline) they measured:
+adds the specification's macro estimates to it. On the final layout of
+signoff-8 (commit 77f0b80) they measured:
 
 =========================  ======================  =========================
-Figure                     Estimate above          signoff-6
+Figure                     Estimate above          signoff-8
 =========================  ======================  =========================
-Power, workload at TT      80 mW                   191.0 mW
-Static drop, VDD           about 11 mV             2.48%, about 17.4 mV
-Static drop, VSS           about 11 mV             2.58%, about 18.0 mV
+Power, workload at TT      80 mW                   191.7 mW
+Static drop, VDD           about 11 mV             2.43%, 17.0 mV
+Static drop, VSS           about 11 mV             2.53%, 17.7 mV
 =========================  ======================  =========================
 
 The power is more than twice the 80 mW assumed, and the drop is well above
