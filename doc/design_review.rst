@@ -33,7 +33,7 @@ First review
      - ``test=capture``: loops starting at each of the 16 slot positions and
        spanning up to five bundles, partial bundles included, checked against
        the model.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-02
      - At ``LANES`` = 8, a five-instruction basic block went out as two
        bundles, the second empty. Pass-through was halved, and a tag, a credit
@@ -45,7 +45,7 @@ First review
      - The ``LANES`` = 8 project test in tests/, which simulates the RTL at 8
        lanes and counts output bundles per predecode bundle.
        ``test=passthrough`` at 16 lanes.
-     - passes (LANES = 8 test in CI; signoff-6 at 16)
+     - passes (LANES = 8 test in CI; signoff-8 at 16)
    * - DR-03
      - A clear squash (a memory-ordering replay at 0x4048, with the bundles up
        to 0x4080 already sent) named a pass-through bundle. The block had
@@ -56,7 +56,7 @@ First review
        squash means that the back end has redirected fetch.
      - ``test=squash_pass`` and ``test=squash_replay``, clear and redirecting,
        checked against the model for lost or repeated instructions.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-04
      - A confident entry of 8 trips for a loop that now runs 4,000 forced an
        exit every 8 iterations, about 500 mispredicts in one execution, since
@@ -66,7 +66,7 @@ First review
        until the trainer next writes its entry.
      - ``test=exit``: a loop whose trip count grows, counting forced exits
        (one expected).
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-05
      - With the decode queue full, the re-send after a squash waited for the
        first returned credit and reached the port in cycle 7, and the optional
@@ -79,7 +79,7 @@ First review
      - ``test=squash_replay``: squash to first re-sent bundle with the queue
        full and empty, at most 7 cycles. ``test=workload``:
        ``replay_bundles_per_cycle`` of 1.0.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-06
      - The output register loaded bundle *n* + 1 at the edge after a squash of
        *n* + 1, and a discarded bundle reached the decode queue. An exit
@@ -92,7 +92,7 @@ First review
      - Bench assertion in all runs that no discarded bundle appears after the
        squash cycle. ``test=squash_replay`` with a squash on the final replay
        bundle.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-07
      - Nine short loops in a row with retirement held filled the eight loop
        slots. The ninth overwrote slot 0, and a clear squash of the first loop
@@ -103,7 +103,7 @@ First review
        its slot invalid, and with no free slot the loop stays in pass-through.
      - ``test=resident``: nine loops with retirement stalled, then a squash
        into the oldest.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-08
      - An APB reset alone after an even number of configuration writes left the
        toggle handshake in step. The core kept replay enabled while the
@@ -113,7 +113,7 @@ First review
        APB domain is in reset the core holds the default enables and its half
        of each handshake at reset.
      - ``test=reset_apb`` in mid-replay, after odd and even numbers of writes.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-09
      - A core reset of 8 ``clk`` cycles (7.3 ns) fell between two ``apb_pclk``
        edges. A write in flight completed without error and was lost, and a
@@ -125,7 +125,7 @@ First review
      - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``: resets
        at the minimum length, alone and together, in each cycle of a transfer
        between the clocks, and an access in the first cycle after each reset.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-10
      - With the macros clocked 40 ps early, most of the 60 ps skew limit was
        used, and at FF the offset shrank to about 22 ps. The 1,872 macro
@@ -136,8 +136,8 @@ First review
        hold-buffer limit.
      - Clock report with per-macro arrivals at SS and FF, ``make check-clock``
        (insertion and spread) and ``make check-hold-buffers``.
-     - hold buffers pass (5.31%, signoff-6), the clock check misses on
-       spread (61.8 ps at SS, signoff-6)
+     - passes (signoff-8: hold buffers 4.77%, clock spread 51.2 ps at SS;
+       signoff-6 missed on spread, 61.8 ps)
    * - DR-11
      - The ``dq_`` inside budget was given as 319 ps, leaving out the 27 ps
        uncertainty.
@@ -147,7 +147,7 @@ First review
        the whole insertion delay counts against the port, was rejected because
        budgets count from the mean clock arrival.
      - Sign-off port budget items in both modes.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - DR-12
      - With 5 um channels the body array (x 48 to 137) overlapped the predictor
        row (x 129 to 185) by 7.5 x 6.4 um, and the address registers sat in
@@ -183,7 +183,7 @@ A second reading of the corrected plan found five more faults.
      - The checkpoint holds the PC of the bundle's first valid instruction,
        and the redirect goes there.
      - ``test=squash_pass`` with bundles entered at several slot positions.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - R2-2
      - A branch mispredicted in the middle of a bundle had no safe squash tag.
        Naming its bundle discarded the correct lanes before the branch, and
@@ -194,7 +194,7 @@ A second reading of the corrected plan found five more faults.
        squash stays inclusive.
      - ``test=squash_pass`` and ``test=squash_replay`` with redirecting
        squashes at several lane positions, checking the tag sequence.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - R2-3
      - An exit redirect on ``pd_redirect_valid`` in the cycle of a redirecting
        squash could win over the back end's redirect at the front end.
@@ -203,7 +203,7 @@ A second reading of the corrected plan found five more faults.
        redirecting squash (Tekoa-LB interface, Predecode rules).
      - ``test=squash_replay`` with a redirecting squash in the cycle of the
        exit redirect, the bench's front end following that rule.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - R2-4
      - A counter read could complete without error, with cleared or changing
        data, when the core was reset around the time its reply was captured.
@@ -213,7 +213,7 @@ A second reading of the corrected plan found five more faults.
        appears. Overlap means a core reset that begins before the capture.
      - ``test=reset_core`` and ``test=reset_both`` with counter reads in each
        cycle of the transfer. ``test=registers`` for reads without a reset.
-     - passes (signoff-6)
+     - passes (signoff-8)
    * - R2-5
      - A clear squash of a bundle in the captured iteration restarted the trip
        count, and the replay that followed missed the exact exit.
@@ -222,4 +222,4 @@ A second reading of the corrected plan found five more faults.
        clear squash restores.
      - ``test=squash_pass`` with clear squashes during capture, checking the
        exit iteration. ``test=capture``.
-     - passes (signoff-6)
+     - passes (signoff-8)
