@@ -174,7 +174,8 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 # Sign-off: every result rebuilt from the sources as far as GDS and the hand-off views, then
 # the sign-off command and the project's own checks. Both run even when the first fails, and
 # either failing fails the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv, and
-# SIGNOFF_ARGS="--release --record" is the release run.
+# SIGNOFF_ARGS=--release is the release run, which compares its figures with that file, so
+# the file must come from a recorded run of the same sources.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff

@@ -88,7 +88,9 @@ report, hold-cell area, SLVT share, starting and final utilization, pin sides
 and layers, the scan chains traced and shifted on the routed netlist, and a
 four-state simulation in which no control output is unknown after reset. Each
 own check is seen to fail on a bad input by `make checks-fail`.
-`make signoff SIGNOFF_ARGS="--release --record"` is the release run. Other
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
+`make signoff SIGNOFF_ARGS=--release`, the release run, compares its figures
+with that file (the sign-off command refuses to record in a release). Other
 targets: `make synth`, `make place`, `make route`, `make gds`, `make views`,
 `make equiv`, `make -C tests lanes8-all`, `make -C tests formal`,
 `python3 -m unittest tests.test_model`.
