@@ -15,16 +15,14 @@ Each figure names the run or report it comes from. Two runs are used:
 =========  =======  ==============================================================
 Run        Commit   What it is
 =========  =======  ==============================================================
-signoff-7  541754b  The whole sign-off of the flow-7 layout, SIGNOFF PASS (record
+signoff-8  77f0b80  The whole sign-off of the flow-8 layout, SIGNOFF PASS (record
                     in ``runs/``)
 flow-8     6a2f748  The layout that is handed off. It differs from flow-7 in the
                     ECO rounds, which now mend hold to 13 ps by the router's
                     figure, and has the same clock figures. ``make views`` and
-                    ``make check-clock`` read it. Sign-off's slack and electrical
-                    checks passed on it, but the whole sign-off has not been run
+                    ``make check-clock`` read it. Its whole sign-off has now been
+                    run as signoff-8, whose DEF and netlist are identical to it
 =========  =======  ==============================================================
-
-The release run will replace both.
 
 Views
 -----
@@ -75,8 +73,8 @@ Liberty, each corner               2,006 pins and 3,950 arcs; clock to output ov
 
 The two SPEF files have the same content, because the kit has one set of RC
 rules. The corners therefore differ only in the cell libraries. Sign-off
-extracts the layout again, and on flow-8 it reads the worst
-hold at FF as +10.1 ps, against +13.0 ps from the handed-off SPEF.
+extracts the layout again, and in signoff-8 it reads the worst hold of flow-8
+at FF as +10.1 ps, against +13.0 ps from the handed-off SPEF.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -232,25 +230,25 @@ The top's tree should therefore see each instance's ``clk`` pin as a sink whose
 registers are clocked that mean later, about 300 ps at SS and 190 ps at FF,
 and likewise about 174 ps and 104 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-7 the items ``port_skew`` gave:
+signoff-8 the items ``port_skew`` gave:
 
 ============  ======  =========  ==================================  ===========  ========  ==============
 Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
 ============  ======  =========  ==================================  ===========  ========  ==============
-``clk``       SS      300.2 ps   ``u_output.dq_lane_slot[45]``,      21.0 ps      45.5 ps   1,914
-                                 321.2 ps
-``clk``       TT      229.6 ps   The same, 247.5 ps                  18.0 ps      45.5 ps
-``clk``       FF      190.1 ps   The same, 206.3 ps                  16.2 ps      45.5 ps
+``clk``       SS      300.1 ps   ``u_output.dq_lane_slot[45]``,      20.9 ps      45.5 ps   1,914
+                                 321.0 ps
+``clk``       TT      229.5 ps   The same, 247.4 ps                  17.9 ps      45.5 ps
+``clk``       FF      190.0 ps   The same, 206.2 ps                  16.2 ps      45.5 ps
 ``apb_pclk``  SS      173.5 ps   ``u_apb_regs.psel_q``, 176.0 ps     2.5 ps       500 ps    63
 ``apb_pclk``  TT      128.7 ps   The same, 131.3 ps                  2.5 ps       500 ps
-``apb_pclk``  FF      103.8 ps   ``u_apb_regs.u_sync_core_reset``    2.5 ps       500 ps
+``apb_pclk``  FF      103.8 ps   ``u_apb_regs.u_sync_core_reset``    2.4 ps       500 ps
                                  ``.sync_stage2``, 106.3 ps
 ============  ======  =========  ==================================  ===========  ========  ==============
 
 The clock report lists late arrivals, which carry the 5% late derate, so its
 mean is some 20 ps above sign-off's. Taken midway between early and late, the report's arrival files (``arrivals_slow.csv`` and
 ``arrivals_fast.csv``) give a ``clk`` mean of 300.8 ps at SS and 189.1 ps at FF
-for flow-8, close to signoff-7's. The Liberty model carries the tree's delay
+for flow-8, close to signoff-8's. The Liberty model carries the tree's delay
 as clock-tree-path arcs on both clock pins, so a tree builder that reads the
 model sees it too.
 
@@ -329,10 +327,9 @@ All                            13,455
 In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
-(1,680 cycles, zero delay), and the same check on signoff-7's layout gave the
-same chains. Shift timing is checked by sign-off. In the shift mode signoff-7
-had setup +407.0 ps at SS and hold +4.6 ps at FF, and sign-off's slack check on
-flow-8 gives +407.0 ps and +10.1 ps.
+(1,680 cycles, zero delay), and it gave the same chains again in the
+signoff-8 run. Shift timing is checked by sign-off. In the shift mode
+signoff-8 has setup +407.0 ps at SS and hold +10.1 ps at FF.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
@@ -404,33 +401,34 @@ clock pin of the register nearest the mean arrival of its clock. On flow-8 this
 is ``u_output.dq_lane_slot[283]`` for ``clk`` and ``u_apb_regs.pwdata_q[1]`` for
 ``apb_pclk``, in both modes. These are internal register clock pins, so the
 handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
-which has no such pins. The pin follows the extraction, and sign-off's timing
-of flow-8 picks ``u_apb_regs.cfg_data[2]`` for ``apb_pclk``. With the Liberty
-model the top times the port paths from the model's arcs, which count from the
-block's clock pins and hold the tree's delay.
+which has no such pins. The pin follows the extraction and the corner, and at
+SS signoff-8 picks ``u_checkpoint.g_entry[14].value[1]`` for ``clk`` and
+``u_apb_regs.cfg_data[2]`` for ``apb_pclk``. With the Liberty model the top
+times the port paths from the model's arcs, which count from the block's clock
+pins and hold the tree's delay.
 
 Power and IR drop
 -----------------
 
 Sign-off measured the power of the workload run (``test=workload``, seed 11,
-6,781.5 ns) in the functional mode at TT, in signoff-7:
+6,781.5 ns) in the functional mode at TT, in signoff-8:
 
 ==================================================================  ==========
 Part                                                                Power
 ==================================================================  ==========
-Standard cells (clock network 6.1, registers 8.1, logic 5.3)        19.5 mW
+Standard cells (clock network 6.1, registers 8.1, logic 5.4)        19.6 mW
 SRAMs, from their Liberty                                           112.1 mW
 SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW
-Total                                                               191.6 mW
+Total                                                               191.7 mW
 ==================================================================  ==========
 
-Of the 131.6 mW that the libraries account for, 4.7 mW is leakage. At 0.7 V
+Of the 131.7 mW that the libraries account for, 4.7 mW is leakage. At 0.7 V
 the total is about 274 mA per instance. Sign-off notes that the activity comes
 from a run without cell delays, so glitch power is left out, and that the
 SRAMs' power is only what their Liberty and the power settings state, so the
 power and the IR drop are estimates.
 
-The static IR drop of signoff-7, against 3% of 0.7 V (21 mV) on each rail:
+The static IR drop of signoff-8, against 3% of 0.7 V (21 mV) on each rail:
 
 =====  ==========  =======  ================================================
 Rail   Drop        mV       Worst point
@@ -474,13 +472,12 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. Sign-off's
-slack check on the final layout (flow-8, ``signoff run --only
-slack,clocks,electrical``) gives the worst hold inside the block as +10.1 ps
-at FF, into ``u_replay.u_store.g_bank[5].u_copy_a``. Hold inside a block reads
-a few ps worse in flat timing at the top than when the block is timed alone, and
-the model cannot show that loss. If the top's margin is under that figure, the
-top should be timed flat, with both netlists and both sets of SPEF.
+The block keeps hold margin inside for flat timing at the top. In signoff-8
+the worst hold inside the block is +10.1 ps at FF, into
+``u_replay.u_store.g_bank[5].u_copy_a``. Hold inside a block reads a few ps
+worse in flat timing at the top than when the block is timed alone, and the
+model cannot show that loss. If the top's margin is under that figure, the top
+should be timed flat, with both netlists and both sets of SPEF.
 
 Not checked
 -----------
@@ -490,12 +487,12 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC of signoff-7 ran its deck on 46 of the die's 228
-  windows and did not judge 52,580 markers in 13 rules that stock blocks also
+  empty. Sign-off's DRC of signoff-8 ran its deck on 46 of the die's 228
+  windows and did not judge 53,011 markers in 13 rules that stock blocks also
   break. Its LVS traced metal and vias to the cells' pins and extracted no
-  devices, since the kit has no LVS deck. Neither has been run on flow-8.
+  devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-7).
+  antenna check does not apply (signoff-8).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.
@@ -508,6 +505,6 @@ Not checked
   test patterns were generated, so there is no fault coverage.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The power, IR drop, port skew, DRC and LVS figures are those of signoff-7 on
-  the flow-7 layout. The whole sign-off of flow-8, the layout that is handed
-  off, had not been run when these notes were written.
+* The whole sign-off of flow-8 has now been run, as signoff-8, and the power,
+  IR drop, port skew, DRC and LVS figures above are its own. It was not run as
+  a release, which compares its figures with a recorded run's.
