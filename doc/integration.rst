@@ -24,6 +24,11 @@ flow-8     6a2f748  The layout that is handed off. It differs from flow-7 in the
                     run as signoff-8, whose DEF and netlist are identical to it
 =========  =======  ==============================================================
 
+Release 1.0 (commit ffd0b86, tag ``v1.0``) rebuilt this same layout from a
+clean checkout, byte for byte, and its release run ended SIGNOFF PASS with the
+same figures (``runs/release_1_0.rst``). Its clock report is
+``doc/clock_report.txt``.
+
 Views
 -----
 

@@ -43,3 +43,9 @@ before and after.
 | signoff-| 77f0b80 | routed, whole    | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | signoff_run8.rst       |
 | 8       |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 7aeddd2 | routed, whole    | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | release_1_0.rst (the   |
+| 9       |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| ffd0b86 | clean rebuild,   | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | release_1_0.rst        |
+| 1.0     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+

@@ -12,39 +12,41 @@ at 1.1 GHz, with 36 kit SRAM macros.
 
 ![Routed layout](doc/layout_routed.png)
 
-The sign-off command passes the block: the whole run signoff-8, on the layout
-that commit 77f0b80 builds, ended **SIGNOFF PASS** with 28 checks passed and
-six not applicable, and every one of the project's own checks passed on the
-same layout.
+Release 1.0 is commit ffd0b86 (tag `v1.0`). Its release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder,
+rebuilt everything to GDS and the hand-off views and ended **SIGNOFF PASS**
+with 29 checks passed, five not applicable and nothing open, and every one of
+the project's own checks passed in the same run (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records are in
-`runs/`. signoff-8 is commit 77f0b80, and its layout is flow-8 (commit
-6a2f748, the same layout, rebuilt).
+Figures come from the release run of commit ffd0b86 (release-1.0, record in
+`runs/release_1_0.rst`), in the sign-off command or in the project's checks
+of the same run. The whole runs signoff-8 (commit 77f0b80) and signoff-9
+(commit 7aeddd2) built the same layout and gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 909 ps | WNS >= 0 | +72.7 ps (flop to port; +74.4 ps flop to flop) | signoff-8 |
-| Hold at FF | WNS >= 0 | +10.1 ps (flop to SRAM) | signoff-8 |
-| Clock insertion delay | <= 380 ps at SS | 354 ps at SS, 226 ps at FF | checks on signoff-8 |
-| Clock spread, flops and SRAMs | <= 60 ps at SS | 51.2 ps at SS, 37.7 ps at FF | checks on signoff-8 |
-| Clock gate reach | <= 70 um (block plan) | 59.2 um | checks on signoff-8 |
-| Clock port skew, clk | <= 45.5 ps | 20.9 ps at SS | signoff-8 |
-| Clock slew | <= 60 ps at TT | 30.1 ps | signoff-8 |
-| Data slew, capacitance | Liberty, 320 ps | 0 pins over, worst 281 ps at SS | signoff-8 |
-| Hold buffers | < 7% of cell area | 4.77% | checks on signoff-8 |
-| SLVT cells | <= 32% | 6.43% | checks on signoff-8 |
-| Starting utilization | 62% | 62.08% (68.81% final) | checks on signoff-8 |
-| Die, 1.6:1 at 62% of the frozen netlist | 20,500 to 20,720 um2, 1.592 to 1.608 | 181.44 x 113.40 um, 20,575 um2, 1.600 | signoff-8 |
-| Router and DRC | 0 | 0 router violations, DRC pass | signoff-8 |
-| Static IR drop | <= 3% per rail | 2.53% (VSS), 2.43% (VDD) | signoff-8 |
-| Power, workload at TT | reported | 191.7 mW | signoff-8 |
-| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 instructions per cycle) | signoff-8 |
-| Squash to corrected bundle | <= 7 cycles | squash_replay and squash_pass runs pass | signoff-8 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | signoff-8 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the one left proved equivalent) | signoff-8 |
-| Cells | about 46,000 planned at LANES = 16, 92,000 in the sign-off limits | 46,131 synthesized, 60,686 placed | signoff-8 |
+| Setup at SS, 909 ps | WNS >= 0 | +72.7 ps (flop to port; +74.4 ps flop to flop) | release-1.0 |
+| Hold at FF | WNS >= 0 | +10.1 ps (flop to SRAM) | release-1.0 |
+| Clock insertion delay | <= 380 ps at SS | 354 ps at SS, 226 ps at FF | checks, release-1.0 |
+| Clock spread, flops and SRAMs | <= 60 ps at SS | 51.2 ps at SS, 37.7 ps at FF | checks, release-1.0 |
+| Clock gate reach | <= 70 um (block plan) | 59.2 um | checks, release-1.0 |
+| Clock port skew, clk | <= 45.5 ps | 20.9 ps at SS | release-1.0 |
+| Clock slew | <= 60 ps at TT | 30.1 ps | release-1.0 |
+| Data slew, capacitance | Liberty, 320 ps | 0 pins over, worst 281 ps at SS | release-1.0 |
+| Hold buffers | < 7% of cell area | 4.77% | checks, release-1.0 |
+| SLVT cells | <= 32% | 6.43% | checks, release-1.0 |
+| Starting utilization | 62% | 62.08% (68.81% final) | checks, release-1.0 |
+| Die, 1.6:1 at 62% of the frozen netlist | 20,500 to 20,720 um2, 1.592 to 1.608 | 181.44 x 113.40 um, 20,575 um2, 1.600 | release-1.0 |
+| Router and DRC | 0 | 0 router violations, DRC pass | release-1.0 |
+| Static IR drop | <= 3% per rail | 2.53% (VSS), 2.43% (VDD) | release-1.0 |
+| Power, workload at TT | reported | 191.7 mW | release-1.0 |
+| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 instructions per cycle) | release-1.0 |
+| Squash to corrected bundle | <= 7 cycles | squash_replay and squash_pass runs pass | release-1.0 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.3% branches | release-1.0 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the one left proved equivalent) | release-1.0 |
+| Cells | about 46,000 planned at LANES = 16, 92,000 in the sign-off limits | 46,131 synthesized, 60,686 placed | release-1.0 |
 
 ## Layout of the repository
 
@@ -121,6 +123,9 @@ a report, a review or a failing test, written in its commit.
 
 ## Status
 
+Release 1.0, commit ffd0b86: the release run ended SIGNOFF PASS (29 passed,
+five not applicable, nothing open) and the project's own checks passed.
+
 Closed: specification, review table, reference model, RTL of all six units at
 full size, testbench, constraints for both modes, synthesis, the flow through
 floorplan, power grid, placement, scan, clock gate clones, clock tree,
@@ -129,7 +134,7 @@ project's own checks and `make signoff`.
 
 Open, or known weak:
 
-- The mutation check passes (signoff-8: 30 of 30, 19 of 20 in control). The
+- The mutation check passes (release-1.0: 30 of 30, 19 of 20 in control). The
   one survivor, the issue stage's head pop with its mode term stuck at 1, is
   shown to change no output by the k-induction proof of `make -C tests
   formal` (no head bundle is ever held outside pass-through mode). The
