@@ -49,3 +49,6 @@ before and after.
 | release-| ffd0b86 | clean rebuild,   | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | release_1_0.rst        |
 | 1.0     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| ffd0b86 | routed, whole    | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | release_1_0.rst (the   |
+| 10      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+

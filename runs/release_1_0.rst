@@ -12,8 +12,12 @@ byte-identical to flow-8's and signoff-8's (same DEF and netlist).
 Verdict **SIGNOFF PASS**: 29 checks passed, five not applicable (frozen,
 antenna, rebuilt, levels, faults). ``signoff/pending`` is empty, so nothing
 was open. With ``--release`` the record check compares the figures with
-``runs/signoff.csv`` (from signoff-8 and signoff-9, which wrote the same
-figures) and all 23 lay within 2%.
+``runs/signoff.csv`` and all 23 lay within 2%. The sign-off command will not
+record in a release run, so the file comes from recorded whole runs:
+signoff-8 (77f0b80) and signoff-9 (7aeddd2) wrote it, and signoff-10,
+``make signoff SIGNOFF_ARGS=--record`` on the release commit ffd0b86 itself
+after the release run, passed (28 passed, six not applicable) and wrote the
+same file byte for byte, with every own check passing again.
 
 ::
 
