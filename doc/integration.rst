@@ -510,6 +510,6 @@ Not checked
   test patterns were generated, so there is no fault coverage.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The whole sign-off of flow-8 has now been run, as signoff-8, and the power,
-  IR drop, port skew, DRC and LVS figures above are its own. It was not run as
-  a release, which compares its figures with a recorded run's.
+* The power, IR drop, port skew, DRC and LVS figures above are signoff-8's.
+  The release run of 1.0 rebuilt the same layout and gave the same figures
+  (``runs/release_1_0.rst``).
