@@ -71,7 +71,9 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Macro power estimates, added to each instance.
+# The specification's macro power for the static IR drop, 1.5 mW per body macro and 3 mW per
+# predictor macro (estimates). Sign-off adds them to each instance on top of what the SRAM
+# Liberty charges, so the drop is never judged below them.
 [power.macro_mw]
 fakeram_32x46 = 1.5
 fakeram7_256x34 = 3.0
