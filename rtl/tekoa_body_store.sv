@@ -81,6 +81,7 @@ module tekoa_body_store
 
     tekoa_sram_32x46 u_copy_a (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (enable_a),
       .write_enable (write_enable),
       .address      (address_a),
@@ -90,6 +91,7 @@ module tekoa_body_store
 
     tekoa_sram_32x46 u_copy_b (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (enable_b),
       .write_enable (write_enable),
       .address      (address_b),

@@ -107,6 +107,7 @@ module tekoa_predictor (
 
     tekoa_sram_256x34 u_ram (
       .clk    (clk),
+      .scan_en(scan_en),
       .ce_in  (ram_ce),
       .we_in  (ram_we),
       .addr_in(ram_addr),
