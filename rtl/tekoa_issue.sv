@@ -9,6 +9,7 @@ module tekoa_issue
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Back end and credit, registered at the port
   input  logic                   squash_valid,
@@ -264,12 +265,19 @@ module tekoa_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seq_load) begin
-      loop_start <= seq_load_pc;
-      loop_length_m1 <= seq_load_state[SEQ_LENGTH_LSB +: 6];
-      loop_trip <= squash_valid ? entry_trip : start_trip;
-    end
+  logic loop_clk;
+
+  tekoa_clock_gate u_gate_loop (
+    .clk      (clk),
+    .enable   (seq_load),
+    .scan_en  (scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    loop_start <= seq_load_pc;
+    loop_length_m1 <= seq_load_state[SEQ_LENGTH_LSB +: 6];
+    loop_trip <= squash_valid ? entry_trip : start_trip;
   end
 
   assign ev_loop = start_take;

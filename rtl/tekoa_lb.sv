@@ -385,6 +385,7 @@ module tekoa_lb
   tekoa_issue u_issue (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .squash_valid         (squash_valid),
     .squash_tag           (squash_tag),
     .squash_redirect      (squash_redirect),

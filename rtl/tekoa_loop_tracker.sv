@@ -211,11 +211,18 @@ module tekoa_loop_tracker
     else restore_pending <= restore;
   end
 
-  always_ff @(posedge clk) begin
-    if (restore) begin
-      {restore_valid, restore_count, restore_length_m1, restore_offset} <= restore_state;
-      restore_base <= restore_block;
-    end
+  logic restore_clk;
+
+  tekoa_clock_gate u_gate_restore (
+    .clk      (clk),
+    .enable   (restore),
+    .scan_en  (scan_en),
+    .gated_clk(restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
+    {restore_valid, restore_count, restore_length_m1, restore_offset} <= restore_state;
+    restore_base <= restore_block;
   end
 
   assign restore_branch_word = {restore_base, 4'b0000} + WORD_W'(restore_offset);
@@ -228,7 +235,18 @@ module tekoa_loop_tracker
   assign new_sighting = m1_has_branch & ~same_branch;
   assign lost = tracking & ~m1_has_branch & ~in_body;
 
-  always_ff @(posedge clk) begin
+  // The tracked loop changes only in the cycles that the chain below acts on, so its clock is
+  // gated on the same terms, reset included.
+  logic track_clk;
+
+  tekoa_clock_gate u_gate_track (
+    .clk      (clk),
+    .enable   (rst | forget | restore_pending | resume | update),
+    .scan_en  (scan_en),
+    .gated_clk(track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
     if (rst || forget) begin
       tracking <= 1'b0;
       track_k <= '0;
@@ -336,12 +354,24 @@ module tekoa_loop_tracker
       capturing <= 1'b0;
     end else if (claim) begin
       capturing <= 1'b1;
-      capture_slot <= dir_free_slot;
-      capture_start <= m2_start;
-      capture_length_m1 <= m2_length_m1;
     end else if (abandon || complete) begin
       capturing <= 1'b0;
     end
+  end
+
+  logic claim_clk;
+
+  tekoa_clock_gate u_gate_claim (
+    .clk      (clk),
+    .enable   (claim),
+    .scan_en  (scan_en),
+    .gated_clk(claim_clk)
+  );
+
+  always_ff @(posedge claim_clk) begin
+    capture_slot <= dir_free_slot;
+    capture_start <= m2_start;
+    capture_length_m1 <= m2_length_m1;
   end
 
   assign dir_claim = claim;
@@ -373,14 +403,21 @@ module tekoa_loop_tracker
     else start <= resident_start | capture_start_replay;
   end
 
-  always_ff @(posedge clk) begin
-    if (resident_start || capture_start_replay) begin
-      start_slot <= resident_start ? dir_hit_slot : capture_slot;
-      start_pc <= {m2_start, 2'b00};
-      start_length_m1 <= m2_length_m1;
-      start_trip <= lookup_trip;
-      start_count <= m2_count;
-    end
+  logic start_clk;
+
+  tekoa_clock_gate u_gate_start (
+    .clk      (clk),
+    .enable   (resident_start | capture_start_replay),
+    .scan_en  (scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_slot <= resident_start ? dir_hit_slot : capture_slot;
+    start_pc <= {m2_start, 2'b00};
+    start_length_m1 <= m2_length_m1;
+    start_trip <= lookup_trip;
+    start_count <= m2_count;
   end
 
 endmodule
