@@ -37,7 +37,7 @@ ports = re.findall(r"(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", issue[:iss
 inner = {"head_valid", "head_pop", "accept_en", "ready_allow", "pass_flush"}
 inputs = ["  input logic clk", "  input logic rst", "  input logic scan_en"]
 inputs += [f"  input logic {width or ''} {name}" for kind, width, name in ports
-           if kind == "input" and name not in inner and name not in ("clk", "rst")]
+           if kind == "input" and name not in inner and name not in ("clk", "rst", "scan_en")]
 inputs += ["  input logic pd_valid", "  input logic [PC_W-1:0] pd_pc", "  input logic [SLOTS*SLOT_W-1:0] pd_slot"]
 wires = [f"  logic {width or ''} {name};" for kind, width, name in ports if kind == "output" or name in inner]
 wires += ["  logic pd_ready;", "  logic [PC_W-1:0] head_pc;", "  logic [SLOTS*SLOT_W-1:0] head_slot;"]
