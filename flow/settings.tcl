@@ -117,56 +117,265 @@ set clock_max_skew 15
 set clock_gate_clone_reach 60
 set macro_clock_pin clk
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set macro_clock_early 20
-# The ECO resizes the buffer of an SRAM that routing left more than this close to the
-# early limit, towards the same target as the tree stage.
-set macro_clock_trim_margin 3
+# The gate cells are alike but for their drive, so the gate of an SRAM is sized with its leaf.
+set macro_clock_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Each SRAM clock aims this far before the mean late arrival at SS of the flops that the SRAM
+# exchanges data with, and is trimmed when it leaves the window that ends at that mean.
+set macro_clock_lead 5
+set macro_clock_window 10
+# Taps that an SRAM gate may take, besides the net that the tree builder gave it
+set macro_clock_tap_reach 50
+set macro_clock_near_taps 6
+set macro_clock_taps_per_net 2
+# Clock slew at SS allowed at an SRAM pin. The limit of 60 ps holds at TT, and 70 ps at SS came
+# to 52 ps at TT on the predictor's 42 um leaf wires.
+set macro_clock_slew_limit 70
+# The gate's clock pin is a stage ahead of the macro's, so its enable has that much less of the
+# cycle, and a slow gate cell or an early tap eats into it. Each picosecond of enable setup
+# slack at SS under this margin counts as two of miss.
+set macro_clock_enable_margin 30
+# The ECO trims the leaves with these sizes in each threshold voltage.
+set macro_clock_trim_buffers {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+set threshold_voltages {R L SL}
 
-# Rising clk arrival at a pin, midway between early and late
-proc arrival {pin corner} {
+# Late rising clk arrival at a pin
+proc late_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
     error "no rising clk arrival at [get_full_name $pin]"
   }
-  return [expr {($early + $late) / 2}]
+  return $late
 }
 
-# SRAMs whose clock arrives more than the allowed time before the flops' mean at SS, each
-# with the buffer that drives its clock pin alone.
-proc early_srams {} {
-  set mean [mean_clock_arrival clk slow]
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [get_pins "[$inst getName]/$::macro_clock_pin"]
-    if {[arrival $pin slow] >= $mean - $::macro_clock_early + $::macro_clock_trim_margin} continue
-    set driver ""
-    foreach iterm [[[$inst findITerm $::macro_clock_pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc mean_late_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [late_arrival $pin $corner]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the flops that each SRAM exchanges data with: the flops that start the paths
+# into its inputs and those that end the paths from its outputs, as the clock check finds them.
+proc macro_flops {} {
+  set block [ord::get_db_block]
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      dict set flops [string map {\\ ""} [$inst getName]] [get_pins "[$inst getName]/CLK"]
     }
-    lappend found [list $pin $driver]
+  }
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || $name eq $::macro_clock_pin} continue
+      set pin [get_pins "[$inst getName]/$name"]
+      if {[$iterm isInputSignal]} { lappend inputs $pin } elseif {[$iterm isOutputSignal]} { lappend outputs $pin }
+    }
+    set pins [dict create]
+    foreach cell [concat [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+                    [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
+      set name [string map {\\ ""} [get_full_name $cell]]
+      if {[dict exists $flops $name]} { dict set pins $name [dict get $flops $name] }
+    }
+    if {[dict size $pins] == 0} { error "[$inst getName] exchanges data with no flop" }
+    dict set found [$inst getName] [dict values $pins]
   }
   return $found
 }
 
-# Sizes each early SRAM's clock buffer for the arrival nearest the tree stage's target on
-# the present parasitics, never after the mean.
-proc trim_sram_clocks {srams} {
-  set mean [mean_clock_arrival clk slow]
-  set target [expr {$mean - $::macro_clock_early / 2.0}]
-  foreach item $srams {
-    lassign $item pin buffer
-    set best ""
-    foreach size $::macro_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      set time [arrival $pin slow]
-      set miss [expr {abs($time - $target) + ($time > $mean ? 10.0 : 0.0)}]
-      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $size $time] }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Each SRAM with the gate and the leaf buffer of its clock
+proc macro_clock_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set leaf [[driver_of [[$inst findITerm $::macro_clock_pin] getNet]] getInst]
+    set gate [[driver_of [[$leaf findITerm A] getNet]] getInst]
+    if {![regexp {^BUF} [[$leaf getMaster] getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$::macro_clock_pin is not driven by a leaf buffer below its clock gate"
     }
-    lassign $best miss size time
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    puts [format "SRAM clock trim: %s with %s, %.1f ps against a target of %.1f ps" \
-      [get_full_name $pin] $size $time $target]
+    lappend found [list $inst $gate $leaf]
+  }
+  return $found
+}
+
+# Miss added for a pin slew over the limit (20 ps) and for enable setup slack under its margin
+proc sram_clock_penalty {pin gate} {
+  set penalty [expr {[get_property $pin slew_max] > $::macro_clock_slew_limit ? 20.0 : 0.0}]
+  set enable [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+  return [expr {$penalty + 2.0 * max(0.0, $::macro_clock_enable_margin - $enable)}]
+}
+
+# Times each tap with each leaf size, and the two best taps with the larger gates as well, and
+# keeps the SRAM clock arrival at SS nearest the target. The larger gates are tried only when
+# the smallest leaves the target by more than a picosecond. A new tap slows the net's other
+# loads, and each picosecond of that counts as two of miss, since the tree builder balanced
+# them. Parasitics are estimated afresh for each try only when asked, since a new tap needs
+# them and a resize on extracted routes must keep them.
+proc size_sram_clock {inst gate leaf taps target estimate} {
+  set db [ord::get_db]
+  set pin [get_pins "[$inst getName]/$::macro_clock_pin"]
+  set clock [$gate findITerm CLK]
+  set own [$clock getNet]
+  set tried {}
+  foreach gate_size $::macro_clock_gates {
+    $gate swapMaster [$db findMaster $gate_size]
+    foreach tap $taps {
+      set loads {}
+      if {$tap ne $own} {
+        foreach iterm [$tap getITerms] {
+          if {[$iterm isInputSignal] && [llength $loads] < 6} {
+            set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend loads [list $load [late_arrival $load slow]]
+          }
+        }
+      }
+      if {[$clock getNet] ne $tap} {
+        $clock disconnect
+        $clock connect $tap
+      }
+      set shift ""
+      foreach size [lreverse $::macro_clock_buffers] {
+        $leaf swapMaster [$db findMaster $size]
+        if {$estimate} { estimate_parasitics -placement }
+        if {$shift eq ""} {
+          set shift 0.0
+          foreach entry $loads {
+            lassign $entry load before
+            set shift [expr {max($shift, [late_arrival $load slow] - $before)}]
+          }
+        }
+        set time [late_arrival $pin slow]
+        set miss [expr {abs($time - $target) + 2.0 * $shift + [sram_clock_penalty $pin $gate]}]
+        lappend tried [list $miss $gate_size $tap $size $time]
+        # The largest leaf is the fastest, so a tap that is late with it is late with every one.
+        if {$size eq [lindex $::macro_clock_buffers end] && $time > $target + 3} break
+      }
+    }
+    set tried [lsort -real -index 0 $tried]
+    if {[lindex $tried 0 0] <= 1.0} break
+    if {$gate_size eq [lindex $::macro_clock_gates 0]} {
+      set best_taps {}
+      foreach entry $tried {
+        if {[lindex $entry 2] ni $best_taps} { lappend best_taps [lindex $entry 2] }
+      }
+      set taps [lrange $best_taps 0 1]
+    }
+  }
+  lassign [lindex $tried 0] miss gate_size tap size time
+  $gate swapMaster [$db findMaster $gate_size]
+  if {[$clock getNet] ne $tap} {
+    $clock disconnect
+    $clock connect $tap
+  }
+  $leaf swapMaster [$db findMaster $size]
+  return [list $gate_size $tap $size $time]
+}
+
+# SRAMs whose clock lies outside the window before the mean of their flops at SS, each as
+# {macro gate leaf mean}
+proc sram_clock_misses {flops} {
+  set found {}
+  foreach item [macro_clock_cells] {
+    lassign $item inst gate leaf
+    set mean [mean_late_arrival [dict get $flops [$inst getName]] slow]
+    set time [late_arrival [get_pins "[$inst getName]/$::macro_clock_pin"] slow]
+    if {$time < $mean - $::macro_clock_window || $time > $mean} {
+      lappend found [list $inst $gate $leaf $mean]
+    }
+  }
+  return $found
+}
+
+# Footprint of a cell: its threshold voltage twins share the layout and pins.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+
+# Trims each SRAM clock on its own tap, on the present parasitics, with every leaf size and
+# threshold voltage and with the gate's threshold voltage. The gate keeps its size, since a new
+# gate footprint would take the wires off its tap, which other gates and flops share. A new leaf
+# size costs 3 ps of miss: it takes the leaf's own nets back to the router, which routed one
+# such wire 10 ps slower than the one it replaced.
+# Threshold voltages are set at once, and new leaf sizes are returned as {leaf master} for the
+# caller to set inside its incremental route. The SRAMs left as they were are returned apart.
+proc trim_sram_clocks {srams} {
+  set db [ord::get_db]
+  set resized {}
+  set unchanged {}
+  foreach item $srams {
+    lassign $item inst gate leaf mean
+    set target [expr {$mean - $::macro_clock_lead}]
+    set pin [get_pins "[$inst getName]/$::macro_clock_pin"]
+    set gate_was [[$gate getMaster] getName]
+    set leaf_was [[$leaf getMaster] getName]
+    set best ""
+    foreach gate_vt $::threshold_voltages {
+      $gate swapMaster [$db findMaster [footprint $gate_was]_ASAP7_75t_$gate_vt]
+      foreach size $::macro_clock_trim_buffers {
+        foreach vt $::threshold_voltages {
+          set master ${size}_ASAP7_75t_$vt
+          $leaf swapMaster [$db findMaster $master]
+          set time [late_arrival $pin slow]
+          set miss [expr {abs($time - $target) + [sram_clock_penalty $pin $gate] \
+            + ($size ne [footprint $leaf_was] ? 3.0 : 0.0)}]
+          if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss [[$gate getMaster] getName] $master $time]
+          }
+        }
+      }
+    }
+    lassign $best miss gate_master leaf_master time
+    $gate swapMaster [$db findMaster $gate_master]
+    if {[footprint $leaf_master] eq [footprint $leaf_was]} {
+      $leaf swapMaster [$db findMaster $leaf_master]
+    } else {
+      $leaf swapMaster [$db findMaster $leaf_was]
+      lappend resized [list $leaf $leaf_master]
+    }
+    if {$gate_master eq $gate_was && $leaf_master eq $leaf_was} { lappend unchanged $inst }
+    puts [format "SRAM clock trim: %s with %s and %s, %.1f ps against a target of %.1f ps" \
+      [$inst getName] $gate_master $leaf_master $time $target]
+  }
+  return [list $resized $unchanged]
+}
+
+# SRAM clock arrivals at SS against the mean of their flops
+proc report_macro_clocks {flops} {
+  set offsets {}
+  foreach item [macro_clock_cells] {
+    lassign $item inst gate leaf
+    set mean [mean_late_arrival [dict get $flops [$inst getName]] slow]
+    set time [late_arrival [get_pins "[$inst getName]/$::macro_clock_pin"] slow]
+    lappend offsets [list [expr {$time - $mean}] [$inst getName]]
+    puts [format "SRAM clock %s: %.1f ps, flops %.1f ps, offset %.1f ps, %s, %s on %s" [$inst getName] $time $mean \
+      [expr {$time - $mean}] [[$gate getMaster] getName] [[$leaf getMaster] getName] [[[$gate findITerm CLK] getNet] getName]]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  puts [format "SRAM clock offsets at SS: %.1f ps (%s) to %.1f ps (%s)" {*}[lindex $offsets 0] {*}[lindex $offsets end]]
+}
+
+# Worst setup slack at the enables of the SRAM clock gates, predictor and body store apart
+proc report_sram_enables {} {
+  foreach {group pattern} {predictor u_predictor.* body u_replay.u_store.*} {
+    set worst ""
+    foreach item [macro_clock_cells] {
+      lassign $item inst gate leaf
+      if {![string match $pattern [$inst getName]]} continue
+      set slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+      if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [$gate getName]] }
+    }
+    puts [format "SRAM gate enables, %s: worst setup slack %.1f ps at %s/ENA" $group {*}$worst]
   }
 }
 
@@ -355,3 +564,35 @@ proc mend_route {report} {
 set eco_hold_floor 12
 set eco_hold_margin 13
 set eco_rounds 3
+
+# Hold cells on ends that miss setup, where hold would keep this much over the ECO margin
+# without them. A delay cell that the legalizer or the router leaves on a long wire can cost
+# setup far more than it was meant to add: one HB1 placed 44 um from its flop took 196 ps at
+# SS on an input port path whose hold then read 134 ps, and neither kind of setup repair
+# would take it out.
+set eco_hold_spare 20
+
+proc remove_costly_hold_cells {} {
+  set removed 0
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match ${::hold_prefix}* [$inst getName]]} continue
+    set output [get_pins "[$inst getName]/Y"]
+    set slack [get_property $output slack_max]
+    if {$slack < 0} { lappend cells [list $slack $inst] }
+  }
+  foreach entry [lsort -real -index 0 $cells] {
+    set inst [lindex $entry 1]
+    set input [get_pins "[$inst getName]/A"]
+    set output [get_pins "[$inst getName]/Y"]
+    if {[get_property $output slack_max] >= 0} continue
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay < $::eco_hold_margin + $::eco_hold_spare} continue
+    remove_buffers [list [get_cells [$inst getName]]]
+    incr removed
+  }
+  puts "hold cells taken out of paths that miss setup: $removed"
+  return $removed
+}
