@@ -15,6 +15,7 @@ CLOCK_INSERTION_PS := 380
 CLOCK_SKEW_PS := 60
 # Derived in the Tekoa-LB plan, Clock tree
 CLOCK_GATE_REACH_UM := 70
+MACRO_CLOCK_OFFSET_PS := 20
 HOLD_AREA_PCT := 7
 SLVT_PCT := 32
 START_UTILIZATION_PCT := 62
@@ -73,7 +74,7 @@ check-clock:
 	@$(CHECK_MAKE) -j2 -O $(CLOCK_SESSIONS)
 	$(PYTHON) scripts/check_clock.py --def $(CLOCK_DEF) --platform $(PLATFORM_DIR) --sessions $(CLOCK_OUT) \
 	  --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) --gate-reach-um $(CLOCK_GATE_REACH_UM) \
-	  --report $(CLOCK_OUT)
+	  --macro-offset-ps $(MACRO_CLOCK_OFFSET_PS) --report $(CLOCK_OUT)
 
 .PHONY: $(CLOCK_SESSIONS)
 clock-session-slow: CLOCK_SPEF = $(CLOCK_SPEF_SLOW)
@@ -141,6 +142,9 @@ check-clock-fails:
 	$(call expect_fail,check-clock,clock_reach,$(CLOCK_DEF),$(BAD)/clock_reach.def,CLOCK_DEF=$(BAD)/clock_reach.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_ESTIMATE=yes CLOCK_OUT=$(BAD)/clock_reach)
 	@grep -q "^FAIL clock tree: .*_clone1 (clone of [^)]*) reaches" $(BAD)/check-clock.log \
 	  || { echo "FAIL check-clock did not fail on the far clone of a clock gate"; exit 1; }
+	$(call expect_fail,check-clock,clock_macro,$(CLOCK_DEF),$(BAD)/clock_macro.def,CLOCK_DEF=$(BAD)/clock_macro.def CLOCK_SPEF_SLOW= CLOCK_SPEF_FAST= CLOCK_ESTIMATE=yes CLOCK_OUT=$(BAD)/clock_macro)
+	@grep -q "^FAIL clock tree: .*g_bank\[0\]\.u_copy_a\.u_ram clock [0-9.]* ps after the mean of its flops" $(BAD)/check-clock.log \
+	  || { echo "FAIL check-clock did not fail on a macro clock moved late"; exit 1; }
 
 check-hold-buffers-fails:
 	$(call expect_fail,check-hold-buffers,hold,$(HOLD_DEF),$(BAD)/hold.def,HOLD_DEF=$(BAD)/hold.def)

@@ -197,6 +197,8 @@ def main():
     parser.add_argument("--insertion-ps", type=float, required=True)
     parser.add_argument("--skew-ps", type=float, required=True)
     parser.add_argument("--gate-reach-um", type=float, required=True)
+    parser.add_argument("--macro-offset-ps", type=float, required=True,
+                        help="largest distance at SS of a macro clock from the mean of the flops it exchanges data with")
     parser.add_argument("--report", required=True, help="folder for the clock report")
     args = parser.parse_args()
 
@@ -330,6 +332,14 @@ def main():
             if (row["slow_flops_in"], row["slow_flops_out"]) != (row["fast_flops_in"], row["fast_flops_out"]):
                 raise CheckError(f"{macro} exchanges data with other flops at the two corners")
             macro_rows.append(row)
+        offset_misses = []
+        for row in macro_rows:
+            offset = row["slow_offset_ps"]
+            if abs(offset) > args.macro_offset_ps:
+                side = "after" if offset > 0 else "before"
+                offset_misses.append((abs(offset), f"{row['instance']} clock {abs(offset):.1f} ps {side} the mean of "
+                                                   f"its flops at SS, over {args.macro_offset_ps:.0f}"))
+        misses += [miss for _, miss in sorted(offset_misses, reverse=True)]
 
         # Limits at the slow corner, figures at both
         figures = []
@@ -345,7 +355,9 @@ def main():
         widest = gate_rows[0]
         detail = (f"{flop_count} flops, {macro_count} macros and {len(slow.gates)} clock gates; latest insertion/spread "
                   f"in ps: {', '.join(figures)}; widest gate reach {widest['reach_um']:.1f} um "
-                  f"({widest['gate']} to {widest['farthest']})")
+                  f"({widest['gate']} to {widest['farthest']}); macro offsets at SS "
+                  f"{min(row['slow_offset_ps'] for row in macro_rows):+.1f} to "
+                  f"{max(row['slow_offset_ps'] for row in macro_rows):+.1f} ps")
         verdict = [f"Verdict: FAIL, {len(misses)} limits missed:", *[f"  {miss}" for miss in misses]] if misses \
             else ["Verdict: PASS"]
 
@@ -367,7 +379,8 @@ def main():
             lines.append("The two corners' parasitics files have the same content.")
         lines += [
             f"Limits: insertion {args.insertion_ps:.0f} ps and spread {args.skew_ps:.0f} ps over every flop and macro "
-            f"clock pin of a clock at SS; every register within {args.gate_reach_um:.0f} um of its clock gate.",
+            f"clock pin of a clock at SS; every register within {args.gate_reach_um:.0f} um of its clock gate; every "
+            f"macro clock within {args.macro_offset_ps:.0f} ps at SS of the mean of the flops it exchanges data with.",
             *verdict,
             "",
             "Arrivals are late rising arrivals with the constraints' derates, in ps, counted from the clock port, so "
@@ -431,16 +444,18 @@ def main():
             lines.append("")
 
         lines += ["Macros: clock arrival against the mean arrival of the flops that the macro exchanges data with "
-                  "(the flops in the fan-in of its inputs and the fan-out of its outputs), and the worst setup slack "
+                  "(the flops in the fan-in of its inputs and the fan-out of its outputs), with the offset at SS "
+                  f"against the limit of {args.macro_offset_ps:.0f} ps either way, and the worst setup slack "
                   "from the macro to a flop and hold slack from a flop into the macro. Setup at SS and hold at FF are "
                   "the sign-off view. The SRAM views are typical only, so their own delays are estimates at both "
                   "corners. Endpoints and startpoints are in macro_arrivals.csv.", ""]
         table(lines, ["instance", "flops in", "flops out", "SS", "SS flops", "SS offset", "FF", "FF flops",
-                      "FF offset", "SS setup", "FF setup", "SS hold", "FF hold"],
+                      "FF offset", "SS setup", "FF setup", "SS hold", "FF hold", "limit"],
               [[row["instance"], row["slow_flops_in"], row["slow_flops_out"],
                 *[f"{row[key]:.1f}" for key in ("slow_ps", "slow_flop_mean_ps", "slow_offset_ps", "fast_ps",
                                                 "fast_flop_mean_ps", "fast_offset_ps", "slow_setup_ps",
-                                                "fast_setup_ps", "slow_hold_ps", "fast_hold_ps")]]
+                                                "fast_setup_ps", "slow_hold_ps", "fast_hold_ps")],
+                "over" if abs(row["slow_offset_ps"]) > args.macro_offset_ps else ""]
                for row in macro_rows])
 
         os.makedirs(args.report, exist_ok=True)

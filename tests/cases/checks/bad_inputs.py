@@ -20,25 +20,40 @@ def add_components(text, lines):
     return replace_once(text, r"^END COMPONENTS", "\n".join(lines) + "\nEND COMPONENTS", "END COMPONENTS")
 
 
-def clock(source, target):
-    """Eight delay cells put in series before the clock pin of the first body macro."""
-    text = open(source).read()
-    macro = re.search(r"^\s+- (\S+) fakeram_32x46 \+ \w+ \( (\d+) (\d+) \)", text, re.M)
+def delay_macro_clock(text, pattern, master, stages):
+    """Cells of one master put in series before the clock pin of the first macro whose name matches."""
+    macro = re.search(r"^\s+- (" + pattern + r") fakeram_32x46 \+ \w+ \( (\d+) (\d+) \)", text, re.M)
+    if not macro:
+        sys.exit(f"bad_inputs: no body macro named like {pattern}")
     name, x, y = macro.group(1), macro.group(2), macro.group(3)
     pin = f"( {name} clk )"
     match = re.search(r"^\s+- (\S+)((?:(?!;).)*?)" + re.escape(pin), text, re.M | re.S)
     if not match:
         sys.exit(f"bad_inputs: no net reaches {name} clk")
     text = text[:match.start()] + text[match.start():match.end()].replace(pin, "( delay_0 A )") + text[match.end():]
-    stages = 8
-    text = add_components(text, [f"    - delay_{i} HB4xp67_ASAP7_75t_R + PLACED ( {x} {y} ) N ;" for i in range(stages)])
+    text = add_components(text, [f"    - delay_{i} {master} + PLACED ( {x} {y} ) N ;" for i in range(stages)])
     nets = [f"    - delay_net_{i} ( delay_{i} Y ) ( delay_{i + 1} A ) + USE CLOCK ;" for i in range(stages - 1)]
     nets.append(f"    - delay_net_{stages - 1} ( delay_{stages - 1} Y ) {pin} + USE CLOCK ;")
     count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
     text = replace_once(text, r"^NETS \d+ ;", f"NETS {count + stages} ;", "NETS")
     text = replace_once(text, r"^END NETS", "\n".join(nets) + "\nEND NETS", "END NETS")
+    return text, name
+
+
+def clock(source, target):
+    """Eight delay cells put in series before the clock pin of the first body macro."""
+    text, name = delay_macro_clock(open(source).read(), r"\S+", "HB4xp67_ASAP7_75t_R", 8)
     open(target, "w").write(text)
-    return f"{stages} delay cells before {name} clk"
+    return f"8 delay cells before {name} clk"
+
+
+def clock_macro(source, target):
+    """A buffer put before the clock pin of one body macro, so that its clock comes after those of its flops
+    while the insertion delay and the spread stay within their limits."""
+    text, name = delay_macro_clock(open(source).read(), re.escape(r"u_replay.u_store.g_bank\[0\].u_copy_a.u_ram"),
+                                   "BUFx4_ASAP7_75t_L", 1)
+    open(target, "w").write(text)
+    return f"a buffer before {name} clk"
 
 
 def net_around(text, position):
@@ -156,7 +171,7 @@ def xprop(source, target):
 
 
 def main():
-    faults = {"clock": clock, "clock_reach": clock_reach, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
+    faults = {"clock": clock, "clock_macro": clock_macro, "clock_reach": clock_reach, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
