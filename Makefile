@@ -191,8 +191,23 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -4 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory signoff-replay || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# Power and static drop over the workload's replay window alone, where both copies of every
+# bank can be enabled every cycle, on the layout that the whole run judged. It runs after the
+# whole run, which it would otherwise empty the parasitics of.
+SIGNOFF_REPLAY_CONFIG := signoff/$(DESIGN)_replay.toml
+SIGNOFF_REPLAY_OUT ?= build/signoff_replay
+
+.PHONY: signoff-replay
+signoff-replay:
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_REPLAY_CONFIG) --only power,ir --out $(SIGNOFF_REPLAY_OUT) \
+	  > $(SIGNOFF_REPLAY_OUT).log 2>&1 || status=1; \
+	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(SIGNOFF_REPLAY_OUT).log; \
 	exit $$status
 
 -include checks.mk ci.mk

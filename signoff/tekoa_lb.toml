@@ -102,3 +102,10 @@ reason = "address bits 1:0 and write-data bits 31:3 are ignored by every registe
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the register file takes the cycle after the setup phase as the access phase, as the APB protocol fixes it (Tekoa-LB interface, Registers)"
+
+# Power of the design itself by the libraries, without the specification's macro estimates
+# that sign-off adds to power_mw for the drop.
+[[goal]]
+figure = "library_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 60
