@@ -160,3 +160,21 @@ check-scan-shift-fails:
 
 check-xprop-fails:
 	$(call expect_fail,check-xprop,xprop,$(XPROP_RTL),$(BAD)/rtl,XPROP_RTL=$(BAD)/rtl XPROP_OUT=$(BAD)/xprop)
+
+# Clock pin slew at TT of the SRAMs, flops and clock gates on the final layout (a report, not a check)
+.PHONY: report-clock-slew
+report-clock-slew:
+	@mkdir -p $(CHECKS)
+	SLEW_DEF=$(CLOCK_DEF) SLEW_SPEF=$(CLOCK_SPEF_SLOW) SLEW_SDC=$(CLOCK_SDC) FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/clock_pin_slew.tcl > $(CHECKS)/clock_pin_slew.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_pin_slew.log; exit 1; }
+	@grep -A40 "^TT clock pin slew" $(CHECKS)/clock_pin_slew.log | head -45
+
+# Hold cells of the final layout by the kind of path they delay (a report, not a check)
+.PHONY: report-hold-classes
+report-hold-classes:
+	@mkdir -p $(CHECKS)
+	HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(CHECKS)/hold_classes.csv FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/hold_cell_classes.tcl > $(CHECKS)/hold_classes.log 2>&1 \
+	  || { tail -5 $(CHECKS)/hold_classes.log; exit 1; }
+	@grep -A8 "^hold cells:" $(CHECKS)/hold_classes.log
