@@ -223,3 +223,90 @@ A second reading of the corrected plan found five more faults.
      - ``test=squash_pass`` with clear squashes during capture, checking the
        exit iteration. ``test=capture``.
      - passes (signoff-8)
+
+Release 1.1: SRAM clocks gated for power
+----------------------------------------
+
+The power plan of release 1.1 (Tekoa-LB plan, Power) was read with the
+requirements and the released design, by working its cases through it. Four
+serious faults and one minor one were shown, and the plan was fixed before the
+RTL and the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - PR-01
+     - The predictor's ``ram_ce`` is combinational (the lookup of an issued
+       pass-through bundle, and the trainer's request). A gate enabled by a
+       registered copy opens one edge late, so a lookup reads a stale set (a
+       false hit with another loop's trip count) and a granted trainer write
+       is lost.
+     - serious
+     - The predictor's gates take ``ram_ce`` itself, and ``ce_in`` stays
+       ``ram_ce``. The enable path's slack at SS was planned before the
+       layout (Tekoa-LB plan, Power), with a superset of registered terms as
+       the fallback.
+     - The locked testbench on the RTL and on both netlists, and sign-off's
+       equivalence, on the gated predictor. The gate enable's setup slack at
+       SS in the release record.
+     - passes (signoff-12: bench, gatesim, equiv; enable +80.3 ps)
+   * - PR-02
+     - An x2 gate beside a macro drives the 25 fF clock pin with about 95 ps
+       of slew at TT, against the 60 ps limit, and 30 ps more delay than
+       1.0's leaf buffer, so the latest macros pass 380 ps and the spread
+       passes 60 ps. The tree stage also stopped where a macro pin was not
+       driven by a buffer.
+     - serious
+     - Each macro clock is a gate and a sized leaf buffer beside the pin,
+       the gate taking its clock about one tree level above 1.0's tap, with
+       an insertion budget per macro (Tekoa-LB plan, Clock tree).
+     - Sign-off's clock pin slew at TT on all 36 macro pins, and insertion
+       and spread at SS in ``make check-clock``.
+     - passes (signoff-12: 42.4 ps at TT, 352.8 ps and 44.6 ps at SS)
+   * - PR-03
+     - The tree stage and the ECO trim aimed every macro at the mean of all
+       ``clk`` flops minus 10 ps (313 ps), while the 20 ps rule compares a
+       macro with the flops it exchanges data with (335 to 336 ps for the
+       body store). Every body macro was aimed 22 ps early, and the three
+       misses of 1.0 sat in the untrimmed band of 306 to 315 ps.
+     - serious
+     - Each macro's target is the mean of its own exchanged flops minus at
+       most 10 ps at SS, in the tree stage and in the trim, and every macro
+       outside that window is trimmed. The hold cells that this costs are
+       budgeted.
+     - The per-macro offset in the clock report, now a limit of
+       ``make check-clock`` (20 ps), the hold margin at FF in sign-off, and
+       the hold-cell area check.
+     - passes (signoff-12: -9.3 to -0.4 ps at SS, hold +10.2 ps, 4.36%)
+   * - PR-04
+     - With gated clocks the workload's average power falls well below the
+       sustained load. A long replay of a body of 16 or more enables both
+       copies of every bank every cycle (3.1 mW each by the libraries, plus
+       the 1.5 mW estimate), beside the macros that had 1.0's worst drop.
+     - serious
+     - The grid of 1.0 is kept, and the static drop is stated at the replay
+       window's power as well as at the workload's, each against 3%, and
+       both go to the top.
+     - ``make signoff-replay``, the sign-off power and drop checks over the
+       replay window.
+     - passes (signoff-12: 2.12% at the replay window, 1.35% at the workload)
+   * - PR-05
+     - The estimate scaled each macro's whole power by its enabled share, but
+       0.13 mW a macro is leakage that gating does not remove. The cells'
+       leakage at TT is about 0.1 mW, so a swap of threshold voltage saves
+       nothing there.
+     - minor
+     - The estimate is about 54 mW by the libraries, and the project's goal
+       60 mW, with the specification's macro estimates left out of the goal
+       and kept in the drop. No swap of threshold voltage, and the setup
+       margin is kept.
+     - Power by part in the release record, and sign-off's goal
+       ``library_power_mw``.
+     - passes (signoff-12: 52.5 mW)

@@ -581,6 +581,101 @@ The power is more than twice the 80 mW assumed, and the drop is well above
 the estimate, but both rails stay within the 21 mV limit. The grid was kept
 as in the table above.
 
+Power
+-----
+
+The block is instanced 96 times on the chip, so every milliwatt here is about 0.1 W there.
+Sign-off reports two figures. ``power_mw`` is the libraries' power plus the
+specification's macro estimates (1.5 mW for each body macro and 3 mW for each predictor
+macro, 60 mW in all), which sign-off adds for the static drop. The design's own power is
+the libraries' part alone, ``internal_power_mw + switching_power_mw + leakage_power_mw``.
+Release 1.0 measured 191.7 mW and 131.7 mW on the workload at TT, and 112.1 mW of the
+131.7 mW was in the 36 SRAMs (runs/power_1_0.rst).
+
+Nearly all of the SRAM power is clock energy. Both SRAM views charge 1.345 pJ on every
+clock transition, whether the macro is enabled or not, which is about 3.1 mW a macro at
+1.1 GHz with its leakage. The macros are enabled far less often than that. Copy a of each
+bank is enabled only in replay and capture, copy b only when a bundle reads across the end
+of a body, and a predictor way only when it is looked up, trained or swept. On the
+workload, whose replay window is 2,416 of its 7,460 cycles, copy a is enabled 34.4% of
+cycles, copy b 16.2% and each predictor way 45.4%.
+
+From release 1.1 each SRAM's clock is therefore gated by its own clock gate, enabled by
+the chip enable that the macro samples at the same edge and forced on by ``scan_en``. The
+gate sits in the SRAM wrapper, so the body store and the predictor share one structure.
+A macro's read data is only used in the cycle after an enabled access. On an edge without
+chip enable the kit's model makes the read data unknown, and with the gate closed it holds
+the last word read instead. Neither is read, so stopping those edges changes no output.
+The locked testbench, the gate-level runs from random starts and the sign-off equivalence
+check cover it.
+
+The two units differ in where the enable comes from:
+
+* The body store registers ``enable_a`` and ``enable_b`` one cycle ahead, beside the
+  macros, so its gates see a full cycle from a flop.
+* The predictor's ``ram_ce`` is combinational. It is worked out in the cycle before the
+  edge from ``lookup_valid`` (the issue of a pass-through bundle) and the trainer's
+  request. A registered copy would open the gate one edge late, so a lookup would read a
+  stale set (a false hit with another loop's trip count) and a granted trainer write
+  would be lost. The gates take ``ram_ce`` itself, and ``ce_in`` stays ``ram_ce``.
+
+The predictor's enable path loses time against release 1.0, because the gate's clock pin
+is a stage ahead of the macro's. In 1.0 the worst ``ce_in`` path at SS had +112.3 ps
+(way 3, +152.6 to +159.6 ps at the other ways) against the macro's 50 ps setup. The gate's
+enable needs 45 to 55 ps of setup at SS, about the same, but its clock arrives about
+70 ps before the macro's (the gate and the macro's leaf buffer below it). We therefore
+plan about +40 ps at SS for way 3 and +80 ps or more for the other ways. Should it fail,
+the fallback is a superset of ``ram_ce`` built from registered terms (a lookup is always
+preceded by a valid head bundle, and a trainer request is held in a register), at the cost
+of some enabled edges without access. The body store's gates have about 460 ps. On the final layout of signoff-12 the
+router's timing gave the predictor's gate enables +80.3 ps at SS (way 0) and the body
+store's +497.9 ps, so the RTL kept ``ram_ce``.
+
+The estimate for 1.1 by the libraries, from the 1.0 layout's per-instance power and
+activity:
+
+==============================================  ===========  ============  ===========
+Part                                            1.0          1.1 estimate  signoff-12
+==============================================  ===========  ============  ===========
+Body SRAMs, clocked at each enable              99.7 mW      25 mW         28.5 mW
+Predictor SRAMs, clocked at each enable         12.4 mW      6 mW          5.9 mW
+SRAM leakage, which gating does not remove      in the above 4.6 mW        in the above
+Cells, clock tree included                      19.6 mW      about 19 mW   18.1 mW
+Total by the libraries                          131.7 mW     about 54 mW   52.5 mW
+``power_mw``, with the specification's          191.7 mW     about 114 mW  112.5 mW
+estimates
+==============================================  ===========  ============  ===========
+
+The 1.0 column is signoff-11 (the 1.0 layout rebuilt), the last is signoff-12, both on the
+workload at TT (runs/power_1_0.rst and runs/signoff_run12.rst).
+
+The project's own goal is 60 mW by the libraries (``library_power_mw`` in the sign-off
+configuration), on the workload at TT.
+
+The cells' part is small. Of the 13,455 flops, 11,935 were already behind clock gates in
+1.0, and the ungated flops that load in under 5% of their clock edges take 0.95 mW. The
+five widest such groups whose load enable already stood in the RTL (the loop tracker's
+tracked loop, replay start, restore and capture fields, and the issue stage's sequencer
+load, 424 flops and 0.56 mW) are gated in 1.1. The cells' leakage at TT is about 0.1 mW,
+so no swap of threshold voltage is made, and the setup margin stays as it is. In signoff-12
+the tracker's registers took 0.25 mW and the issue stage's 0.09 mW, against 0.60 mW and
+0.17 mW in 1.0, which saved 0.43 mW for five gates of about 1 uW each.
+
+Drop at the sustained load
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With gated clocks the workload's average power falls well below the sustained load. In a
+long replay of a body of 16 instructions or more, both copies of every bank are enabled
+every cycle, at 3.1 mW each by the libraries, beside the specification's 1.5 mW estimate.
+The grid of 1.0 is kept, and the static drop is stated twice, each against the 3% limit:
+at the workload's average power (the sign-off run) and at the power of the workload's
+replay window alone (``make signoff-replay``, the sign-off power and drop checks with the
+window set from the testbench's ``replay_window_start_ns`` and ``replay_window_end_ns``).
+Both go to the top in the integration notes. In signoff-12 the drop was 1.35% at the
+workload's power (112.5 mW with the estimates) and 2.12% at the replay window's (145.6 mW),
+against 2.53% and 2.56% for the 1.0 layout (signoff-11). Each figure is the worse of the two
+rails.
+
 Clock tree
 ----------
 
@@ -650,18 +745,46 @@ Widest gate reach         150.2 um               59.2 um
 Macros
 ~~~~~~
 
-The 36 macro clock pins, 25 fF each, are taken off the tree builder's macro
-tree and each gets a buffer of its own. Each buffer takes the tap and size
-that bring its macro closest to 10 ps before the mean of the flops at SS, as
-an early macro clock spares hold cells into the macro. An offset larger than
-20 ps either way would eat into the 60 ps spread limit.
+Each of the 36 SRAM clock pins (25 fF) is driven through its own clock gate (Tekoa-LB plan,
+Power). The kit's gate cell cannot drive the pin by itself. An x2 gate beside the macro gives
+about 95 ps of slew at TT, against the 60 ps limit, and some 30 ps more delay than the leaf
+buffer of release 1.0. So each macro clock is built as a gate beside the macro's clock pin,
+followed by one sized leaf buffer beside the pin. The tree builder balances the gate's clock
+pin as if it were a register, which would put the macro a gate and a leaf late, so the tree
+stage moves each gate's clock up about one tree level. The insertion budget of a macro is the
+tap plus the gate plus the leaf:
 
-Hold into the macros is closed with delay cells. Each macro input needs its
-data 50 ps after the clock (the typical-only view gives the same figure at
-all corners), plus 8 ps of uncertainty. A flop's clock-to-output at FF is only
-35 to 40 ps, which leaves about 30 ps to make up, two or three of the
-smallest hold buffers. The hold buffers as a whole must stay under 7% of the
-cell area. The estimate, with the first estimate of the cell area, was:
+======================================  ===============  =================================
+Part, at SS (late arrivals)             Budget           signoff-12, latest macro
+======================================  ===============  =================================
+Tree down to the gate's tap             about 260 ps     259.9 ps, five buffers
+Gate, x2 to x5, and its wire            about 35 ps      32.8 ps, ``ICGx3_ASAP7_75t_L``
+Leaf buffer and its wire to the pin     about 35 ps      37.3 ps, ``BUFx16f_ASAP7_75t_L``
+Macro clock                             about 330 ps     330.0 ps (``g_bank[5].u_copy_b``)
+======================================  ===============  =================================
+
+Each macro aims at the mean late arrival at SS of the flops that it exchanges data with (the
+flops in the fan-in of its inputs and the fan-out of its outputs), 5 ps early, inside a window
+from 10 ps early to that mean. In release 1.0 every macro aimed at the mean of all ``clk``
+flops less 10 ps, which was 22 ps early for the body store, whose own flops (the address
+registers and the crossbar's first stage) sit later than the average flop, and the ECO
+trimmed only macros under 306 ps, which left three of them more than 20 ps early. The tree
+stage tries, for each gate, its own net, the two nets above it and the nearest other ungated
+tree nets that leave the gate and leaf their budget, with every gate drive and leaf size, and
+keeps the nearest to the target whose pin slew and gate enable setup keep their margins. The
+ECO rounds on the routed design trim every macro outside its window the same way. An offset
+beyond 20 ps either way would use up the 60 ps spread limit, and ``make check-clock`` fails a
+macro that lies further than that from its flops.
+
+The gate's clock pin is a stage ahead of the macro's, so the gate's enable has that much less
+of the cycle. This matters for the predictor, whose enable is combinational (Tekoa-LB plan,
+Power).
+
+Hold into the macros is closed with delay cells. Each macro input needs its data 50 ps after
+the clock (the typical-only view gives the same figure at all corners), plus 8 ps of
+uncertainty. A flop's clock-to-output at FF is only 35 to 40 ps, which leaves about 30 ps to
+make up, two or three of the smallest hold buffers. The hold buffers as a whole must stay
+under 7% of the cell area. The first estimate, with the first estimate of the cell area, was:
 
 ====================================  =====================================
 Item                                  Figure
@@ -672,20 +795,38 @@ Share of 9,500 um2 of cells           3.4%
 Left for flop-to-flop hold fixes      3.6% of the 7% limit
 ====================================  =====================================
 
-The clock report of the final layout (flow-8, commit 6a2f748, ``make
-check-clock``) gives each macro's arrival against the mean of the flops it
-exchanges data with. At SS the offsets run from 25.5 ps early
-(``g_bank[14].u_copy_b``) to 17.0 ps late (``g_bank[5].u_copy_a``), and three
-of the 36 macros lie more than 20 ps from their flops. At FF they run from
-21.2 ps early to 10.8 ps late. The macros' clock pins are still within the
-spread limit, since it is taken over all clock pins (51.2 ps). The worst setup
-from a macro to a flop is +89.1 ps at SS (predictor way 0), and the worst hold
-from a flop into a macro is +13.3 ps at FF (predictor way 2), both by the
-report's own timing. Sign-off timing of the same layout reads the worst hold
-at FF as +10.1 ps, into ``g_bank[5].u_copy_a``. The hold cells came to 4.77%
-of the cell area, against the 3.4% estimated for the macros alone, because
-the ECO rounds now mend every end to 13 ps to keep margin for flat timing at
-the top.
+Moving the body macros from 22 ps early to about 5 ps early takes about 17 ps more hold at each
+body macro input at SS, and some 10 ps at FF, about one more of the smallest delay cells per
+input, roughly 1,700 cells and 100 um2 (1% of the cell area). Release 1.0 had 4.77% with the
+ECO mending every end to 13 ps for the top, so about 5.8% is budgeted, under the 7% limit.
+
+The clock report of signoff-12 (``make check-clock`` on its final layout) gives these
+figures for the macros, with release 1.0's beside them:
+
+=======================================  ===========================  ===========================
+Figure                                   release 1.0 (flow-8)          signoff-12
+=======================================  ===========================  ===========================
+Offset against its flops, SS             -25.5 to +17.0 ps            -9.3 to -0.4 ps
+Offset against its flops, FF             -21.2 to +10.8 ps            -6.6 to +5.0 ps
+Macros more than 20 ps from their flops  3                            0
+Macro clock arrival, SS                  307.1 to 352.6 ps            312.4 to 330.0 ps
+Clock pin slew at TT, worst macro        not measured                 42.4 ps, predictor way 2
+Worst setup, macro to flop, SS           +89.1 ps, predictor way 0    +63.5 ps, ``g_bank[3].u_copy_a``
+Worst hold, flop to macro, FF            +13.3 ps (report),           +13.5 ps (report),
+                                         +10.1 ps (sign-off)          +10.2 ps (sign-off, way 2)
+Hold cells                               7,351, 4.77% of cell area    6,463, 4.36%
+Of them on flop-to-macro paths           1,411 cells, 93.2 um2        1,373 cells, 94.6 um2
+=======================================  ===========================  ===========================
+
+The body macros' flops sit at 330.4 ps mean at SS and the predictor's at 320.9 ps. The hold
+cells on flop-to-macro paths hardly changed, against the 1,700 budgeted, because the ECO
+mends every end to 13 ps by the router's figure in both releases, and most macro inputs had
+that margin to spare once the macro moved later. The total fell, since the new tree needed
+fewer cells on scan paths (2,948 against 3,712) and at the ports (2,025 against 2,114). The
+slew at TT comes from ``make report-clock-slew``, since sign-off's clock slew item covers the
+register clock pins only (42.9 ps there, on a flop). The predictor's gate enables have
++80.3 ps of setup at SS by the router's figure on the final layout, and the body store's
++497.9 ps.
 
 Sign-off names
 --------------

@@ -52,3 +52,10 @@ before and after.
 | signoff-| ffd0b86 | routed, whole    | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | release_1_0.rst (the   |
 | 10      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| ffd0b86 | clean rebuild,   | +72.7  | 0   | +10.1| 0        | 0         | 9,982 | power_1_0.rst (power   |
+| 11      |         | whole sign-off,  |        |     | (FF) |          |           |       | by part and unit)      |
+|         |         | PASS             |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 56b95c5 | routed, whole    | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | signoff_run12.rst      |
+| 12      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
