@@ -10,24 +10,13 @@ instance. What is seen at the ports and registers is specified in the
 Tekoa-LB interface, and the block's sizes and margins are derived in the
 Tekoa-LB plan.
 
-Each figure names the run or report it comes from. Two runs are used:
-
-=========  =======  ==============================================================
-Run        Commit   What it is
-=========  =======  ==============================================================
-signoff-8  77f0b80  The whole sign-off of the flow-8 layout, SIGNOFF PASS (record
-                    in ``runs/``)
-flow-8     6a2f748  The layout that is handed off. It differs from flow-7 in the
-                    ECO rounds, which now mend hold to 13 ps by the router's
-                    figure, and has the same clock figures. ``make views`` and
-                    ``make check-clock`` read it. Its whole sign-off has now been
-                    run as signoff-8, whose DEF and netlist are identical to it
-=========  =======  ==============================================================
-
-Release 1.0 (commit ffd0b86, tag ``v1.0``) rebuilt this same layout from a
-clean checkout, byte for byte, and its release run ended SIGNOFF PASS with the
-same figures (``runs/release_1_0.rst``). Its clock report is
-``doc/clock_report.txt``.
+Each figure names the run or report it comes from. The layout handed off is that of
+signoff-12 (commit 56b95c5), the first whole sign-off of release 1.1, which ended SIGNOFF
+PASS (``runs/signoff_run12.rst``). Release 1.1 gates each SRAM's clock when the macro is
+idle, which takes the block from 191.7 to 112.5 mW with the specification's macro
+estimates. The release run of 1.1 rebuilt the layout from a clean checkout
+(``runs/release_1_1.rst``). Its clock report is ``doc/clock_report.txt``. Release 1.0's
+figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.
 
 Views
 -----
@@ -60,26 +49,26 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The read-back of flow-8's views (``make views``) gave:
+The read-back of signoff-12's views (``make views``) gave:
 
 =================================  =========================================================
-Read-back                          Result on flow-8
+Read-back                          Result on signoff-12
 =================================  =========================================================
-Netlist, SPEF and func SDC         60,722 cells, 2,006 ports; setup +32.2 ps at SS, hold
+Netlist, SPEF and func SDC         60,493 cells, 2,006 ports; setup +23.4 ps at SS, hold
                                    +13.0 ps at FF
-Netlist, SPEF and shift SDC        Setup +397.2 ps at SS, hold +13.0 ps at FF
+Netlist, SPEF and shift SDC        Setup +377.1 ps at SS, hold +13.0 ps at FF
 LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
                                    ``VSS`` with 17 shapes each on M9; obstructions on M1
                                    to M8; access found on every pin
 Liberty, each corner               2,006 pins and 3,950 arcs; clock to output over the
-                                   1,083 outputs 270.9 to 849.9 ps at SS and 152.7 to
-                                   423.0 ps at FF
+                                   1,083 outputs 259.7 to 897.2 ps at SS and 142.1 to
+                                   441.8 ps at FF
 =================================  =========================================================
 
 The two SPEF files have the same content, because the kit has one set of RC
 rules. The corners therefore differ only in the cell libraries. Sign-off
-extracts the layout again, and in signoff-8 it reads the worst hold of flow-8
-at FF as +10.1 ps, against +13.0 ps from the handed-off SPEF.
+extracts the layout again, and in signoff-12 it reads the worst hold at FF as
++10.2 ps, against +13.0 ps by the flow's own extraction of the handed-off SPEF.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -102,7 +91,7 @@ Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
 ====================  ==========================================================
 
 ``flow/macros.tcl`` computes the macro positions from the core and the
-floorplan settings in ``flow/settings.tcl``. In the final layout of flow-8 they
+floorplan settings in ``flow/settings.tcl``. In the final layout of signoff-12 they
 are:
 
 ===========================  ==========================  ================  =================
@@ -127,7 +116,7 @@ layer settings in ``flow/settings.tcl`` (``pin_sides``,
 ``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
 edge spreads its pins evenly over a span, alternating between its two layers
 pin by pin, on each layer's track grid. The counts below are those of the LEF
-of flow-8 (``build/flow/views/tekoa_lb.lef``).
+of signoff-12 (``build/flow/views/tekoa_lb.lef``).
 
 =====  =============================================  =====  ===============  ==================  ================
 Edge   Ports                                          Pins   Layers           Span                Mean pitch
@@ -160,8 +149,8 @@ Port                               Edge    Layer   Position (um)        Notes
 ``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
 =================================  ======  ======  ===================  ==================================
 
-The SS model of flow-8 gives the loads that the top drives: 20.0 fF on
-``clk``, 15.7 fF on ``apb_pclk``, 33.6 fF on ``scan_en`` and up to 28.3 fF on
+The SS model of signoff-12 gives the loads that the top drives: 19.1 fF on
+``clk``, 14.2 fF on ``apb_pclk``, 32.3 fF on ``scan_en`` and up to 30.5 fF on
 the other inputs (the largest on ``pd_slot``). The constraints assume that
 each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output sees 10 fF
 (see Port budgets).
@@ -172,7 +161,7 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
 wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
 ``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
-each pair is 1.0 um apart (LEF of flow-8). They are the block's top straps,
+each pair is 1.0 um apart (LEF of signoff-12). They are the block's top straps,
 pins along their whole length, and the top's grid lands on them from above
 (V9 from the Pad layer) or continues them on M9 at the same positions. Each
 of the 34 shapes should be reached, because the IR-drop figures below treat
@@ -202,7 +191,7 @@ Clocks
 ------
 
 ``make check-clock`` measures the clock tree of the final layout, one corner
-a session, and writes ``build/checks/clock/clock_report.txt``. For flow-8 it
+a session, and writes ``build/checks/clock/clock_report.txt``. For signoff-12 it
 gave the figures below. They are late arrivals counted from the clock port,
 with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
 driving cell on the port. The limits are 380 ps of insertion and 60 ps of
@@ -211,72 +200,80 @@ spread at SS (Tekoa-LB requirements, Targets).
 ======  ============  ======  =============  =========  ===========  ===========
 Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
-SS      ``clk``       13,410  302.4          323.0      353.6        51.2
-SS      SRAMs only    36      307.1          331.0      352.6        45.5
-SS      ``apb_pclk``  81      182.8          184.6      186.8        4.1
-FF      ``clk``       13,410  188.2          202.6      225.9        37.7
-FF      SRAMs only    36      188.8          207.5      220.8        32.0
-FF      ``apb_pclk``  81      108.7          110.0      112.1        3.4
+SS      ``clk``       13,410  308.2          322.7      352.8        44.6
+SS      SRAMs only    36      312.4          324.5      330.0        17.6
+SS      ``apb_pclk``  81      170.2          173.3      181.6        11.4
+FF      ``clk``       13,410  185.5          197.1      225.0        39.5
+FF      SRAMs only    36      190.7          200.0      205.6        14.9
+FF      ``apb_pclk``  81      97.8           101.7      110.6        12.8
 ======  ============  ======  =============  =========  ===========  ===========
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
 root and runs its trunks on M5 to M7 at double width and spacing. The two
-trees hold 214 clock gates (``ICGx2_ASAP7_75t_L``, 145 from the RTL and 69
-clones placed beside distant groups of their registers), and ``clk`` reaches
-each sink through 5 to 8 cells. Each SRAM clock pin hangs on a separate
-buffer. ``apb_pclk`` enters at the south end of the west edge and reaches its
-81 registers through 5 cells.
+trees hold 249 clock gates (x2 to x5 LVT, 186 from the RTL and 63 clones
+placed beside distant groups of their registers), and ``clk`` reaches each
+sink through 6 to 8 cells. Each SRAM clock pin hangs on its own clock gate and
+a leaf buffer beside it. ``apb_pclk`` enters at the south end of the west edge
+and reaches its 81 registers through 4 or 5 cells. Clock pin slew at TT is at
+most 42.9 ps on the flops (sign-off) and 42.4 ps on the SRAMs
+(``make report-clock-slew``), against 60 ps.
 
 What the top balances
 ~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top's tree should therefore see each instance's ``clk`` pin as a sink whose
-registers are clocked that mean later, about 300 ps at SS and 190 ps at FF,
-and likewise about 174 ps and 104 ps behind the ``apb_pclk`` pin. Sign-off
+registers are clocked that mean later, about 300 ps at SS and 185 ps at FF,
+and likewise about 166 ps and 98 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-8 the items ``port_skew`` gave:
+signoff-12 the items ``port_skew`` gave:
 
 ============  ======  =========  ==================================  ===========  ========  ==============
 Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
 ============  ======  =========  ==================================  ===========  ========  ==============
-``clk``       SS      300.1 ps   ``u_output.dq_lane_slot[45]``,      20.9 ps      45.5 ps   1,914
-                                 321.0 ps
-``clk``       TT      229.5 ps   The same, 247.4 ps                  17.9 ps      45.5 ps
-``clk``       FF      190.0 ps   The same, 206.2 ps                  16.2 ps      45.5 ps
-``apb_pclk``  SS      173.5 ps   ``u_apb_regs.psel_q``, 176.0 ps     2.5 ps       500 ps    63
-``apb_pclk``  TT      128.7 ps   The same, 131.3 ps                  2.5 ps       500 ps
-``apb_pclk``  FF      103.8 ps   ``u_apb_regs.u_sync_core_reset``    2.4 ps       500 ps
-                                 ``.sync_stage2``, 106.3 ps
+``clk``       SS      299.5 ps   ``u_input.port_slot[60]``,          13.8 ps      45.5 ps   1,916
+                                 313.3 ps
+``clk``       TT      225.9 ps   The same, 238.3 ps                  12.4 ps      45.5 ps
+``clk``       FF      184.8 ps   The same, 196.9 ps                  12.0 ps      45.5 ps
+``apb_pclk``  SS      165.8 ps   ``u_apb_regs.pwdata_q[1]``,         5.0 ps       500 ps    63
+                                 170.8 ps
+``apb_pclk``  TT      122.1 ps   The same, 126.9 ps                  4.8 ps       500 ps
+``apb_pclk``  FF      97.8 ps    The same, 102.4 ps                  4.6 ps       500 ps
 ============  ======  =========  ==================================  ===========  ========  ==============
 
 The clock report lists late arrivals, which carry the 5% late derate, so its
-mean is some 20 ps above sign-off's. Taken midway between early and late, the report's arrival files (``arrivals_slow.csv`` and
-``arrivals_fast.csv``) give a ``clk`` mean of 300.8 ps at SS and 189.1 ps at FF
-for flow-8, close to signoff-8's. The Liberty model carries the tree's delay
+mean is some 20 ps above sign-off's. The Liberty model carries the tree's delay
 as clock-tree-path arcs on both clock pins, so a tree builder that reads the
 model sees it too.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-Each SRAM's buffer is sized for an arrival about 10 ps before the mean of the
-flops at SS, which saves hold cells into the macros. The
-clock report gives each of the 36 macros' arrival against the mean of those
-flops, with the worst setup out of it and hold into it. On flow-8:
+Each SRAM's clock passes its own clock gate, enabled by the chip enable that the
+macro samples at that edge, and a leaf buffer beside the pin. Gate, tap and leaf
+are chosen for an arrival up to 10 ps before the mean of the flops that the
+macro exchanges data with, at SS. The clock report gives each of the 36 macros'
+arrival against the mean of those flops, with the worst setup out of it and
+hold into it. On signoff-12:
 
 ==============================  ==================================  ==================================
 Figure                          SS                                  FF
 ==============================  ==================================  ==================================
-Earliest against its flops      -25.5 ps, ``g_bank[14].u_copy_b``   -21.2 ps, ``g_bank[13].u_copy_a``
-Latest against its flops        +17.0 ps, ``g_bank[5].u_copy_a``    +10.8 ps, ``g_bank[5].u_copy_b``
-Macros more than 20 ps early    3                                   2
-Worst setup, macro to flop      +89.1 ps, predictor way 0
-Worst hold, flop to macro                                           +13.3 ps, predictor way 2
+Macro clock arrival             312.4 to 330.0 ps                   190.7 to 205.6 ps
+Earliest against its flops      -9.3 ps, ``g_bank[0].u_copy_b``     -6.6 ps, ``g_bank[11].u_copy_b``
+Latest against its flops        -0.4 ps, ``g_bank[5].u_copy_b``     +5.0 ps, predictor way 1
+Macros more than 20 ps away     0                                   0
+Worst setup, macro to flop      +63.5 ps, ``g_bank[3].u_copy_a``
+Worst hold, flop to macro                                           +13.5 ps by the report,
+                                                                    +10.2 ps in sign-off
+                                                                    (predictor way 2)
+Clock pin slew at TT            19.8 to 42.4 ps
 ==============================  ==================================  ==================================
 
 The bank names are those of ``u_replay.u_store``. The offsets are internal to
-the block, and the top sees them only when it times the block flat.
+the block, and the top sees them only when it times the block flat. Release
+1.0 had macros from 25.5 ps early to 17.0 ps late at SS, three of them more
+than 20 ps early.
 
 Resets
 ------
@@ -316,7 +313,7 @@ All 13,455 flops are scan flops in 17 chains, stitched by location after the
 first global placement. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]``
 gives it out. The chain count and clocks are set in ``flow/settings.tcl``
 (``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift`` traced and
-shifted the chains of flow-8's netlist as follows:
+shifted the chains of signoff-12's netlist as follows:
 
 ===============  ============  =========  ========================================
 Chains           Clock         Flops      Notes
@@ -333,8 +330,8 @@ In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
 (1,680 cycles, zero delay), and it gave the same chains again in the
-signoff-8 run. Shift timing is checked by sign-off. In the shift mode
-signoff-8 has setup +407.0 ps at SS and hold +10.1 ps at FF.
+signoff-12 run. Shift timing is checked by sign-off. In the shift mode
+signoff-12 has setup +384.5 ps at SS and hold +10.2 ps at FF.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
@@ -402,13 +399,13 @@ the reset ports (``constraints/tekoa_lb.async.sdc``). The top needs the same
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the
-clock pin of the register nearest the mean arrival of its clock. On flow-8 this
-is ``u_output.dq_lane_slot[283]`` for ``clk`` and ``u_apb_regs.pwdata_q[1]`` for
-``apb_pclk``, in both modes. These are internal register clock pins, so the
+clock pin of the register nearest the mean arrival of its clock. On signoff-12's
+layout this is ``u_input.g_entry[1].slot_value[534]`` for ``clk`` and
+``u_apb_regs.rdata_q[17]`` for ``apb_pclk``, in both modes. These are internal register clock pins, so the
 handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
 which has no such pins. The pin follows the extraction and the corner, and at
-SS signoff-8 picks ``u_checkpoint.g_entry[14].value[1]`` for ``clk`` and
-``u_apb_regs.cfg_data[2]`` for ``apb_pclk``. With the Liberty model the top
+SS signoff-12 picks ``u_replay.u_crossbar.g_lane[9].e2_iteration[1]`` for ``clk``
+and ``u_apb_regs.threshold[0]`` for ``apb_pclk``. With the Liberty model the top
 times the port paths from the model's arcs, which count from the block's clock
 pins and hold the tree's delay.
 
@@ -416,37 +413,49 @@ Power and IR drop
 -----------------
 
 Sign-off measured the power of the workload run (``test=workload``, seed 11,
-6,781.5 ns) in the functional mode at TT, in signoff-8:
+6,781.5 ns) in the functional mode at TT, in signoff-12. ``power_mw`` holds the
+specification's macro estimates, which sign-off adds for the drop. The library
+power leaves them out.
 
-==================================================================  ==========
-Part                                                                Power
-==================================================================  ==========
-Standard cells (clock network 6.1, registers 8.1, logic 5.4)        19.6 mW
-SRAMs, from their Liberty                                           112.1 mW
-SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW
-Total                                                               191.7 mW
-==================================================================  ==========
+==================================================================  ==========  ==========
+Part                                                                1.0         signoff-12
+==================================================================  ==========  ==========
+Standard cells (clock network, registers, logic and hold cells)     19.6 mW     18.1 mW
+SRAMs, from their Liberty (gated clocks in 1.1)                     112.1 mW    34.4 mW
+Library power, the design's own                                     131.7 mW    52.5 mW
+SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW     60.0 mW
+``power_mw``, with the estimates                                    191.7 mW    112.5 mW
+==================================================================  ==========  ==========
 
-Of the 131.7 mW that the libraries account for, 4.7 mW is leakage. At 0.7 V
-the total is about 274 mA per instance. Sign-off notes that the activity comes
-from a run without cell delays, so glitch power is left out, and that the
-SRAMs' power is only what their Liberty and the power settings state, so the
-power and the IR drop are estimates.
+Of the 52.5 mW, 4.7 mW is leakage, 4.6 mW of it in the SRAMs. With gated
+clocks the average depends on the workload, and a long replay is the sustained
+case: in a replay of a body of 16 instructions or more, both copies of every
+bank are enabled every cycle. Over the workload's replay window alone
+(3,845.1 to 6,503.9 ns, ``make signoff-replay``) sign-off measured 145.6 mW
+with the estimates (85.6 mW by the libraries). At 0.7 V that is about 160 mA
+per instance on the workload and 208 mA over the replay window. Sign-off notes
+that the activity comes from a run without cell delays, so glitch power is
+left out, and that the SRAMs' power is only what their Liberty and the power
+settings state, so the power and the IR drop are estimates.
 
-The static IR drop of signoff-8, against 3% of 0.7 V (21 mV) on each rail:
+The static IR drop of signoff-12, against 3% of 0.7 V (21 mV) on each rail:
 
-=====  ==========  =======  ================================================
-Rail   Drop        mV       Worst point
-=====  ==========  =======  ================================================
-VDD    2.4259 %    17.0     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-VSS    2.5334 %    17.7     ``g_bank[5].u_copy_b`` at (55.20, 40.368) um
-=====  ==========  =======  ================================================
+==================  =====  ==========  =======  ================================================
+Power window        Rail   Drop        mV       Worst point
+==================  =====  ==========  =======  ================================================
+Workload            VDD    1.3519 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload            VSS    1.2511 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window       VDD    2.1153 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window       VSS    1.9513 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+==================  =====  ==========  =======  ================================================
 
-The analysis is static, with an ideal supply on each of the 17 M9 pin shapes
-of each rail. Whatever the top's grid drops before the pins, or any difference
-between the shapes, adds to these figures. If the 3% is to hold for the sum of
-both levels, the top's share is 0.57% (4.0 mV) on VDD and 0.47% (3.3 mV) on
-VSS.
+The grid is that of release 1.0, which dropped 2.53% at the workload and 2.56%
+at the replay window. The analysis is static, with an ideal supply on each of
+the 17 M9 pin shapes of each rail. Whatever the top's grid drops before the
+pins, or any difference between the shapes, adds to these figures. The top
+should budget with the replay window's figures: if the 3% is to hold for the
+sum of both levels, the top's share is 0.88% (6.2 mV) on VDD and 1.05%
+(7.3 mV) on VSS.
 
 Timing model
 ------------
@@ -458,8 +467,8 @@ The top should keep the following in mind when it times with them.
   through an SRAM is an estimate at both corners.
 * The model carries the block's derates, 5% on cells and nets and 10% on the
   SRAMs. The top must not derate the instance again.
-* The ``minimum_period`` of ``clk`` (845.2 ps at SS, 657.0 ps at FF) and of
-  ``apb_pclk`` (972.4 ps and 482.0 ps) includes the block's 27 ps setup
+* The ``minimum_period`` of ``clk`` (886.3 ps at SS, 679.8 ps at FF) and of
+  ``apb_pclk`` (1,052.6 ps and 518.4 ps) includes the block's 27 ps setup
   uncertainty. The port setup and hold arcs carry no uncertainty, so the
   uncertainty that the top sets is the only one on the port paths.
 * The writer leaves out exceptions with ``-to`` or ``-through``, and says that
@@ -477,9 +486,9 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. In signoff-8
-the worst hold inside the block is +10.1 ps at FF, into
-``u_replay.u_store.g_bank[5].u_copy_a``. Hold inside a block reads a few ps
+The block keeps hold margin inside for flat timing at the top. In signoff-12
+the worst hold inside the block is +10.2 ps at FF, into
+``u_predictor.g_way[2].u_ram`` (release 1.0 had +10.1 ps). Hold inside a block reads a few ps
 worse in flat timing at the top than when the block is timed alone, and the
 model cannot show that loss. If the top's margin is under that figure, the top
 should be timed flat, with both netlists and both sets of SPEF.
@@ -492,12 +501,12 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC of signoff-8 ran its deck on 46 of the die's 228
-  windows and did not judge 53,011 markers in 13 rules that stock blocks also
+  empty. Sign-off's DRC of signoff-12 ran its deck on 46 of the die's 228
+  windows and did not judge 52,992 markers in 13 rules that stock blocks also
   break. Its LVS traced metal and vias to the cells' pins and extracted no
   devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-8).
+  antenna check does not apply (signoff-12).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.
@@ -510,6 +519,9 @@ Not checked
   test patterns were generated, so there is no fault coverage.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The power, IR drop, port skew, DRC and LVS figures above are signoff-8's.
-  The release run of 1.0 rebuilt the same layout and gave the same figures
-  (``runs/release_1_0.rst``).
+* The power, IR drop, port skew, DRC and LVS figures above are signoff-12's.
+  The release run of 1.1 rebuilt the layout from a clean checkout
+  (``runs/release_1_1.rst``).
+* Copy b of bank 15 is written and clocked but never read, since a lane reads
+  copy b only at body indexes up to 14. Its data reaches no output, and its
+  gate still opens on reads across a body end.
