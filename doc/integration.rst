@@ -14,8 +14,8 @@ Each figure names the run or report it comes from. The layout handed off is that
 signoff-12 (commit 56b95c5), the first whole sign-off of release 1.1, which ended SIGNOFF
 PASS (``runs/signoff_run12.rst``). Release 1.1 gates each SRAM's clock when the macro is
 idle, which takes the block from 191.7 to 112.5 mW with the specification's macro
-estimates. The release run of 1.1 rebuilt the layout from a clean checkout
-(``runs/release_1_1.rst``). Its clock report is ``doc/clock_report.txt``. Release 1.0's
+estimates. Release 1.1 is commit f1e8d81 (tag ``v1.1``). Its release run rebuilt the same layout from
+a clean checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_1.rst``). Its clock report is ``doc/clock_report.txt``. Release 1.0's
 figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.
 
 Views

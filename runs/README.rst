@@ -59,3 +59,6 @@ before and after.
 | signoff-| 56b95c5 | routed, whole    | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | signoff_run12.rst      |
 | 12      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| f1e8d81 | clean rebuild,   | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | release_1_1.rst        |
+| 1.1     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+

@@ -15,14 +15,16 @@ at 1.1 GHz, with 36 kit SRAM macros.
 Release 1.1 gates each SRAM's clock when the macro is idle, at the same targets
 and on the same die as release 1.0. Its figures come from the whole sign-off
 run signoff-12 (commit 56b95c5, **SIGNOFF PASS**, `runs/signoff_run12.rst`),
-and its release run from a clean checkout is recorded in
-`runs/release_1_1.rst`. Release 1.0 is commit ffd0b86 (tag `v1.0`), which
+and release 1.1 is commit f1e8d81 (tag `v1.1`), whose release run from a
+clean checkout, `make signoff SIGNOFF_ARGS=--release`, rebuilt the same layout
+and ended **SIGNOFF PASS** with every project check passing
+(`runs/release_1_1.rst`). Release 1.0 is commit ffd0b86 (tag `v1.0`), which
 rebuilds it. Its release run ended **SIGNOFF PASS** (`runs/release_1_0.rst`).
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | ffd0b86 (tag `v1.0`) | release-1.0 | SIGNOFF PASS, 29 passed, five not applicable |
-| 1.1 | see `runs/release_1_1.rst` | release-1.1 | see `runs/release_1_1.rst` |
+| 1.1 | f1e8d81 (tag `v1.1`) | release-1.1 | SIGNOFF PASS, 29 passed, five not applicable |
 
 ## Targets and results
 
@@ -151,7 +153,9 @@ a report, a review or a failing test, written in its commit.
 Release 1.1: signoff-12 ended SIGNOFF PASS (28 passed, six not applicable,
 nothing open) with the project's goal of 60 mW by the libraries met
 (52.5 mW), every SRAM clock within 20 ps of its flops, and every project check
-passing. The release run is recorded in `runs/release_1_1.rst`. Release 1.0,
+passing. Release 1.1 is commit f1e8d81: its release run ended SIGNOFF PASS
+(29 passed, five not applicable, nothing open) and the project's own checks
+passed (`runs/release_1_1.rst`). Release 1.0,
 commit ffd0b86: the release run ended SIGNOFF PASS (29 passed, five not
 applicable, nothing open) and the project's own checks passed.
 
