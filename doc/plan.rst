@@ -639,7 +639,7 @@ Part                                            1.0          1.1 estimate  signo
 ==============================================  ===========  ============  ===========
 Body SRAMs, clocked at each enable              99.7 mW      25 mW         28.5 mW
 Predictor SRAMs, clocked at each enable         12.4 mW      6 mW          5.9 mW
-SRAM leakage, which gating does not remove      in the above 4.6 mW        in the above
+SRAM leakage, which gating does not remove      (included)   4.6 mW        (included)
 Cells, clock tree included                      19.6 mW      about 19 mW   18.1 mW
 Total by the libraries                          131.7 mW     about 54 mW   52.5 mW
 ``power_mw``, with the specification's          191.7 mW     about 114 mW  112.5 mW
