@@ -62,3 +62,6 @@ before and after.
 | release-| f1e8d81 | clean rebuild,   | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | release_1_1.rst        |
 | 1.1     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| f1e8d81 | routed, whole    | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | release_1_1.rst (the   |
+| 13      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+

@@ -12,7 +12,11 @@ ebb28c26... and e52dbada...).
 Verdict **SIGNOFF PASS**: 29 checks passed, five not applicable (frozen, antenna, rebuilt,
 levels, faults). ``signoff/pending`` is empty, so nothing was open. With ``--release`` the
 record check compared the figures with ``runs/signoff.csv``, which signoff-12 wrote with
-``--record``, and all 24 lay within 2%.
+``--record``, and all 24 lay within 2%. After the release run, signoff-13, ``make signoff
+SIGNOFF_ARGS=--record`` on the release commit f1e8d81 itself in the same checkout, passed
+(28 passed, six not applicable), wrote the same ``runs/signoff.csv`` byte for byte, and
+every project check and the replay-window run passed again, so the file comes from a
+recorded whole run of the release commit.
 
 ::
 
