@@ -180,8 +180,13 @@ When a loop branch is seen, the block looks it up in the loop predictor (with
 ``LOOKUP_EN`` set) and in its loop directory. The predictor gives a trip count
 *N* (the number of iterations of one execution of the loop) and a confidence.
 The prediction is usable when the entry is valid, its confidence is at least
-``CONF_THRESHOLD``, *N* is below 4,095, and lookups of *B* are not blocked (see
-Training). The block counts the iterations *k* of the loop that it has passed
+``CONF_THRESHOLD``, *N* is below 4,095, *N* is at least ``MIN_TRIP``, and
+lookups of *B* are not blocked (see Training). Every bundle whose last valid
+slot is a loop branch is looked up afresh, so a new ``CONF_THRESHOLD`` or
+``MIN_TRIP`` applies from the next lookup that the core makes after taking the
+value. Usability decides only whether a capture is claimed and whether a
+replay starts. A replay that has started, or restarts after a squash, is not
+judged again. The block counts the iterations *k* of the loop that it has passed
 through: *k* is 1 after the first sighting of *B*, and each later bundle with
 the same loop branch adds one. A bundle that is not part of the body (any
 valid instruction outside *S* to *B*) ends the count.
@@ -211,7 +216,12 @@ Replay
 
 With ``REPLAY_EN`` set and a usable prediction, replay starts after the bundle
 that ends a captured iteration, or after the first sighting of *B* for a
-resident loop, provided *N* > *k*. The bundles that predecode offers between
+resident loop, provided *N* > *k*. The prediction is the one looked up for the
+loop branch in that bundle. A capture therefore completes into the directory
+even when the prediction at its end is no longer usable (for example after
+``MIN_TRIP`` was raised during the capture), and the loop then stays in
+pass-through until a later sighting finds a usable prediction and replays it as
+resident. The bundles that predecode offers between
 that bundle and the end of replay are not delivered, and ``pd_ready`` is low
 until replay ends.
 
@@ -334,17 +344,19 @@ Address     Name                Access  Reset    Contents
 0x020       ``SQUASHES``        RO      0        Squash requests taken
 0x024       ``EXITS``           RO      0        Replays that ended at their counted exit
 0x028       ``TRAINED``         RO      0        Predictor entries written by the trainer
+0x030       ``MIN_TRIP``        RW      0        11:0 least trip count *N* for capture and replay
 ==========  ==================  ======  =======  =============================================
 
 ``BUNDLES``, ``REPLAY_BUNDLES`` and ``EXITS`` count every bundle sent,
 resent bundles included. ``LOOPS`` counts replays started from pass-through,
 not restarts after a squash. A squash that abandons a capture counts in
-``ABANDONED``. Unused bits read 0 and are ignored on writes. An access to any other address,
-a write to a read-only register and a read of ``COUNT_CLEAR`` end with
+``ABANDONED``. Unused bits read 0 and are ignored on writes. An access to any other address
+(0x02C among them), a write to a read-only register and a read of ``COUNT_CLEAR`` end with
 ``apb_pslverr`` and change nothing. Counters wrap at 2^32.
 
-``CTRL`` and ``CONF_THRESHOLD`` are held on the APB side and copied to the
-core. A write to them completes once the core has taken the new value, at
+``CTRL``, ``CONF_THRESHOLD`` and ``MIN_TRIP`` are held on the APB side and
+copied to the core together, in one configuration transfer. A write to any of
+them completes once the core has taken the new value, at
 most 16 ``apb_pclk`` cycles after its setup phase. Reading them returns the
 APB side's value with no wait state. The counters live in the core. A read of
 a counter returns a snapshot taken by the core when the request reaches it,
@@ -367,10 +379,10 @@ Core reset alone
   are low, and ``be_`` inputs and ``dq_credit`` are ignored. Afterwards tags
   restart at 0, the credit counter at ``DQ_CREDITS``, the loop directory is
   empty, the counters read 0, and the predictor is cleared over 256 cycles.
-  The core runs with ``CTRL`` = 0 until the APB side has sent the
-  configuration again, which it does by itself once it sees the core out of
+  The core runs with ``CTRL`` = 0, ``CONF_THRESHOLD`` = 1 and ``MIN_TRIP`` = 0
+  until the APB side has sent the configuration again, which it does by itself once it sees the core out of
   reset. An APB access to a counter, or a write to ``CTRL``,
-  ``CONF_THRESHOLD`` or ``COUNT_CLEAR``, that overlaps a core reset ends with
+  ``CONF_THRESHOLD``, ``MIN_TRIP`` or ``COUNT_CLEAR``, that overlaps a core reset ends with
   ``apb_pslverr`` and changes nothing. At the ports: if ``rst_n`` is low at
   any time from the access's setup phase until the ``apb_pclk`` edge three
   cycles before it completes, the access ends with ``apb_pslverr``; if
@@ -383,9 +395,9 @@ Core reset alone
 
 APB reset alone
   From the third ``apb_pclk`` edge after ``apb_presetn`` falls until it
-  rises, no APB transfer completes (``apb_pready`` is low), and the core runs with ``CTRL`` = 0 and ``CONF_THRESHOLD`` = 1, so any
-  replay ends at the next bundle boundary with a redirect to the next
-  instruction. The APB registers return to their reset values; the core's
+  rises, no APB transfer completes (``apb_pready`` is low), and the core runs
+  with ``CTRL`` = 0, ``CONF_THRESHOLD`` = 1 and ``MIN_TRIP`` = 0, so any replay
+  ends at the next bundle boundary with a redirect to the next instruction. The APB registers return to their reset values; the core's
   counters keep counting. After the reset the APB side sends its configuration
   to the core.
 
@@ -416,6 +428,11 @@ Training and lookup on the predictor macros        The lookup goes first; the tr
 Capture and replay on the body store               Never at once: writes happen only in pass-through
                                                    and reads only in replay. A capture in progress
                                                    when replay starts is abandoned.
+New ``MIN_TRIP`` or ``CONF_THRESHOLD`` during      The replay goes on to its counted exit. The new
+a replay                                           value applies from the next lookup.
+``MIN_TRIP`` raised during a capture               The capture completes. If the lookup at its end
+                                                   is below the new floor, no replay starts, and the
+                                                   loop stays in pass-through while it is below it.
 APB access during a core reset                     As under Resets: error, no change.
 APB access during an APB reset                     Does not complete.
 APB write while the configuration is being sent    The write waits until the transfer in progress
