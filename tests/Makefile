@@ -34,24 +34,40 @@ $(BUILD)/lanes8/tekoa_lb_lanes8_tb: lanes8/tekoa_lb_lanes8_tb.sv $(BENCH) $(RTL)
 	  -o $@ $(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv) > $(BUILD)/lanes8/build.log 2>&1 || \
 	  { grep -A3 '%Error' $(BUILD)/lanes8/build.log | head -40; exit 1; }
 
-# Proof that no head bundle is held outside pass-through mode, which shows that the issue
-# stage's head pop does not depend on its mode term (see formal/issue_head.py). The faulty
-# copy, whose input stage accepts in any mode, must fail it with a trace from reset.
+# Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
+#   issue_head     no head bundle is held outside pass-through mode, so the issue stage's
+#                  head pop does not depend on its mode term
+#   bank15_copy_b  no lane selects copy B of body-store bank 15, so that macro's data reaches
+#                  no output
+# Each proof has a faulty copy that must fail it with a trace from reset. RTL_DIR can point at
+# another copy of the sources, such as the patched one of an ECO.
 SBY ?= sby
 FORMAL := $(BUILD)/formal
+RTL_DIR ?= $(ROOT)/rtl
+PROOFS := issue_head bank15_copy_b
 
 .PHONY: formal formal-fails
 formal:
-	@rm -rf $(FORMAL)/issue_head && mkdir -p $(FORMAL)/issue_head
-	@python3 formal/issue_head.py --rtl $(ROOT)/rtl --out $(FORMAL)/issue_head
-	@cd $(FORMAL)/issue_head && timeout 900 $(SBY) -f issue_head.sby > sby.log 2>&1; status=$$?; \
-	tail -2 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log \
-	  || { echo "formal: issue_head not proved (exit $$status)"; exit 1; }
+	@status=0; for proof in $(PROOFS); do \
+	  rm -rf $(FORMAL)/$$proof && mkdir -p $(FORMAL)/$$proof; \
+	  python3 formal/$$proof.py --rtl $(RTL_DIR) --out $(FORMAL)/$$proof \
+	    || { echo "formal: $$proof not written"; status=1; continue; }; \
+	  (cd $(FORMAL)/$$proof && timeout 900 $(SBY) -f $$proof.sby > sby.log 2>&1); result=$$?; \
+	  tail -n 2 $(FORMAL)/$$proof/sby.log; \
+	  if test $$result -eq 0 && grep -q "DONE (PASS" $(FORMAL)/$$proof/sby.log; then \
+	    echo "formal: $$proof proved"; \
+	  else echo "formal: $$proof not proved (exit $$result)"; status=1; fi; \
+	done; exit $$status
 
 formal-fails:
-	@rm -rf $(FORMAL)/issue_head_bad && mkdir -p $(FORMAL)/issue_head_bad
-	@python3 formal/issue_head.py --rtl $(ROOT)/rtl --out $(FORMAL)/issue_head_bad --bad
-	@cd $(FORMAL)/issue_head_bad && timeout 900 $(SBY) -f issue_head.sby > sby.log 2>&1; status=$$?; \
-	tail -2 sby.log; test $$status -eq 2 && grep -q "DONE (FAIL" sby.log && grep -q "failed assertion" sby.log \
-	  || { echo "formal-fails: the faulty copy was not refuted (exit $$status)"; exit 1; }; \
-	echo "formal-fails: the faulty copy fails the proof, as it must"
+	@status=0; for proof in $(PROOFS); do \
+	  rm -rf $(FORMAL)/$${proof}_bad && mkdir -p $(FORMAL)/$${proof}_bad; \
+	  python3 formal/$$proof.py --rtl $(RTL_DIR) --out $(FORMAL)/$${proof}_bad --bad \
+	    || { echo "formal-fails: $$proof faulty copy not written"; status=1; continue; }; \
+	  (cd $(FORMAL)/$${proof}_bad && timeout 900 $(SBY) -f $$proof.sby > sby.log 2>&1); result=$$?; \
+	  tail -n 2 $(FORMAL)/$${proof}_bad/sby.log; \
+	  if test $$result -eq 2 && grep -q "DONE (FAIL" $(FORMAL)/$${proof}_bad/sby.log \
+	      && grep -q "failed assertion" $(FORMAL)/$${proof}_bad/sby.log; then \
+	    echo "formal-fails: the faulty copy of $$proof fails the proof, as it must"; \
+	  else echo "formal-fails: the faulty copy of $$proof was not refuted (exit $$result)"; status=1; fi; \
+	done; exit $$status
