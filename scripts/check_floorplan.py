@@ -355,7 +355,7 @@ def check_chains(layout, masters, settings, report):
         return None, inverted
 
     def next_scan(net):
-        """SI pins and scan_out ports that a net reaches through buffers."""
+        """SI pins and scan_out ports that a net reaches through buffers and inverters."""
         found = []
         pending = [net]
         while pending:
@@ -365,7 +365,7 @@ def check_chains(layout, masters, settings, report):
                     found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif re.match(r"(BUF|HB)", master_of(inst)) and pin == "A":
+                elif re.match(r"(BUF|HB|INV)", master_of(inst)) and pin == "A":
                     output = net_of.get((inst, "Y"))
                     if output:
                         pending.append(output)
