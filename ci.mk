@@ -3,6 +3,8 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/tekoa_lb.toml
+# The product is the patched RTL, so the function checks take the ECO's configuration.
+CI_FUNCTION_CONFIG ?= signoff/tekoa_lb_min_trip.toml
 CI_JOBS ?= 8
 
 # Function checks of the sign-off command; make ci CI_MUTANTS=no leaves the mutants out
@@ -19,8 +21,10 @@ CI_EARLY_DEF ?= $(FLOW)/3_place.def
 # Routed results. CI_ROUTE_CHECK names a command that fails on a router DRC violation, an
 # unrouted net, or a negative slack or missed limit in the flow's timing after the ECO
 # rounds that signoff/pending does not list. CI refuses a flow past placement without one.
+# ROUTE_FLOW is the folder of the layout that it judges, the ECO's in CI.
+ROUTE_FLOW ?= $(FLOW)
 ROUTE_CHECK = $(PYTHON) scripts/ci_route_check.py --design $(DESIGN)
-ROUTE_INPUTS = --drc $(FLOW)/reports/6_1_eco_check.rpt --def $(FLOW)/6_1_eco.def --timing $(FLOW)/reports/6_1_eco.rpt
+ROUTE_INPUTS = --drc $(ROUTE_FLOW)/reports/6_1_eco_check.rpt --def $(ROUTE_FLOW)/6_1_eco.def --timing $(ROUTE_FLOW)/reports/6_1_eco.rpt
 CI_ROUTE_CHECK ?= $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending signoff/pending
 CI_UNROUTED_STAGES := floorplan grid place
 
@@ -37,20 +41,22 @@ endef
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
-	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+	$(call ci_step,patched sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(CI_FUNCTION_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
 	$(call ci_step,lanes8 test,$(MAKE) --no-print-directory -C tests lanes8-all)
-	$(call ci_step,head proof,$(MAKE) --no-print-directory -C tests formal formal-fails)
+	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
-	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)
-	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails)
-	$(call ci_step,views,$(MAKE) --no-print-directory gds views)
-	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails)
 	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) --out $(CI_DIR)/early)
 	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,ECO to its final netlist,$(MAKE) --no-print-directory eco-final)
+	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory eco-equiv)
 	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails)
+	$(call ci_step,views,$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views FLOW=$(ECO_FLOW))
+	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW))
 	@awk '{ total += $$(NF - 1); print } END { printf "%-24s %8.1f s\n", "total", total }' $(CI_DIR)/times.txt
 
 ci-route-check:
@@ -64,7 +70,7 @@ endif
 
 # The route check on faulty copies of the routed design, one fault each. It must fail every
 # one by its own verdict, and name the fault.
-BAD_ROUTE := $(FLOW)/bad_route
+BAD_ROUTE = $(ROUTE_FLOW)/bad_route
 
 define route_check_fails
 	@status=0; $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending $(BAD_ROUTE)/pending $(2) > $(BAD_ROUTE)/$(1).log 2>&1 || status=$$?; \
@@ -73,12 +79,13 @@ define route_check_fails
 	grep -q "^FAIL $(3): [^c]" $(BAD_ROUTE)/$(1).log || { cat $(BAD_ROUTE)/$(1).log; echo "route check missed: $(1)"; exit 1; }
 endef
 
-ci-route-check-fails: $(FLOW)/6_1_eco.odb
+ci-route-check-fails:
+	@test -f $(ROUTE_FLOW)/6_1_eco.odb || { echo "route check fails: $(ROUTE_FLOW)/6_1_eco.odb is missing"; exit 1; }
 	@rm -rf $(BAD_ROUTE) && mkdir -p $(BAD_ROUTE)
-	BAD_ROUTE_DB=$(FLOW)/6_1_eco.odb BAD_ROUTE_DIR=$(BAD_ROUTE) \
+	BAD_ROUTE_DB=$(ROUTE_FLOW)/6_1_eco.odb BAD_ROUTE_DIR=$(BAD_ROUTE) \
 	  $(PNR) -exit -no_init -log $(BAD_ROUTE)/bad_route.log tests/cases/ci_route/bad_route.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BAD_ROUTE)/bad_route.log; exit 1; }
-	$(PYTHON) tests/cases/ci_route/bad_timing.py $(FLOW)/reports/6_1_eco.rpt signoff/pending $(BAD_ROUTE)
+	$(PYTHON) tests/cases/ci_route/bad_timing.py $(ROUTE_FLOW)/reports/6_1_eco.rpt signoff/pending $(BAD_ROUTE)
 	$(call route_check_fails,drc,--drc $(BAD_ROUTE)/drc.rpt,router drc)
 	$(call route_check_fails,unrouted,--def $(BAD_ROUTE)/unrouted.def,routing)
 	$(call route_check_fails,setup,--timing $(BAD_ROUTE)/setup.rpt,setup/func/SS)
