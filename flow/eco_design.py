@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the design description of the patched copy, with its paths under the copy.
 
-Usage: eco_design.py COPY. COPY/design.json, as the patches left it, names files from the
-repository root; the copy's own sources take their place. The specification stays the
-repository's, which describes the patched design.
+Usage: eco_design.py COPY. COPY/design.json names files from the repository root; the copy's
+RTL and model take their place. The bench stays the repository's, release 1.1's testbench as
+it is locked, and the specification stays the repository's, which describes the patched design.
 """
 import json
 import os
@@ -23,8 +23,6 @@ def moved(name):
 
 design["files"] = [moved(name) for name in design["files"]]
 design["inc"] = [moved(name) for name in design["inc"]]
-design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
-design["bench"]["inc"] = [moved(name) for name in design["bench"]["inc"]]
 design["model"] = moved(design["model"])
 with open(path, "w") as handle:
     json.dump(design, handle, indent=1)
