@@ -133,7 +133,8 @@ eco-check-floorplan:
 
 # Release 1.2's sign-off: release 1.1's database rebuilt by its own stages, the ECO applied,
 # the hand-off views, then the sign-off command with the ECO's configuration, the replay
-# window, the project's checks on the ECO's layout and the proofs on the patched RTL. As for
+# window, the project's checks on the ECO's layout, the proofs on the patched RTL and the
+# MIN_TRIP run, which a release of the sign-off command does not run. As for
 # release 1.1, everything runs even when one step fails, and any failure fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_min_trip.toml
 ECO_SIGNOFF_OUT ?= build/signoff_min_trip
@@ -154,6 +155,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -C tests formal RTL_DIR=$(abspath $(ECO_SRC))/rtl || status=1; \
+	$(MAKE) --no-print-directory -C tests min-trip ECO_SRC=$(abspath $(ECO_SRC)) || status=1; \
 	exit $$status
 
 # Power and drop over the replay window on the ECO's layout, after the whole run

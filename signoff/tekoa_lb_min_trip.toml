@@ -8,6 +8,16 @@ synth = "build/eco/synth/tekoa_lb.v"
 def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
+# The bench is release 1.1's testbench as it is locked, with its twelve runs, the most that a
+# bench may hold. Release 1.2's MIN_TRIP run is in the patched copy of the testbench (eco/tb.patch)
+# and counts here for coverage and mutants; a release leaves extra benches out, so
+# make signoff runs it on its own as well (make -C tests min-trip).
+[[extra_bench]]
+top = "tekoa_lb_tb"
+files = ["build/eco/src/tb/tekoa_lb_tb.sv"]
+inc = ["build/eco/src/tb"]
+plusargs = ["+test=min_trip +seed=13"]
+
 # APB addresses name 32-bit registers, and no register is wider than twelve bits on writes, so
 # the interface specification ignores these bits.
 [[allow]]
