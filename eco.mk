@@ -73,11 +73,12 @@ endef
 
 # The edit: new cones and registers, scan and clock leaves, repair on the touched nets, and
 # the incremental route
-$(ECO_FLOW)/5_route.digest: $(FLOW)/6_final.digest FORCE
+# The cones file is rewritten whenever the netlists are, so its content, not its date, counts.
+$(ECO_FLOW)/5_route.digest: $(FLOW)/6_final.digest $(ECO_FLOW)/eco_edits.tcl FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $< $(ECO_FLOW)/eco_edits.tcl flow/eco_edit.tcl flow/settings.tcl flow/port_buffers.tcl
 
-$(ECO_FLOW)/5_route.odb: $(ECO_FLOW)/5_route.digest $(ECO_FLOW)/eco_edits.tcl $(FLOW)/6_final.odb
+$(ECO_FLOW)/5_route.odb: $(ECO_FLOW)/5_route.digest $(FLOW)/6_final.odb
 	$(call eco_stage,eco_edit,ECO_START=$(FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl)
 
 # Release 1.1's own ECO rounds and final stage, on the edited layout

@@ -350,6 +350,49 @@ foreach entry $eco_registers inst $new_registers {
   dict set register_leaf [$inst getName] [list [$net getName] $gate_name]
 }
 
+# A gate that drives its flops with no buffer between got 6 flops and 12 new ones on the first
+# ECO layouts, and its output slew at TT reached 71.7 ps against the limit of 60. The new flops
+# of such a leaf therefore take a clone of the gate of their own, with the gate's clock, enable
+# and test enable, beside them. A clone of the gate's own size still gave 62.1 ps on twelve
+# flops, so the clone takes the x4 cell. Clones are named as the flow names them.
+set eco_clone_master ICGx4_ASAP7_75t_L
+set gate_clones {}
+set leaf_registers [dict create]
+dict for {name leaf} $register_leaf {
+  dict lappend leaf_registers [lindex $leaf 0] $name
+}
+dict for {net_name names} $leaf_registers {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq "" || ![regexp {^ICG} [[$driver getMaster] getName]]} continue
+  set gate [$driver getName]
+  regsub {_clone[0-9]+$} $gate {} original
+  set number 1
+  while {[$block findInst ${original}_clone$number] ne "NULL"} { incr number }
+  set clone [odb::dbInst_create $block [$db findMaster $eco_clone_master] ${original}_clone$number]
+  foreach pin {CLK ENA SE} { join_net [$clone findITerm $pin] [[$driver findITerm $pin] getNet] }
+  set clone_net [odb::dbNet_create $block ${original}_clone${number}_GCLK]
+  [$clone findITerm GCLK] connect $clone_net
+  set points {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $kept
+    $iterm connect $clone_net
+    lappend points [dict get $place $name]
+    dict set register_leaf $name [list [$clone_net getName] [$clone getName]]
+  }
+  dict set place [$clone getName] [mean $points]
+  dict set is_new [$clone getName] 1
+  lappend new_cells $clone
+  lappend gate_clones [$clone getName]
+  puts "ECO: [llength $names] new registers of $gate on its new clone [$clone getName]"
+}
+
 # Logic next to its loads, from the endpoints back
 set pending [lmap inst $new_cells {expr {[[$inst getMaster] isSequential] ? [continue] : $inst}}]
 while {[llength $pending] > 0} {
@@ -589,6 +632,7 @@ foreach inst [$block getInsts] {
 }
 foreach entry $stitched { puts $out "scan [lindex $entry 0] before [lindex $entry 1]" }
 dict for {name leaf} $register_leaf { puts $out "clock $name [lindex $leaf 0] [lindex $leaf 1]" }
+foreach name $gate_clones { puts $out "clone $name" }
 close $out
 
 write_db $flow_dir/5_route.odb

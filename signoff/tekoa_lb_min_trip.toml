@@ -188,8 +188,11 @@ except = [
   "u_core_regs.min_trip[7]$_DFF_P_",
   "u_core_regs.min_trip[8]$_DFF_P_",
   "u_core_regs.min_trip[9]$_DFF_P_",
+  # 2 new clones of clock gates, which drive new registers
+  "u_apb_regs.u_cfg_data_gate.u_icg_clone1",
+  "u_apb_regs.u_config_gate.u_icg_clone1",
 ]
-reason = "release 1.2 is an ECO on release 1.1's routed layout: the cells that fed only the replaced cones are removed, and the new registers join leaves of their own clock gates"
+reason = "release 1.2 is an ECO on release 1.1's routed layout: the cells that fed only the replaced cones are removed, and the new registers join leaves of their own clock gates, two of them on new clones of their gate"
 
 # Targets of the ECO: twice the trial's cells added and removed, no start cell moved
 [[goal]]
