@@ -65,3 +65,24 @@ before and after.
 | signoff-| f1e8d81 | routed, whole    | +35.1  | 0   | +10.2| 0        | 0         | 9,911 | release_1_1.rst (the   |
 | 13      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| eco-1   | earlier | ECO, routed      | -196.1 | -196| +13.1| 0        | 0         | --    | eco_runs.rst           |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| eco-2   | earlier | ECO, routed      | +16.9  | 0   | +13.1| 0        | 0         | --    | eco_runs.rst           |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| eco-3   | earlier | ECO, routed      | +27.5  | 0   | +9.9 | 0        | 0         | --    | eco_runs.rst           |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| eco-4   | earlier | ECO, routed      | +1.6   | 0   | +9.8 | 0        | 0         | --    | eco_runs.rst           |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| eco-5   | 35650ba | ECO, routed      | +24.4  | 0   | +10.3| 0        | 0         | 9,963 | eco_runs.rst           |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 0f25a37 | routed, whole    | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | signoff_run15.rst (the |
+| 14      |         | sign-off, FAIL   |        |     | (FF) |          |           |       | clock slew it failed)  |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 9d7bfdc | routed, whole    | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | signoff_run15.rst      |
+| 15      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+
+The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
+1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
+``--only slack``. The ECO runs are records of ``make eco-final``; eco-1 to eco-4 ran scripts
+that changed before commit 35650ba, as ``eco_runs.rst`` says.

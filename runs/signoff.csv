@@ -21,3 +21,25 @@ tekoa_lb,setup_slack_ns,0.03511
 tekoa_lb,synth_cells,46477
 tekoa_lb,timed_endpoints,59920
 tekoa_lb,wire_length_um,836769
+tekoa_lb_min_trip,bench_cycles,7460
+tekoa_lb_min_trip,bench_passthrough_bundles_per_fetch_bundle,1
+tekoa_lb_min_trip,bench_replay_bundles_per_cycle,1
+tekoa_lb_min_trip,bench_replay_instructions_per_cycle,15.97
+tekoa_lb_min_trip,bench_replay_window_cycles,2416
+tekoa_lb_min_trip,bench_replay_window_end_ns,6503.9
+tekoa_lb_min_trip,bench_replay_window_start_ns,3845.1
+tekoa_lb_min_trip,cell_area_um2,9964.77
+tekoa_lb_min_trip,core_area_um2,19943.1
+tekoa_lb_min_trip,die_area_um2,20575.3
+tekoa_lb_min_trip,die_aspect_ratio,1.6
+tekoa_lb_min_trip,excepted_endpoints,1284
+tekoa_lb_min_trip,exceptions,7
+tekoa_lb_min_trip,hold_slack_ns,0.0103
+tekoa_lb_min_trip,library_power_mw,52.516
+tekoa_lb_min_trip,max_delays_ns,0.909
+tekoa_lb_min_trip,period_ns,0.909
+tekoa_lb_min_trip,power_mw,112.516
+tekoa_lb_min_trip,setup_slack_ns,0.026332
+tekoa_lb_min_trip,synth_cells,46353
+tekoa_lb_min_trip,timed_endpoints,60104
+tekoa_lb_min_trip,wire_length_um,846964
