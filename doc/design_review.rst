@@ -310,3 +310,75 @@ RTL and the flow changed.
      - Power by part in the release record, and sign-off's goal
        ``library_power_mw``.
      - passes (signoff-12: 52.5 mW)
+
+Release 1.2: the MIN_TRIP ECO
+-----------------------------
+
+The ECO plan of release 1.2 (Tekoa-LB plan, Release 1.2) was read with the requirements, the
+interface specification and release 1.1's layout, by working its cases through it. Two
+serious faults and three minor ones were shown, and the plan was fixed before the ECO's layout
+was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - EC-01
+     - Cones were to be replaced only at registers. A read of ``MIN_TRIP``
+       with no wait state changes ``apb_pready`` and ``apb_prdata``, and
+       clock gate enables in the APB half change too, so those stayed on
+       their old logic.
+     - serious
+     - Every endpoint that the comparison of the two netlists lists, or
+       that reads a new register, is replaced: register inputs, clock gate
+       enables and output ports (64 and 13 points, four gate enables among
+       them).
+     - Sign-off ``equiv`` and ``rtl`` on the ECO's netlist, and the register
+       runs of the testbench on it (``gatesim``).
+     - passes (signoff-15: equiv, rtl, gatesim)
+   * - EC-02
+     - New flops placed beside their loads sat 96 um or more from their clock
+       gate (the transfer register's gate is on the west side, the core
+       copy's loads beside the predictor), past the 70 um gate reach and
+       late in the tree.
+     - serious
+     - Each new flop hangs on a leaf of its own gate or a clone of it, among
+       that leaf's flops. The core copy takes the clone of its gate beside
+       the predictor.
+     - ``make check-clock`` (gate reach, insertion and spread with the new
+       flops), sign-off ``crossings`` and ``clocks``.
+     - passes (signoff-15: reach 62.3 um, 353.3 and 44.5 ps; crossings, clocks)
+   * - EC-03
+     - The register was first planned at 0x02C, where release 1.1's
+       testbench checks that an access ends with ``apb_pslverr``.
+     - minor
+     - ``MIN_TRIP`` is at 0x030, and 0x02C stays unused.
+     - Release 1.1's runs, unchanged, on the ECO's netlist.
+     - passes (signoff-15: bench and gatesim, the locked testbench)
+   * - EC-04
+     - The usable cone copied the predictor's tag compare, which the old
+       logic already computes, and the cell estimate (about 300 to 350)
+       left no room for repair and hold cells.
+     - minor
+     - Nets that compute an old net's function are shared, by structure or
+       proved by every assignment of their leaves. The cell goals are twice
+       a trial's counts.
+     - Sign-off ``frozen`` figures and the goals ``cells_added`` and
+       ``cells_removed``.
+     - passes (signoff-15: 586 added, 86 removed, none moved)
+   * - EC-05
+     - The floor raised during a capture was not said: the capture could
+       either be abandoned or replay at once.
+     - minor
+     - The capture completes into the directory. Replay needs a usable
+       prediction at the bundle that ends it, so the loop stays in
+       pass-through while below the floor and replays as resident later.
+     - The testbench run that raises the floor during a capture, against
+       the reference model.
+     - passes (signoff-15 coverage and mutants with the min_trip run; make -C tests min-trip)

@@ -11,12 +11,17 @@ Tekoa-LB interface, and the block's sizes and margins are derived in the
 Tekoa-LB plan.
 
 Each figure names the run or report it comes from. The layout handed off is that of
-signoff-12 (commit 56b95c5), the first whole sign-off of release 1.1, which ended SIGNOFF
-PASS (``runs/signoff_run12.rst``). Release 1.1 gates each SRAM's clock when the macro is
-idle, which takes the block from 191.7 to 112.5 mW with the specification's macro
-estimates. Release 1.1 is commit f1e8d81 (tag ``v1.1``). Its release run rebuilt the same layout from
-a clean checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_1.rst``). Its clock report is ``doc/clock_report.txt``. Release 1.0's
-figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.
+release 1.2, the ECO's layout of signoff-15 (commit 9d7bfdc, ``runs/signoff_run15.rst``),
+which ended SIGNOFF PASS. Release 1.2 adds the ``MIN_TRIP`` register (0x030) as a functional
+ECO on release 1.1's routed database: the die, the pins and their order, the macros, the power
+grid and every placed cell of release 1.1 stay where they were, but for 86 cells of the
+replaced logic, and the [frozen] check of sign-off holds them to it. What the top sees
+changes in the APB port (the new register and the write-data bits it reads), in the timing
+views' figures below, and slightly in the clock latencies. Release 1.2 is the commit tagged ``v1.2``, and its release run is recorded in
+``runs/release_1_2.rst``. Release 1.1 (commit f1e8d81, tag ``v1.1``, signoff-12) gates
+each SRAM's clock when the macro is idle; its figures stay in ``runs/signoff_run12.rst`` and
+``runs/release_1_1.rst``. The clock report is ``doc/clock_report.txt``, renewed for release
+1.2. Release 1.0's figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.
 
 Views
 -----
@@ -49,26 +54,28 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The read-back of signoff-12's views (``make views``) gave:
+The read-back of the ECO layout's views (``make views FLOW=build/eco/flow`` in signoff-15) gave:
 
 =================================  =========================================================
-Read-back                          Result on signoff-12
+Read-back                          Result on signoff-15 (release 1.1's signoff-12 in brackets)
 =================================  =========================================================
-Netlist, SPEF and func SDC         60,493 cells, 2,006 ports; setup +23.4 ps at SS, hold
-                                   +13.0 ps at FF
-Netlist, SPEF and shift SDC        Setup +377.1 ps at SS, hold +13.0 ps at FF
+Netlist, SPEF and func SDC         60,993 cells (60,493), 2,006 ports; setup +4.3 ps at SS
+                                   (+23.4), hold +13.1 ps at FF (+13.0)
+Netlist, SPEF and shift SDC        Setup +374.8 ps at SS (+377.1), hold +13.1 ps at FF
 LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
                                    ``VSS`` with 17 shapes each on M9; obstructions on M1
-                                   to M8; access found on every pin
-Liberty, each corner               2,006 pins and 3,950 arcs; clock to output over the
-                                   1,083 outputs 259.7 to 897.2 ps at SS and 142.1 to
-                                   441.8 ps at FF
+                                   to M8; access found on every pin (all unchanged)
+Liberty, each corner               2,006 pins and 3,968 arcs (3,950); clock to output over
+                                   the 1,083 outputs 261.8 to 1,130.5 ps at SS and 143.2 to
+                                   565.3 ps at FF (897.2 and 441.8 ps at most)
 =================================  =========================================================
 
-The two SPEF files have the same content, because the kit has one set of RC
-rules. The corners therefore differ only in the cell libraries. Sign-off
-extracts the layout again, and in signoff-12 it reads the worst hold at FF as
-+10.2 ps, against +13.0 ps by the flow's own extraction of the handed-off SPEF.
+The latest outputs are ``apb_prdata``, which a read of the registers held on the APB side
+drives with no wait state through the new read logic, in the 10 ns ``apb_pclk`` period. The
+two SPEF files have the same content, because the kit has one set of RC rules. The corners
+therefore differ only in the cell libraries. Sign-off extracts the layout again, and in
+signoff-15 it reads the worst hold at FF as +10.3 ps, against +13.1 ps by the flow's own
+extraction of the handed-off SPEF, and setup at SS as +26.3 ps against +4.3 ps.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -92,7 +99,7 @@ Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
 
 ``flow/macros.tcl`` computes the macro positions from the core and the
 floorplan settings in ``flow/settings.tcl``. In the final layout of signoff-12 they
-are:
+are, and the ECO kept them (sign-off's [frozen] check of signoff-15):
 
 ===========================  ==========================  ================  =================
 Macros                       Master and size             x                 y
@@ -116,7 +123,8 @@ layer settings in ``flow/settings.tcl`` (``pin_sides``,
 ``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
 edge spreads its pins evenly over a span, alternating between its two layers
 pin by pin, on each layer's track grid. The counts below are those of the LEF
-of signoff-12 (``build/flow/views/tekoa_lb.lef``).
+of signoff-12 (``build/flow/views/tekoa_lb.lef``), and the ECO's LEF of signoff-15 has the
+same pins.
 
 =====  =============================================  =====  ===============  ==================  ================
 Edge   Ports                                          Pins   Layers           Span                Mean pitch
@@ -149,7 +157,8 @@ Port                               Edge    Layer   Position (um)        Notes
 ``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
 =================================  ======  ======  ===================  ==================================
 
-The SS model of signoff-12 gives the loads that the top drives: 19.1 fF on
+The SS model of signoff-12 (release 1.1; the ECO left the input pins' cells as they were but
+for the new ``apb_pwdata`` buffers) gives the loads that the top drives: 19.1 fF on
 ``clk``, 14.2 fF on ``apb_pclk``, 32.3 fF on ``scan_en`` and up to 30.5 fF on
 the other inputs (the largest on ``pd_slot``). The constraints assume that
 each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output sees 10 fF
@@ -161,7 +170,7 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
 wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
 ``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
-each pair is 1.0 um apart (LEF of signoff-12). They are the block's top straps,
+each pair is 1.0 um apart (LEF of signoff-12, unchanged by the ECO). They are the block's top straps,
 pins along their whole length, and the top's grid lands on them from above
 (V9 from the Pad layer) or continues them on M9 at the same positions. Each
 of the 34 shapes should be reached, because the IR-drop figures below treat
@@ -191,8 +200,8 @@ Clocks
 ------
 
 ``make check-clock`` measures the clock tree of the final layout, one corner
-a session, and writes ``build/checks/clock/clock_report.txt``. For signoff-12 it
-gave the figures below. They are late arrivals counted from the clock port,
+a session, and writes ``build/checks/clock/clock_report.txt``. For the ECO's layout in
+signoff-15 (``make eco-checks``, ``build/eco/checks``) it gave the figures below. They are late arrivals counted from the clock port,
 with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
 driving cell on the port. The limits are 380 ps of insertion and 60 ps of
 spread at SS (Tekoa-LB requirements, Targets).
@@ -200,22 +209,23 @@ spread at SS (Tekoa-LB requirements, Targets).
 ======  ============  ======  =============  =========  ===========  ===========
 Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
-SS      ``clk``       13,410  308.2          322.7      352.8        44.6
-SS      SRAMs only    36      312.4          324.5      330.0        17.6
-SS      ``apb_pclk``  81      170.2          173.3      181.6        11.4
-FF      ``clk``       13,410  185.5          197.1      225.0        39.5
-FF      SRAMs only    36      190.7          200.0      205.6        14.9
-FF      ``apb_pclk``  81      97.8           101.7      110.6        12.8
+SS      ``clk``       13,422  308.8          323.1      353.3        44.5
+SS      SRAMs only    36      312.9          325.0      330.4        17.5
+SS      ``apb_pclk``  114     173.1          181.3      196.6        23.6
+FF      ``clk``       13,422  185.7          197.4      225.3        39.7
+FF      SRAMs only    36      191.0          200.3      205.8        14.8
+FF      ``apb_pclk``  114     100.5          105.9      113.2        12.7
 ======  ============  ======  =============  =========  ===========  ===========
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
 root and runs its trunks on M5 to M7 at double width and spacing. The two
-trees hold 249 clock gates (x2 to x5 LVT, 186 from the RTL and 63 clones
-placed beside distant groups of their registers), and ``clk`` reaches each
+trees hold 251 clock gates (x2 to x5 LVT, 186 from the RTL and 65 clones
+placed beside distant groups of their registers, two of them added by the ECO for the new
+APB registers), and ``clk`` reaches each
 sink through 6 to 8 cells. Each SRAM clock pin hangs on its own clock gate and
 a leaf buffer beside it. ``apb_pclk`` enters at the south end of the west edge
-and reaches its 81 registers through 4 or 5 cells. Clock pin slew at TT is at
-most 42.9 ps on the flops (sign-off) and 42.4 ps on the SRAMs
+and reaches its 114 registers (81 in release 1.1) through 4 or 5 cells. Clock pin slew at
+TT is at most 42.8 ps on the flops (sign-off) and 42.4 ps on the SRAMs
 (``make report-clock-slew``), against 60 ps.
 
 What the top balances
@@ -224,21 +234,21 @@ What the top balances
 The port budgets count from the mean clock arrival at the block's registers.
 The top's tree should therefore see each instance's ``clk`` pin as a sink whose
 registers are clocked that mean later, about 300 ps at SS and 185 ps at FF,
-and likewise about 166 ps and 98 ps behind the ``apb_pclk`` pin. Sign-off
+and likewise about 173 ps and 102 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-12 the items ``port_skew`` gave:
+signoff-15 the items ``port_skew`` gave:
 
 ============  ======  =========  ==================================  ===========  ========  ==============
 Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
 ============  ======  =========  ==================================  ===========  ========  ==============
-``clk``       SS      299.5 ps   ``u_input.port_slot[60]``,          13.8 ps      45.5 ps   1,916
-                                 313.3 ps
-``clk``       TT      225.9 ps   The same, 238.3 ps                  12.4 ps      45.5 ps
-``clk``       FF      184.8 ps   The same, 196.9 ps                  12.0 ps      45.5 ps
-``apb_pclk``  SS      165.8 ps   ``u_apb_regs.pwdata_q[1]``,         5.0 ps       500 ps    63
-                                 170.8 ps
-``apb_pclk``  TT      122.1 ps   The same, 126.9 ps                  4.8 ps       500 ps
-``apb_pclk``  FF      97.8 ps    The same, 102.4 ps                  4.6 ps       500 ps
+``clk``       SS      300.0 ps   ``u_input.port_slot[60]``,          14.1 ps      45.5 ps   1,916
+                                 314.1 ps
+``clk``       TT      226.2 ps   The same, 238.8 ps                  12.7 ps      45.5 ps
+``clk``       FF      185.1 ps   The same, 197.4 ps                  12.2 ps      45.5 ps
+``apb_pclk``  SS      173.1 ps   ``u_apb_regs.min_trip[2]``,         12.3 ps      500 ps    84
+                                 185.3 ps
+``apb_pclk``  TT      127.2 ps   The same, 135.3 ps                  8.1 ps       500 ps
+``apb_pclk``  FF      101.6 ps   The same, 107.1 ps                  5.5 ps       500 ps
 ============  ======  =========  ==================================  ===========  ========  ==============
 
 The clock report lists late arrivals, which carry the 5% late derate, so its
@@ -254,19 +264,21 @@ macro samples at that edge, and a leaf buffer beside the pin. Gate, tap and leaf
 are chosen for an arrival up to 10 ps before the mean of the flops that the
 macro exchanges data with, at SS. The clock report gives each of the 36 macros'
 arrival against the mean of those flops, with the worst setup out of it and
-hold into it. On signoff-12:
+hold into it. On the ECO's layout of signoff-15 (release 1.1's signoff-12 in brackets):
 
 ==============================  ==================================  ==================================
 Figure                          SS                                  FF
 ==============================  ==================================  ==================================
-Macro clock arrival             312.4 to 330.0 ps                   190.7 to 205.6 ps
-Earliest against its flops      -9.3 ps, ``g_bank[0].u_copy_b``     -6.6 ps, ``g_bank[11].u_copy_b``
-Latest against its flops        -0.4 ps, ``g_bank[5].u_copy_b``     +5.0 ps, predictor way 1
+Macro clock arrival             312.9 to 330.4 ps                   191.0 to 205.8 ps
+Earliest against its flops      -9.2 ps, ``g_bank[0].u_copy_b``     -6.6 ps, ``g_bank[11].u_copy_b``
+Latest against its flops        -0.4 ps, ``g_bank[5].u_copy_b``     +5.1 ps, predictor way 1
 Macros more than 20 ps away     0                                   0
-Worst setup, macro to flop      +63.5 ps, ``g_bank[3].u_copy_a``
-Worst hold, flop to macro                                           +13.5 ps by the report,
-                                                                    +10.2 ps in sign-off
-                                                                    (predictor way 2)
+Worst setup, macro to flop      +17.9 ps by the report, +26.3 ps
+                                in sign-off, predictor way 2 and
+                                3 into the new compare (+63.5 ps)
+Worst hold, flop to macro                                           +13.2 ps by the report,
+                                                                    +10.3 ps in sign-off
+                                                                    (``g_bank[12].u_copy_a``)
 Clock pin slew at TT            19.8 to 42.4 ps
 ==============================  ==================================  ==================================
 
@@ -309,29 +321,28 @@ The constraints bound the wire from each reset port to its synchronizers to
 Scan
 ----
 
-All 13,455 flops are scan flops in 17 chains, stitched by location after the
-first global placement. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]``
+All 13,500 flops are scan flops in 17 chains, stitched by location after the
+first global placement. The ECO put each of its 45 new flops into the chain in front of the
+nearest flop of its clock, so chain 16 and one ``clk`` chain grew. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]``
 gives it out. The chain count and clocks are set in ``flow/settings.tcl``
 (``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift`` traced and
-shifted the chains of signoff-12's netlist as follows:
+shifted the chains of signoff-15's netlist, the ECO's, as follows (release 1.1 had 835 or
+836 flops in each ``clk`` chain and 81 in chain 16):
 
 ===============  ============  =========  ========================================
 Chains           Clock         Flops      Notes
 ===============  ============  =========  ========================================
-0 and 8          ``clk``       835 each   ``scan_out`` gives the complement of
-                                          what was shifted in
-1 to 7, 9 to 15  ``clk``       836 each
-16               ``apb_pclk``  81         Gives the complement, like chains 0
-                                          and 8
-All                            13,455
+0 to 15          ``clk``       835 to     one of them holds the 12 new flops of
+                               847        the core's ``MIN_TRIP`` copy
+16               ``apb_pclk``  114        the 33 new flops of the APB side
+All                            13,500
 ===============  ============  =========  ========================================
 
 In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
-(1,680 cycles, zero delay), and it gave the same chains again in the
-signoff-12 run. Shift timing is checked by sign-off. In the shift mode
-signoff-12 has setup +384.5 ps at SS and hold +10.2 ps at FF.
+(1,702 cycles, zero delay). Shift timing is checked by sign-off. In the shift mode
+signoff-15 has setup +382.7 ps at SS and hold +10.3 ps at FF.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
@@ -342,7 +353,8 @@ APB port
 --------
 
 The APB port is a 32-bit slave on ``apb_pclk`` with a 12-bit byte address,
-holding the enables, the confidence threshold and seven event counters. The
+holding the enables, the confidence threshold, the least trip count
+(``MIN_TRIP``, release 1.2) and seven event counters. The
 block takes the cycle after the setup phase as the access phase and does not
 read ``apb_penable``, so the master must raise ``apb_penable`` in that cycle,
 as the APB protocol requires. Writes to the configuration registers and reads
@@ -350,8 +362,9 @@ of the counters cross to the core and complete within 16 ``apb_pclk`` cycles.
 Such an access ends with ``apb_pslverr`` if it overlaps a core reset. The
 register map and the error cases are in the Tekoa-LB interface, Registers.
 
-``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:3]`` are not read, so
-their timing does not matter to the block.
+``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:12]`` are not read, so
+their timing does not matter to the block. Release 1.1 read ``apb_pwdata[2:0]`` only, so
+release 1.2's ``apb_pwdata[11:3]`` are new loads, each with a port buffer.
 
 Port budgets
 ------------
@@ -399,13 +412,13 @@ the reset ports (``constraints/tekoa_lb.async.sdc``). The top needs the same
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the
-clock pin of the register nearest the mean arrival of its clock. On signoff-12's
-layout this is ``u_input.g_entry[1].slot_value[534]`` for ``clk`` and
-``u_apb_regs.rdata_q[17]`` for ``apb_pclk``, in both modes. These are internal register clock pins, so the
+clock pin of the register nearest the mean arrival of its clock. On the ECO's
+layout (signoff-15) this is ``u_input.g_entry[1].slot_value[534]`` for ``clk`` and
+``u_apb_regs.word_q[8]`` for ``apb_pclk`` (``u_apb_regs.rdata_q[17]`` in release 1.1), in both modes. These are internal register clock pins, so the
 handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
 which has no such pins. The pin follows the extraction and the corner, and at
-SS signoff-12 picks ``u_replay.u_crossbar.g_lane[9].e2_iteration[1]`` for ``clk``
-and ``u_apb_regs.threshold[0]`` for ``apb_pclk``. With the Liberty model the top
+SS signoff-15 picks ``u_input.g_entry[0].slot_value[488]`` for ``clk``
+and ``u_apb_regs.pwdata_q[1]`` for ``apb_pclk``. With the Liberty model the top
 times the port paths from the model's arcs, which count from the block's clock
 pins and hold the tree's delay.
 
@@ -413,40 +426,41 @@ Power and IR drop
 -----------------
 
 Sign-off measured the power of the workload run (``test=workload``, seed 11,
-6,781.5 ns) in the functional mode at TT, in signoff-12. ``power_mw`` holds the
+6,781.5 ns) in the functional mode at TT, in signoff-15. ``power_mw`` holds the
 specification's macro estimates, which sign-off adds for the drop. The library
 power leaves them out.
 
-==================================================================  ==========  ==========
-Part                                                                1.0         signoff-12
-==================================================================  ==========  ==========
-Standard cells (clock network, registers, logic and hold cells)     19.6 mW     18.1 mW
-SRAMs, from their Liberty (gated clocks in 1.1)                     112.1 mW    34.4 mW
-Library power, the design's own                                     131.7 mW    52.5 mW
-SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW     60.0 mW
-``power_mw``, with the estimates                                    191.7 mW    112.5 mW
-==================================================================  ==========  ==========
+==================================================================  ==========  ==========  ==========
+Part                                                                1.0         signoff-12  signoff-15
+==================================================================  ==========  ==========  ==========
+Standard cells (clock network, registers, logic and hold cells)     19.6 mW     18.1 mW     18.1 mW
+SRAMs, from their Liberty (gated clocks in 1.1)                     112.1 mW    34.4 mW     34.4 mW
+Library power, the design's own                                     131.7 mW    52.5 mW     52.5 mW
+SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW     60.0 mW     60.0 mW
+``power_mw``, with the estimates                                    191.7 mW    112.5 mW    112.5 mW
+==================================================================  ==========  ==========  ==========
 
 Of the 52.5 mW, 4.7 mW is leakage, 4.6 mW of it in the SRAMs. With gated
 clocks the average depends on the workload, and a long replay is the sustained
 case: in a replay of a body of 16 instructions or more, both copies of every
 bank are enabled every cycle. Over the workload's replay window alone
-(3,845.1 to 6,503.9 ns, ``make signoff-replay``) sign-off measured 145.6 mW
+(3,845.1 to 6,503.9 ns, ``make signoff-replay``) sign-off measured 145.7 mW
 with the estimates (85.6 mW by the libraries). At 0.7 V that is about 160 mA
 per instance on the workload and 208 mA over the replay window. Sign-off notes
 that the activity comes from a run without cell delays, so glitch power is
 left out, and that the SRAMs' power is only what their Liberty and the power
 settings state, so the power and the IR drop are estimates.
 
-The static IR drop of signoff-12, against 3% of 0.7 V (21 mV) on each rail:
+The static IR drop of signoff-15, against 3% of 0.7 V (21 mV) on each rail, the same to
+a hundredth of a percent as signoff-12's:
 
 ==================  =====  ==========  =======  ================================================
 Power window        Rail   Drop        mV       Worst point
 ==================  =====  ==========  =======  ================================================
 Workload            VDD    1.3519 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
 Workload            VSS    1.2511 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-Replay window       VDD    2.1153 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Replay window       VSS    1.9513 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window       VDD    2.1154 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window       VSS    1.9514 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
 ==================  =====  ==========  =======  ================================================
 
 The grid is that of release 1.0, which dropped 2.53% at the workload and 2.56%
@@ -467,8 +481,8 @@ The top should keep the following in mind when it times with them.
   through an SRAM is an estimate at both corners.
 * The model carries the block's derates, 5% on cells and nets and 10% on the
   SRAMs. The top must not derate the instance again.
-* The ``minimum_period`` of ``clk`` (886.3 ps at SS, 679.8 ps at FF) and of
-  ``apb_pclk`` (1,052.6 ps and 518.4 ps) includes the block's 27 ps setup
+* The ``minimum_period`` of ``clk`` (904.7 ps at SS, 680.8 ps at FF; 886.3 ps at SS
+  in release 1.1) and of ``apb_pclk`` (1,276.7 ps and 630.3 ps) includes the block's 27 ps setup
   uncertainty. The port setup and hold arcs carry no uncertainty, so the
   uncertainty that the top sets is the only one on the port paths.
 * The writer leaves out exceptions with ``-to`` or ``-through``, and says that
@@ -486,9 +500,11 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. In signoff-12
-the worst hold inside the block is +10.2 ps at FF, into
-``u_predictor.g_way[2].u_ram`` (release 1.0 had +10.1 ps). Hold inside a block reads a few ps
+The block keeps hold margin inside for flat timing at the top. In signoff-15
+the worst hold inside the block is +10.3 ps at FF, into ``g_bank[12].u_copy_a`` of the body
+store (release 1.1 had +10.2 ps into ``u_predictor.g_way[2].u_ram``, release 1.0 +10.1 ps).
+The ECO mended every end whose hold its new wires took under 15.5 ps by the router's figure,
+because sign-off reads flop-to-macro ends up to 5 ps worse than the router. Hold inside a block reads a few ps
 worse in flat timing at the top than when the block is timed alone, and the
 model cannot show that loss. If the top's margin is under that figure, the top
 should be timed flat, with both netlists and both sets of SPEF.
@@ -501,12 +517,12 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC of signoff-12 ran its deck on 46 of the die's 228
-  windows and did not judge 52,992 markers in 13 rules that stock blocks also
-  break. Its LVS traced metal and vias to the cells' pins and extracted no
+  empty. Sign-off's DRC of signoff-15 ran its deck on 46 of the die's 228
+  windows and did not judge 53,623 markers in 13 rules that stock blocks also
+  break (52,992 in signoff-12). Its LVS traced metal and vias to the cells' pins and extracted no
   devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-12).
+  antenna check does not apply (signoff-15).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.
@@ -519,9 +535,12 @@ Not checked
   test patterns were generated, so there is no fault coverage.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The power, IR drop, port skew, DRC and LVS figures above are signoff-12's.
-  The release run of 1.1 rebuilt the layout from a clean checkout
-  (``runs/release_1_1.rst``).
+* The power, IR drop, port skew, DRC and LVS figures above are signoff-15's,
+  on the ECO's layout (release 1.1's, signoff-12, where marked). The release run
+  of 1.2 rebuilt release 1.1's layout and the ECO from a clean checkout
+  (``runs/release_1_2.rst``).
+* The ``min_trip`` run of the testbench runs on the patched RTL only; the ECO's
+  netlist is proved equal to that RTL by sign-off's ``equiv`` and ``rtl``.
 * Copy b of bank 15 is written and clocked but never read, since a lane reads
   copy b only at body indexes up to 14. Its data reaches no output, and its
   gate still opens on reads across a body end.

@@ -215,8 +215,8 @@ Replay
 ~~~~~~
 
 With ``REPLAY_EN`` set and a usable prediction, replay starts after the bundle
-that ends a captured iteration, or after the first sighting of *B* for a
-resident loop, provided *N* > *k*. The prediction is the one looked up for the
+that ends a captured iteration, or after a sighting of *B* for a resident loop
+(the first one whose prediction is usable), provided *N* > *k*. The prediction is the one looked up for the
 loop branch in that bundle. A capture therefore completes into the directory
 even when the prediction at its end is no longer usable (for example after
 ``MIN_TRIP`` was raised during the capture), and the loop then stays in

@@ -828,6 +828,137 @@ register clock pins only (42.9 ps there, on a flop). The predictor's gate enable
 +80.3 ps of setup at SS by the router's figure on the final layout, and the body store's
 +497.9 ps.
 
+Release 1.2: the MIN_TRIP ECO
+-----------------------------
+
+``MIN_TRIP`` (interface specification, Registers) comes late, so it is made as a functional
+ECO on release 1.1's routed database. Release 1.1's RTL, testbench and flow stages stay as they
+are, and ``make`` still rebuilds that database from them. The RTL, testbench and model changes
+are patches in ``eco/`` that ``make eco-src`` applies to a copy under ``build/eco/src``. The ECO
+itself is a chain of make stages under ``build/eco``:
+
+============  ==============================================================================
+Stage         What it does
+============  ==============================================================================
+synthesis     The patched copy, with the flow's synthesis script.
+compare       Release 1.1's synthesized netlist against the new one, endpoint by endpoint,
+              by the equivalence checker with registers paired by name. Every point it
+              cannot prove equal is listed.
+cones         ``flow/eco_cones.py``: the changed endpoints, the new registers and every
+              endpoint that reads one, and the fan-in cone of each in the new netlist, cut
+              where a net computes the same function of the same leaves as a net that the
+              layout still has. Such nets are shared, not copied.
+edit          ``flow/eco_edit.tcl`` on 1.1's ``6_final.odb``: the cones, the new registers,
+              clock leaves, scan, port buffers, removal of dead cells, placement with the
+              start cells locked, repair on the touched nets, incremental global and
+              detailed route, and a hold pass on the ends that the new wires moved.
+6_1_eco       Release 1.1's own ECO rounds, unchanged, for what extraction still shows.
+6_final       Release 1.1's final stage, unchanged: database, netlist, parasitics.
+============  ==============================================================================
+
+Endpoints whose function changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial comparison of the two synthesized netlists (before any layout run) gave 64 points
+that differ, and 13 more that read a new register and so have no partner in release 1.1:
+
+==========================================  ======  ==================================
+Endpoint                                    Count   Why
+==========================================  ======  ==================================
+``apb_prdata[31:0]``                        32      new register read with no wait
+                                                    state (bits 11:0 read ``MIN_TRIP``)
+``apb_pready``                              1       0x030 is now a local read
+``u_apb_regs.rdata_q``, ``state``,          40      0x030 no longer ends with an error
+``ready_q``, ``apb_pslverr``, ``cfg_req``,
+``cmd_req``
+Clock gate enables in ``u_apb_regs``        4       ``config``, ``cfg_data``, ``rdata``
+                                                    and ``cmd_code`` gates
+``u_predictor.lookup_usable``               1       the new term of the usable check
+New registers                               45      see below
+==========================================  ======  ==================================
+
+Cones were first replaced only at registers in this plan, which would have left
+``apb_pready``, ``apb_prdata`` and two clock gate enables on their old logic. Output ports and
+clock gate enables are endpoints like any register input.
+
+Cells
+~~~~~
+
+The issue's first estimate was about 45 flops and 300 to 350 other cells. The trial of the
+compare and cones stages gave:
+
+==========================================  ==========  =====================================
+Item                                        Trial       Basis
+==========================================  ==========  =====================================
+New registers                               45          9 write-data bits, 12 ``MIN_TRIP``,
+                                                        12 transfer bits, 12 core copy
+Logic cells copied from the new netlist     283         cones of the 122 endpoints
+Nets of the layout shared                   85          21 of them proved equal by function
+Output port buffers                         33          one for each changed output
+Cells added, repair and hold included       490         first ECO layout, sign-off ``frozen``
+Cells removed                               86          first ECO layout, sign-off ``frozen``
+==========================================  ==========  =====================================
+
+The layout of release 1.2 (signoff-15) added 586 cells, removed 86, resized 2 and moved none,
+within the goals. Most of the cells beyond the trial are the delay cells of the hold pass
+after the route (146), besides the two gate clones and release 1.1's ECO round.
+
+The predictor's tag compare is shared with release 1.1's logic: a first cut that matched nets
+by structure alone copied 133 cells into the usable cone, 52 of them parts of the tag compare
+that synthesis had built in another shape. Matching by function (random words in which most
+leaves agree, then every assignment of at most 16 leaves) brought the usable cone down to 92
+copied cells. The goals in ``signoff/tekoa_lb_min_trip.toml`` are twice the trial counts:
+at most 980 cells added and 172 removed. No start cell may move.
+
+New registers
+~~~~~~~~~~~~~
+
+Each new flop hangs on a leaf of its own RTL clock gate or of a clone of it, among that leaf's
+flops, so within the 70 um gate reach. Where the gate has a clone, the leaf nearest the flop's
+loads is taken. Where the gate drives its flops with no buffer between, the new flops take a
+new clone of the gate (an x4 cell, with the gate's clock, enable and test enable) beside them:
+the APB half's ``config`` and ``cfg_data`` gates drove 18 flops each that way on the first
+ECO layouts, and their clock slew at TT reached 71.7 ps against 60 ps. Each flop goes into the
+scan chain in front of the nearest flop of its clock, with that flop's scan enable.
+
+=============================  ===============================  ============  ===============
+Registers                      Clock gate                       Clock         Placed
+=============================  ===============================  ============  ===============
+``u_apb_regs.pwdata_q[11:3]``  ``u_apb_regs.u_port_gate``       ``apb_pclk``  west edge
+``u_apb_regs.min_trip``        ``u_apb_regs.u_config_gate``,    ``apb_pclk``  west edge
+                               its new clone 1
+``u_apb_regs.cfg_data[17:6]``  ``u_apb_regs.u_cfg_data_gate``,  ``apb_pclk``  west edge
+                               its new clone 1
+``u_core_regs.min_trip``       ``u_core_regs.u_config_gate``,   ``clk``       beside the
+                               its clone 1                                    predictor
+=============================  ===============================  ============  ===============
+
+The transfer register's gate is on the west side, so its flops are too, although their loads
+(the core copy) are not. A plan that placed new flops beside their loads put them 96 um or more
+from their gate.
+
+Timing of the new term
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new term sits on the path from the predictor's SRAM read data to
+``u_predictor.lookup_usable``, which had +63.5 ps at SS in release 1.1, and the worst path of
+1.1 (+35.1 ps, the lookup-block compare into ``read_allowed``) is in the same unit. Synthesis of
+the patched RTL builds ``trip >= MIN_TRIP`` as a chain that the read data enters at its head,
+nine cells deep. At about 65 ps a cell at SS after the macro's 556 ps read arrival, that left
+an estimate of a few picoseconds before layout. The compare therefore stays in the usable check
+(capture and replay see it together) and is not moved a stage later, and the ECO's repair and
+1.1's rounds take what the layout leaves. On the layout of release 1.2 the path
+closed at +26.3 ps by sign-off (+4.3 ps by the router), the worst of the block, from predictor
+way 3's read data.
+
+Frozen items
+~~~~~~~~~~~~
+
+The ``[frozen]`` table compares the ECO's layout with 1.1's ``6_final.def``: pins, pin order,
+outline and placement are kept, every removed start cell is listed under ``except``, and the
+clock tree is kept with the 45 new flops listed as its new sinks. The router may reroute
+neighbouring nets, and ``nets_rerouted`` is recorded.
+
 Sign-off names
 --------------
 
