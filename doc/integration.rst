@@ -17,8 +17,8 @@ ECO on release 1.1's routed database: the die, the pins and their order, the mac
 grid and every placed cell of release 1.1 stay where they were, but for 86 cells of the
 replaced logic, and the [frozen] check of sign-off holds them to it. What the top sees
 changes in the APB port (the new register and the write-data bits it reads), in the timing
-views' figures below, and slightly in the clock latencies. Release 1.2 is the commit tagged ``v1.2``, and its release run is recorded in
-``runs/release_1_2.rst``. Release 1.1 (commit f1e8d81, tag ``v1.1``, signoff-12) gates
+views' figures below, and slightly in the clock latencies. Release 1.2 is commit 548aba8 (tag ``v1.2``). Its release run rebuilt the same layouts
+from a clean checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Release 1.1 (commit f1e8d81, tag ``v1.1``, signoff-12) gates
 each SRAM's clock when the macro is idle; its figures stay in ``runs/signoff_run12.rst`` and
 ``runs/release_1_1.rst``. The clock report is ``doc/clock_report.txt``, renewed for release
 1.2. Release 1.0's figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.

@@ -81,6 +81,9 @@ before and after.
 | signoff-| 9d7bfdc | routed, whole    | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | signoff_run15.rst      |
 | 15      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| 548aba8 | clean rebuild,   | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | release_1_2.rst        |
+| 1.2     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

@@ -20,9 +20,9 @@ patches in `eco/` and an ECO flow (`eco.mk`, `flow/eco_*`) with a sign-off
 configuration of its own, `signoff/tekoa_lb_min_trip.toml`, which holds the same
 limits and goals and a `[frozen]` table against release 1.1's layout. Its figures
 come from the whole sign-off run signoff-15 (commit 9d7bfdc, **SIGNOFF PASS**,
-`runs/signoff_run15.rst`), and release 1.2 is the commit tagged `v1.2`, whose release run from a clean
-checkout, `make signoff SIGNOFF_ARGS=--release`, is recorded in
-`runs/release_1_2.rst`. The
+`runs/signoff_run15.rst`), and release 1.2 is commit 548aba8 (tag `v1.2`), whose release run from a clean
+checkout, `make signoff SIGNOFF_ARGS=--release`, rebuilt the same layouts and
+ended **SIGNOFF PASS** with every project check passing (`runs/release_1_2.rst`). The
 picture is the ECO's routed layout.
 
 Release 1.1 gates each SRAM's clock when the macro is idle, at the same targets
@@ -38,7 +38,7 @@ rebuilds it. Its release run ended **SIGNOFF PASS** (`runs/release_1_0.rst`).
 |---|---|---|---|
 | 1.0 | ffd0b86 (tag `v1.0`) | release-1.0 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.1 | f1e8d81 (tag `v1.1`) | release-1.1 | SIGNOFF PASS, 29 passed, five not applicable |
-| 1.2 | tag `v1.2` | release-1.2 | recorded in `runs/release_1_2.rst` |
+| 1.2 | 548aba8 (tag `v1.2`) | release-1.2 | SIGNOFF PASS, 30 passed, four not applicable |
 
 Release 1.1's database is still rebuilt by its own stages, and its own sign-off
 runs with `make signoff-1.1`. Release 1.0 is rebuilt from its own commit.
@@ -186,8 +186,12 @@ a report, a review or a failing test, written in its commit.
 
 Release 1.2: signoff-15, the recorded whole run of the ECO's layout, ended SIGNOFF PASS
 (29 passed, five not applicable, nothing open), with the `[frozen]` table and the ECO's goals met, and every project check
-passing. Release 1.2 is the commit tagged `v1.2`; its release run from a clean checkout
-is recorded in `runs/release_1_2.rst`. The ECO's runs are in `runs/eco_runs.rst`.
+passing. Release 1.2 is commit 548aba8 (tag `v1.2`): its release run from a clean
+checkout ended SIGNOFF PASS (30 passed, four not applicable, nothing open; the
+record check 24 of 24 within 2% of signoff-15), and the project's own checks,
+the proofs and the `min_trip` run passed (`runs/release_1_2.rst`). No
+recorded whole run of 548aba8 itself followed; signoff-15 recorded at 9d7bfdc,
+and the commits between change documents and records only. The ECO's runs are in `runs/eco_runs.rst`.
 Release 1.1 (commit f1e8d81) and release 1.0 (commit ffd0b86) each ended SIGNOFF PASS in
 their release runs, with nothing open.
 
