@@ -16,6 +16,11 @@ import sys
 INSTANCE = re.compile(r"^(\s*)(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 CLONE = re.compile(r"^(.*)_clone\d+$")
+
+
+def drive_free(master):
+    """A cell's name without its drive strength and threshold voltage (ICGx4_ASAP7_75t_L: ICG)."""
+    return re.sub(r"x(p?[0-9]+)_ASAP7_75t_\w+$", "", master)
 GATE_INPUTS = ("CLK", "ENA", "SE")
 
 
@@ -64,7 +69,8 @@ def main():
             faults.append(f"{name}: no original gate {original}")
             continue
         original_master, original_pins, _ = instances[original]
-        if original_master != master:
+        # A clone may be another drive of the gate cell; the pins and the function are the same.
+        if drive_free(original_master) != drive_free(master):
             faults.append(f"{name}: {master}, but its original is {original_master}")
         for pin in GATE_INPUTS:
             if source(pins.get(pin, "")) != source(original_pins.get(pin, "")):
