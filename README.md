@@ -117,7 +117,13 @@ bad-input counterpart, then the ECO through its final netlist, and on the
 ECO's layout a check of the routed design's timing and router results with its
 bad-input counterpart, the equivalence of the ECO's netlist with the patched
 RTL with its bad-input counterpart, and the hand-off views and their read-back
-with its bad-input counterpart.
+with its bad-input counterpart. A run of it in a clean checkout of the release
+commit took 1,217 s up to the equivalence, which failed there: the clone fold
+in `tools/` refused the ECO's x4 gate clones beside their x2 originals. Commit
+47b7c59 fixed the fold, and the remaining steps then took 106 s (equivalence
+proved in 18 s), about 22 min in all against the aim of 30. The sign-off
+command's own equivalence, which reads the clones as they are, passed in the
+release run.
 
     make signoff
 
@@ -255,6 +261,9 @@ Open, or known weak:
 - The reference model keeps blocked loops in an unbounded set, not in the
   predictor's eight places replaced in turn, so it does not model the ninth
   block; the bench checks that case against the specification itself.
+- CI fails its equivalence step at the release commit 548aba8, whose clone
+  fold refused a clock gate clone of another drive; the release's sign-off is
+  not affected, and commit 47b7c59 fixes the fold.
 - The SRAM views are typical only, so SRAM timing and power are estimates at
   every corner, in the block and in its timing model.
 - The planned size is about 46,000 cells at LANES = 16, the top of the
