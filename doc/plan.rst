@@ -884,7 +884,7 @@ clock gate enables are endpoints like any register input.
 Cells
 ~~~~~
 
-The issue's first estimate was about 45 flops and 300 to 350 other cells. The trial of the
+The first estimate was about 45 flops and 300 to 350 other cells. The trial of the
 compare and cones stages gave:
 
 ==========================================  ==========  =====================================
