@@ -84,6 +84,9 @@ before and after.
 | release-| 548aba8 | clean rebuild,   | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | release_1_2.rst        |
 | 1.2     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 548aba8 | routed, whole    | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | release_1_2.rst (the   |
+| 16      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

@@ -195,9 +195,9 @@ Release 1.2: signoff-15, the recorded whole run of the ECO's layout, ended SIGNO
 passing. Release 1.2 is commit 548aba8 (tag `v1.2`): its release run from a clean
 checkout ended SIGNOFF PASS (30 passed, four not applicable, nothing open; the
 record check 24 of 24 within 2% of signoff-15), and the project's own checks,
-the proofs and the `min_trip` run passed (`runs/release_1_2.rst`). No
-recorded whole run of 548aba8 itself followed; signoff-15 recorded at 9d7bfdc,
-and the commits between change documents and records only. The ECO's runs are in `runs/eco_runs.rst`.
+the proofs and the `min_trip` run passed (`runs/release_1_2.rst`). signoff-16,
+a recorded whole run of 548aba8 itself after the release run, passed and wrote
+`runs/signoff.csv` byte for byte the same. The ECO's runs are in `runs/eco_runs.rst`.
 Release 1.1 (commit f1e8d81) and release 1.0 (commit ffd0b86) each ended SIGNOFF PASS in
 their release runs, with nothing open.
 
