@@ -47,6 +47,7 @@ ABANDONED = 0x01C
 SQUASHES = 0x020
 EXITS = 0x024
 TRAINED = 0x028
+MIN_TRIP = 0x030
 COUNTERS = (BUNDLES, REPLAY_BUNDLES, LOOPS, ABANDONED, SQUASHES, EXITS, TRAINED)
 
 LOOKUP_EN = 1 << 0
@@ -294,6 +295,7 @@ class TekoaModel:
         self.apb_in_reset = False
         self.apb_ctrl = 0
         self.apb_threshold = 1
+        self.apb_min_trip = 0
         self._reset_core()
 
     def _reset_core(self) -> None:
@@ -334,6 +336,10 @@ class TekoaModel:
     @property
     def core_threshold(self) -> int:
         return 1 if self.apb_in_reset else self.apb_threshold
+
+    @property
+    def core_min_trip(self) -> int:
+        return 0 if self.apb_in_reset else self.apb_min_trip
 
     # Observation
 
@@ -584,6 +590,8 @@ class TekoaModel:
         way = self.predictor_entry(branch)
         if way is None or way.confidence < self.core_threshold or way.trips >= TRIP_MAX:
             return None
+        if way.trips < self.core_min_trip:
+            return None
         return way.trips
 
     def _sighting(self, branch: int, distance: int) -> None:
@@ -708,6 +716,7 @@ class TekoaModel:
         if active:
             self.apb_ctrl = 0
             self.apb_threshold = 1
+            self.apb_min_trip = 0
             self._pump()
 
     # APB
@@ -728,6 +737,11 @@ class TekoaModel:
                 return True
             self.apb_threshold = data & 0x7
             return False
+        if address == MIN_TRIP:
+            if self.core_in_reset:
+                return True
+            self.apb_min_trip = data & 0xFFF
+            return False
         if address == COUNT_CLEAR:
             if self.core_in_reset:
                 return True
@@ -746,6 +760,8 @@ class TekoaModel:
             return self.apb_ctrl, False
         if address == CONF_THRESHOLD:
             return self.apb_threshold, False
+        if address == MIN_TRIP:
+            return self.apb_min_trip, False
         if address == STATUS:
             return int(self.core_in_reset), False
         if address in COUNTERS:

@@ -1,7 +1,7 @@
 // APB half of the register file
 //
-// CTRL and CONF_THRESHOLD live here and are copied to the core over a toggle
-// handshake; a write completes when the core has taken the new value. Reads
+// CTRL, CONF_THRESHOLD and MIN_TRIP live here and are copied to the core over
+// a toggle handshake; a write completes when the core has taken the new value. Reads
 // of the registers held here complete in the first access cycle. Counter
 // reads and COUNT_CLEAR go to the core over a second handshake, and a read
 // returns the snapshot that the core loaded for it. An access that needs the
@@ -29,7 +29,7 @@ module tekoa_apb_regs (
 
   // To the core half
   output logic        cfg_req,
-  output logic [5:0]  cfg_data,
+  output logic [17:0] cfg_data,
   output logic        cmd_req,
   output logic [3:0]  cmd_code,
 
@@ -52,11 +52,11 @@ module tekoa_apb_regs (
   } state_t;
 
   // Port registers
-  logic       psel_q;
-  logic       pwrite_q;
-  logic [9:0] word_q;
-  logic [2:0] pwdata_q;
-  logic       port_clk;
+  logic        psel_q;
+  logic        pwrite_q;
+  logic [9:0]  word_q;
+  logic [11:0] pwdata_q;
+  logic        port_clk;
 
   always_ff @(posedge apb_pclk) begin
     psel_q <= apb_psel;
@@ -72,13 +72,13 @@ module tekoa_apb_regs (
   always_ff @(posedge port_clk) begin
     pwrite_q <= apb_pwrite;
     word_q <= apb_paddr[11:2];
-    pwdata_q <= apb_pwdata[2:0];
+    pwdata_q <= apb_pwdata[11:0];
   end
 
-  // Address bits 1:0 and data bits 31:3 are ignored. An access starts with
+  // Address bits 1:0 and data bits 31:12 are ignored. An access starts with
   // psel alone, because the cycle after each transfer is skipped.
   logic unused_port_bits;
-  assign unused_port_bits = ^{apb_penable, apb_paddr[1:0], apb_pwdata[31:3]};
+  assign unused_port_bits = ^{apb_penable, apb_paddr[1:0], apb_pwdata[31:12]};
 
   // Crossings from the core
   logic       rst_n_seen;
@@ -104,6 +104,7 @@ module tekoa_apb_regs (
   // Decode
   logic       is_ctrl;
   logic       is_threshold;
+  logic       is_min_trip;
   logic       is_status;
   logic       is_clear;
   logic       is_counter;
@@ -117,20 +118,24 @@ module tekoa_apb_regs (
   assign is_status = word_q == 10'd2;
   assign is_clear = word_q == 10'd3;
   assign is_counter = word_q >= 10'd4 && word_q <= 10'd10;
+  assign is_min_trip = word_q == 10'd12;
   assign counter_index = word_q[2:0] - 3'd4;
 
-  assign local_read = !pwrite_q && (is_ctrl || is_threshold || is_status);
-  assign cfg_write = pwrite_q && (is_ctrl || is_threshold);
+  assign local_read = !pwrite_q && (is_ctrl || is_threshold || is_status || is_min_trip);
+  assign cfg_write = pwrite_q && (is_ctrl || is_threshold || is_min_trip);
   assign cmd_access = pwrite_q ? is_clear : is_counter;
 
   // Registers held here
-  logic [2:0] ctrl;
-  logic [2:0] threshold;
-  logic [2:0] ctrl_written;
-  logic [2:0] threshold_written;
+  logic [2:0]  ctrl;
+  logic [2:0]  threshold;
+  logic [11:0] min_trip;
+  logic [2:0]  ctrl_written;
+  logic [2:0]  threshold_written;
+  logic [11:0] min_trip_written;
 
-  assign ctrl_written = is_ctrl ? pwdata_q : ctrl;
-  assign threshold_written = is_threshold ? pwdata_q : threshold;
+  assign ctrl_written = is_ctrl ? pwdata_q[2:0] : ctrl;
+  assign threshold_written = is_threshold ? pwdata_q[2:0] : threshold;
+  assign min_trip_written = is_min_trip ? pwdata_q : min_trip;
 
   // Handshake state
   logic cfg_free;
@@ -154,6 +159,7 @@ module tekoa_apb_regs (
     if (is_ctrl) local_rdata[2:0] = ctrl;
     if (is_threshold) local_rdata[2:0] = threshold;
     if (is_status) local_rdata[1:0] = {busy, core_reset_seen};
+    if (is_min_trip) local_rdata[11:0] = min_trip;
   end
 
   // Transfer sequence
@@ -288,7 +294,7 @@ module tekoa_apb_regs (
 
   assign apb_prdata = fast_read ? local_rdata : rdata_q;
 
-  // CTRL and CONF_THRESHOLD
+  // CTRL, CONF_THRESHOLD and MIN_TRIP
   logic config_clk;
 
   tekoa_clock_gate u_config_gate (
@@ -302,9 +308,11 @@ module tekoa_apb_regs (
     if (apb_rst) begin
       ctrl <= 3'd0;
       threshold <= CONF_THRESHOLD_RESET;
+      min_trip <= 12'd0;
     end else begin
       ctrl <= ctrl_written;
       threshold <= threshold_written;
+      min_trip <= min_trip_written;
     end
   end
 
@@ -334,7 +342,7 @@ module tekoa_apb_regs (
   );
 
   always_ff @(posedge cfg_data_clk) begin
-    cfg_data <= resend_launch ? {threshold, ctrl} : {threshold_written, ctrl_written};
+    cfg_data <= resend_launch ? {min_trip, threshold, ctrl} : {min_trip_written, threshold_written, ctrl_written};
   end
 
   tekoa_clock_gate u_cmd_code_gate (

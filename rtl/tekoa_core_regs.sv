@@ -17,7 +17,7 @@ module tekoa_core_regs (
 
   // From the APB half
   input  logic        cfg_req,
-  input  logic [5:0]  cfg_data,
+  input  logic [17:0] cfg_data,
   input  logic        cmd_req,
   input  logic [3:0]  cmd_code,
 
@@ -31,6 +31,7 @@ module tekoa_core_regs (
   output logic        replay_en,
   output logic        train_en,
   output logic [2:0]  conf_threshold,
+  output logic [11:0] min_trip,
 
   // Counted events
   input  logic        ev_bundle,
@@ -110,9 +111,9 @@ module tekoa_core_regs (
 
   always_ff @(posedge config_clk) begin
     if (hold_defaults) begin
-      {conf_threshold, train_en, replay_en, lookup_en} <= 6'b001_000;
+      {min_trip, conf_threshold, train_en, replay_en, lookup_en} <= 18'b000000000000_001_000;
     end else begin
-      {conf_threshold, train_en, replay_en, lookup_en} <= cfg_data;
+      {min_trip, conf_threshold, train_en, replay_en, lookup_en} <= cfg_data;
     end
   end
 

@@ -117,10 +117,11 @@ module tekoa_lb
   assign credit = credit_port & port_live;
 
   // Configuration
-  logic       lookup_en;
-  logic       replay_en;
-  logic       train_en;
-  logic [2:0] conf_threshold;
+  logic        lookup_en;
+  logic        replay_en;
+  logic        train_en;
+  logic [2:0]  conf_threshold;
+  logic [11:0] min_trip;
 
   // Input stage
   logic                    accept_en;
@@ -336,6 +337,7 @@ module tekoa_lb
     .lookup_usable        (lookup_usable),
     .lookup_trip          (lookup_trip),
     .conf_threshold       (conf_threshold),
+    .min_trip             (min_trip),
     .lookup_en            (lookup_en),
     .train_en             (train_en),
     .block_set            (block_set),
@@ -543,7 +545,7 @@ module tekoa_lb
 
   // Register file
   logic        cfg_req;
-  logic [5:0]  cfg_data;
+  logic [17:0] cfg_data;
   logic        cmd_req;
   logic [3:0]  cmd_code;
   logic        cfg_ack;
@@ -588,6 +590,7 @@ module tekoa_lb
     .replay_en       (replay_en),
     .train_en        (train_en),
     .conf_threshold  (conf_threshold),
+    .min_trip        (min_trip),
     .ev_bundle       (ev_bundle),
     .ev_replay_bundle(ev_replay_bundle),
     .ev_loop         (ev_loop),

@@ -20,6 +20,7 @@ module tekoa_predictor (
 
   // Configuration
   input  logic [2:0]  conf_threshold,
+  input  logic [11:0] min_trip,
   input  logic        lookup_en,
   input  logic        train_en,
 
@@ -231,7 +232,7 @@ module tekoa_predictor (
       trip = read_data[34*w+5 +: 12];
       conf = read_data[34*w+2 +: 3];
       hit = valid && tag == read_tag;
-      way_usable[w] = hit && conf >= conf_threshold && trip != 12'hfff;
+      way_usable[w] = hit && conf >= conf_threshold && trip != 12'hfff && trip >= min_trip;
       if (hit) hit_trip |= trip;
     end
   end

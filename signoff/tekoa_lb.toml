@@ -1,4 +1,4 @@
-# Sign-off configuration of tekoa_lb, release 1.1's layout
+# Sign-off configuration of tekoa_lb
 include = "signoff/tekoa_lb.block.toml"
 design = "design.json"
 
@@ -7,22 +7,13 @@ synth = "build/synth/tekoa_lb.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# APB addresses name 32-bit registers, and no register is wider than three bits on writes, so the
-# interface specification ignores these bits.
+# APB addresses name 32-bit registers, and no register is wider than twelve bits on writes, so
+# the interface specification ignores these bits.
 [[allow]]
 what = "unread_input"
 names = [
   "apb_paddr[0]",
   "apb_paddr[1]",
-  "apb_pwdata[3]",
-  "apb_pwdata[4]",
-  "apb_pwdata[5]",
-  "apb_pwdata[6]",
-  "apb_pwdata[7]",
-  "apb_pwdata[8]",
-  "apb_pwdata[9]",
-  "apb_pwdata[10]",
-  "apb_pwdata[11]",
   "apb_pwdata[12]",
   "apb_pwdata[13]",
   "apb_pwdata[14]",
@@ -44,4 +35,4 @@ names = [
   "apb_pwdata[30]",
   "apb_pwdata[31]",
 ]
-reason = "address bits 1:0 and write-data bits 31:3 are ignored by every register (Tekoa-LB interface, Registers)"
+reason = "address bits 1:0 and write-data bits 31:12 are ignored by every register (Tekoa-LB interface, Registers)"
