@@ -171,20 +171,20 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
 
-# Release 1.1's own sign-off: every result rebuilt from the sources as far as GDS and the
-# hand-off views, then the sign-off command and the project's own checks. Both run even when
-# the first fails, and either failing fails the target. SIGNOFF_ARGS=--record also writes
-# runs/signoff.csv, and SIGNOFF_ARGS=--release is the release run, which compares its figures
-# with that file, so the file must come from a recorded run of the same sources. make signoff
-# is the present release's, in eco.mk.
+# Sign-off: every result rebuilt from the sources as far as GDS and the hand-off views, then
+# the sign-off command, the replay window, the project's own checks, the floorplan check and the
+# proofs behind the surviving mutants. Each runs even when another fails, and any failure fails
+# the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv, and SIGNOFF_ARGS=--release is
+# the release run, which compares its figures with that file, so the file must come from a
+# recorded run of the same sources.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-1.1
-signoff-1.1:
+.PHONY: signoff
+signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png
 	$(MAKE) --no-print-directory views
@@ -192,9 +192,10 @@ signoff-1.1:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -4 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-replay-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-replay || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -C tests formal || status=1; \
 	exit $$status
 
 # Power and static drop over the workload's replay window alone, where both copies of every
@@ -203,8 +204,8 @@ signoff-1.1:
 SIGNOFF_REPLAY_CONFIG := signoff/$(DESIGN)_replay.toml
 SIGNOFF_REPLAY_OUT ?= build/signoff_replay
 
-.PHONY: signoff-replay-1.1
-signoff-replay-1.1:
+.PHONY: signoff-replay
+signoff-replay:
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_REPLAY_CONFIG) --only power,ir --out $(SIGNOFF_REPLAY_OUT) \
 	  > $(SIGNOFF_REPLAY_OUT).log 2>&1 || status=1; \

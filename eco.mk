@@ -1,14 +1,16 @@
-# Release 1.2: the MIN_TRIP ECO on release 1.1's routed database, included by the Makefile
+# Functional ECO stages on the routed database, included by the Makefile
 #
-# Release 1.1's sources and flow stay as they are. make applies the patches in eco/ to a
-# copy of the sources under $(ECO_SRC), synthesizes the copy, and edits the routed database
-# of $(FLOW) in stages of its own under $(ECO_FLOW), which mirror the flow's names from
-# 6_1_eco on, so that the views and checks run there as on any layout.
+# A change after the layout is made as patches in eco/, which make applies to a copy of the
+# sources under $(ECO_SRC). The copy is synthesized, its netlist compared with the layout's own
+# synthesized netlist, and the changed cones are copied into the routed database of $(FLOW) in
+# stages of their own under $(ECO_FLOW), which mirror the flow's names from 6_1_eco on, so that
+# the views and checks run there as on any layout. The stages build new cells; they do not yet
+# map a change onto the spare cells, whose cells the dead-cell sweep leaves in place.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json $(shell git ls-files rtl tb model tests/test_model.py 2>/dev/null)
 
 .PHONY: eco-src
@@ -21,6 +23,7 @@ $(ECO_DIR)/src.digest: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_SOURCES) flow/eco_design.py
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.digest
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch, so there is no change to apply"; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
 	@for patch in $(ECO_PATCHES); do \
@@ -44,7 +47,7 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl $(wildcard constraints/*.
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILES="$(eco_files)"
 endif
 
-# Points whose function changed, release 1.1's netlist against the patched one
+# Points whose function changed, the layout's synthesized netlist against the patched one
 ECO_OLD_NETLIST := $(SYNTH_NETLIST)
 ECO_NEW_NETLIST := $(ECO_NETLIST)
 ECO_COMPARE := $(ECO_DIR)/compare
@@ -58,7 +61,7 @@ $(ECO_FLOW)/eco_edits.tcl: $(ECO_COMPARE)/report.json $(ECO_NETLIST) $(SYNTH_NET
 	$(PYTHON) flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --layout $(FLOW)/6_final.v \
 	  --compare $(ECO_COMPARE)/report.json --tcl $@ --summary $(ECO_FLOW)/eco_cones.json
 
-# Router stages on release 1.1's routed database, logged in $(ECO_FLOW)/logs. A make that
+# Router stages on the routed database, logged in $(ECO_FLOW)/logs. A make that
 # takes the ECO's folder as FLOW (for the views and checks) finds its results as they are.
 ifneq ($(FLOW),$(ECO_FLOW))
 define eco_stage
@@ -81,7 +84,7 @@ $(ECO_FLOW)/5_route.digest: $(FLOW)/6_final.digest $(ECO_FLOW)/eco_edits.tcl FOR
 $(ECO_FLOW)/5_route.odb: $(ECO_FLOW)/5_route.digest $(FLOW)/6_final.odb
 	$(call eco_stage,eco_edit,ECO_START=$(FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl)
 
-# Release 1.1's own ECO rounds and final stage, on the edited layout
+# The flow's own ECO rounds and final stage, on the edited layout
 $(ECO_FLOW)/6_1_eco.digest: $(ECO_FLOW)/5_route.digest FORCE
 	@$(STAMP) $@ $< flow/6_1_eco.tcl flow/port_buffers.tcl
 
@@ -114,14 +117,14 @@ eco-equiv: $(ECO_NETLIST)
 	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/equiv
 
 # Layout picture of the ECO's routed layout
-picture-min-trip: doc/layout_min_trip.png
+picture-eco: $(ECO_FLOW)/layout_routed.png
 
-doc/layout_min_trip.png: $(ECO_FLOW)/6_final.def flow/picture.tcl
+$(ECO_FLOW)/layout_routed.png: $(ECO_FLOW)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$(ECO_FLOW)/layout_routed_large.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads 8 -log $(ECO_FLOW)/logs/picture_routed.log flow/picture.tcl > /dev/null
 	$(CONVERT) $(ECO_FLOW)/layout_routed_large.png -resize 700x -colors 64 $@
 
-# The project's checks on the ECO's layout: the start utilization is release 1.1's floorplan,
+# The project's checks on the ECO's layout: the start utilization is the base's floorplan,
 # and the four-state run takes the patched RTL.
 ECO_CHECKS = FLOW=$(ECO_FLOW) START_DEF=$(FLOW)/2_grid.def XPROP_RTL=$(ECO_SRC)/rtl CHECKS=$(ECO_DIR)/checks
 
@@ -131,38 +134,3 @@ eco-checks:
 
 eco-check-floorplan:
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_grid.def --placed $(ECO_FLOW)/6_final.def
-
-# Release 1.2's sign-off: release 1.1's database rebuilt by its own stages, the ECO applied,
-# the hand-off views, then the sign-off command with the ECO's configuration, the replay
-# window, the project's checks on the ECO's layout, the proofs on the patched RTL and the
-# MIN_TRIP run, which a release of the sign-off command does not run. As for
-# release 1.1, everything runs even when one step fails, and any failure fails the target.
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_min_trip.toml
-ECO_SIGNOFF_OUT ?= build/signoff_min_trip
-ECO_REPLAY_CONFIG := signoff/$(DESIGN)_min_trip_replay.toml
-ECO_REPLAY_OUT ?= build/signoff_min_trip_replay
-
-.PHONY: signoff signoff-replay
-signoff:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
-	$(MAKE) --no-print-directory eco doc/layout_min_trip.png
-	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -4 $(ECO_SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-replay || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory -C tests formal RTL_DIR=$(abspath $(ECO_SRC))/rtl || status=1; \
-	$(MAKE) --no-print-directory -C tests min-trip ECO_SRC=$(abspath $(ECO_SRC)) || status=1; \
-	exit $$status
-
-# Power and drop over the replay window on the ECO's layout, after the whole run
-signoff-replay:
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_REPLAY_CONFIG) --only power,ir --out $(ECO_REPLAY_OUT) \
-	  > $(ECO_REPLAY_OUT).log 2>&1 || status=1; \
-	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(ECO_REPLAY_OUT).log; \
-	exit $$status

@@ -2,8 +2,8 @@
 """Writes the design description of the patched copy, with its paths under the copy.
 
 Usage: eco_design.py COPY. COPY/design.json names files from the repository root; the copy's
-RTL and model take their place. The bench stays the repository's, release 1.1's testbench as
-it is locked, and the specification stays the repository's, which describes the patched design.
+RTL and model take their place. A patch to the bench or the specification changes the
+repository's own files, so the bench stays the repository's.
 """
 import json
 import os
