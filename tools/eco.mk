@@ -4,23 +4,25 @@
 #                  differs from ECO_OLD_NETLIST, with registers paired by name
 
 ECO_COMPARE ?= build/eco/compare
+ECO_COMPARE_ROUNDS ?= 12
 
 .PHONY: eco-compare
 eco-compare: $(ECO_COMPARE)/report.json
 
-# One sweep of the checker proves every point it can and lists the rest, which differ or rest
-# on a register that the old netlist lacks. Such a register leaves the verdict open (exit 2);
-# flow/eco_cones.py reads the report and refuses any other outcome.
-$(ECO_COMPARE)/report.json: $(ECO_OLD_NETLIST) $(ECO_NEW_NETLIST) tools/eco_compare.yaml
-	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
-	@cp $(ECO_OLD_NETLIST) $(ECO_COMPARE)/in/old.v
-	@cp $(ECO_NEW_NETLIST) $(ECO_COMPARE)/in/new.v
+# Registers that only one netlist has are taken out as free inputs of both, so that the rest pair
+# one to one. Rounds of full searches then open the points found to differ until one round
+# passes, which proves every other point equal. Anything but a difference or that pass fails
+# the target, and flow/eco_cones.py checks the rounds' reports again.
+$(ECO_COMPARE)/report.json: $(ECO_OLD_NETLIST) $(ECO_NEW_NETLIST) tools/eco_compare.yaml tools/eco_compare.py
+	@test -n "$(ECO_OLD_NETLIST)" -a -n "$(ECO_NEW_NETLIST)" \
+	  || { echo "eco-compare: ECO_OLD_NETLIST and ECO_NEW_NETLIST must name the netlists"; exit 1; }
+	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)
 	@sed -e "s|@TOP@|$(SYNTH_TOP)|" \
 	  -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_quoted,$(EQUIV_CLOCKS))|" \
 	  -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  tools/eco_compare.yaml > $(ECO_COMPARE)/job.yaml
-	@cd $$(readlink -f $(ECO_COMPARE)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	grep -h "Verdict\|points that differ\|points rest on" eqcheck.out | cut -c1-240; \
-	test $$status -le 2 -a -s report.json || { tail -20 eqcheck.out; echo "eco-compare: the comparison ended with exit $$status"; exit 1; }
+	@$(PYTHON) tools/eco_compare.py --old $(ECO_OLD_NETLIST) --new $(ECO_NEW_NETLIST) --top $(SYNTH_TOP) \
+	  --job $(ECO_COMPARE)/job.yaml --out $(ECO_COMPARE) --checker $(EQUIV) --rounds $(ECO_COMPARE_ROUNDS) \
+	  || { rm -f $(ECO_COMPARE)/report.json; exit 1; }
