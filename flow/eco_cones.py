@@ -2,9 +2,10 @@
 """Functional ECO: the fan-in cones that the layout must take from the new netlist.
 
 The endpoints whose function changed come from the equivalence checker's comparison of the
-old and new synthesized netlists, register by register (registers keep their names). To
-those we add the new registers and every endpoint whose cone reads one, since the checker
-has no partner for them. Each changed endpoint's cone is walked back in the new netlist
+old and new synthesized netlists, register by register (registers keep their names), with the
+new registers taken out as free inputs. To those we add the new registers. The endpoints that
+read a new register are found again here from the new registers' fan-out, and the comparison
+must list every one of them. Each changed endpoint's cone is walked back in the new netlist
 until it meets a register, a port, a macro output, or a net that computes the same function
 of the same leaves as a net of the old netlist that the layout still has (same driver cell
 name and cell function). Such a net is shared, not copied, so that logic such as the
@@ -16,6 +17,7 @@ import argparse
 import collections
 import hashlib
 import json
+import os
 import random
 import re
 import sys
@@ -255,7 +257,7 @@ def main():
     parser.add_argument("--old", required=True, help="release 1.1's synthesized netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--layout", required=True, help="netlist of the routed database that the ECO edits")
-    parser.add_argument("--compare", required=True, help="equivalence checker's report, old against new")
+    parser.add_argument("--compare", required=True, help="summary of the comparison's rounds, old against new")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -263,27 +265,38 @@ def main():
     old, new, layout = Netlist(args.old), Netlist(args.new), Netlist(args.layout)
 
     # Endpoints that the comparison found changed
-    # The sweep proves every other point equal. Points on a new register are not compared and
-    # are only counted; they are found below from the new registers and the count must agree.
-    report = json.load(open(args.compare))
-    diagnosis = report.get("diagnosis") or {}
-    reasons = {reason.get("code") for reason in report.get("reasons", [])}
-    if report.get("verdict") == "EQUIVALENT":
-        points, resting = [], 0
-    elif report.get("verdict") == "INCONCLUSIVE" and reasons == {"unmatched-registers"}:
-        points = [item["candidate"] for item in diagnosis.get("failing", [])]
-        if diagnosis.get("undecided") or diagnosis.get("open") or diagnosis.get("failing_found") != len(points):
-            sys.exit("eco_cones: the comparison left points undecided or unlisted: "
-                     f"{diagnosis.get('failing_found')} found, {len(points)} listed, "
-                     f"{diagnosis.get('undecided')} undecided")
-        resting = 0
-        for note in diagnosis.get("notes", []):
-            match = re.match(r"(\d+) points rest on registers without partner", note)
-            if not match:
-                sys.exit(f"eco_cones: unread note of the comparison: {note}")
-            resting = int(match.group(1))
-    else:
-        sys.exit(f"eco_cones: the comparison ended with {report.get('verdict')} ({sorted(reasons)})")
+    # The comparison ran in rounds. Each round but the last lists differences, which the next
+    # one opens, and the last must pass, which proves every point that no round listed equal.
+    comparison = json.load(open(args.compare))
+    folder = os.path.dirname(args.compare)
+    for side, path in (("old", args.old), ("new", args.new)):
+        if (comparison.get(side) or {}).get("sha256") != hashlib.sha256(open(path, "rb").read()).hexdigest():
+            sys.exit(f"eco_cones: the comparison was not run on {path}")
+    rounds = comparison.get("rounds") or []
+    if not rounds:
+        sys.exit("eco_cones: the comparison has no rounds")
+    points = []
+    for number, entry in enumerate(rounds, 1):
+        report = json.load(open(os.path.join(folder, entry["report"])))
+        result = report.get("comparison") or {}
+        diagnosis = report.get("diagnosis") or {}
+        reasons = sorted(reason.get("code") for reason in report.get("reasons", []))
+        if sorted(entry.get("opened", [])) != sorted(points):
+            sys.exit(f"eco_cones: round {number} did not open exactly the points that the rounds before listed")
+        if diagnosis.get("undecided") or diagnosis.get("open") or reasons:
+            sys.exit(f"eco_cones: round {number} left points undecided or open ({reasons})")
+        if number == len(rounds):
+            if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0 or result.get("differences"):
+                sys.exit(f"eco_cones: the last round ended with {report.get('verdict')}, not a pass")
+            continue
+        if report.get("verdict") != "NOT-EQUIVALENT" or report.get("exit_code") != 1 \
+                or result.get("difference_kind") != "differs-under-names" or not result.get("differences"):
+            sys.exit(f"eco_cones: round {number} ended with {report.get('verdict')} "
+                     f"({result.get('difference_kind')}, {len(result.get('differences') or [])} differences)")
+        for item in result["differences"]:
+            if item.get("golden") != item.get("candidate") or item.get("candidate") in points:
+                sys.exit(f"eco_cones: round {number} lists {item.get('golden')} against {item.get('candidate')}")
+            points.append(item["candidate"])
 
     endpoints = {}
     for point in points:
@@ -307,6 +320,10 @@ def main():
     if removed:
         sys.exit(f"eco_cones: registers removed by the change are not handled: {sorted(removed)[:5]}")
     added = sorted(new.registers() - old.registers())
+    cut = comparison.get("cut") or []
+    if sorted({entry["register"] for entry in cut if entry["netlist"] == "new"}) != added \
+            or any(entry["netlist"] != "new" for entry in cut):
+        sys.exit("eco_cones: the comparison took out other registers than the new ones")
 
     # New registers, and every endpoint that reads one
     compared = set(endpoints)
@@ -337,10 +354,12 @@ def main():
 
     for name in added:
         endpoints[("register", name, "D")] = new.cells[name][1]["D"]
-    uncompared = {key for key in reading if not (key[0] == "register" and key[1] in added)} - compared
-    if len(uncompared) != resting:
-        sys.exit(f"eco_cones: {len(uncompared)} old endpoints read new registers, but the comparison "
-                 f"left {resting} points on them")
+    resting = {key for key in reading if not (key[0] == "register" and key[1] in added)}
+    unlisted = resting - compared
+    if unlisted:
+        sys.exit(f"eco_cones: {len(unlisted)} endpoints read new registers but the comparison proved them "
+                 f"unchanged: {sorted(unlisted)[:5]}")
+    changed = len(compared - resting)
 
     # Old nets that the layout still has under the same driver and function
     shared = {}
@@ -515,8 +534,8 @@ def main():
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
     summary = {
-        "changed_points": len(points),
-        "points_on_new_registers": resting,
+        "changed_points": changed,
+        "points_on_new_registers": len(resting),
         "new_registers": added,
         "endpoints": sorted("/".join(filter(None, key[1:])) for key in endpoints),
         "cells_copied": len(copied),
@@ -526,7 +545,8 @@ def main():
         "cones": cones,
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
-    print(f"eco_cones: {len(points)} changed points from the comparison, {len(added)} new registers, "
+    print(f"eco_cones: {changed} changed points and {len(resting)} on new registers from the comparison, "
+          f"{len(added)} new registers, "
           f"{len(endpoints)} endpoints in all; {len(copied)} cells copied, {len(uses)} nets of the layout shared "
           f"({sum(1 for key in uses if key in proved)} of them proved equal by function)")
 

@@ -194,6 +194,12 @@ proc has_loads {net} {
   return 0
 }
 
+# Spare cells (spare_<column>_<row>_<kind><index>) stay for later ECOs, with their tie cells.
+# The input of a spare counts as a load, so a cell that only spares read is never dead.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 set removed {}
 set work $old_nets
 while {[llength $work] > 0} {
@@ -202,7 +208,7 @@ while {[llength $work] > 0} {
   if {$net eq "NULL" || [has_loads $net]} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![is_logic $inst]} continue
+    if {![$iterm isOutputSignal] || ![is_logic $inst] || [is_spare $inst]} continue
     set dead 1
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net && [has_loads [$pin getNet]]} { set dead 0 }
