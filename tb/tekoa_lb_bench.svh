@@ -34,6 +34,7 @@
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_COUNT_CLEAR = 12'h00C;
   localparam logic [11:0] REG_COUNTER_BASE = 12'h010;
+  localparam logic [11:0] REG_MIN_TRIP = 12'h030;
   localparam int CNT_BUNDLES = 0;
   localparam int CNT_REPLAY_BUNDLES = 1;
   localparam int CNT_LOOPS = 2;
@@ -361,7 +362,31 @@
   int replay_floor [MAX_LOOPS];
   int replay_due_from [MAX_LOOPS];
   int loop_replay_exec [MAX_LOOPS];
+  int loop_first_iter [MAX_LOOPS];
+  int loop_start_floor [MAX_LOOPS];
   int last_progress_cycle = 0;
+
+  // MIN_TRIP as the APB side holds it, which the core also holds once a transfer has settled. A lookup
+  // may still have used a lower floor until floor_low_until: during a transfer, for a few cycles after
+  // it (a replay reaches the port after its lookup), and from a core reset until the resend.
+  localparam int FLOOR_SETTLE = 64;
+  int apb_min_trip = 0;
+  int floor_low = 0;
+  int floor_low_until = -1;
+
+  function automatic int floor_bound();
+    if (cycle <= floor_low_until && floor_low < apb_min_trip) return floor_low;
+    return apb_min_trip;
+  endfunction
+
+  function automatic void floor_open(int value);
+    floor_low = floor_bound() < value ? floor_bound() : value;
+    floor_low_until = 32'h7fff_ffff;
+  endfunction
+
+  function automatic void floor_close(int settle);
+    floor_low_until = cycle + settle;
+  endfunction
 
   // Lookup blocks that the design holds, as far as the bench can tell. A block that replaces a held
   // one releases a loop that the bench cannot name, so it stays counted until that loop replays.
@@ -403,6 +428,8 @@
       replay_floor[id] = 0;
       replay_due_from[id] = 32'h7fff_ffff;
       loop_replay_exec[id] = -1;
+      loop_first_iter[id] = -1;
+      loop_start_floor[id] = 0;
       for (int execution = 0; execution < 64; execution++) loop_forced[id][execution] = 0;
     end
     blocks_clear();
@@ -765,6 +792,9 @@
   logic [PC_W-1:0] restart_pc;
   bit restart_valid = 1'b0;
   int reset_count = 0;
+  int reset_ready_cycle = -1;
+  int reset_accept_cycle = -1;
+  logic [PC_W-1:0] reset_accept_block;
 
   function automatic int tag_age(int tag);
     for (int index = 0; index < outstanding.size(); index++)
@@ -848,6 +878,14 @@
       if (!last_delivered_replay && arch_exec[body] < replay_floor[body])
         fail($sformatf("replay of the loop at %h started in its execution %0d, before its confidence can reach the threshold",
                        dq_pc, arch_exec[body]));
+
+      // MIN_TRIP is judged when a replay starts, and not again when a clear squash restarts it
+      if (!last_delivered_replay && !(wait_resend_seen && tag == resend_tag_seen)) begin
+        loop_start_floor[body] = floor_bound();
+        if (loop_trip_total[body] == 1 && trip_change_exec[body] < 0 && loop_trips[body][0] < loop_start_floor[body])
+          fail($sformatf("replay of the loop at %h, trip count %0d, started with MIN_TRIP at %0d", dq_pc,
+                         loop_trips[body][0], loop_start_floor[body]));
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       slot = dq_lane_slot[lane*SLOT_W +: SLOT_W];
@@ -882,6 +920,10 @@
         end
         after_exit = 1'b1;
         bundle_exit[tag] = 1'b1;
+        if (arch_iter[code_loop[word]] + 1 < loop_start_floor[code_loop[word]])
+          fail($sformatf("replay of the loop at %h exits after %0d iterations, below MIN_TRIP %0d at its start",
+                         pc_of(loop_start[code_loop[word]]), arch_iter[code_loop[word]] + 1,
+                         loop_start_floor[code_loop[word]]));
       end
       if (replay) begin
         body = code_body[word];
@@ -969,6 +1011,7 @@
         loop_resident[bundle_loop[tag]]++;
       end
       if (first_iter == 2) cover_captured_starts++;
+      if (!(wait_resend_seen && tag == resend_tag_seen)) loop_first_iter[bundle_loop[tag]] = first_iter;
       bundle_first_replay[tag] = 1'b1;
     end
   endfunction
@@ -1039,6 +1082,8 @@
 
   function automatic void leave_core_reset();
     core_reset_mode = 1'b0;
+    reset_ready_cycle = -1;
+    reset_accept_cycle = -1;
     fetch_redirect(restart_pc);
     last_progress_cycle = cycle;
     quiet_until = cycle + 4;
@@ -1485,7 +1530,12 @@
           fail("dq_tag or dq_pc unknown while dq_valid is high");
       end
 
-      // predecode handshake
+      // predecode handshake, and the first after a core reset
+      if (pd_ready === 1'b1 && reset_ready_cycle < 0) reset_ready_cycle = cycle;
+      if (drove_pd_valid && pd_ready && reset_accept_cycle < 0) begin
+        reset_accept_cycle = cycle;
+        reset_accept_block = offer_block;
+      end
       if (drove_pd_valid && pd_ready) begin
         fetch_bundle_t entry;
         entry.block = offer_block;
@@ -1633,6 +1683,8 @@
     apb_reset_fall_ns = $realtime;
     apb_ctrl = 3'd0;
     apb_threshold = 3'd1;
+    apb_min_trip = 0;
+    floor_low = 0;
     train_sure = 1'b0;
     config_writes = 0;
     early_end_until = cycle + 80;
@@ -1643,6 +1695,11 @@
   always @(posedge apb_presetn) apb_reset_rise_ns = $realtime;
   always @(negedge rst_n) core_reset_fall_ns = $realtime;
   always @(posedge rst_n) core_reset_rise_ns = $realtime;
+
+  // The core runs with MIN_TRIP at 0 from a core reset until the APB side has sent it again, which the
+  // bench allows the same 40 apb_pclk cycles as a write that waits on the resend
+  always @(negedge rst_n) floor_open(0);
+  always @(posedge rst_n) floor_close(int'(40.0 * APB_PERIOD_NS / 0.909) + FLOOR_SETTLE);
 
   longint access_events_start [COUNTERS];
   real access_start_ns;
@@ -1698,7 +1755,8 @@
     if (!aborted && !access_saw_apb_reset) begin
       bit configuration;
       bit counter;
-      configuration = address[11:2] == REG_CTRL[11:2] || address[11:2] == REG_CONF_THRESHOLD[11:2];
+      configuration = address[11:2] == REG_CTRL[11:2] || address[11:2] == REG_CONF_THRESHOLD[11:2] ||
+                      address[11:2] == REG_MIN_TRIP[11:2];
       counter = address[11:2] >= REG_COUNTER_BASE[11:2] && address[11:2] < REG_COUNTER_BASE[11:2] + COUNTERS;
       if (configuration && !write && waits != 0)
         fail($sformatf("read of %h took %0d wait states", address, waits));
@@ -1733,7 +1791,12 @@
     if (address == REG_CTRL && !(data[1] && data[0])) early_end_until = cycle + 400;
     if (address == REG_CTRL && data[2]) train_possible = 1'b1;
     if (address == REG_CTRL) train_sure = 1'b0;
+    if (address[11:2] == REG_MIN_TRIP[11:2]) floor_open(int'(data[11:0]));
     apb_access(1'b1, address, data, read_data, error, aborted);
+    if (address[11:2] == REG_MIN_TRIP[11:2]) begin
+      if (!aborted && !error) apb_min_trip = int'(data[11:0]);
+      floor_close(FLOOR_SETTLE);
+    end
     if (aborted) return;
     check_core_error($sformatf("write of %h to %h", data, address), error);
     if (!error) begin
@@ -1759,6 +1822,12 @@
     bit error;
     write_config(REG_CONF_THRESHOLD, 32'(value), error);
     if (error) fail($sformatf("write of CONF_THRESHOLD = %0d failed", value));
+  endtask
+
+  task automatic set_min_trip(input int value);
+    bit error;
+    write_config(REG_MIN_TRIP, 32'(value), error);
+    if (error) fail($sformatf("write of MIN_TRIP = %0d failed", value));
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] value, output bit error);

@@ -34,42 +34,43 @@ $(BUILD)/lanes8/tekoa_lb_lanes8_tb: lanes8/tekoa_lb_lanes8_tb.sv $(BENCH) $(RTL)
 	  -o $@ $(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv) > $(BUILD)/lanes8/build.log 2>&1 || \
 	  { grep -A3 '%Error' $(BUILD)/lanes8/build.log | head -40; exit 1; }
 
-# The MIN_TRIP run of release 1.2's testbench (eco/tb.patch) on the patched copy of the
-# sources (make eco-src). Sign-off takes it as an extra bench, since its own bench holds
-# release 1.1's twelve runs, its limit, and extra benches are not run at a release. The faulty
-# copy drops the floor from the predictor's usable check, and the run must fail on it.
-ECO_SRC ?= $(ROOT)/build/eco/src
-MIN_TRIP_RUN := +test=min_trip +seed=13
-eco_rtl = $(addprefix $(ROOT)/,$(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))'))
+# The MIN_TRIP checks, which the registers run of the bench holds, run with that run's plusargs
+# from design.json. The faulty copy of rtl/ drops the floor from the predictor's usable check,
+# and the run must fail on it with an error that names MIN_TRIP.
+MIN_TRIP_RUN := $(shell cd $(ROOT) && python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=registers"))')
+BAD_RTL_DIR := $(BUILD)/min_trip_bad/rtl
 
 define min_trip_build
-	@mkdir -p $(2)
-	$(VERILATOR) $(filter-out -I%,$(VERILATOR_FLAGS)) -I$(ECO_SRC)/tb --top-module tekoa_lb_tb -Mdir $(2)/obj -o $(2)/tekoa_lb_tb \
-	  $(1) $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/tekoa_lb_tb.sv > $(2)/build.log 2>&1 || \
-	  { grep -A3 '%Error' $(2)/build.log | head -40; exit 1; }
+	@mkdir -p $(dir $(2))
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module tekoa_lb_tb -Mdir $(dir $(2))obj -o $(2) \
+	  $(1) $(MODELS) $(ROOT)/tb/tekoa_lb_tb.sv > $(dir $(2))build.log 2>&1 || \
+	  { grep -A3 '%Error' $(dir $(2))build.log | head -40; exit 1; }
 endef
 
 .PHONY: min-trip min-trip-fails
-min-trip:
-	@test -f $(ECO_SRC)/design.json || { echo "min-trip: $(ECO_SRC) is missing (make eco-src)"; exit 1; }
-	$(call min_trip_build,$(call eco_rtl,$(ECO_SRC)),$(BUILD)/min_trip)
-	@cd $(ROOT) && $(BUILD)/min_trip/tekoa_lb_tb $(MIN_TRIP_RUN) > $(BUILD)/min_trip/run.log 2>&1; status=$$?; \
-	grep '^BENCH' $(BUILD)/min_trip/run.log | tail -1; \
+min-trip: $(BUILD)/min_trip/tekoa_lb_tb
+	@cd $(ROOT) && $< $(MIN_TRIP_RUN) > $(BUILD)/min_trip/run.log 2>&1; status=$$?; \
+	grep '^bench: .*MIN_TRIP cases\|^BENCH' $(BUILD)/min_trip/run.log | tail -2; \
 	test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(BUILD)/min_trip/run.log \
+	  && grep -q '^bench: 17 MIN_TRIP cases' $(BUILD)/min_trip/run.log \
 	  && grep '^BENCH' $(BUILD)/min_trip/run.log | tail -1 | grep -q '^BENCH PASS' \
 	  || { tail -5 $(BUILD)/min_trip/run.log; echo "min-trip: the run failed (exit $$status)"; exit 1; }
 
-min-trip-fails:
-	@test -f $(ECO_SRC)/design.json || { echo "min-trip-fails: $(ECO_SRC) is missing (make eco-src)"; exit 1; }
-	@rm -rf $(BUILD)/min_trip_bad && mkdir -p $(BUILD)/min_trip_bad
-	@cp -r $(ECO_SRC)/rtl $(BUILD)/min_trip_bad/rtl
-	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch
-	$(call min_trip_build,$(patsubst $(ECO_SRC)/rtl/%,$(BUILD)/min_trip_bad/rtl/%,$(call eco_rtl,$(ECO_SRC))),$(BUILD)/min_trip_bad)
-	@cd $(ROOT) && $(BUILD)/min_trip_bad/tekoa_lb_tb $(MIN_TRIP_RUN) > $(BUILD)/min_trip_bad/run.log 2>&1; status=$$?; \
-	grep '^BENCH' $(BUILD)/min_trip_bad/run.log | tail -1; \
-	if grep -q '^BENCH FAIL' $(BUILD)/min_trip_bad/run.log; then \
+min-trip-fails: $(BUILD)/min_trip_bad/tekoa_lb_tb
+	@cd $(ROOT) && $< $(MIN_TRIP_RUN) > $(BUILD)/min_trip_bad/run.log 2>&1; status=$$?; \
+	grep '^BENCH' $(BUILD)/min_trip_bad/run.log | head -3; \
+	if grep -q '^BENCH FAIL' $(BUILD)/min_trip_bad/run.log && grep -q '^BENCH ERROR.*MIN_TRIP' $(BUILD)/min_trip_bad/run.log; then \
 	  echo "min-trip-fails: the run fails on the copy without the floor, as it must"; \
-	else echo "min-trip-fails: the run did not fail on the copy without the floor (exit $$status)"; exit 1; fi
+	else echo "min-trip-fails: the run did not fail on MIN_TRIP on the copy without the floor (exit $$status)"; exit 1; fi
+
+$(BUILD)/min_trip/tekoa_lb_tb: $(ROOT)/tb/tekoa_lb_tb.sv $(BENCH) $(RTL) $(MODELS)
+	$(call min_trip_build,$(RTL),$@)
+
+$(BUILD)/min_trip_bad/tekoa_lb_tb: $(ROOT)/tb/tekoa_lb_tb.sv $(BENCH) $(RTL) $(MODELS) cases/eco/no_floor.patch
+	@rm -rf $(BUILD)/min_trip_bad && mkdir -p $(BUILD)/min_trip_bad
+	@cp -r $(ROOT)/rtl $(BAD_RTL_DIR)
+	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch
+	$(call min_trip_build,$(patsubst $(ROOT)/rtl/%,$(BAD_RTL_DIR)/%,$(RTL)),$@)
 
 # Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
 #   issue_head     no head bundle is held outside pass-through mode, so the issue stage's

@@ -1,5 +1,6 @@
 deliberate test bug: the predictor's usable check loses the MIN_TRIP floor, so a loop under
-the floor is captured and replayed. The MIN_TRIP run must fail on this copy.
+the floor is captured and replayed. Applied with patch -p1 to a copy of rtl/ in the build folder
+(make -C tests min-trip-fails), where the registers run, which holds the MIN_TRIP checks, must fail.
 --- a/rtl/tekoa_predictor.sv
 +++ b/rtl/tekoa_predictor.sv
 @@ -232,7 +232,7 @@
