@@ -14,6 +14,9 @@ foreach inst $held {
 }
 write_db $flow_dir/3_1_global.odb
 
+# Spare cells before the scan chains, which take up their flops
+source flow/spare_cells.tcl
+
 # Scan chains, then repair and legalization
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

@@ -78,6 +78,18 @@ set clock_ports {clk apb_pclk}
 set port_buffer BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
+# Spare cells
+# Groups stand on a grid of about this pitch, rounded so that whole columns and rows span the
+# core. Spare distances are Manhattan, in um.
+set spare_pitch 20.0
+set spare_merge_distance 10.0
+# Every placed logic cell must lie within this of a group on the routed layout.
+set spare_reach 25.0
+set spare_apb_distance 30.0
+set spare_apb_cells u_apb_regs.*
+set spare_mix {nand {NAND2x1_ASAP7_75t_R 2} nor {NOR2x1_ASAP7_75t_R 2} inv {INVx1_ASAP7_75t_R 2} xor {XOR2x1_ASAP7_75t_R 1} ao {AO22x1_ASAP7_75t_R 1} oai {OAI21x1_ASAP7_75t_R 1} buf {BUFx4_ASAP7_75t_R 1} flop {SDFHx1_ASAP7_75t_R 2}}
+set spare_tie {tie TIELOx1_ASAP7_75t_R}
+
 proc read_libraries {} {
   foreach lef [concat [list $::tech_lef] $::cell_lefs] { read_lef $lef }
   foreach master $::macro_masters { read_lef $::platform/lef/$master.lef }
