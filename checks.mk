@@ -35,6 +35,9 @@ VT_DEF ?= $(FINAL).def
 START_DEF ?= $(FLOW)/2_grid.def
 FINAL_DEF ?= $(FINAL).def
 SCAN_NETLIST ?= $(FINAL).v
+SPARE_DEF ?= $(FINAL).def
+# The bad inputs take the netlist beside the DEF, so the two are named alike.
+SPARE_NETLIST ?= $(basename $(SPARE_DEF)).v
 XPROP_RTL ?= rtl
 
 # Outputs
@@ -49,7 +52,7 @@ HOLD_MASTERS ?= HB[0-9]*
 MACRO_MODELS := tb/models/fakeram_32x46.v tb/models/fakeram7_256x34.v
 RTL_MODELS := tb/models/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS)
 
-CHECK_TARGETS := check-clock check-hold-buffers check-vt check-utilization check-scan-shift check-xprop
+CHECK_TARGETS := check-clock check-hold-buffers check-vt check-utilization check-scan-shift check-xprop check-spares
 
 .PHONY: checks checks-fail $(CHECK_TARGETS) $(CHECK_TARGETS:%=%-fails)
 
@@ -98,6 +101,11 @@ check-vt:
 check-utilization:
 	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF) --platform $(PLATFORM_DIR) \
 	  --target-pct $(START_UTILIZATION_PCT) --tolerance-pct $(START_UTILIZATION_TOLERANCE)
+
+# Spare groups of the base layout
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --platform $(PLATFORM_DIR) \
+	  --settings flow/settings.tcl
 
 # Runs a bench in its folder and takes its verdict only from a PASS line and a clean exit.
 define run_bench
@@ -157,6 +165,17 @@ check-utilization-fails:
 
 check-scan-shift-fails:
 	$(call expect_fail,check-scan-shift,scan,$(SCAN_NETLIST),$(BAD)/scan.v,SCAN_NETLIST=$(BAD)/scan.v SCAN_OUT=$(BAD)/scan)
+	$(call expect_fail,check-scan-shift,scan_spares,$(SCAN_NETLIST),$(BAD)/scan_spares.v,SCAN_NETLIST=$(BAD)/scan_spares.v SCAN_OUT=$(BAD)/scan_spares)
+	@grep -q "^FAIL scan chains traced: .*spare flops in a chain of another clock" $(BAD)/check-scan-shift.log \
+	  || { echo "FAIL check-scan-shift did not fail on a spare flop in a chain of the other clock"; exit 1; }
+
+check-spares-fails:
+	$(call expect_fail,check-spares,spares,$(SPARE_DEF),$(BAD)/spares.def,SPARE_DEF=$(BAD)/spares.def)
+	@grep -q "^FAIL spare groups: .*spare_[0-9]*_[0-9]* holds 0 xor of 1" $(BAD)/check-spares.log \
+	  || { echo "FAIL check-spares did not fail on a group without its XOR"; exit 1; }
+	$(call expect_fail,check-spares,spares_reach,$(SPARE_DEF),$(BAD)/spares_reach.def,SPARE_DEF=$(BAD)/spares_reach.def)
+	@grep -q "^FAIL spare reach: [0-9]* of [0-9]* logic cells lie beyond" $(BAD)/check-spares.log \
+	  || { echo "FAIL check-spares did not fail on the cells left without a group"; exit 1; }
 
 check-xprop-fails:
 	$(call expect_fail,check-xprop,xprop,$(XPROP_RTL),$(BAD)/rtl,XPROP_RTL=$(BAD)/rtl XPROP_OUT=$(BAD)/xprop)

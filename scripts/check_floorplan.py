@@ -12,6 +12,7 @@ import flowlib
 SIGNAL_LAYERS = range(1, 8)
 ORIENT_MY = "FN"
 ORIENT_R0 = "N"
+SPARE_FLOP = re.compile(r"^spare_\d+_\d+_flop\d+$")
 
 
 class Def:
@@ -379,6 +380,7 @@ def check_chains(layout, masters, settings, report):
     faults = []
     seen = set()
     lengths = []
+    spare_faults = []
     for index, clock in enumerate(chain_clocks):
         port = f"{settings['scan_in_port']}[{index}]"
         net = net_of.get(("PIN", port))
@@ -413,6 +415,12 @@ def check_chains(layout, masters, settings, report):
             faults.append(f"chain {index} on clocks {sorted(map(str, clocks))}, not {clock}")
         if chain and pattern.search(chain[-1]):
             faults.append(f"chain {index} ends on synchronizer first stage {chain[-1]}")
+        spares = [inst for inst in chain if SPARE_FLOP.match(inst)]
+        print(f"chain {index:2d} on {clock}: {len(chain)} flops, {len(spares)} spare")
+        for inst in spares:
+            spare_clock = source(inst, "CLK")[0]
+            if spare_clock != clock:
+                spare_faults.append(f"{inst} on {spare_clock} in chain {index} of {clock}")
     left = [n for n in scan_flops if (n, "SI") not in seen]
     if left:
         faults.append(f"{len(left)} scan flops on no chain, such as {left[0]}")
@@ -432,6 +440,13 @@ def check_chains(layout, masters, settings, report):
                   f"{len(chain_clocks)} chains of {min(lengths)} to {max(lengths)} flops, "
                   f"{len(scan_flops)} scan flops, {settings['scan_enable_port']} on a buffer tree "
                   f"({direct} loads at the port)")
+
+    spare_flops = [n for n in layout.components if SPARE_FLOP.match(n)]
+    off_chain = [n for n in spare_flops if (n, "SI") not in seen]
+    if off_chain:
+        spare_faults.insert(0, f"{len(off_chain)} spare flops on no chain, such as {off_chain[0]}")
+    report.result("spare flops", not spare_faults, "; ".join(spare_faults[:4]) or
+                  f"{len(spare_flops)} spare flops, each in a chain of its own clock")
 
 
 if __name__ == "__main__":

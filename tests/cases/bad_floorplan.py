@@ -37,6 +37,44 @@ faults.append("pin sides")
 text = re.sub(r"^(\s+- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ SI \)", r"\1", text, count=1, flags=re.M)
 faults.append("scan chains")
 
+# A spare flop of the apb_pclk chain moved onto a clk net
+nets_start = text.index("\nNETS ")
+pins_of = {}
+net_of = {}
+for statement in re.finditer(r"^\s+- (\S+)([^;]*?)(?: \+ [^;]*)?;", text[nets_start:], re.M):
+    pins = re.findall(r"\( (\S+) (\S+) \)", statement.group(2))
+    pins_of[statement.group(1)] = pins
+    for pin in pins:
+        net_of[pin] = statement.group(1)
+masters = dict(re.findall(r"^\s+- (\S+) (\S+) ", text[:nets_start], re.M))
+
+
+def clock_port(inst):
+    net = net_of.get((inst, "CLK"))
+    for _ in range(32):
+        if net is None:
+            return None
+        ports = [pin for owner, pin in pins_of[net] if owner == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [owner for owner, pin in pins_of[net] if pin in ("Y", "GCLK")]
+        if len(drivers) != 1:
+            return None
+        net = net_of.get((drivers[0], "CLK" if masters[drivers[0]].startswith("ICG") else "A"))
+    return None
+
+
+spare_clocks = {name: clock_port(name) for name in sorted(masters) if re.match(r"spare_\d+_\d+_flop\d+$", name)}
+moved = next((name for name, clock in spare_clocks.items() if clock == "apb_pclk"), None)
+onto = next((name for name, clock in spare_clocks.items() if clock == "clk"), None)
+if moved is None or onto is None:
+    sys.exit("bad_floorplan: the placed layout needs spare flops on both clocks")
+pin = f" ( {moved} CLK )"
+text = text[:text.index(pin)] + text[text.index(pin) + len(pin):]
+head = re.compile(rf"^\s+- {re.escape(net_of[(onto, 'CLK')])}(?= )", re.M).search(text, text.index("\nNETS ")).end()
+text = text[:head] + pin + text[head:]
+faults.append("spare flops")
+
 # A signal net given a wire on M8
 match = re.search(r"^(\s+- (\S+) \( PIN \S+ \)[^;]*?)( \+ USE SIGNAL ;)", text, re.M)
 wire = " + ROUTED M8 ( 1000 1000 ) ( 2000 * )"

@@ -6,6 +6,11 @@ import re
 import shutil
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+import flowlib
+
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow", "settings.tcl")
+
 
 def replace_once(text, pattern, replacement, what, flags=re.M):
     result, count = re.subn(pattern, replacement, text, count=1, flags=flags)
@@ -158,6 +163,121 @@ def scan(source, target):
     return f"SE of {match.group(1)} tied low"
 
 
+SPARE_CELL = re.compile(r"^\s+- (spare_(\d+)_(\d+)_[a-z]+\d+) (\S+) [^;\n]*?\b(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                        re.M)
+# Cells that the spare reach leaves out: macros, taps, fill, decaps and ties
+NOT_LOGIC = re.compile(r"^(fakeram|FILLER|TAPCELL|DECAP|TIE)")
+
+
+def spare_groups(text):
+    groups = {}
+    for match in SPARE_CELL.finditer(text):
+        groups.setdefault(f"spare_{match.group(2)}_{match.group(3)}", []).append(
+            (match.group(1), int(match.group(5)), int(match.group(6))))
+    if not groups:
+        sys.exit("bad_inputs: the layout holds no spare cells")
+    return groups
+
+
+def without_spares(source, target, names):
+    """A DEF and the netlist beside it (the same name with .v) with the named spare cells taken out."""
+    text = open(source).read()
+    pattern = "|".join(re.escape(name) for name in names)
+    text, count = re.subn(rf"^\s+- ({pattern}) .*\n", "", text, flags=re.M)
+    if count != len(names):
+        sys.exit(f"bad_inputs: found {count} of {len(names)} spare cells in {source}")
+    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = replace_once(text, r"^COMPONENTS \d+ ;", f"COMPONENTS {total - count} ;", "COMPONENTS")
+    nets = text.index("\nNETS ")
+    text = text[:nets] + re.sub(rf" \( (?:{pattern}) \S+ \)", "", text[nets:])
+    open(target, "w").write(text)
+
+    netlist_source = os.path.splitext(source)[0] + ".v"
+    netlist_target = os.path.splitext(target)[0] + ".v"
+    text = open(netlist_source).read()
+    text, count = re.subn(rf"^\s*\w+\s+({pattern})\s*\(.*?\)\s*\)\s*;\n", "", text, flags=re.M | re.S)
+    if count != len(names):
+        sys.exit(f"bad_inputs: found {count} of {len(names)} spare cells in {netlist_source}")
+    open(netlist_target, "w").write(text)
+
+
+def spares(source, target):
+    """The XOR taken out of the first spare group."""
+    groups = spare_groups(open(source).read())
+    group = sorted(groups)[0]
+    names = [name for name, _, _ in groups[group] if re.search(r"_xor\d+$", name)]
+    if not names:
+        sys.exit(f"bad_inputs: {group} holds no XOR")
+    without_spares(source, target, names)
+    return f"{' '.join(names)} taken out of {group}"
+
+
+def spares_reach(source, target):
+    """Whole spare groups taken out, each time the one that leaves some logic cell farthest from the others,
+    until a cell lies beyond the reach. One group is enough where the grid has an edge or a macro beside it."""
+    text = open(source).read()
+    limit = flowlib.read_settings(SETTINGS)["spare_reach"] * 1000
+    groups = spare_groups(text)
+    boxes = {group: (min(x for _, x, _ in cells), min(y for _, _, y in cells), max(x for _, x, _ in cells),
+                     max(y for _, _, y in cells)) for group, cells in groups.items()}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    cells = [(int(x), int(y)) for name, master, x, y in
+             re.findall(r"^\s+- (\S+) (\S+) [^;\n]*?\b(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M)
+             if not name.startswith("spare_") and not NOT_LOGIC.match(master)]
+
+    removed = []
+    farthest = 0
+    while farthest <= limit:
+        kept = sorted(group for group in boxes if group not in removed)
+        if len(kept) < 3:
+            sys.exit("bad_inputs: no choice of spare groups leaves a cell out of reach")
+        # Taking out a group moves each cell that it served to the cell's second nearest group.
+        served = {group: 0 for group in kept}
+        moved = {group: 0 for group in kept}
+        for x, y in cells:
+            (first, group), (second, _) = sorted(
+                (max(b[0] - x, 0, x - b[2]) + max(b[1] - y, 0, y - b[3]), name)
+                for name, b in ((name, boxes[name]) for name in kept))[:2]
+            served[group] = max(served[group], first)
+            moved[group] = max(moved[group], second)
+        farthest, group = max((max([moved[g]] + [served[h] for h in kept if h != g]), g) for g in kept)
+        removed.append(group)
+    without_spares(source, target, [name for group in removed for name, _, _ in groups[group]])
+    return (f"{len(removed)} spare group{'s' if len(removed) > 1 else ''} taken out ({', '.join(removed)}), "
+            f"a cell left about {farthest / 1000:.0f} um from the nearest group")
+
+
+def scan_spares(source, target):
+    """A spare flop of the apb_pclk chain given the clock of a clk spare flop, so it shifts in a chain of the
+    other clock. Clock nets are followed back through the outputs of buffers, inverters and clock gates."""
+    text = open(source).read()
+    statements = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)", match.group(3)))
+        statements[match.group(2)] = (match.group(1), match, pins)
+    driver = {pins[pin]: name for name, (_, _, pins) in statements.items() for pin in ("Y", "GCLK") if pin in pins}
+
+    def clock_port(name):
+        net = statements[name][2].get("CLK")
+        for _ in range(32):
+            if net not in driver:
+                return net
+            master, _, pins = statements[driver[net]]
+            net = pins.get("CLK" if master.startswith("ICG") else "A")
+        return None
+
+    spares = {name: clock_port(name) for name in sorted(statements) if re.match(r"spare_\d+_\d+_flop\d+$", name)}
+    moved = next((name for name, clock in spares.items() if clock == "apb_pclk"), None)
+    onto = next((name for name, clock in spares.items() if clock == "clk"), None)
+    if moved is None or onto is None:
+        sys.exit("bad_inputs: the netlist needs spare flops on both clocks")
+    match = statements[moved][1]
+    clock_net = statements[onto][2]["CLK"]
+    body = re.sub(r"\.CLK\(\s*(\\\S+|[^()\s]*)\s*\)", lambda _: f".CLK({clock_net} )", match.group(0), count=1)
+    open(target, "w").write(text[:match.start()] + body + text[match.end():])
+    return f"{moved} clocked from the clock net of {onto}"
+
+
 def xprop(source, target):
     """An RTL copy in which dq_valid keeps its value through reset."""
     if os.path.exists(target):
@@ -171,7 +291,9 @@ def xprop(source, target):
 
 
 def main():
-    faults = {"clock": clock, "clock_macro": clock_macro, "clock_reach": clock_reach, "hold": hold, "vt": vt, "utilization": utilization, "scan": scan, "xprop": xprop}
+    faults = {"clock": clock, "clock_macro": clock_macro, "clock_reach": clock_reach, "hold": hold, "vt": vt,
+              "utilization": utilization, "scan": scan, "scan_spares": scan_spares, "spares": spares,
+              "spares_reach": spares_reach, "xprop": xprop}
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
