@@ -3,8 +3,6 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/tekoa_lb.toml
-# The product is the patched RTL, so the function checks take the ECO's configuration.
-CI_FUNCTION_CONFIG ?= signoff/tekoa_lb_min_trip.toml
 CI_JOBS ?= 8
 
 # Function checks of the sign-off command; make ci CI_MUTANTS=no leaves the mutants out
@@ -21,7 +19,7 @@ CI_EARLY_DEF ?= $(FLOW)/3_place.def
 # Routed results. CI_ROUTE_CHECK names a command that fails on a router DRC violation, an
 # unrouted net, or a negative slack or missed limit in the flow's timing after the ECO
 # rounds that signoff/pending does not list. CI refuses a flow past placement without one.
-# ROUTE_FLOW is the folder of the layout that it judges, the ECO's in CI.
+# ROUTE_FLOW is the folder of the layout that it judges.
 ROUTE_FLOW ?= $(FLOW)
 ROUTE_CHECK = $(PYTHON) scripts/ci_route_check.py --design $(DESIGN)
 ROUTE_INPUTS = --drc $(ROUTE_FLOW)/reports/6_1_eco_check.rpt --def $(ROUTE_FLOW)/6_1_eco.def --timing $(ROUTE_FLOW)/reports/6_1_eco.rpt
@@ -41,22 +39,23 @@ endef
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
-	$(call ci_step,patched sources,$(MAKE) --no-print-directory eco-src)
-	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(CI_FUNCTION_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
 	$(call ci_step,lanes8 test,$(MAKE) --no-print-directory -C tests lanes8-all)
-	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
+	$(call ci_step,min_trip fails,$(MAKE) --no-print-directory -C tests min-trip-fails)
+	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
 	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) --out $(CI_DIR)/early)
 	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
-	$(call ci_step,ECO to its final netlist,$(MAKE) --no-print-directory eco-final)
-	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory eco-equiv)
+	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)
+	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails)
+	$(call ci_step,spare check,$(MAKE) --no-print-directory check-spares)
+	$(call ci_step,spare check fails,$(MAKE) --no-print-directory check-spares-fails)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails)
-	$(call ci_step,views,$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views FLOW=$(ECO_FLOW))
-	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW))
+	$(call ci_step,views,$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory views)
+	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails)
 	@awk '{ total += $$(NF - 1); print } END { printf "%-24s %8.1f s\n", "total", total }' $(CI_DIR)/times.txt
 
 ci-route-check:

@@ -125,8 +125,9 @@ $(ECO_FLOW)/layout_routed.png: $(ECO_FLOW)/6_final.def flow/picture.tcl
 	$(CONVERT) $(ECO_FLOW)/layout_routed_large.png -resize 700x -colors 64 $@
 
 # The project's checks on the ECO's layout: the start utilization is the base's floorplan,
-# and the four-state run takes the patched RTL.
-ECO_CHECKS = FLOW=$(ECO_FLOW) START_DEF=$(FLOW)/2_grid.def XPROP_RTL=$(ECO_SRC)/rtl CHECKS=$(ECO_DIR)/checks
+# and the four-state run takes the patched RTL. The spare check binds the base layout only.
+ECO_CHECKS = FLOW=$(ECO_FLOW) START_DEF=$(FLOW)/2_grid.def XPROP_RTL=$(ECO_SRC)/rtl CHECKS=$(ECO_DIR)/checks \
+	CHECK_TARGETS="$(filter-out check-spares,$(CHECK_TARGETS))"
 
 .PHONY: eco-checks eco-check-floorplan
 eco-checks:
