@@ -22,7 +22,7 @@ STAMP := $(PYTHON) flow/stamp.py
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 SETTINGS := flow/settings.tcl flow/flowlib.py $(PNR_OPTIONS) PLATFORM_DIR=$(PLATFORM_DIR) "PNR=$(PNR) $(PNR_VERSION)"
 
-.PHONY: floorplan grid place cts route final gds picture-routed ir-estimate picture check-floorplan \
+.PHONY: floorplan grid place cts route final gds picture-routed picture-spares ir-estimate picture check-floorplan \
 	check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
@@ -143,6 +143,14 @@ doc/layout_placed.png: $(FLOW)/3_place.def flow/picture.tcl
 	  $(OPENROAD) -no_init -exit -threads 8 -log $(FLOW)/logs/picture.log flow/picture.tcl > /dev/null
 	$(CONVERT) $(FLOW)/layout_placed_large.png -resize 700x -colors 64 $@
 
+# Spare groups on the routed layout, by clock, with the macros and the APB register file
+picture-spares: doc/layout_spares.png
+
+doc/layout_spares.png: $(FLOW)/6_final.def $(FLOW)/6_final.v scripts/spare_picture.py scripts/check_spares.py
+	$(PYTHON) scripts/spare_picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v --platform $(PLATFORM_DIR) \
+	  --svg $(FLOW)/layout_spares.svg
+	$(CONVERT) $(FLOW)/layout_spares.svg -resize 700x -colors 64 $@
+
 doc/layout_routed.png: $(FLOW)/6_final.def flow/picture.tcl
 	@mkdir -p doc
 	PICTURE_DEF=$< PICTURE=$(FLOW)/layout_routed_large.png QT_QPA_PLATFORM=offscreen \
@@ -186,7 +194,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png
+	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png doc/layout_spares.png
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \

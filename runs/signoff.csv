@@ -6,21 +6,21 @@ tekoa_lb,bench_replay_instructions_per_cycle,15.97
 tekoa_lb,bench_replay_window_cycles,2416
 tekoa_lb,bench_replay_window_end_ns,6503.9
 tekoa_lb,bench_replay_window_start_ns,3845.1
-tekoa_lb,cell_area_um2,9910.75
+tekoa_lb,cell_area_um2,9975.78
 tekoa_lb,core_area_um2,19943.1
 tekoa_lb,die_area_um2,20575.3
 tekoa_lb,die_aspect_ratio,1.6
-tekoa_lb,excepted_endpoints,1236
+tekoa_lb,excepted_endpoints,1284
 tekoa_lb,exceptions,7
-tekoa_lb,hold_slack_ns,0.010155
-tekoa_lb,library_power_mw,52.4992
+tekoa_lb,hold_slack_ns,0.010068
+tekoa_lb,library_power_mw,53.1126
 tekoa_lb,max_delays_ns,0.909
 tekoa_lb,period_ns,0.909
-tekoa_lb,power_mw,112.499
-tekoa_lb,setup_slack_ns,0.03511
-tekoa_lb,synth_cells,46477
-tekoa_lb,timed_endpoints,59920
-tekoa_lb,wire_length_um,836769
+tekoa_lb,power_mw,113.113
+tekoa_lb,setup_slack_ns,0.032079
+tekoa_lb,synth_cells,46353
+tekoa_lb,timed_endpoints,60274
+tekoa_lb,wire_length_um,851215
 tekoa_lb_min_trip,bench_cycles,7460
 tekoa_lb_min_trip,bench_passthrough_bundles_per_fetch_bundle,1
 tekoa_lb_min_trip,bench_replay_bundles_per_cycle,1
