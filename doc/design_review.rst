@@ -382,3 +382,88 @@ was judged.
      - The testbench run that raises the floor during a capture, against
        the reference model.
      - passes (signoff-15 coverage and mutants with the min_trip run; make -C tests min-trip)
+
+Release 1.3: spare cells in the base, with MIN_TRIP in the RTL
+--------------------------------------------------------------
+
+The plan of release 1.3 (Tekoa-LB plan, Spare cells and Functional ECO stages) was read with
+the requirements and release 1.2's ECO, working cases through the spare cells, their use by a
+later fix, the re-spin and the budgets. Three serious faults and two minor ones were fixed in
+the plan before the layout was built. SR-04 as first worked does not occur, since the channels
+it named are blocked to placement, and the part of it that holds is kept as a minor fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - SR-01
+     - The kept ECO stages build each changed cone from new cells, hang new
+       flops on gate leaves or clones, and sweep every cell that drives no
+       load. A later fix run through them adds cells in every instance, and
+       the sweep removes every spare gate and tie cell, which drive nothing.
+     - serious
+     - The plan no longer claims that the kept stages use spares. Their
+       dead-cell sweep leaves ``spare_*`` alone from this release on. A stage
+       that maps a change onto spares within reach, with ``[frozen]`` keeping
+       the base layers, is the next release's job.
+     - The next release's ECO run: its ``[frozen]`` base-layer check, and the
+       spare check on its layout with the used spares listed.
+     - open until that ECO; the sweep's skip was run on a small test block
+       (``runs/eco_compare.rst``)
+   * - SR-02
+     - Every spare flop was on ``clk``. A configuration fix needs an
+       APB-side flop. One taken from a ``clk`` spare samples the registered
+       write data with no synchronizer, and moving its clock pin to an
+       ``apb_pclk`` leaf leaves it in a ``clk`` chain, so the fix cannot be
+       made in metal only.
+     - serious
+     - The groups within 30 um of the APB register file take ``apb_pclk``
+       flops and join the ``apb_pclk`` chain. The spare check counts the flops
+       by clock.
+     - ``make check-spares`` (groups complete by kind and clock), sign-off
+       ``crossings``, and the scan shift of every chain on the routed netlist.
+     - passes (signoff-17: 11 groups on ``apb_pclk``, 22 flops in the ``apb_pclk`` chain; crossings; scan shift of 17 chains)
+   * - SR-03
+     - The count of spares by kind in each group was a block target. The
+       first fix that uses both NAND2 cells of a group, or renames a used flop
+       to its RTL register's name, fails it, and no target may be relaxed.
+     - serious
+     - The count and the reach are targets of the base layout only. An ECO
+       lists each spare that it used, with its new function, in its
+       ``[frozen]`` exceptions and its record.
+     - The spare check on the 1.3 layout, and the next ECO's ``[frozen]``
+       table.
+     - passes on the base layout (signoff-17: 44 groups complete); the ECO part is open until the next ECO
+   * - SR-04
+     - Dropping every grid point that lands on a macro, its halo or a channel
+       blockage leaves the rows along the body array and the strip beside the
+       predictor with fewer groups than elsewhere. (As first worked, cells in
+       the array's channels were about 30 um from any group, but those
+       channels are blocked to placement.)
+     - minor
+     - A grid point on a macro, halo or channel blockage moves to the nearest
+       free place outside it, unless another group stands within 10 um.
+     - The spare check: every placed logic cell within 25 um of a group, on
+       the routed layout.
+     - passes (signoff-17: 6 points moved, 10 dropped, farthest cell 17.3 um)
+   * - SR-05
+     - "Every target of releases 1.1 and 1.2 holds" took in release 1.2's
+       ``[frozen]`` table against release 1.1's layout and its cell goals,
+       which a re-spin that places every cell afresh cannot meet. The
+       motivation also implied that spares would have covered release 1.2's
+       change (45 flops, 586 cells), which is larger than the whole spare set,
+       and the spare flops' clock pins were miscounted as 64.
+     - minor
+     - Only the block targets carry over, and release 1.2's ``[frozen]``
+       table and cell goals stay in its own configuration at its own commit.
+       The plan sizes the spares for a fix of about 20 gates and two flops,
+       counts their clock pins, and has the power run measure their cost.
+     - The sign-off run of the 1.3 layout with the block configuration, and
+       the library power goal.
+     - passes (signoff-17: block configuration, no ``[frozen]``; library power 53.1 mW, 0.09 mW of it in the spares' 88 flops)

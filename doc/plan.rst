@@ -89,6 +89,10 @@ Scan flops, routed                         13,455           signoff-8, commit 77
 Cells placed and routed                    60,686           signoff-8, commit 77f0b80
 Standard-cell area         9,500 um2       7,550 um2        synth-1, commit e7a6492
 Standard-cell area, final                  9,981.7 um2      signoff-8, commit 77f0b80
+Cells, synthesized, 1.3                    46,353           signoff-17, commit 71c3ab1
+Scan flops, routed, 1.3                    13,588           signoff-17, 88 of them spares
+Cells placed and routed, 1.3               60,922           signoff-17, 572 of them spares
+Standard-cell area, final, 1.3             9,975.8 um2      signoff-17, 76.3 um2 of spares
 =========================  ==============  ===============  ========================
 
 The planned size is therefore about 46,000 cells at 16 lanes, in place of the
@@ -275,8 +279,10 @@ integrated clock gate, with its test enable on ``scan_en``. There are 17
 chains, 16 on ``clk`` and one on ``apb_pclk``. We first expected about 500
 flops in a core chain, out of about 8,000. The first routed layout traced
 chains of 83 to 828 flops, 13,325 in all (checks-1, commit 0709d0e), and
-signoff-8 shifts 13,455 flops through its 17 chains of 81 to 836 (commit 77f0b80). The
-chains are stitched by location after the first global placement. A chain
+signoff-8 shifts 13,455 flops through its 17 chains of 81 to 836 (commit 77f0b80). With
+``MIN_TRIP`` and the spare flops, signoff-17 shifts 13,588 through chains of 136 to 841
+(commit 71c3ab1), 88 of them spares. The chains are stitched by location after the first
+global placement, once the spare cells are made. A chain
 never mixes the two clocks and never ends on the first stage of a
 synchronizer.
 
@@ -347,7 +353,9 @@ The worst setup path recorded in the runs is a different one, from the
 registered squash tag into the replay engine's lane constants (place-1 and
 signoff-3). The final layout of signoff-8 (commit 77f0b80) closes setup at SS
 with +72.7 ps, on a path from an output register to its port, and +74.4 ps
-from flop to flop. Hold at FF closes with +10.1 ps, into a body SRAM.
+from flop to flop. Hold at FF closes with +10.1 ps, into a body SRAM. Release 1.3's layout
+(signoff-17, commit 71c3ab1) closes setup at SS with +32.1 ps, from a lookup's entry flop into
+a predictor SRAM's address, and hold at FF with +10.1 ps, again into a body SRAM.
 
 The two clocks are asynchronous. Each crossing, and each reset port, is bounded
 by ``set_max_delay`` of one core period with the hold check removed.
@@ -828,33 +836,125 @@ register clock pins only (42.9 ps there, on a flop). The predictor's gate enable
 +80.3 ps of setup at SS by the router's figure on the final layout, and the body store's
 +497.9 ps.
 
-Release 1.2: the MIN_TRIP ECO
------------------------------
+Spare cells
+-----------
 
-``MIN_TRIP`` (interface specification, Registers) comes late, so it is made as a functional
-ECO on release 1.1's routed database. Release 1.1's RTL, testbench and flow stages stay as they
-are, and ``make`` still rebuilds that database from them. The RTL, testbench and model changes
-are patches in ``eco/`` that ``make eco-src`` applies to a copy under ``build/eco/src``. The ECO
-itself is a chain of make stages under ``build/eco``:
+A fix found after tape-out is cheapest when it changes metal only. Release 1.2's ECO had no
+spare cells to use, so it added cells, and the router moved neighbouring wires to make room:
+every mask changed. From release 1.3 the base layout carries spare cells, sized for a fix of
+about 20 gates and two flops in one region. Release 1.2's own change (45 flops, 586 cells) was
+far larger than the whole spare set and would still be an all-layer ECO.
+
+The spares stand in groups of one fixed mix:
+
+============  ==========================  =====  ==========================================
+Kind          Cell                        Count  Connection
+============  ==========================  =====  ==========================================
+``nand``      ``NAND2x1_ASAP7_75t_R``     2      inputs on the group's tie, output open
+``nor``       ``NOR2x1_ASAP7_75t_R``      2      the same
+``inv``       ``INVx1_ASAP7_75t_R``       2      the same
+``xor``       ``XOR2x1_ASAP7_75t_R``      1      the same
+``ao``        ``AO22x1_ASAP7_75t_R``      1      the same
+``oai``       ``OAI21x1_ASAP7_75t_R``     1      the same
+``buf``       ``BUFx4_ASAP7_75t_R``       1      the same
+``flop``      ``SDFHx1_ASAP7_75t_R``      2      D on the tie, clocked from the tree, in a
+                                                 scan chain of its clock
+``tie``       ``TIELOx1_ASAP7_75t_R``     1      holds every gate input and flop D of the
+                                                 group
+============  ==========================  =====  ==========================================
+
+``flow/spare_cells.tcl`` makes them in the placement stage, after global placement and before
+the scan stitch and the tree, with the mix, pitch and distances in ``flow/settings.tcl``. The
+groups stand on a grid of about 20 um, rounded so that whole columns and rows span the core:
+9 by 6 points at 19.92 by 18.54 um. A point whose group would overlap a macro, its halo or a
+channel blockage moves to the nearest free place outside it, unless another group already
+stands within 10 um, in which case it is dropped. Dropping every such point would have left the
+rows along the body array and the strip beside the predictor short of spares. Each group is
+laid out in three rows, about 2.2 x 0.8 um, around its point, and legalization fits it in.
+
+Cells are named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``), so that a later
+ECO finds them by query. Gates, ties and tie nets are ``dont_touch``, so that repair and
+buffer removal leave them. The flops are left free, since a ``dont_touch`` flop stops the tree
+builder. Each takes its clock at the port like any sink and is stitched into the nearest chain
+of its clock, so the tree balances it and scan tests it. A later fix can then take a flop that
+is already clocked and balanced, which a metal-only change could not do for an unclocked one.
+
+A configuration fix needs flops in both domains, and chains never mix clocks. The groups within
+30 um of the APB register file therefore take ``apb_pclk`` flops and join the ``apb_pclk`` chain,
+and the others take ``clk``. The distance is taken from the group's grid point to the nearest
+cell of ``u_apb_regs`` as global placement left it. That module includes the APB side's
+synchronizer of the core reset, which is placed beside ``rst_n`` on the north edge, so four
+groups in the north centre take ``apb_pclk`` as well as the seven along the west edge. A later
+fix that needs a gated flop builds the enable as a hold mux from spare gates.
+
+=================================  ============  =========================================
+Figure                             Plan          First spare layout (flow at 93216cf,
+                                                 signoff-17)
+=================================  ============  =========================================
+Groups                             about 36      44 (6 moved off a macro or channel,
+                                                 10 points dropped)
+Cells                              about 470     572
+Area                               about 65 um2  76.3 um2, 0.77% of the cell area
+Flop clock pins                    72            88: 66 on ``clk``, 22 on ``apb_pclk``
+Farthest logic cell from a group   25 um         17.3 um
+=================================  ============  =========================================
+
+The plan's 36 groups were a rough count. Each group is 1.735 um2, so the area differs only by
+the number of groups that the grid rule gives. Starting utilization is still measured on the
+synthesized netlist, and the final figure rises by the spares' area. In the sign-off power run
+of signoff-17 the spare cells themselves take 0.091 mW on the workload at TT, all of it in the
+88 flops' clock pins, against a rough estimate of 0.2 mW. The tree's share for those pins is
+charged to buffers that also drive other sinks, so it is not separated.
+
+Two targets of the base layout are measured by ``make check-spares`` on the routed layout:
+every group complete by kind, cell and clock, with its inputs on its own tie and its outputs
+open, and every placed logic cell (not fill, taps, ties, spares or macros) within 25 um of a
+group's bounding box. They bind the base layout only. An ECO that takes spares into use lists
+each one that it used, with its new function, in its ``[frozen]`` exceptions and its record,
+and is not judged by the count.
+
+Functional ECO stages
+---------------------
+
+``MIN_TRIP`` (interface specification, Registers) came late, so release 1.2 made it as a
+functional ECO on release 1.1's routed database, with the RTL, testbench and model changes as
+patches that ``make eco-src`` applies to a copy under ``build/eco/src``. Release 1.3 is a
+re-spin from the RTL, so it merges those patches into ``rtl/``, the model and the testbench,
+and no ECO is applied at the head. Release 1.2 rebuilds from its own commit. The ECO stages
+stay for the next change. They still build new cells and do not yet map a change onto the
+spares, so their dead-cell sweep leaves ``spare_*`` alone. A stage that maps a change onto
+spares within reach, with ``[frozen]`` keeping the base layers, is for the release that needs
+it. The stages, under ``build/eco``:
 
 ============  ==============================================================================
 Stage         What it does
 ============  ==============================================================================
 synthesis     The patched copy, with the flow's synthesis script.
-compare       Release 1.1's synthesized netlist against the new one, endpoint by endpoint,
-              by the equivalence checker with registers paired by name. Every point it
-              cannot prove equal is listed.
+compare       The layout's synthesized netlist against the new one, endpoint by endpoint,
+              by the equivalence checker with registers paired by name. Registers that
+              only one netlist has become free inputs of both, so the rest pair one to
+              one. Rounds of full searches open each point found to differ until a round
+              proves every other point equal. Anything undecided fails the stage.
 cones         ``flow/eco_cones.py``: the changed endpoints, the new registers and every
               endpoint that reads one, and the fan-in cone of each in the new netlist, cut
               where a net computes the same function of the same leaves as a net that the
               layout still has. Such nets are shared, not copied.
-edit          ``flow/eco_edit.tcl`` on 1.1's ``6_final.odb``: the cones, the new registers,
-              clock leaves, scan, port buffers, removal of dead cells, placement with the
-              start cells locked, repair on the touched nets, incremental global and
-              detailed route, and a hold pass on the ends that the new wires moved.
-6_1_eco       Release 1.1's own ECO rounds, unchanged, for what extraction still shows.
-6_final       Release 1.1's final stage, unchanged: database, netlist, parasitics.
+edit          ``flow/eco_edit.tcl`` on the base's ``6_final.odb``: the cones, the new
+              registers, clock leaves, scan, port buffers, removal of dead cells but
+              spares, placement with the start cells locked, repair on the touched nets,
+              incremental global and detailed route, and a hold pass on the ends that the
+              new wires moved.
+6_1_eco       The flow's own ECO rounds, unchanged, for what extraction still shows.
+6_final       The flow's final stage, unchanged: database, netlist, parasitics.
 ============  ==============================================================================
+
+Release 1.2's compare ran as one sweep that let the checker go past the 45 registers without a
+partner. Its verdict stayed open, and on another machine of the same kind it left 30,395
+points undecided, so release 1.2's commit does not rebuild there. The rounds replace it from
+commit ef3eeb3. On release 1.1's and 1.2's synthesized netlists they list 64 changed points
+and 13 that read a new register, at 1 and 4 threads alike, and give release 1.2's cones byte
+for byte (``runs/eco_compare.rst``). The rest of this section records release 1.2's ECO as it
+was made.
 
 Endpoints whose function changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -907,7 +1007,7 @@ The predictor's tag compare is shared with release 1.1's logic: a first cut that
 by structure alone copied 133 cells into the usable cone, 52 of them parts of the tag compare
 that synthesis had built in another shape. Matching by function (random words in which most
 leaves agree, then every assignment of at most 16 leaves) brought the usable cone down to 92
-copied cells. The goals in ``signoff/tekoa_lb_min_trip.toml`` are twice the trial counts:
+copied cells. The goals in release 1.2's ECO configuration were twice the trial counts:
 at most 980 cells added and 172 removed. No start cell may move.
 
 New registers

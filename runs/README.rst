@@ -87,8 +87,21 @@ before and after.
 | signoff-| 548aba8 | routed, whole    | +26.3  | 0   | +10.3| 0        | 0         | 9,965 | release_1_2.rst (the   |
 | 16      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| spare-0 | 93216cf | routed, no spares| +1.3   | 0   | +13.0| 0        | 0         | 9,972 | signoff_run17.rst      |
+|         |         | (scratch copy)   |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| spare-1 | 93216cf | routed, spares   | +18.2  | 0   | +13.0| 0        | 0         | 9,967 | signoff_run17.rst      |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 71c3ab1 | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | signoff_run17.rst      |
+| 17      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
 ``--only slack``. The ECO runs are records of ``make eco-final``; eco-1 to eco-4 ran scripts
 that changed before commit 35650ba, as ``eco_runs.rst`` says.
+
+spare-0 and spare-1 are the flow's figures after its ECO rounds (``6_1_eco.rpt``), on the same
+netlist, without and with the spare cells; spare-0 ran in a scratch copy with the spare script
+left out. The ECO comparison runs of release 1.1's and 1.2's netlists, which build no layout,
+are in ``eco_compare.rst``, and the testbench merge in ``testbench_merge.rst``.
