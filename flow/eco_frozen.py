@@ -4,7 +4,7 @@
 Usage: eco_frozen.py build/eco/flow/reports/eco_cells.txt. The start cells that the edit
 removed, and the new registers and gate clones that join the clock tree, by the names that
 sign-off prints.
-The list is pasted into signoff/tekoa_lb_min_trip.toml after a change of the ECO.
+The list is pasted into the ECO's sign-off configuration after a change of the ECO.
 """
 import sys
 
