@@ -11,17 +11,26 @@ Tekoa-LB interface, and the block's sizes and margins are derived in the
 Tekoa-LB plan.
 
 Each figure names the run or report it comes from. The layout handed off is that of
-release 1.2, the ECO's layout of signoff-15 (commit 9d7bfdc, ``runs/signoff_run15.rst``),
-which ended SIGNOFF PASS. Release 1.2 adds the ``MIN_TRIP`` register (0x030) as a functional
-ECO on release 1.1's routed database: the die, the pins and their order, the macros, the power
-grid and every placed cell of release 1.1 stay where they were, but for 86 cells of the
-replaced logic, and the [frozen] check of sign-off holds them to it. What the top sees
-changes in the APB port (the new register and the write-data bits it reads), in the timing
-views' figures below, and slightly in the clock latencies. Release 1.2 is commit 548aba8 (tag ``v1.2``). Its release run rebuilt the same layouts
-from a clean checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Release 1.1 (commit f1e8d81, tag ``v1.1``, signoff-12) gates
-each SRAM's clock when the macro is idle; its figures stay in ``runs/signoff_run12.rst`` and
-``runs/release_1_1.rst``. The clock report is ``doc/clock_report.txt``, renewed for release
-1.2. Release 1.0's figures are kept in ``runs/release_1_0.rst`` and come from commit ffd0b86.
+release 1.3, the layout of signoff-17, a whole sign-off run
+(``make signoff SIGNOFF_ARGS=--record`` at commit 71c3ab1, ``runs/signoff_run17.rst``) which
+ended SIGNOFF PASS with 28 checks passed and six not applicable. Release 1.3 is a re-spin from
+the RTL. The ``MIN_TRIP`` register (0x030), which release 1.2 added as an ECO, is now part of
+the RTL, and the layout carries 44 groups of spare cells for later metal-only fixes (see Spare
+cells). Every cell was placed afresh, so the layout is no longer an ECO on release 1.1's
+database. The die, the pins and their order, the macros and the power grid come from the same
+frozen outline and scripts, and signoff-17's LEF and DEF have them where release 1.2 had
+them. What the top sees changes in the scan chains and clock trees, which hold 88 spare
+flops more, in the pin loads and in the timing views' figures below.
+
+Release 1.2 is commit 548aba8 (tag ``v1.2``). It added ``MIN_TRIP`` as a functional ECO on
+release 1.1's routed database, signed off in signoff-15 (commit 9d7bfdc,
+``runs/signoff_run15.rst``), and its release run rebuilt the same layouts from a clean
+checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Where these notes
+compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8d81, tag
+``v1.1``, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
+``runs/signoff_run12.rst`` and ``runs/release_1_1.rst``. Release 1.0's figures are kept in
+``runs/release_1_0.rst`` and come from commit ffd0b86. The clock report is
+``doc/clock_report.txt``, renewed from signoff-17's layout.
 
 Views
 -----
@@ -54,28 +63,30 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The read-back of the ECO layout's views (``make views FLOW=build/eco/flow`` in signoff-15) gave:
+The read-back of signoff-17's views (``make views``, which ``make signoff`` runs) gave:
 
 =================================  =========================================================
-Read-back                          Result on signoff-15 (release 1.1's signoff-12 in brackets)
+Read-back                          Result on signoff-17 (release 1.2's signoff-15 in brackets)
 =================================  =========================================================
-Netlist, SPEF and func SDC         60,993 cells (60,493), 2,006 ports; setup +4.3 ps at SS
-                                   (+23.4), hold +13.1 ps at FF (+13.0)
-Netlist, SPEF and shift SDC        Setup +374.8 ps at SS (+377.1), hold +13.1 ps at FF
+Netlist, SPEF and func SDC         61,156 cells (60,993), 2,006 ports; setup +17.7 ps at SS
+                                   (+4.3), hold +13.0 ps at FF (+13.1)
+Netlist, SPEF and shift SDC        Setup +363.3 ps at SS (+374.8), hold +13.0 ps at FF
+                                   (+13.1)
 LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
                                    ``VSS`` with 17 shapes each on M9; obstructions on M1
                                    to M8; access found on every pin (all unchanged)
-Liberty, each corner               2,006 pins and 3,968 arcs (3,950); clock to output over
-                                   the 1,083 outputs 261.8 to 1,130.5 ps at SS and 143.2 to
-                                   565.3 ps at FF (897.2 and 441.8 ps at most)
+Liberty, each corner               2,006 pins and 3,968 arcs (the same); clock to output
+                                   over the 1,083 outputs 288.0 to 1,153.0 ps at SS and
+                                   160.8 to 565.8 ps at FF (261.8 to 1,130.5 and 143.2 to
+                                   565.3 ps)
 =================================  =========================================================
 
 The latest outputs are ``apb_prdata``, which a read of the registers held on the APB side
-drives with no wait state through the new read logic, in the 10 ns ``apb_pclk`` period. The
+drives with no wait state through the read logic, in the 10 ns ``apb_pclk`` period. The
 two SPEF files have the same content, because the kit has one set of RC rules. The corners
 therefore differ only in the cell libraries. Sign-off extracts the layout again, and in
-signoff-15 it reads the worst hold at FF as +10.3 ps, against +13.1 ps by the flow's own
-extraction of the handed-off SPEF, and setup at SS as +26.3 ps against +4.3 ps.
+signoff-17 it reads the worst hold at FF as +10.1 ps, against +13.0 ps by the flow's own
+extraction of the handed-off SPEF, and setup at SS as +32.1 ps against +17.7 ps.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -98,8 +109,8 @@ Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
 ====================  ==========================================================
 
 ``flow/macros.tcl`` computes the macro positions from the core and the
-floorplan settings in ``flow/settings.tcl``. In the final layout of signoff-12 they
-are, and the ECO kept them (sign-off's [frozen] check of signoff-15):
+floorplan settings in ``flow/settings.tcl``. In the final DEF of signoff-17
+(``build/flow/6_final.def``) the 36 macros stand where release 1.2 had them:
 
 ===========================  ==========================  ================  =================
 Macros                       Master and size             x                 y
@@ -123,8 +134,8 @@ layer settings in ``flow/settings.tcl`` (``pin_sides``,
 ``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
 edge spreads its pins evenly over a span, alternating between its two layers
 pin by pin, on each layer's track grid. The counts below are those of the LEF
-of signoff-12 (``build/flow/views/tekoa_lb.lef``), and the ECO's LEF of signoff-15 has the
-same pins.
+of signoff-17 (``build/flow/views/tekoa_lb.lef``), whose pins, shapes and order are those of
+release 1.2's LEF.
 
 =====  =============================================  =====  ===============  ==================  ================
 Edge   Ports                                          Pins   Layers           Span                Mean pitch
@@ -152,15 +163,16 @@ Port                               Edge    Layer   Position (um)        Notes
 ``apb_pclk``                       West    M4      y 5.53               South end of the west edge
 ``apb_presetn``                    West    M6      y 6.42
 ``scan_in[i]``, ``scan_out[i]``    West    M4, M6  y 8.14 (chain 0) to  Chains 0 to 15, each pair at the
-                                                   105.28 (chain 15)    height of its chain's strip
+                                                   105.28 (chain 15)    height of its chain's strip (see
+                                                                        Scan)
 ``scan_en``                        West    M6      y 106.13
 ``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
 =================================  ======  ======  ===================  ==================================
 
-The SS model of signoff-12 (release 1.1; the ECO left the input pins' cells as they were but
-for the new ``apb_pwdata`` buffers) gives the loads that the top drives: 19.1 fF on
-``clk``, 14.2 fF on ``apb_pclk``, 32.3 fF on ``scan_en`` and up to 30.5 fF on
-the other inputs (the largest on ``pd_slot``). The constraints assume that
+The SS model of signoff-17 (``tekoa_lb.slow.lib``) gives the loads that the top drives:
+23.0 fF on ``clk``, 2.6 fF on ``apb_pclk``, 12.5 fF on ``scan_en`` and up to 19.2 fF on
+the other inputs (the largest on ``pd_slot``). The port buffers and trees behind them were
+built afresh, so these loads differ from release 1.2's. The constraints assume that
 each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output sees 10 fF
 (see Port budgets).
 
@@ -170,7 +182,7 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
 wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
 ``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
-each pair is 1.0 um apart (LEF of signoff-12, unchanged by the ECO). They are the block's top straps,
+each pair is 1.0 um apart (LEF of signoff-17, the same as release 1.2's). They are the block's top straps,
 pins along their whole length, and the top's grid lands on them from above
 (V9 from the Pad layer) or continues them on M9 at the same positions. Each
 of the 34 shapes should be reached, because the IR-drop figures below treat
@@ -200,8 +212,9 @@ Clocks
 ------
 
 ``make check-clock`` measures the clock tree of the final layout, one corner
-a session, and writes ``build/checks/clock/clock_report.txt``. For the ECO's layout in
-signoff-15 (``make eco-checks``, ``build/eco/checks``) it gave the figures below. They are late arrivals counted from the clock port,
+a session, and writes ``build/checks/clock/clock_report.txt``. ``make signoff`` runs it, and
+for signoff-17's layout it gave the figures below (``doc/clock_report.txt``). The counts
+include the 88 spare flops. They are late arrivals counted from the clock port,
 with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
 driving cell on the port. The limits are 380 ps of insertion and 60 ps of
 spread at SS (Tekoa-LB requirements, Targets).
@@ -209,52 +222,56 @@ spread at SS (Tekoa-LB requirements, Targets).
 ======  ============  ======  =============  =========  ===========  ===========
 Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
-SS      ``clk``       13,422  308.8          323.1      353.3        44.5
-SS      SRAMs only    36      312.9          325.0      330.4        17.5
-SS      ``apb_pclk``  114     173.1          181.3      196.6        23.6
-FF      ``clk``       13,422  185.7          197.4      225.3        39.7
-FF      SRAMs only    36      191.0          200.3      205.8        14.8
-FF      ``apb_pclk``  114     100.5          105.9      113.2        12.7
+SS      ``clk``       13,488  317.0          330.2      356.2        39.2
+SS      SRAMs only    36      324.3          330.2      338.5        14.2
+SS      ``apb_pclk``  136     179.9          182.4      192.4        12.5
+FF      ``clk``       13,488  190.9          201.4      221.2        30.2
+FF      SRAMs only    36      193.1          204.1      213.4        20.4
+FF      ``apb_pclk``  136     112.8          115.0      124.1        11.3
 ======  ============  ======  =============  =========  ===========  ===========
+
+Release 1.2's tree (signoff-15) reached 13,422 ``clk`` pins with 353.3 ps at most and 44.5 ps
+of spread at SS, and 114 ``apb_pclk`` pins with 196.6 ps and 23.6 ps.
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
 root and runs its trunks on M5 to M7 at double width and spacing. The two
-trees hold 251 clock gates (x2 to x5 LVT, 186 from the RTL and 65 clones
-placed beside distant groups of their registers, two of them added by the ECO for the new
-APB registers), and ``clk`` reaches each
+trees hold 248 clock gates (x2 to x5, LVT and SLVT, 186 from the RTL and 62 clones
+placed beside distant groups of their registers), and ``clk`` reaches each
 sink through 6 to 8 cells. Each SRAM clock pin hangs on its own clock gate and
 a leaf buffer beside it. ``apb_pclk`` enters at the south end of the west edge
-and reaches its 114 registers (81 in release 1.1) through 4 or 5 cells. Clock pin slew at
-TT is at most 42.8 ps on the flops (sign-off) and 42.4 ps on the SRAMs
-(``make report-clock-slew``), against 60 ps.
+and reaches its 136 registers (114 in release 1.2) through 5 cells. Clock pin slew at
+TT is at most 33.3 ps on the flops (sign-off) and 43.6 ps on the SRAMs
+(``make report-clock-slew`` on signoff-17's layout), against 60 ps.
 
 What the top balances
 ~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top's tree should therefore see each instance's ``clk`` pin as a sink whose
-registers are clocked that mean later, about 300 ps at SS and 185 ps at FF,
-and likewise about 173 ps and 102 ps behind the ``apb_pclk`` pin. Sign-off
+registers are clocked that mean later, about 304 ps at SS and 187 ps at FF,
+and likewise about 172 ps and 109 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-15 the items ``port_skew`` gave:
+signoff-17 the items ``port_skew`` gave:
 
 ============  ======  =========  ==================================  ===========  ========  ==============
 Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
 ============  ======  =========  ==================================  ===========  ========  ==============
-``clk``       SS      300.0 ps   ``u_input.port_slot[60]``,          14.1 ps      45.5 ps   1,916
-                                 314.1 ps
-``clk``       TT      226.2 ps   The same, 238.8 ps                  12.7 ps      45.5 ps
-``clk``       FF      185.1 ps   The same, 197.4 ps                  12.2 ps      45.5 ps
-``apb_pclk``  SS      173.1 ps   ``u_apb_regs.min_trip[2]``,         12.3 ps      500 ps    84
-                                 185.3 ps
-``apb_pclk``  TT      127.2 ps   The same, 135.3 ps                  8.1 ps       500 ps
-``apb_pclk``  FF      101.6 ps   The same, 107.1 ps                  5.5 ps       500 ps
+``clk``       SS      303.9 ps   ``u_input.port_slot[511]``,         22.5 ps      45.5 ps   1,916
+                                 326.4 ps
+``clk``       TT      228.8 ps   ``u_input.port_slot[404]``,         15.9 ps      45.5 ps
+                                 244.7 ps
+``clk``       FF      186.7 ps   The same, 199.7 ps                  13.0 ps      45.5 ps
+``apb_pclk``  SS      171.6 ps   ``u_sync_apb_reset.sync_stage1``,   4.2 ps       500 ps    85
+                                 175.8 ps
+``apb_pclk``  TT      132.0 ps   The same, 136.3 ps                  4.4 ps       500 ps
+``apb_pclk``  FF      109.4 ps   The same, 113.8 ps                  4.4 ps       500 ps
 ============  ======  =========  ==================================  ===========  ========  ==============
 
-The clock report lists late arrivals, which carry the 5% late derate, so its
-mean is some 20 ps above sign-off's. The Liberty model carries the tree's delay
-as clock-tree-path arcs on both clock pins, so a tree builder that reads the
-model sees it too.
+In signoff-15 the means were 300.0 ps and 185.1 ps for ``clk`` and 173.1 ps and 101.6 ps for
+``apb_pclk`` (SS and FF), with a port skew of 14.1 ps for ``clk`` at SS. The clock report
+lists late arrivals, which carry the 5% late derate, so its mean for ``clk`` at SS is some
+26 ps above sign-off's. The Liberty model carries the tree's delay as clock-tree-path arcs on
+both clock pins, so a tree builder that reads the model sees it too.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -264,26 +281,30 @@ macro samples at that edge, and a leaf buffer beside the pin. Gate, tap and leaf
 are chosen for an arrival up to 10 ps before the mean of the flops that the
 macro exchanges data with, at SS. The clock report gives each of the 36 macros'
 arrival against the mean of those flops, with the worst setup out of it and
-hold into it. On the ECO's layout of signoff-15 (release 1.1's signoff-12 in brackets):
+hold into it. On signoff-17's layout (release 1.2's signoff-15 in brackets):
 
 ==============================  ==================================  ==================================
 Figure                          SS                                  FF
 ==============================  ==================================  ==================================
-Macro clock arrival             312.9 to 330.4 ps                   191.0 to 205.8 ps
-Earliest against its flops      -9.2 ps, ``g_bank[0].u_copy_b``     -6.6 ps, ``g_bank[11].u_copy_b``
-Latest against its flops        -0.4 ps, ``g_bank[5].u_copy_b``     +5.1 ps, predictor way 1
-Macros more than 20 ps away     0                                   0
-Worst setup, macro to flop      +17.9 ps by the report, +26.3 ps
-                                in sign-off, predictor way 2 and
-                                3 into the new compare (+63.5 ps)
-Worst hold, flop to macro                                           +13.2 ps by the report,
-                                                                    +10.3 ps in sign-off
-                                                                    (``g_bank[12].u_copy_a``)
-Clock pin slew at TT            19.8 to 42.4 ps
+Macro clock arrival             324.3 to 338.5 ps (312.9 to 330.4)  193.1 to 213.4 ps (191.0 to 205.8)
+Earliest against its flops      -9.0 ps, ``g_bank[1].u_copy_b``     -9.3 ps, ``g_bank[1].u_copy_b``
+                                (-9.2)                              (-6.6)
+Latest against its flops        +6.8 ps, predictor way 1 (-0.4)     +11.2 ps, ``g_bank[8].u_copy_b``
+                                                                    (+5.1)
+Macros more than 20 ps away     0 (0)                               0 (0)
+Worst setup, macro to flop      +84.5 ps by the report,
+                                ``g_bank[14].u_copy_a`` (+17.9)
+Worst hold, flop to macro                                           +13.3 ps by the report,
+                                                                    +10.1 ps in sign-off,
+                                                                    ``g_bank[10].u_copy_b``
+                                                                    (+13.2, +10.3)
+Clock pin slew at TT            16.0 to 43.6 ps (19.8 to 42.4)
 ==============================  ==================================  ==================================
 
 The bank names are those of ``u_replay.u_store``. The offsets are internal to
-the block, and the top sees them only when it times the block flat. Release
+the block, and the top sees them only when it times the block flat. The report gives setup
+only out of each macro. Sign-off's worst setup in signoff-17, +32.1 ps at SS, runs into a
+macro, from ``u_input.entry_valid[0]`` to the address of predictor way 1. Release
 1.0 had macros from 25.5 ps early to 17.0 ps late at SS, three of them more
 than 20 ps early.
 
@@ -321,40 +342,107 @@ The constraints bound the wire from each reset port to its synchronizers to
 Scan
 ----
 
-All 13,500 flops are scan flops in 17 chains, stitched by location after the
-first global placement. The ECO put each of its 45 new flops into the chain in front of the
-nearest flop of its clock, so chain 16 and one ``clk`` chain grew. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]``
-gives it out. The chain count and clocks are set in ``flow/settings.tcl``
-(``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift`` traced and
-shifted the chains of signoff-15's netlist, the ECO's, as follows (release 1.1 had 835 or
-836 flops in each ``clk`` chain and 81 in chain 16):
+All 13,588 flops are scan flops in 17 chains, 88 of them spare flops (see Spare cells). The
+chains are stitched by location after the first global placement, once the spare cells are
+made, and each spare flop joins the nearest chain of its clock. ``scan_in[i]`` feeds chain *i*
+and ``scan_out[i]`` gives it out. The chain count and clocks are set in ``flow/settings.tcl``
+(``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift``, which ``make signoff``
+runs, traced and shifted the chains of signoff-17's netlist as follows (release 1.2 had 835 to
+847 flops in each ``clk`` chain and 114 in chain 16). The pins are on the west edge, and an
+inverting chain gives out the complement of what it was loaded with.
 
-===============  ============  =========  ========================================
-Chains           Clock         Flops      Notes
-===============  ============  =========  ========================================
-0 to 15          ``clk``       835 to     one of them holds the 12 new flops of
-                               847        the core's ``MIN_TRIP`` copy
-16               ``apb_pclk``  114        the 33 new flops of the APB side
-All                            13,500
-===============  ============  =========  ========================================
+=====  ============  ======  ======  ==================  ==================  ==========
+Chain  Clock         Flops   Spares  ``scan_in`` y (um)  ``scan_out`` y      Out
+                                                         (um)
+=====  ============  ======  ======  ==================  ==================  ==========
+0      ``clk``       840     0       8.14, M6            9.04, M4            In phase
+1      ``clk``       841     0       14.27, M4           15.12, M6           Inverted
+2      ``clk``       841     16      20.37, M6           21.28, M4           Inverted
+3      ``clk``       841     0       27.41, M6           28.28, M4           Inverted
+4      ``clk``       840     8       33.52, M4           34.38, M6           In phase
+5      ``clk``       841     8       40.52, M4           41.36, M6           Inverted
+6      ``clk``       841     0       46.61, M6           47.53, M4           Inverted
+7      ``clk``       841     12      52.76, M4           53.65, M6           Inverted
+8      ``clk``       840     0       59.77, M4           60.62, M6           In phase
+9      ``clk``       841     14      65.87, M6           66.78, M4           Inverted
+10     ``clk``       841     4       72.01, M4           72.91, M6           Inverted
+11     ``clk``       841     0       79.02, M4           79.89, M6           Inverted
+12     ``clk``       840     0       85.14, M6           86.03, M4           In phase
+13     ``clk``       841     4       92.11, M6           92.99, M4           Inverted
+14     ``clk``       841     0       98.27, M4           99.15, M6           Inverted
+15     ``clk``       841     0       104.40, M6          105.28, M4          Inverted
+16     ``apb_pclk``  136     22      107.00, M4          107.86, M6          In phase
+All                  13,588  88
+=====  ============  ======  ======  ==================  ==================  ==========
 
 In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
-(1,702 cycles, zero delay). Shift timing is checked by sign-off. In the shift mode
-signoff-15 has setup +382.7 ps at SS and hold +10.3 ps at FF.
+(1,690 cycles, zero delay). Shift timing is checked by sign-off. In the shift mode
+signoff-17 has setup +380.4 ps at SS and hold +10.1 ps at FF.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
-capture is not timed. It drives a buffer tree to the scan flops and to the test
-enables of the 214 clock gates, and loads the pin with 33.6 fF (SS model).
+capture is not timed. It drives a buffer tree, with 13 loads at the port by
+``make check-floorplan``, to the scan flops and to the test enables of all 248 clock gates.
+
+Spare cells
+-----------
+
+The layout carries spare cells for a later fix that changes metal only. They stand in 44
+groups on a grid of about 20 um over the core, each group of two ``NAND2``, two ``NOR2``, two
+inverters, an ``XOR2``, an ``AO22``, an ``OAI21``, a ``BUFx4``, two scan flops
+(``SDFHx1``) and a tie-low cell, all RVT. The mix, the grid and the rule that picks each
+group's clock are in the Tekoa-LB plan, Spare cells. ``make check-spares``, which
+``make signoff`` runs, gave on signoff-17's layout:
+
+=================================  ==============================================================
+Figure                             signoff-17
+=================================  ==============================================================
+Groups                             44, 11 of them near the APB register file with ``apb_pclk``
+                                   flops, 33 with ``clk`` flops
+Cells                              572: 440 gates, 88 flops, 44 ties
+Area                               76.3 um2, 0.77% of the 9,975.8 um2 of standard cells
+Flops                              66 on ``clk`` in chains 2, 4, 5, 7, 9, 10 and 13, and 22 on
+                                   ``apb_pclk`` in chain 16
+Farthest logic cell from a group   17.3 um (the plan asks for 25 um at most)
+Power on the workload at TT        0.09 mW of the library power, in sign-off's power run
+=================================  ==============================================================
+
+Every gate input and every flop's D input is on the group's own tie-low net, and the gate
+outputs are open, so the spares do nothing in operation. The flops are not idle in test. Each
+takes its clock from the tree like any other register and sits in a scan chain of its clock,
+so the top's clock trees and scan see 88 flops more than the RTL has. The figures in Clocks
+and Scan include them. A spare flop shifts like any other and captures 0.
+
+The gates, the ties and the tie nets are ``dont_touch`` in the block's database
+(``flow/spare_cells.tcl``), so that the block's repair and buffer removal leave them. The flops
+are left free, since a ``dont_touch`` flop would stop the tree builder. Neither the netlist nor
+the SDC that the top receives carries ``dont_touch``. A top that optimizes across the block
+with ``tekoa_lb.v`` must set it on the spare gates, ties and tie nets itself, because gates
+with open outputs look like dead logic to an optimizer.
+
+Each cell is named ``spare_<column>_<row>_<kind><index>``, with columns 0 to 8 from west to
+east, rows 0 to 5 from south to north, kinds ``nand``, ``nor``, ``inv``, ``xor``, ``ao``,
+``oai``, ``buf``, ``flop`` and ``tie``, and indexes from 0 (``spare_4_0_nand1``). A grid
+point that fell on a macro or channel was moved off it, or dropped where another group stood
+within 10 um, so ten column and row pairs have no group. ``doc/layout_spares.png``
+(``make picture-spares``, signoff-17's layout) draws the groups by clock.
+
+A later fix picks the spares near its logic by a name query, such as
+``get_cells spare_*_nand*``, and by their placement. It moves the inputs it needs from the tie
+onto its own nets and connects the outputs. The cells stay where they are, so only metal and
+vias change. A spare flop taken this way keeps its clock, balanced with the rest of its tree,
+and its place in the chain. The ECO stages (Tekoa-LB plan, Functional ECO stages) do not yet
+map a change onto spares, so no fix has used them so far.
 
 APB port
 --------
 
 The APB port is a 32-bit slave on ``apb_pclk`` with a 12-bit byte address,
 holding the enables, the confidence threshold, the least trip count
-(``MIN_TRIP``, release 1.2) and seven event counters. The
+(``MIN_TRIP`` at 0x030, an ECO in release 1.2 and part of the RTL from release 1.3) and seven
+event counters. The
 block takes the cycle after the setup phase as the access phase and does not
 read ``apb_penable``, so the master must raise ``apb_penable`` in that cycle,
 as the APB protocol requires. Writes to the configuration registers and reads
@@ -363,8 +451,10 @@ Such an access ends with ``apb_pslverr`` if it overlaps a core reset. The
 register map and the error cases are in the Tekoa-LB interface, Registers.
 
 ``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:12]`` are not read, so
-their timing does not matter to the block. Release 1.1 read ``apb_pwdata[2:0]`` only, so
-release 1.2's ``apb_pwdata[11:3]`` are new loads, each with a port buffer.
+their timing does not matter to the block. ``MIN_TRIP`` reads ``apb_pwdata[11:0]``, where
+release 1.1 read ``apb_pwdata[2:0]`` only, and each bit read has a port buffer. The registers
+run of the testbench checks ``MIN_TRIP``, with the three cases that release 1.2's own run left
+out, and signoff-17 ran it on the RTL and on both gate-level netlists.
 
 Port budgets
 ------------
@@ -412,13 +502,14 @@ the reset ports (``constraints/tekoa_lb.async.sdc``). The top needs the same
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the
-clock pin of the register nearest the mean arrival of its clock. On the ECO's
-layout (signoff-15) this is ``u_input.g_entry[1].slot_value[534]`` for ``clk`` and
-``u_apb_regs.word_q[8]`` for ``apb_pclk`` (``u_apb_regs.rdata_q[17]`` in release 1.1), in both modes. These are internal register clock pins, so the
+clock pin of the register nearest the mean arrival of its clock. On signoff-17's layout
+this is ``u_pass.x1_slot[176]`` for ``clk`` and ``u_apb_regs.word_q[1]`` for ``apb_pclk``
+(``u_input.g_entry[1].slot_value[534]`` and ``u_apb_regs.word_q[8]`` in release 1.2), in both
+modes. These are internal register clock pins, so the
 handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
 which has no such pins. The pin follows the extraction and the corner, and at
-SS signoff-15 picks ``u_input.g_entry[0].slot_value[488]`` for ``clk``
-and ``u_apb_regs.pwdata_q[1]`` for ``apb_pclk``. With the Liberty model the top
+SS signoff-17 picks ``u_replay.u_crossbar.g_lane[3].e2_offset[1]`` for ``clk``
+and the same ``u_apb_regs.word_q[1]`` for ``apb_pclk``. With the Liberty model the top
 times the port paths from the model's arcs, which count from the block's clock
 pins and hold the tree's delay.
 
@@ -426,40 +517,42 @@ Power and IR drop
 -----------------
 
 Sign-off measured the power of the workload run (``test=workload``, seed 11,
-6,781.5 ns) in the functional mode at TT, in signoff-15. ``power_mw`` holds the
+6,781.5 ns) in the functional mode at TT, in signoff-17. ``power_mw`` holds the
 specification's macro estimates, which sign-off adds for the drop. The library
 power leaves them out.
 
 ==================================================================  ==========  ==========  ==========
-Part                                                                1.0         signoff-12  signoff-15
+Part                                                                1.0         signoff-15  signoff-17
 ==================================================================  ==========  ==========  ==========
-Standard cells (clock network, registers, logic and hold cells)     19.6 mW     18.1 mW     18.1 mW
-SRAMs, from their Liberty (gated clocks in 1.1)                     112.1 mW    34.4 mW     34.4 mW
-Library power, the design's own                                     131.7 mW    52.5 mW     52.5 mW
+Standard cells (clock tree, registers, logic, hold cells, spares)   19.6 mW     18.1 mW     18.7 mW
+SRAMs, from their Liberty (gated clocks from 1.1)                   112.1 mW    34.4 mW     34.4 mW
+Library power, the design's own                                     131.7 mW    52.5 mW     53.1 mW
 SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW     60.0 mW     60.0 mW
-``power_mw``, with the estimates                                    191.7 mW    112.5 mW    112.5 mW
+``power_mw``, with the estimates                                    191.7 mW    112.5 mW    113.1 mW
 ==================================================================  ==========  ==========  ==========
 
-Of the 52.5 mW, 4.7 mW is leakage, 4.6 mW of it in the SRAMs. With gated
+Of the 53.1 mW, 4.7 mW is leakage, 4.6 mW of it in the SRAMs, and the spare cells take
+0.09 mW. Release 1.1 (signoff-12) had the same figures as signoff-15. With gated
 clocks the average depends on the workload, and a long replay is the sustained
 case: in a replay of a body of 16 instructions or more, both copies of every
 bank are enabled every cycle. Over the workload's replay window alone
-(3,845.1 to 6,503.9 ns, ``make signoff-replay``) sign-off measured 145.7 mW
-with the estimates (85.6 mW by the libraries). At 0.7 V that is about 160 mA
-per instance on the workload and 208 mA over the replay window. Sign-off notes
+(3,845.1 to 6,503.9 ns, ``make signoff-replay``, which ``make signoff`` runs) sign-off
+measured 145.9 mW with the estimates (85.9 mW by the libraries) in signoff-17, against
+145.7 mW in signoff-15. At 0.7 V that is about 162 mA per instance on the workload and
+208 mA over the replay window. Sign-off notes
 that the activity comes from a run without cell delays, so glitch power is
 left out, and that the SRAMs' power is only what their Liberty and the power
 settings state, so the power and the IR drop are estimates.
 
-The static IR drop of signoff-15, against 3% of 0.7 V (21 mV) on each rail, the same to
-a hundredth of a percent as signoff-12's:
+The static IR drop of signoff-17, against 3% of 0.7 V (21 mV) on each rail, is within a
+hundredth of a percent of signoff-15's:
 
 ==================  =====  ==========  =======  ================================================
 Power window        Rail   Drop        mV       Worst point
 ==================  =====  ==========  =======  ================================================
-Workload            VDD    1.3519 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Workload            VSS    1.2511 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-Replay window       VDD    2.1154 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload            VDD    1.3511 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload            VSS    1.2513 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window       VDD    2.1139 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
 Replay window       VSS    1.9514 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
 ==================  =====  ==========  =======  ================================================
 
@@ -468,7 +561,7 @@ at the replay window. The analysis is static, with an ideal supply on each of
 the 17 M9 pin shapes of each rail. Whatever the top's grid drops before the
 pins, or any difference between the shapes, adds to these figures. The top
 should budget with the replay window's figures: if the 3% is to hold for the
-sum of both levels, the top's share is 0.88% (6.2 mV) on VDD and 1.05%
+sum of both levels, the top's share is 0.89% (6.2 mV) on VDD and 1.05%
 (7.3 mV) on VSS.
 
 Timing model
@@ -481,9 +574,9 @@ The top should keep the following in mind when it times with them.
   through an SRAM is an estimate at both corners.
 * The model carries the block's derates, 5% on cells and nets and 10% on the
   SRAMs. The top must not derate the instance again.
-* The ``minimum_period`` of ``clk`` (904.7 ps at SS, 680.8 ps at FF; 886.3 ps at SS
-  in release 1.1) and of ``apb_pclk`` (1,276.7 ps and 630.3 ps) includes the block's 27 ps setup
-  uncertainty. The port setup and hold arcs carry no uncertainty, so the
+* The ``minimum_period`` of ``clk`` in signoff-17's models (891.4 ps at SS, 682.5 ps at
+  FF; 904.7 ps at SS in release 1.2) and of ``apb_pclk`` (1,208.2 ps and 591.7 ps) includes the
+  block's 27 ps setup uncertainty. The port setup and hold arcs carry no uncertainty, so the
   uncertainty that the top sets is the only one on the port paths.
 * The writer leaves out exceptions with ``-to`` or ``-through``, and says that
   the model may then be too tight. Paths that the block bounds across its two
@@ -500,11 +593,13 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. In signoff-15
-the worst hold inside the block is +10.3 ps at FF, into ``g_bank[12].u_copy_a`` of the body
-store (release 1.1 had +10.2 ps into ``u_predictor.g_way[2].u_ram``, release 1.0 +10.1 ps).
-The ECO mended every end whose hold its new wires took under 15.5 ps by the router's figure,
-because sign-off reads flop-to-macro ends up to 5 ps worse than the router. Hold inside a block reads a few ps
+The block keeps hold margin inside for flat timing at the top. In signoff-17
+the worst hold inside the block is +10.1 ps at FF, into ``g_bank[10].u_copy_b`` of the body
+store (release 1.2 had +10.3 ps into ``g_bank[12].u_copy_a``, release 1.1 +10.2 ps into
+``u_predictor.g_way[2].u_ram``, release 1.0 +10.1 ps). The flow's last repair rounds on the
+extracted routes mend every end under 12 ps by the router's figure to 13 ps
+(``flow/settings.tcl``), because sign-off reads hold a few ps worse than the router
+(+13.0 ps against +10.1 ps in signoff-17). Hold inside a block reads a few ps
 worse in flat timing at the top than when the block is timed alone, and the
 model cannot show that loss. If the top's margin is under that figure, the top
 should be timed flat, with both netlists and both sets of SPEF.
@@ -517,12 +612,12 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC of signoff-15 ran its deck on 46 of the die's 228
-  windows and did not judge 53,623 markers in 13 rules that stock blocks also
-  break (52,992 in signoff-12). Its LVS traced metal and vias to the cells' pins and extracted no
+  empty. Sign-off's DRC of signoff-17 ran its deck on 46 of the die's 228
+  windows and did not judge 54,824 markers in 13 rules that stock blocks also
+  break (53,623 in signoff-15). Its LVS traced metal and vias to the cells' pins and extracted no
   devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-15).
+  antenna check does not apply (signoff-17).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.
@@ -532,15 +627,19 @@ Not checked
   static only, and no dynamic drop or electromigration was checked.
 * The shift check runs at zero delay. The switching of ``scan_en`` is not
   timed, no capture timing other than the functional mode's was run, and no
-  test patterns were generated, so there is no fault coverage.
+  test patterns were generated, so there is no fault coverage. Sign-off's
+  equivalence compares with ``scan_en`` at 0 and leaves the ``scan_out`` ports
+  out, so the chains, spare flops included, are checked by the shift check
+  alone.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The power, IR drop, port skew, DRC and LVS figures above are signoff-15's,
-  on the ECO's layout (release 1.1's, signoff-12, where marked). The release run
-  of 1.2 rebuilt release 1.1's layout and the ECO from a clean checkout
-  (``runs/release_1_2.rst``).
-* The ``min_trip`` run of the testbench runs on the patched RTL only; the ECO's
-  netlist is proved equal to that RTL by sign-off's ``equiv`` and ``rtl``.
+* The power, IR drop, port skew, DRC and LVS figures above are signoff-17's,
+  a whole sign-off run at commit 71c3ab1 (release 1.2's, signoff-15, where
+  marked), and not those of a rebuild of release 1.3 from a clean checkout.
+* No fix has been made with the spare cells yet. ``make check-spares`` checks
+  their groups, ties, clocks and reach on the routed layout, but no metal-only
+  change has been routed on them, and no top-level flow has been tried on
+  whether it keeps them.
 * Copy b of bank 15 is written and clocked but never read, since a lane reads
   copy b only at body indexes up to 14. Its data reaches no output, and its
   gate still opens on reads across a body end.

@@ -872,7 +872,7 @@ stands within 10 um, in which case it is dropped. Dropping every such point woul
 rows along the body array and the strip beside the predictor short of spares. Each group is
 laid out in three rows, about 2.2 x 0.8 um, around its point, and legalization fits it in.
 
-Cells are named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``), so that a later
+Cells are named ``spare_<column>_<row>_<kind><index>`` (``spare_4_0_nand1``), so that a later
 ECO finds them by query. Gates, ties and tie nets are ``dont_touch``, so that repair and
 buffer removal leave them. The flops are left free, since a ``dont_touch`` flop stops the tree
 builder. Each takes its clock at the port like any sink and is stitched into the nearest chain
