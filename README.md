@@ -25,14 +25,15 @@ groups near the APB register file on `apb_pclk`, the rest on `clk`.
 ![Spare groups: clk in red, apb_pclk in blue, APB register file flops in green](doc/layout_spares.png)
 
 The 1.3 figures come from the whole sign-off run signoff-17 (commit 71c3ab1, **SIGNOFF
-PASS** with `signoff/tekoa_lb.toml`, `runs/signoff_run17.rst`). @RELEASE13@
+PASS** with `signoff/tekoa_lb.toml`, `runs/signoff_run17.rst`).
+Release 1.3 is made from a clean checkout of the commit that carries this text, by `make
+signoff SIGNOFF_ARGS=--release`; its record follows it.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | ffd0b86 (tag `v1.0`) | release-1.0 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.1 | f1e8d81 (tag `v1.1`) | release-1.1 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.2 | 548aba8 (tag `v1.2`) | release-1.2 | SIGNOFF PASS, 30 passed, four not applicable |
-@RELEASEROW@
 
 Each earlier release rebuilds from its own commit: `make signoff SIGNOFF_ARGS=--release` in
 a clean checkout of it. Release 1.2 was a functional ECO on release 1.1's routed database,
@@ -116,7 +117,8 @@ bad-input counterparts, synthesis, the flow at full size through its final
 stage, the early sign-off on the placed design, the floorplan check, the check
 of the routed design's timing and router results, the spare check, the
 equivalence of the final netlist with the RTL, and the hand-off views with
-their read-back, each own check with its bad-input counterpart. @CITIME@
+their read-back, each own check with its bad-input counterpart.
+Its time against the aim of 30 minutes is in the release record.
 
     make signoff
 
@@ -188,7 +190,7 @@ a report, a review or a failing test, written in its commit.
 Release 1.3: signoff-17, the recorded whole run of the base layout with spare cells, ended
 SIGNOFF PASS (28 passed, six not applicable, nothing open), and the replay window, every
 project check with the spare check, the floorplan check and both proofs passed in the same
-run (`runs/signoff_run17.rst`). @STATUS13@ Releases 1.2 (548aba8), 1.1 (f1e8d81) and 1.0
+run (`runs/signoff_run17.rst`). Releases 1.2 (548aba8), 1.1 (f1e8d81) and 1.0
 (ffd0b86) each ended SIGNOFF PASS in their release runs, with nothing open.
 
 Closed: specification, review table, reference model, RTL of all six units at full size,
