@@ -36,12 +36,13 @@ define ci_step
 endef
 
 .PHONY: ci ci-route-check ci-route-check-fails
+# The two bench builds of the tests folder take about seven minutes each, mostly in one
+# compiler process, so they run side by side.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,lanes8 test,$(MAKE) --no-print-directory -C tests lanes8-all)
-	$(call ci_step,min_trip fails,$(MAKE) --no-print-directory -C tests min-trip-fails)
+	$(call ci_step,lanes8 and min_trip fails,$(MAKE) --no-print-directory -C tests -j2 -O lanes8-all min-trip-fails)
 	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
