@@ -13,7 +13,9 @@ Tekoa-LB plan.
 Each figure names the run or report it comes from. The layout handed off is that of
 release 1.3, the layout of signoff-17, a whole sign-off run
 (``make signoff SIGNOFF_ARGS=--record`` at commit 71c3ab1, ``runs/signoff_run17.rst``) which
-ended SIGNOFF PASS with 28 checks passed and six not applicable. Release 1.3 is a re-spin from
+ended SIGNOFF PASS with 28 checks passed and six not applicable. Release 1.3 is commit 7874b49
+(tag ``v1.3``). Its release run rebuilt the same layout from a clean checkout, byte for byte,
+and ended SIGNOFF PASS (``runs/release_1_3.rst``). Release 1.3 is a re-spin from
 the RTL. The ``MIN_TRIP`` register (0x030), which release 1.2 added as an ECO, is now part of
 the RTL, and the layout carries 44 groups of spare cells for later metal-only fixes (see Spare
 cells). Every cell was placed afresh, so the layout is no longer an ECO on release 1.1's
@@ -635,7 +637,8 @@ Not checked
   which the design does not support.
 * The power, IR drop, port skew, DRC and LVS figures above are signoff-17's,
   a whole sign-off run at commit 71c3ab1 (release 1.2's, signoff-15, where
-  marked), and not those of a rebuild of release 1.3 from a clean checkout.
+  marked). The release run of 7874b49 rebuilt the same layout and gave the
+  same figures (``runs/release_1_3.rst``).
 * No fix has been made with the spare cells yet. ``make check-spares`` checks
   their groups, ties, clocks and reach on the routed layout, but no metal-only
   change has been routed on them, and no top-level flow has been tried on

@@ -95,6 +95,12 @@ before and after.
 | signoff-| 71c3ab1 | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | signoff_run17.rst      |
 | 17      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| 7874b49 | clean rebuild,   | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_3.rst        |
+| 1.3     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 7874b49 | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_3.rst (the   |
+| 18      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

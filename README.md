@@ -25,15 +25,18 @@ groups near the APB register file on `apb_pclk`, the rest on `clk`.
 ![Spare groups: clk in red, apb_pclk in blue, APB register file flops in green](doc/layout_spares.png)
 
 The 1.3 figures come from the whole sign-off run signoff-17 (commit 71c3ab1, **SIGNOFF
-PASS** with `signoff/tekoa_lb.toml`, `runs/signoff_run17.rst`).
-Release 1.3 is made from a clean checkout of the commit that carries this text, by `make
-signoff SIGNOFF_ARGS=--release`; its record follows it.
+PASS** with `signoff/tekoa_lb.toml`, `runs/signoff_run17.rst`). Release 1.3 is commit
+7874b49 (tag `v1.3`), whose release run from a clean checkout, `make signoff
+SIGNOFF_ARGS=--release`, rebuilt the same layout byte for byte and ended **SIGNOFF PASS**
+with every project check passing (`runs/release_1_3.rst`). signoff-18, a recorded whole run
+of 7874b49 itself, passed and wrote `runs/signoff.csv` unchanged.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | ffd0b86 (tag `v1.0`) | release-1.0 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.1 | f1e8d81 (tag `v1.1`) | release-1.1 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.2 | 548aba8 (tag `v1.2`) | release-1.2 | SIGNOFF PASS, 30 passed, four not applicable |
+| 1.3 | 7874b49 (tag `v1.3`) | release-1.3 | SIGNOFF PASS, 29 passed, five not applicable |
 
 Each earlier release rebuilds from its own commit: `make signoff SIGNOFF_ARGS=--release` in
 a clean checkout of it. Release 1.2 was a functional ECO on release 1.1's routed database,
@@ -190,7 +193,10 @@ a report, a review or a failing test, written in its commit.
 Release 1.3: signoff-17, the recorded whole run of the base layout with spare cells, ended
 SIGNOFF PASS (28 passed, six not applicable, nothing open), and the replay window, every
 project check with the spare check, the floorplan check and both proofs passed in the same
-run (`runs/signoff_run17.rst`). Releases 1.2 (548aba8), 1.1 (f1e8d81) and 1.0
+run (`runs/signoff_run17.rst`). Release 1.3 is commit 7874b49 (tag `v1.3`): its release run
+from a clean checkout ended SIGNOFF PASS (29 passed, five not applicable, nothing open; the
+record check 24 of 24 within 2% of signoff-17), and the project's own checks and the proofs
+passed (`runs/release_1_3.rst`). Releases 1.2 (548aba8), 1.1 (f1e8d81) and 1.0
 (ffd0b86) each ended SIGNOFF PASS in their release runs, with nothing open.
 
 Closed: specification, review table, reference model, RTL of all six units at full size,
