@@ -73,6 +73,9 @@ def clock_reach(source, target):
     """A clone of the smallest clock gate, placed across the die from it, takes half of the gate's loads."""
     text = open(source).read()
     gates = dict(re.findall(r"^\s+- (\S+) (ICG\w+) \+ (?:PLACED|FIXED) ", text, re.M))
+    # A gate that the tree stage has cloned already would get a second clone of the same name.
+    gates = {gate: master for gate, master in gates.items()
+             if not re.search(r"_clone\d+$", gate) and f"{gate}_clone1" not in gates}
     outputs = []
     for match in re.finditer(r"\( (\S+) GCLK \)", text):
         if match.group(1) in gates:
@@ -122,9 +125,9 @@ def hold(source, target):
     """Hold buffers added, one for every five cells."""
     text = open(source).read()
     cells = len(re.findall(r"^\s+- \S+ \S+_ASAP7_75t_\w+ ", text, re.M))
-    lines = [f"    - hold{900000 + i} BUFx4_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for i in range(cells // 5)]
+    lines = [f"    - hold_bad_{i} BUFx4_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for i in range(cells // 5)]
     open(target, "w").write(add_components(text, lines))
-    return f"{len(lines)} BUFx4 cells named hold*"
+    return f"{len(lines)} BUFx4 cells named hold_bad_*"
 
 
 def vt(source, target):
