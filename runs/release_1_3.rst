@@ -98,11 +98,37 @@ the aim of 30 minutes::
   views fails                   4.0 s
   total                      1820.6 s
 
-@CILATER@
+Commit 53fc499 builds the 8-lane bench and the ``MIN_TRIP`` run's faulty copy side by side,
+in one step. ``make ci`` in a clean checkout of 53fc499 then passed in 1,515 s (25 min)::
+
+  function                    236.9 s
+  lanes8 and min_trip fails   499.7 s
+  proofs                       28.5 s
+  synthesis                     8.5 s
+  flow to final               444.4 s
+  early sign-off              149.0 s
+  check-floorplan               5.3 s
+  check-floorplan-fails         7.4 s
+  route check                   1.5 s
+  route check fails             7.6 s
+  spare check                   4.1 s
+  spare check fails            17.8 s
+  equivalence                  17.3 s
+  equivalence fails             0.5 s
+  views                        81.7 s
+  views fails                   4.4 s
+  total                      1514.6 s
 
 Not run or not judged
 ---------------------
 
 The ECO stages were not run at the release, since no change is applied at this commit; their
 comparison was run on release 1.1's and 1.2's netlists (``runs/eco_compare.rst``). ``make
-checks-fail`` was not part of the release run. @CHECKSFAIL@
+checks-fail`` was not part of the release run. Run afterwards on the same layout, it failed
+twice on its own bad inputs, not on the checks. The hold fault added cells named
+``hold9...``, which the check's ``hold_*`` pattern has not matched since commit 001dcd6, so
+the check passed that input (3.02%). The clock-reach fault added a clone of the smallest
+clock gate under the name ``<gate>_clone1``, which on this layout the tree stage had already
+given to a clone, so the DEF did not load. The faults now add ``hold_bad_*`` cells and pass
+over gates that already have a clone, and ``make checks-fail`` then saw every check fail its
+bad input. The layout and the checks are unchanged by this.

@@ -120,8 +120,10 @@ bad-input counterparts, synthesis, the flow at full size through its final
 stage, the early sign-off on the placed design, the floorplan check, the check
 of the routed design's timing and router results, the spare check, the
 equivalence of the final netlist with the RTL, and the hand-off views with
-their read-back, each own check with its bad-input counterpart.
-Its time against the aim of 30 minutes is in the release record.
+their read-back, each own check with its bad-input counterpart. In a clean
+checkout of the release commit 7874b49 it passed in 1,821 s, just over the aim
+of 30 minutes. Commit 53fc499 builds the two bench copies of the tests folder
+side by side, and it then passed in 1,515 s (`runs/release_1_3.rst`).
 
     make signoff
 
@@ -234,6 +236,11 @@ Open, or known weak:
   closest group lies 3.0 um from the 30 um line, and finds spare flops by name.
 - The floorplan check's bad-input test cuts chain 0 as well as moving a spare flop to the
   other clock; with spares in chain 0 both faults would fail the same verdict.
+- `make checks-fail` found two of its own bad inputs broken after the release run: the hold
+  fault's cells had not matched the check's `hold_*` names since commit 001dcd6, so that
+  check had passed its bad input, and the clock-reach fault reused a clone name that the
+  tree stage had already given on this layout. Both faults are mended after 7874b49; the
+  release's checks and layout are unchanged.
 - The spare cells' own library power is 0.091 mW; the share of the clock tree that drives
   their 88 clock pins is not separated from the rest of the tree.
 - Each spare tie drives 22 pins, and every repair step warns that it leaves them so; the
