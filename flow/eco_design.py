@@ -2,8 +2,7 @@
 """Writes the design description of the patched copy, with its paths under the copy.
 
 Usage: eco_design.py COPY. COPY/design.json names files from the repository root; the copy's
-RTL and model take their place. A patch to the bench or the specification changes the
-repository's own files, so the bench stays the repository's.
+RTL, bench, specification and model take their place.
 """
 import json
 import os
@@ -24,6 +23,9 @@ def moved(name):
 design["files"] = [moved(name) for name in design["files"]]
 design["inc"] = [moved(name) for name in design["inc"]]
 design["model"] = moved(design["model"])
+design["spec"] = moved(design["spec"])
+design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(name) for name in design["bench"]["inc"]]
 with open(path, "w") as handle:
     json.dump(design, handle, indent=1)
     handle.write("\n")
