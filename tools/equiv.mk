@@ -50,6 +50,8 @@ equiv: $(SYNTH_NETLIST)
 # eqcheck finds no register relation across a clock gate split into clones; each clone is
 # shown to repeat its original's inputs and is folded back into it first.
 	@python3 tools/equiv_merge_clones.py $(EQUIV_DIR)/in/net_ports.v $(EQUIV_DIR)/in/net.v
+# Spare flops that a metal-only ECO took into use take their registers' names (EQUIV_RENAMES).
+	$(if $(EQUIV_RENAMES),@python3 flow/eco_rename.py $(EQUIV_DIR)/in/net.v $(EQUIV_RENAMES))
 	@rm $(EQUIV_DIR)/in/net_ports.v
 	@cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 

@@ -56,3 +56,10 @@ $(SYNTH_NETLIST) $(SYNTH_COUNT) &: tools/synth.tcl design.json $(SYNTH_FILES) $(
 FORCE:
 
 include tools/equiv.mk
+
+# The changed cone of a metal-only ECO mapped onto the spare masters (SPARE_MASTERS), from
+# SPARE_CONE to SPARE_MAPPED, as flow/eco_spares.py writes and reads them
+define spare_synth
+	SPARE_CONE=$(1) SPARE_MAPPED=$(2) SPARE_MASTERS='$(3)' \
+	$(SYNTH) tools/spare_synth.tcl > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+endef
