@@ -179,20 +179,21 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
 
-# Sign-off: every result rebuilt from the sources as far as GDS and the hand-off views, then
-# the sign-off command, the replay window, the project's own checks, the floorplan check and the
-# proofs behind the surviving mutants. Each runs even when another fails, and any failure fails
-# the target. SIGNOFF_ARGS=--record also writes runs/signoff.csv, and SIGNOFF_ARGS=--release is
-# the release run, which compares its figures with that file, so the file must come from a
-# recorded run of the same sources.
+# Sign-off of the base layout alone (release 1.3's, from rtl/): every result rebuilt from the
+# sources as far as GDS and the hand-off views, then the sign-off command, the replay window,
+# the project's own checks, the floorplan check and the proofs behind the surviving mutants.
+# Each runs even when another fails, and any failure fails the target. make signoff, in eco.mk,
+# signs off the release: this base with the ECO of eco/ applied. SIGNOFF_ARGS=--record also
+# writes runs/signoff.csv, and SIGNOFF_ARGS=--release is the release run, which compares its
+# figures with that file, so the file must come from a recorded run of the same sources.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-base
+signoff-base:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png doc/layout_spares.png
 	$(MAKE) --no-print-directory views
@@ -200,7 +201,7 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -4 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-replay || status=1; \
+	$(MAKE) --no-print-directory signoff-base-replay || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -C tests formal || status=1; \
@@ -212,8 +213,8 @@ signoff:
 SIGNOFF_REPLAY_CONFIG := signoff/$(DESIGN)_replay.toml
 SIGNOFF_REPLAY_OUT ?= build/signoff_replay
 
-.PHONY: signoff-replay
-signoff-replay:
+.PHONY: signoff-base-replay
+signoff-base-replay:
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_REPLAY_CONFIG) --only power,ir --out $(SIGNOFF_REPLAY_OUT) \
 	  > $(SIGNOFF_REPLAY_OUT).log 2>&1 || status=1; \

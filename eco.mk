@@ -2,16 +2,21 @@
 #
 # A change after the layout is made as patches in eco/, which make applies to a copy of the
 # sources under $(ECO_SRC). The copy is synthesized, its netlist compared with the layout's own
-# synthesized netlist, and the changed cones are copied into the routed database of $(FLOW) in
+# synthesized netlist, and the changed cones are taken into the routed database of $(FLOW) in
 # stages of their own under $(ECO_FLOW), which mirror the flow's names from 6_1_eco on, so that
-# the views and checks run there as on any layout. The stages build new cells; they do not yet
-# map a change onto the spare cells, whose cells the dead-cell sweep leaves in place.
+# the views and checks run there as on any layout.
+#
+# ECO_METAL_ONLY = 1 (the default) builds the cones from the spare cells and routes the touched
+# nets, with no cell added, removed, moved or resized; the spare stage's database is the one
+# that the final stage reads. ECO_METAL_ONLY = 0 copies the cones as new cells and runs the
+# flow's ECO rounds after the edit.
+ECO_METAL_ONLY ?= 1
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(shell git ls-files rtl tb model tests/test_model.py 2>/dev/null)
+ECO_SOURCES := design.json $(shell git ls-files rtl tb model tests/test_model.py doc/interface.rst 2>/dev/null)
 
 .PHONY: eco-src
 
@@ -56,10 +61,33 @@ include tools/eco.mk
 # Cones to copy into the layout, and what they share with it
 eco-cones: $(ECO_FLOW)/eco_edits.tcl
 
-$(ECO_FLOW)/eco_edits.tcl: $(ECO_COMPARE)/report.json $(ECO_NETLIST) $(SYNTH_NETLIST) $(FLOW)/6_final.v flow/eco_cones.py
+$(ECO_FLOW)/eco_edits.tcl $(ECO_FLOW)/eco_cones_detail.json &: $(ECO_COMPARE)/report.json $(ECO_NETLIST) \
+    $(SYNTH_NETLIST) $(FLOW)/6_final.v flow/eco_cones.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --layout $(FLOW)/6_final.v \
-	  --compare $(ECO_COMPARE)/report.json --tcl $@ --summary $(ECO_FLOW)/eco_cones.json
+	  --compare $(ECO_COMPARE)/report.json --tcl $(ECO_FLOW)/eco_edits.tcl --summary $(ECO_FLOW)/eco_cones.json \
+	  --detail $(ECO_FLOW)/eco_cones_detail.json $(if $(filter 1,$(ECO_METAL_ONLY)),--cofactors)
+
+# The cones on the spare kinds: one module of the copied cells' functions, mapped by synthesis
+# onto the spare gates' masters, and each mapped cell and new register given a free spare
+SPARE_MASTERS = $(shell $(PYTHON) -c 'import re; text = open("flow/settings.tcl").read(); \
+  print(" ".join(m for m in re.findall(r"\{(\w+_ASAP7_75t_\w+) \d+\}", re.search(r"set spare_mix \{(.*)\}", text).group(1)) \
+  if not m.startswith("SDF")))')
+SPARE_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
+
+$(ECO_FLOW)/spare_cone.v $(ECO_FLOW)/spare_names.json &: $(ECO_FLOW)/eco_cones_detail.json flow/eco_spares.py
+	$(PYTHON) flow/eco_spares.py cone --detail $< --liberty "$(SPARE_LIBERTY)" \
+	  --verilog $(ECO_FLOW)/spare_cone.v --names $(ECO_FLOW)/spare_names.json
+
+$(ECO_FLOW)/spare_mapped.v: $(ECO_FLOW)/spare_cone.v tools/spare_synth.tcl flow/settings.tcl
+	$(call spare_synth,$<,$@,$(SPARE_MASTERS))
+
+$(ECO_FLOW)/eco_spares.tcl $(ECO_FLOW)/eco_spares.json $(ECO_FLOW)/eco_register_names.txt &: $(ECO_FLOW)/spare_mapped.v $(ECO_FLOW)/spare_names.json \
+    $(ECO_FLOW)/eco_cones_detail.json $(FLOW)/6_final.v $(FLOW)/6_final.def flow/eco_spares.py
+	$(PYTHON) flow/eco_spares.py map --detail $(ECO_FLOW)/eco_cones_detail.json --names $(ECO_FLOW)/spare_names.json \
+	  --mapped $(ECO_FLOW)/spare_mapped.v --layout $(FLOW)/6_final.v --def $(FLOW)/6_final.def \
+	  --tcl $(ECO_FLOW)/eco_spares.tcl --record $(ECO_FLOW)/eco_spares.json \
+	  --register-names $(ECO_FLOW)/eco_register_names.txt
 
 # Router stages on the routed database, logged in $(ECO_FLOW)/logs. A make that
 # takes the ECO's folder as FLOW (for the views and checks) finds its results as they are.
@@ -74,12 +102,26 @@ define eco_stage
 	  | tee $(ECO_FLOW)/logs/$(1).time
 endef
 
+ifeq ($(ECO_METAL_ONLY),1)
+# The spare stage: spares joined, the touched nets routed again, and its database the one that
+# the final stage reads. The record lists the nets rewired and the layers they changed, and
+# fails on any cell added, removed, moved or resized.
+$(ECO_FLOW)/6_1_eco.digest: $(FLOW)/6_final.digest $(ECO_FLOW)/eco_spares.tcl FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $< $(ECO_FLOW)/eco_spares.tcl flow/eco_spare_route.tcl flow/eco_nets.tcl flow/settings.tcl
+
+$(ECO_FLOW)/6_1_eco.odb: $(ECO_FLOW)/6_1_eco.digest $(FLOW)/6_final.odb flow/eco_masks.py
+	$(call eco_stage,eco_spare_route,ECO_START=$(FLOW)/6_final.odb ECO_SPARES=$(ECO_FLOW)/eco_spares.tcl)
+	$(PYTHON) flow/eco_masks.py $(FLOW)/6_final.def $(ECO_FLOW)/6_1_eco.def --json $(ECO_FLOW)/eco_masks.json \
+	  --no-cell-changes
+
+else
 # The edit: new cones and registers, scan and clock leaves, repair on the touched nets, and
 # the incremental route
 # The cones file is rewritten whenever the netlists are, so its content, not its date, counts.
 $(ECO_FLOW)/5_route.digest: $(FLOW)/6_final.digest $(ECO_FLOW)/eco_edits.tcl FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $< $(ECO_FLOW)/eco_edits.tcl flow/eco_edit.tcl flow/settings.tcl flow/port_buffers.tcl
+	@$(STAMP) $@ $< $(ECO_FLOW)/eco_edits.tcl flow/eco_edit.tcl flow/eco_nets.tcl flow/settings.tcl flow/port_buffers.tcl
 
 $(ECO_FLOW)/5_route.odb: $(ECO_FLOW)/5_route.digest $(FLOW)/6_final.odb
 	$(call eco_stage,eco_edit,ECO_START=$(FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl)
@@ -90,6 +132,8 @@ $(ECO_FLOW)/6_1_eco.digest: $(ECO_FLOW)/5_route.digest FORCE
 
 $(ECO_FLOW)/6_1_eco.odb: $(ECO_FLOW)/6_1_eco.digest $(ECO_FLOW)/5_route.odb
 	$(call eco_stage,6_1_eco)
+
+endif
 
 $(ECO_FLOW)/6_final.digest: $(ECO_FLOW)/6_1_eco.digest FORCE
 	@$(STAMP) $@ $< flow/6_final.tcl
@@ -114,7 +158,8 @@ eco: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v
 # Equivalence of the ECO's routed netlist with the patched RTL
 eco-equiv: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST_TO_CHECK=$(ECO_FLOW)/6_final.v SYNTH_DIR=$(ECO_SYNTH) \
-	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/equiv
+	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/equiv \
+	  $(if $(filter 1,$(ECO_METAL_ONLY)),EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt)
 
 # Layout picture of the ECO's routed layout
 picture-eco: $(ECO_FLOW)/layout_routed.png
@@ -135,3 +180,84 @@ eco-checks:
 
 eco-check-floorplan:
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_grid.def --placed $(ECO_FLOW)/6_final.def
+
+# Sign-off of the release: the base rebuilt from rtl/, the ECO of eco/ applied on its routed
+# database, and the ECO's layout signed off with its own configuration, then the replay window,
+# the project's checks on the ECO's layout, the spare check on the base and the spare report on
+# the ECO, the equivalence of the ECO's netlist with the patched RTL, the proofs and the
+# NO_BLOCK runs on the patched copy, and last every bad-input target of those checks, each of
+# which must fail its bad input. Each step runs even when another fails, and any failure fails
+# the target.
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_no_block.toml
+ECO_SIGNOFF_OUT ?= build/signoff_no_block
+ECO_REPLAY_CONFIG := signoff/$(DESIGN)_no_block_replay.toml
+ECO_REPLAY_OUT ?= build/signoff_no_block_replay
+BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-fails eco-fails formal-fails \
+	no-block-fails
+
+.PHONY: signoff signoff-replay bad-inputs
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_spares.png
+	$(MAKE) --no-print-directory eco doc/layout_routed.png
+	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -4 $(ECO_SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory signoff-replay || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory eco-spare-report || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory -C tests formal RTL_DIR=$(abspath $(ECO_SRC))/rtl || status=1; \
+	$(MAKE) --no-print-directory -C tests no-block || status=1; \
+	$(MAKE) --no-print-directory bad-inputs || status=1; \
+	exit $$status
+
+# Power and drop over the replay window on the ECO's layout, after the whole run
+signoff-replay:
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_REPLAY_CONFIG) --only power,ir --out $(ECO_REPLAY_OUT) \
+	  > $(ECO_REPLAY_OUT).log 2>&1 || status=1; \
+	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(ECO_REPLAY_OUT).log; \
+	exit $$status
+
+# Every bad-input target runs, and the target fails if any one passed its bad input.
+bad-inputs:
+	@failed=""; \
+	for target in $(filter-out formal-fails no-block-fails,$(BAD_INPUT_TARGETS)); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(MAKE) --no-print-directory -C tests formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl || failed="$$failed formal-fails"; \
+	$(MAKE) --no-print-directory -C tests no-block-fails || failed="$$failed no-block-fails"; \
+	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
+	echo "every check failed its bad input"
+
+# The spares on the ECO's layout: those taken into use and the stock left
+.PHONY: eco-spare-report
+eco-spare-report:
+	@mkdir -p $(ECO_DIR)/checks
+	$(PYTHON) scripts/spare_report.py --netlist $(ECO_FLOW)/6_final.v --def $(ECO_FLOW)/6_final.def \
+	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_DIR)/checks/spare_report.txt
+
+# The ECO's own checks on bad inputs: the equivalence with the patched RTL must refuse the base
+# layout's netlist, which lacks the change, and the cell comparison must refuse a layout with one
+# logic cell moved by a site.
+.PHONY: eco-fails
+eco-fails:
+	@mkdir -p $(ECO_DIR)/bad
+	@status=0; $(MAKE) --no-print-directory equiv NETLIST_TO_CHECK=$(FLOW)/6_final.v SYNTH_DIR=$(ECO_SYNTH) \
+	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/bad/equiv EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt \
+	  > $(ECO_DIR)/bad/equiv.log 2>&1 || status=$$?; \
+	grep -h "Verdict" $(ECO_DIR)/bad/equiv/eqcheck.out | cut -c1-160; \
+	test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT" $(ECO_DIR)/bad/equiv/eqcheck.out \
+	  || { echo "eco-fails: the equivalence did not refuse the netlist without the change"; exit 1; }
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /^    - _[0-9]+_ .*PLACED \( [0-9]+ [0-9]+ \)/ \
+	  { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " x + 54); moved = 1 } \
+	  { print }' $(ECO_FLOW)/6_1_eco.def > $(ECO_DIR)/bad/moved.def
+	@status=0; $(PYTHON) flow/eco_masks.py $(FLOW)/6_final.def $(ECO_DIR)/bad/moved.def --no-cell-changes \
+	  > $(ECO_DIR)/bad/masks.log 2>&1 || status=$$?; tail -1 $(ECO_DIR)/bad/masks.log; \
+	test $$status -eq 1 && grep -q "cells added, removed, moved or resized" $(ECO_DIR)/bad/masks.log \
+	  || { echo "eco-fails: the cell comparison took a moved cell"; exit 1; }
+	@echo "eco-fails: both checks refused their bad inputs"

@@ -260,6 +260,9 @@ def main():
     parser.add_argument("--compare", required=True, help="summary of the comparison's rounds, old against new")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--detail", help="the same lists as JSON, for the spare mapping")
+    parser.add_argument("--cofactors", action="store_true",
+                        help="write an endpoint as a choice on the new registers between old nets where it can be")
     args = parser.parse_args()
 
     old, new, layout = Netlist(args.old), Netlist(args.new), Netlist(args.layout)
@@ -418,6 +421,18 @@ def main():
     PROOF_LEAVES = 16
     old_values = Evaluator(old, random_leaf, mask)
     new_values = Evaluator(new, random_leaf, mask)
+
+    # A layout cell of the same name and function can still carry another function where repair
+    # rebuilt the logic around it (an inverter now fed from an inverter that repair added, say),
+    # so a shared net stays shared only if the layout's net takes the old net's values.
+    layout_values = Evaluator(layout, random_leaf, mask)
+    dropped = 0
+    for signature, (name, pin) in list(shared.items()):
+        old_net = old.cells[name][1][pin]
+        words = old_values.value(old_net)
+        if words is None or layout_values.value(layout.cells[name][1][pin]) != words:
+            del shared[signature]
+            dropped += 1
     by_words = {}
     for net, (name, pin) in old.driver.items():
         if old.signature(net) not in shared or shared[old.signature(net)] != (name, pin):
@@ -471,7 +486,58 @@ def main():
             return ("pin", name, pin)
         return ("new", net)
 
+    # An endpoint that reads new registers may be, for each value of them, a net that the layout
+    # already has or a constant. It is then built as a choice between those nets on the new
+    # registers, and its cone in the new netlist is not copied. A case of at most PROOF_LEAVES
+    # leaves is proved on every assignment of them; a wider one rests on the random words, and
+    # the equivalence of the layout's netlist with the patched RTL decides.
+    choices = {}
+    unproved = []
+    if args.cofactors:
+        for key, net in sorted(endpoints.items()):
+            registers = sorted(leaf[len("register:"):] for leaf in support(new, net)
+                               if leaf.startswith("register:") and leaf[len("register:"):] in added)
+            if not registers or len(registers) > 2:
+                continue
+            cases = {}
+            wide = []
+            for value in range(1 << len(registers)):
+                state = {f"register:{name}": (value >> index) & 1 for index, name in enumerate(registers)}
+
+                def fixed_leaf(leaf, state=state):
+                    # a register's leaf is its QN, the complement of its state
+                    return (0 if state[leaf] else mask) if leaf in state else random_leaf(leaf)
+
+                words = Evaluator(new, fixed_leaf, mask).value(net)
+                if words in (0, mask):
+                    cases[value] = ["const", "1" if words == mask else "0"]
+                    continue
+                if words not in by_words:
+                    break
+                name, pin, old_net = by_words[words]
+                leaves = support(new, net) - set(state)
+                if support(old, old_net) != leaves:
+                    break
+                cases[value] = ["pin", name, pin]
+                if len(leaves) > PROOF_LEAVES:
+                    wide.append("/".join(filter(None, key[1:])))
+                    continue
+                leaf_value, full = exhaustive(leaves)
+
+                def proof_leaf(leaf, state=state, leaf_value=leaf_value, full=full):
+                    return (0 if state[leaf] else full) if leaf in state else leaf_value(leaf)
+
+                if Evaluator(new, proof_leaf, full).value(net) != Evaluator(old, leaf_value, full).value(old_net):
+                    del cases[value]
+                    break
+            else:
+                unproved.extend(wide)
+                choices[key] = {"registers": registers, "cases": [cases[value] for value in range(1 << len(registers))]}
+
     for key, net in sorted(endpoints.items()):
+        if key in choices:
+            cones["/".join(filter(None, key[1:]))] = {"net": ["choice"], "copied": 0}
+            continue
         cells = []
         stack, seen = [net], set()
         while stack:
@@ -501,6 +567,8 @@ def main():
         return f"pin {tcl_word(database_name(origin[1]))} {tcl_word(origin[2])}"
 
     lines = ["# Written by flow/eco_cones.py from the old and new synthesized netlists; do not edit.", ""]
+    if choices:
+        lines += ["error {eco_cones: endpoints written as choices are built from spares only (flow/eco_spares.py)}", ""]
     lines.append("# New registers: name master {pin source ...}")
     lines.append("set eco_registers {")
     for name in added:
@@ -533,6 +601,35 @@ def main():
     lines.append("}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
+    if args.detail:
+        detail = {
+            "registers": [],
+            "cells": [],
+            "endpoints": [],
+        }
+        for name in added:
+            master, connections = new.cells[name]
+            gate = new.driver.get(connections["CLK"])
+            key = ("register", name, "D")
+            detail["registers"].append({"name": name, "master": master,
+                                        "clock": gate[0] if gate else connections["CLK"],
+                                        "gated": bool(gate),
+                                        "D": ["choice"] if key in choices else list(source(connections["D"])),
+                                        "choice": choices.get(key)})
+        for name in sorted(copied):
+            master, connections = copied[name]
+            pins = {pin: list(("new", net) if is_output(master, pin) else source(net))
+                    for pin, net in sorted(connections.items())}
+            detail["cells"].append({"name": name.strip(chr(92)), "master": master, "pins": pins})
+        for key, net in sorted(endpoints.items()):
+            kind, name, pin = key
+            if kind == "register" and name in added:
+                continue
+            detail["endpoints"].append({"kind": kind, "name": name, "pin": pin,
+                                        "source": ["choice"] if key in choices else list(source(net)),
+                                        "choice": choices.get(key)})
+        json.dump(detail, open(args.detail, "w"), indent=1)
+
     summary = {
         "changed_points": changed,
         "points_on_new_registers": len(resting),
@@ -542,6 +639,9 @@ def main():
         "cells_copied_by_function": dict(collections.Counter(function(m) for m, _ in copied.values()).most_common()),
         "nets_shared": len(uses),
         "nets_shared_by_function": sum(1 for key in uses if key in proved),
+        "layout_nets_dropped_as_rebuilt": dropped,
+        "endpoints_as_choices": sorted("/".join(filter(None, key[1:])) for key in choices),
+        "choice_cases_on_random_words": sorted(set(unproved)),
         "cones": cones,
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
