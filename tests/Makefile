@@ -72,6 +72,66 @@ $(BUILD)/min_trip_bad/tekoa_lb_tb: $(ROOT)/tb/tekoa_lb_tb.sv $(BENCH) $(RTL) $(M
 	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch
 	$(call min_trip_build,$(patsubst $(ROOT)/rtl/%,$(BAD_RTL_DIR)/%,$(RTL)),$@)
 
+# CTRL.NO_BLOCK (release 1.4) on the patched copy of the sources that make eco-src writes. Four
+# runs hold its checks, each with its count of NO_BLOCK cases (RUN:COUNT), and each faulty copy of
+# the patched rtl/ must fail the run named with it (FAULT:RUN) with an error that names NO_BLOCK.
+# A copy named with two runs is built once and must fail both.
+NO_BLOCK_BUILD ?= $(ROOT)/build/tests_noblock
+ECO_SRC := $(ROOT)/build/eco/src
+NO_BLOCK_RUNS := registers:1 blocks:3 reset_core:3 reset_apb:2
+NO_BLOCK_FAULTS := no_block_ignored:blocks no_block_ignored:reset_apb no_block_apb_reset:reset_apb \
+  no_block_decode:reset_core no_block_read:registers no_block_resend:reset_core no_block_sticky:blocks \
+  no_block_held:blocks no_block_keep:blocks no_block_apb_sticky:registers no_block_finish:reset_core \
+  no_block_abort:reset_core no_block_lookup:reset_apb
+
+ECO_RTL = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+NO_BLOCK_BENCH = $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/tekoa_lb_tb.sv
+
+# These runs take the four-state simulator, which compiles in seconds where a Verilator build
+# of the bench takes minutes; sign-off runs the same bench in Verilator.
+include $(ROOT)/tools/simulate.mk
+
+# Starts RUN on the RTL of FOLDER (eco, or a faulty copy) in the background, with its plusargs
+# from the patched design.json.
+no_block_launch = args=$$(cd $(ROOT) && python3 -c 'import json, sys; print(next(a for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]))' $$run) && \
+	  rtl=$$(if [ $$folder = eco ]; then echo "$(ECO_RTL)"; else echo "$(ECO_RTL)" | sed "s|$(ECO_SRC)/rtl|$(NO_BLOCK_BUILD)/$$folder/rtl|g"; fi) && \
+	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(NO_BLOCK_BENCH),tekoa_lb_tb,$(ECO_SRC)/tb,$(NO_BLOCK_BUILD)/cache,$$args) \
+	    > $(NO_BLOCK_BUILD)/$$folder/$$run.log 2>&1; echo $$? > $(NO_BLOCK_BUILD)/$$folder/$$run.rc; } &
+
+.PHONY: no-block no-block-fails no-block-runs no-block-fault-runs
+no-block:
+	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
+	@$(MAKE) --no-print-directory no-block-runs
+
+no-block-fails:
+	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
+	@$(MAKE) --no-print-directory no-block-fault-runs
+
+no-block-runs:
+	@mkdir -p $(NO_BLOCK_BUILD)/eco
+	@folder=eco; for pair in $(NO_BLOCK_RUNS); do run=$${pair%:*}; $(no_block_launch) done; wait; \
+	status=0; for pair in $(NO_BLOCK_RUNS); do \
+	  run=$${pair%:*}; count=$${pair#*:}; log=$(NO_BLOCK_BUILD)/eco/$$run.log; rc=$(NO_BLOCK_BUILD)/eco/$$run.rc; \
+	  printf '%-11s %s | %s\n' $$run "$$(grep '^bench: .*NO_BLOCK cases' $$log | tail -1)" "$$(grep '^BENCH' $$log | tail -1)"; \
+	  test "$$(cat $$rc)" = 0 && ! grep -q '^BENCH FAIL' $$log && grep -q "^bench: $$count NO_BLOCK cases" $$log \
+	    && grep '^BENCH' $$log | tail -1 | grep -q '^BENCH PASS' \
+	    || { tail -5 $$log; echo "no-block: the $$run run failed (exit $$(cat $$rc))"; status=1; }; \
+	done; exit $$status
+
+no-block-fault-runs:
+	@for fault in $(sort $(foreach pair,$(NO_BLOCK_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
+	  rm -rf $(NO_BLOCK_BUILD)/$$fault && mkdir -p $(NO_BLOCK_BUILD)/$$fault && cp -r $(ECO_SRC)/rtl $(NO_BLOCK_BUILD)/$$fault/rtl \
+	  && patch -s -p1 -d $(NO_BLOCK_BUILD)/$$fault < cases/eco/$$fault.patch \
+	  || { echo "no-block-fails: cases/eco/$$fault.patch does not apply"; exit 1; }; \
+	done
+	@for pair in $(NO_BLOCK_FAULTS); do folder=$${pair%:*}; run=$${pair#*:}; $(no_block_launch) done; wait; \
+	status=0; for pair in $(NO_BLOCK_FAULTS); do \
+	  fault=$${pair%:*}; run=$${pair#*:}; log=$(NO_BLOCK_BUILD)/$$fault/$$run.log; rc=$(NO_BLOCK_BUILD)/$$fault/$$run.rc; \
+	  if grep -q '^BENCH FAIL' $$log && grep -q '^BENCH ERROR.*NO_BLOCK' $$log; then \
+	    printf '%-19s %-10s %s\n' $$fault $$run "$$(grep -m1 '^BENCH ERROR.*NO_BLOCK' $$log | cut -c1-150)"; \
+	  else echo "no-block-fails: the $$run run did not fail on NO_BLOCK with $$fault (exit $$(cat $$rc))"; status=1; fi; \
+	done; exit $$status
+
 # Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
 #   issue_head     no head bundle is held outside pass-through mode, so the issue stage's
 #                  head pop does not depend on its mode term
