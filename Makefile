@@ -143,12 +143,14 @@ doc/layout_placed.png: $(FLOW)/3_place.def flow/picture.tcl
 	  $(OPENROAD) -no_init -exit -threads 8 -log $(FLOW)/logs/picture.log flow/picture.tcl > /dev/null
 	$(CONVERT) $(FLOW)/layout_placed_large.png -resize 700x -colors 64 $@
 
-# Spare groups on the routed layout, by clock, with the macros and the APB register file
+# Spare groups on the routed layout, by clock, with the macros and the APB register file, and
+# the spares that an ECO took into use ringed (SPARES_USED names them)
 picture-spares: doc/layout_spares.png
+SPARES_USED ?=
 
-doc/layout_spares.png: $(FLOW)/6_final.def $(FLOW)/6_final.v scripts/spare_picture.py scripts/check_spares.py
+doc/layout_spares.png: $(FLOW)/6_final.def $(FLOW)/6_final.v scripts/spare_picture.py scripts/check_spares.py $(SPARES_USED)
 	$(PYTHON) scripts/spare_picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v --platform $(PLATFORM_DIR) \
-	  --svg $(FLOW)/layout_spares.svg
+	  --svg $(FLOW)/layout_spares.svg $(if $(SPARES_USED),--used $(SPARES_USED))
 	$(CONVERT) $(FLOW)/layout_spares.svg -resize 700x -colors 64 $@
 
 doc/layout_routed.png: $(FLOW)/6_final.def flow/picture.tcl
@@ -195,7 +197,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base
 signoff-base:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_routed.png doc/layout_spares.png
+	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \

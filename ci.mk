@@ -36,27 +36,33 @@ define ci_step
 endef
 
 .PHONY: ci ci-route-check ci-route-check-fails
-# The two bench builds of the tests folder take about seven minutes each, mostly in one
-# compiler process, so they run side by side.
+# CI judges the release: the function checks on the patched copy of the sources (eco/), the
+# base layout, and the ECO on it. The bench builds of the tests folder take several minutes
+# each, mostly in one compiler process, so they run side by side.
+CI_BENCH_JOBS ?= 6
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
-	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,lanes8 and min_trip fails,$(MAKE) --no-print-directory -C tests -j2 -O lanes8-all min-trip-fails)
-	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails)
-	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	$(call ci_step,patched sources,$(MAKE) --no-print-directory eco-src)
+	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+	$(call ci_step,benches and their faults,$(MAKE) --no-print-directory -C tests -j$(CI_BENCH_JOBS) -O \
+	  lanes8-all min-trip-fails no-block no-block-fails)
+	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth eco-synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
-	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) --out $(CI_DIR)/early)
-	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,eco,$(MAKE) --no-print-directory eco-final)
+	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/6_1_eco.def --out $(CI_DIR)/early)
+	$(call ci_step,frozen,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out $(CI_DIR)/frozen)
+	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan eco-check-floorplan)
 	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
-	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check)
-	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails)
-	$(call ci_step,spare check,$(MAKE) --no-print-directory check-spares)
+	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,spare check,$(MAKE) --no-print-directory check-spares eco-spare-report)
 	$(call ci_step,spare check fails,$(MAKE) --no-print-directory check-spares-fails)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
-	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails)
-	$(call ci_step,views,$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory views)
-	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory eco-equiv)
+	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails eco-fails)
+	$(call ci_step,views,$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views FLOW=$(ECO_FLOW))
+	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW))
 	@awk '{ total += $$(NF - 1); print } END { printf "%-24s %8.1f s\n", "total", total }' $(CI_DIR)/times.txt
 
 ci-route-check:

@@ -198,8 +198,10 @@ BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-
 .PHONY: signoff signoff-replay bad-inputs
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v doc/layout_spares.png
-	$(MAKE) --no-print-directory eco doc/layout_routed.png
+	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
+	$(MAKE) --no-print-directory eco eco-spare-report
+	$(MAKE) --no-print-directory doc/layout_routed.png doc/layout_spares.png FLOW=$(ECO_FLOW) \
+	  SPARES_USED=$(ECO_DIR)/checks/spares_used.txt
 	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
@@ -209,7 +211,6 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory eco-spare-report || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory -C tests formal RTL_DIR=$(abspath $(ECO_SRC))/rtl || status=1; \
 	$(MAKE) --no-print-directory -C tests no-block || status=1; \
@@ -227,8 +228,9 @@ signoff-replay:
 # Every bad-input target runs, and the target fails if any one passed its bad input.
 bad-inputs:
 	@failed=""; \
-	for target in $(filter-out formal-fails no-block-fails,$(BAD_INPUT_TARGETS)); do \
+	for target in $(filter-out views-fails formal-fails no-block-fails,$(BAD_INPUT_TARGETS)); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW) || failed="$$failed views-fails"; \
 	$(MAKE) --no-print-directory -C tests formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl || failed="$$failed formal-fails"; \
 	$(MAKE) --no-print-directory -C tests no-block-fails || failed="$$failed no-block-fails"; \
 	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
@@ -239,7 +241,8 @@ bad-inputs:
 eco-spare-report:
 	@mkdir -p $(ECO_DIR)/checks
 	$(PYTHON) scripts/spare_report.py --netlist $(ECO_FLOW)/6_final.v --def $(ECO_FLOW)/6_final.def \
-	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_DIR)/checks/spare_report.txt
+	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_DIR)/checks/spare_report.txt \
+	  --used-list $(ECO_DIR)/checks/spares_used.txt
 
 # The ECO's own checks on bad inputs: the equivalence with the patched RTL must refuse the base
 # layout's netlist, which lacks the change, and the cell comparison must refuse a layout with one

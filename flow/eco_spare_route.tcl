@@ -158,7 +158,8 @@ foreach pin [lsort -unique [concat [dict keys $start_hold] [dict keys $end_hold]
 }
 close $out
 read_sdc $::env(SDC)
-report_stage_timing $reports/eco_spares
+report_stage_timing $reports/6_1_eco
+detailed_route -check_only -output_drc $reports/6_1_eco_check.rpt
 
 set out [open $flow_dir/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $out $name }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the spare groups on the routed layout: macros, APB register file, groups by clock."""
+"""Picture of the spare groups on the routed layout: macros, APB register file, groups by clock,
+and with --used the spares that an ECO took into use, ringed."""
 import argparse
 import os
 import re
@@ -19,7 +20,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--svg", required=True)
     parser.add_argument("--scale", type=float, default=5.0, help="pixels per um")
+    parser.add_argument("--used", help="file naming the spares taken into use, one a line")
     args = parser.parse_args()
+    used = set(open(args.used).read().split()) if args.used else set()
 
     library = masters(args.platform)
     components = read_placement(args.layout, library)
@@ -53,13 +56,21 @@ def main():
             group = f"spare_{match.group(1)}_{match.group(2)}"
             size = library[component["master"]]["size"]
             shapes.append(box(component["centre"], (max(size[0], 0.6), 0.6), COLOURS.get(clocks.get(group), "#000000")))
+            if name in used:
+                x, y = component["centre"]
+                shapes.append(f'<circle cx="{x * scale:.1f}" cy="{(height - y) * scale:.1f}" r="{2.2 * scale:.1f}" '
+                              f'fill="none" stroke="#e0a000" stroke-width="{0.5 * scale:.1f}"/>')
+    missing = used - set(components)
+    if missing:
+        raise CheckError(f"spares named as used are not in the layout: {sorted(missing)[:3]}")
 
     with open(args.svg, "w") as svg:
         svg.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale:.0f}" height="{height * scale:.0f}">\n')
         svg.write(f'<rect width="100%" height="100%" fill="white" stroke="black"/>\n')
         svg.write("\n".join(shapes) + "\n</svg>\n")
     print(f"spare picture: {sum(1 for n in components if SPARE_NAME.match(n))} spare cells, "
-          f"{sum(1 for c in clocks.values() if c == 'apb_pclk')} groups on apb_pclk, in {args.svg}")
+          f"{sum(1 for c in clocks.values() if c == 'apb_pclk')} groups on apb_pclk, {len(used)} ringed as used, "
+          f"in {args.svg}")
     return 0
 
 

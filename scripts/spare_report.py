@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--nets", required=True, help="the nets that the ECO routed again")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-list", help="file for the names of the spares taken into use")
     args = parser.parse_args()
 
     layout = Netlist(args.netlist)
@@ -88,6 +89,8 @@ def main():
             words.append(f"{clock} {nearest} {distance:.1f}")
         lines.append(f"  {cell}: " + "; ".join(words))
     open(args.out, "w").write("\n".join(lines) + "\n")
+    if args.used_list:
+        open(args.used_list, "w").write("".join(f"{name}\n" for name, _, _ in used))
     print(f"spare report: {len(used)} spares taken, {sum(left.values())} left; {args.out}")
 
 
