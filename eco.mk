@@ -161,13 +161,17 @@ eco-equiv: $(ECO_NETLIST)
 	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/equiv \
 	  $(if $(filter 1,$(ECO_METAL_ONLY)),EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt)
 
-# Layout picture of the ECO's routed layout
-picture-eco: $(ECO_FLOW)/layout_routed.png
-
-$(ECO_FLOW)/layout_routed.png: $(ECO_FLOW)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$(ECO_FLOW)/layout_routed_large.png QT_QPA_PLATFORM=offscreen \
+# Pictures of the ECO's layout for the documents: the routed layout, and the spare groups with
+# the spares taken into use ringed. They read the ECO's files as they stand and rebuild nothing;
+# a make with FLOW set to the ECO's folder would take the base flow's rules there.
+.PHONY: eco-pictures
+eco-pictures: eco-spare-report
+	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE=$(ECO_FLOW)/layout_routed_large.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads 8 -log $(ECO_FLOW)/logs/picture_routed.log flow/picture.tcl > /dev/null
-	$(CONVERT) $(ECO_FLOW)/layout_routed_large.png -resize 700x -colors 64 $@
+	$(CONVERT) $(ECO_FLOW)/layout_routed_large.png -resize 700x -colors 64 doc/layout_routed.png
+	$(PYTHON) scripts/spare_picture.py --def $(ECO_FLOW)/6_final.def --netlist $(ECO_FLOW)/6_final.v \
+	  --platform $(PLATFORM_DIR) --svg $(ECO_FLOW)/layout_spares.svg --used $(ECO_DIR)/checks/spares_used.txt
+	$(CONVERT) $(ECO_FLOW)/layout_spares.svg -resize 700x -colors 64 doc/layout_spares.png
 
 # The project's checks on the ECO's layout: the start utilization is the base's floorplan,
 # and the four-state run takes the patched RTL. The spare check binds the base layout only.
@@ -199,9 +203,8 @@ BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
-	$(MAKE) --no-print-directory eco eco-spare-report
-	$(MAKE) --no-print-directory doc/layout_routed.png doc/layout_spares.png FLOW=$(ECO_FLOW) \
-	  SPARES_USED=$(ECO_DIR)/checks/spares_used.txt
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-pictures
 	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
