@@ -37,16 +37,14 @@ endef
 
 .PHONY: ci ci-route-check ci-route-check-fails
 # CI judges the release: the function checks on the patched copy of the sources (eco/), the
-# base layout, and the ECO on it. The bench builds of the tests folder take several minutes
-# each, mostly in one compiler process, so they run side by side.
-CI_BENCH_JOBS ?= 6
+# base layout, and the ECO on it. The tests folder's runs take the patched copy as well.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,patched sources,$(MAKE) --no-print-directory eco-src)
 	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,benches and their faults,$(MAKE) --no-print-directory -C tests -j$(CI_BENCH_JOBS) -O \
-	  lanes8-all min-trip-fails no-block no-block-fails)
+	$(call ci_step,benches and their faults,$(MAKE) --no-print-directory -C tests lanes8-all min-trip-fails \
+	  no-block no-block-fails DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
 	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth eco-synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))

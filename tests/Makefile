@@ -1,76 +1,74 @@
 # Project tests outside the sign-off bench, run from the repository root: make -C tests lanes8
-# The simulator here is Verilator, as for the sign-off bench. BUILD holds its output.
+# The runs here take the four-state simulator (tools/simulate.mk), which compiles the bench in
+# seconds; sign-off runs the same bench in Verilator. BUILD holds their output.
 
 ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/tests
-VERILATOR ?= verilator
 SEED ?= 1
 
-design_list = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
-RTL := $(addprefix $(ROOT)/,$(call design_list,files))
-MODELS := $(wildcard $(ROOT)/tb/models/*.v)
-BENCH := $(ROOT)/tb/tekoa_lb_bench.svh $(ROOT)/tb/tekoa_lb_runs.svh
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 -I$(ROOT)/tb
+include $(ROOT)/tools/simulate.mk
+
+# The sources that the lanes8 and MIN_TRIP runs take: the head's, or a patched copy
+# (DESIGN_JSON=$(ROOT)/build/eco/src/design.json, which make eco-src writes).
+DESIGN_JSON ?= $(ROOT)/design.json
+design_list = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
+RTL = $(addprefix $(ROOT)/,$(call design_list,files))
+TB_DIR = $(ROOT)/$(patsubst %/,%,$(dir $(firstword $(shell cd $(ROOT) && python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["files"][0])'))))
+MODELS = $(wildcard $(TB_DIR)/models/*.v)
+RTL_SOURCE_DIR = $(patsubst %/,%,$(dir $(firstword $(RTL))))
+bench_run = cd $(ROOT) && $(call simulate_bench,$(1),$(2),$(TB_DIR),$(BUILD)/cache,$(3))
 
 .PHONY: lanes8 lanes8-all
 
 # DR-02: output bundles per predecode bundle in pass-through at 8 lanes
-lanes8: $(BUILD)/lanes8/tekoa_lb_lanes8_tb
-	cd $(ROOT) && $< +test=passthrough +seed=$(SEED) | tee $(BUILD)/lanes8/passthrough.log
+lanes8:
+	@mkdir -p $(BUILD)/lanes8
+	$(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=passthrough +seed=$(SEED)) \
+	  | tee $(BUILD)/lanes8/passthrough.log
 	@grep -q '^BENCH PASS' $(BUILD)/lanes8/passthrough.log
 
-# Every run of the bench at 8 lanes
-lanes8-all: $(BUILD)/lanes8/tekoa_lb_lanes8_tb
-	@cd $(ROOT) && status=0; for run in passthrough capture exit resident squash_replay squash_pass \
-	    reset_core reset_apb reset_both registers workload blocks; do \
-	  $< +test=$$run +seed=$(SEED) > $(BUILD)/lanes8/$$run.log 2>&1; \
+# Every run of the bench at 8 lanes, side by side
+LANES8_RUNS := passthrough capture exit resident squash_replay squash_pass reset_core reset_apb reset_both \
+  registers workload blocks
+
+lanes8-all:
+	@mkdir -p $(BUILD)/lanes8
+	@for run in $(LANES8_RUNS); do \
+	  { $(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=$$run +seed=$(SEED)) \
+	    > $(BUILD)/lanes8/$$run.log 2>&1; } & \
+	done; wait; status=0; for run in $(LANES8_RUNS); do \
 	  printf '%-14s %s\n' $$run "$$(grep '^BENCH' $(BUILD)/lanes8/$$run.log | tail -1)"; \
-	  grep -q '^BENCH PASS' $(BUILD)/lanes8/$$run.log || status=1; \
+	  grep '^BENCH' $(BUILD)/lanes8/$$run.log | tail -1 | grep -q '^BENCH PASS' || status=1; \
 	done; exit $$status
 
-$(BUILD)/lanes8/tekoa_lb_lanes8_tb: lanes8/tekoa_lb_lanes8_tb.sv $(BENCH) $(RTL) $(MODELS)
-	@mkdir -p $(BUILD)/lanes8
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module tekoa_lb_lanes8_tb -Mdir $(BUILD)/lanes8/obj \
-	  -o $@ $(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv) > $(BUILD)/lanes8/build.log 2>&1 || \
-	  { grep -A3 '%Error' $(BUILD)/lanes8/build.log | head -40; exit 1; }
-
 # The MIN_TRIP checks, which the registers run of the bench holds, run with that run's plusargs
-# from design.json. The faulty copy of rtl/ drops the floor from the predictor's usable check,
-# and the run must fail on it with an error that names MIN_TRIP.
-MIN_TRIP_RUN := $(shell cd $(ROOT) && python3 -c 'import json; print(next(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=registers"))')
+# from the design description. The faulty copy of the RTL drops the floor from the predictor's
+# usable check, and the run must fail on it with an error that names MIN_TRIP.
+MIN_TRIP_RUN = $(shell cd $(ROOT) && python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.split()[0] == "+test=registers"))')
 BAD_RTL_DIR := $(BUILD)/min_trip_bad/rtl
 
-define min_trip_build
-	@mkdir -p $(dir $(2))
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module tekoa_lb_tb -Mdir $(dir $(2))obj -o $(2) \
-	  $(1) $(MODELS) $(ROOT)/tb/tekoa_lb_tb.sv > $(dir $(2))build.log 2>&1 || \
-	  { grep -A3 '%Error' $(dir $(2))build.log | head -40; exit 1; }
-endef
-
 .PHONY: min-trip min-trip-fails
-min-trip: $(BUILD)/min_trip/tekoa_lb_tb
-	@cd $(ROOT) && $< $(MIN_TRIP_RUN) > $(BUILD)/min_trip/run.log 2>&1; status=$$?; \
+min-trip:
+	@mkdir -p $(BUILD)/min_trip
+	@$(call bench_run,$(RTL) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN)) \
+	  > $(BUILD)/min_trip/run.log 2>&1; status=$$?; \
 	grep '^bench: .*MIN_TRIP cases\|^BENCH' $(BUILD)/min_trip/run.log | tail -2; \
 	test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(BUILD)/min_trip/run.log \
 	  && grep -q '^bench: 17 MIN_TRIP cases' $(BUILD)/min_trip/run.log \
 	  && grep '^BENCH' $(BUILD)/min_trip/run.log | tail -1 | grep -q '^BENCH PASS' \
 	  || { tail -5 $(BUILD)/min_trip/run.log; echo "min-trip: the run failed (exit $$status)"; exit 1; }
 
-min-trip-fails: $(BUILD)/min_trip_bad/tekoa_lb_tb
-	@cd $(ROOT) && $< $(MIN_TRIP_RUN) > $(BUILD)/min_trip_bad/run.log 2>&1; status=$$?; \
+min-trip-fails:
+	@rm -rf $(BUILD)/min_trip_bad && mkdir -p $(BUILD)/min_trip_bad
+	@cp -r $(RTL_SOURCE_DIR) $(BAD_RTL_DIR)
+	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch \
+	  || { echo "min-trip-fails: cases/eco/no_floor.patch does not apply"; exit 1; }
+	@$(call bench_run,$(patsubst $(RTL_SOURCE_DIR)/%,$(BAD_RTL_DIR)/%,$(RTL)) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN)) \
+	  > $(BUILD)/min_trip_bad/run.log 2>&1; status=$$?; \
 	grep '^BENCH' $(BUILD)/min_trip_bad/run.log | head -3; \
 	if grep -q '^BENCH FAIL' $(BUILD)/min_trip_bad/run.log && grep -q '^BENCH ERROR.*MIN_TRIP' $(BUILD)/min_trip_bad/run.log; then \
 	  echo "min-trip-fails: the run fails on the copy without the floor, as it must"; \
 	else echo "min-trip-fails: the run did not fail on MIN_TRIP on the copy without the floor (exit $$status)"; exit 1; fi
-
-$(BUILD)/min_trip/tekoa_lb_tb: $(ROOT)/tb/tekoa_lb_tb.sv $(BENCH) $(RTL) $(MODELS)
-	$(call min_trip_build,$(RTL),$@)
-
-$(BUILD)/min_trip_bad/tekoa_lb_tb: $(ROOT)/tb/tekoa_lb_tb.sv $(BENCH) $(RTL) $(MODELS) cases/eco/no_floor.patch
-	@rm -rf $(BUILD)/min_trip_bad && mkdir -p $(BUILD)/min_trip_bad
-	@cp -r $(ROOT)/rtl $(BAD_RTL_DIR)
-	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch
-	$(call min_trip_build,$(patsubst $(ROOT)/rtl/%,$(BAD_RTL_DIR)/%,$(RTL)),$@)
 
 # CTRL.NO_BLOCK (release 1.4) on the patched copy of the sources that make eco-src writes. Four
 # runs hold its checks, each with its count of NO_BLOCK cases (RUN:COUNT), and each faulty copy of
@@ -86,10 +84,6 @@ NO_BLOCK_FAULTS := no_block_ignored:blocks no_block_ignored:reset_apb no_block_a
 
 ECO_RTL = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 NO_BLOCK_BENCH = $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/tekoa_lb_tb.sv
-
-# These runs take the four-state simulator, which compiles in seconds where a Verilator build
-# of the bench takes minutes; sign-off runs the same bench in Verilator.
-include $(ROOT)/tools/simulate.mk
 
 # Starts RUN on the RTL of FOLDER (eco, or a faulty copy) in the background, with its plusargs
 # from the patched design.json.
