@@ -247,18 +247,25 @@ eco-spare-report:
 	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_DIR)/checks/spare_report.txt \
 	  --used-list $(ECO_DIR)/checks/spares_used.txt
 
-# The ECO's own checks on bad inputs: the equivalence with the patched RTL must refuse the base
-# layout's netlist, which lacks the change, and the cell comparison must refuse a layout with one
-# logic cell moved by a site.
+# The ECO's own checks on bad inputs: the equivalence with the patched RTL must refuse the ECO's
+# netlist with one endpoint put back on its old net (the register that the change gates takes
+# its old input, so the new bit is ignored). The checker finds no register relation there and
+# ends INCONCLUSIVE rather than with a trace, which fails the check as any verdict but
+# EQUIVALENT does. The cell comparison must refuse a layout with
+# one logic cell moved by a site. The endpoint is the first register endpoint of the spare
+# stage's edit, and its old net is read from the base's netlist.
 .PHONY: eco-fails
 eco-fails:
 	@mkdir -p $(ECO_DIR)/bad
-	@status=0; $(MAKE) --no-print-directory equiv NETLIST_TO_CHECK=$(FLOW)/6_final.v SYNTH_DIR=$(ECO_SYNTH) \
+	$(PYTHON) flow/eco_unapply.py --edit $(ECO_FLOW)/eco_spares.tcl --base $(FLOW)/6_final.v \
+	  --eco $(ECO_FLOW)/6_final.v --out $(ECO_DIR)/bad/unapplied.v
+	@status=0; $(MAKE) --no-print-directory equiv NETLIST_TO_CHECK=$(ECO_DIR)/bad/unapplied.v SYNTH_DIR=$(ECO_SYNTH) \
 	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/bad/equiv EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt \
 	  > $(ECO_DIR)/bad/equiv.log 2>&1 || status=$$?; \
 	grep -h "Verdict" $(ECO_DIR)/bad/equiv/eqcheck.out | cut -c1-160; \
-	test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT" $(ECO_DIR)/bad/equiv/eqcheck.out \
-	  || { echo "eco-fails: the equivalence did not refuse the netlist without the change"; exit 1; }
+	test $$status -ne 0 && grep -q "Verdict: " $(ECO_DIR)/bad/equiv/eqcheck.out \
+	  && ! grep -q "Verdict: EQUIVALENT" $(ECO_DIR)/bad/equiv/eqcheck.out \
+	  || { echo "eco-fails: the equivalence did not refuse the netlist with the endpoint on its old net"; exit 1; }
 	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /^    - _[0-9]+_ .*PLACED \( [0-9]+ [0-9]+ \)/ \
 	  { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " x + 54); moved = 1 } \
 	  { print }' $(ECO_FLOW)/6_1_eco.def > $(ECO_DIR)/bad/moved.def

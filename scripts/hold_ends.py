@@ -39,7 +39,8 @@ def main():
     parser.add_argument("--out")
     args = parser.parse_args()
 
-    lines = [f"# hold at FF, ps: end, then before and after in each mode; ends under {args.target + args.window:g} ps"]
+    lines = [f"# Written by scripts/hold_ends.py from {args.before} (before) and {args.after} (after)",
+             f"# hold at FF, ps: end, then before and after in each mode; ends under {args.target + args.window:g} ps"]
     misses, listed, worst = [], 0, {}
     tables = {mode: (hold_slacks(args.before, mode), hold_slacks(args.after, mode)) for mode in MODES}
     ends = set()
