@@ -144,7 +144,7 @@ doc/layout_placed.png: $(FLOW)/3_place.def flow/picture.tcl
 	$(CONVERT) $(FLOW)/layout_placed_large.png -resize 700x -colors 64 $@
 
 # Spare groups on the routed layout, by clock, with the macros and the APB register file, and
-# the spares that an ECO took into use ringed (SPARES_USED names them)
+# the spares that an ECO took into use framed (SPARES_USED names them)
 picture-spares: doc/layout_spares.png
 SPARES_USED ?=
 

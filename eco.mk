@@ -162,7 +162,7 @@ eco-equiv: $(ECO_NETLIST)
 	  $(if $(filter 1,$(ECO_METAL_ONLY)),EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt)
 
 # Pictures of the ECO's layout for the documents: the routed layout, and the spare groups with
-# the spares taken into use ringed. They read the ECO's files as they stand and rebuild nothing;
+# the spares taken into use framed. They read the ECO's files as they stand and rebuild nothing;
 # a make with FLOW set to the ECO's folder would take the base flow's rules there.
 .PHONY: eco-pictures
 eco-pictures: eco-spare-report

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Picture of the spare groups on the routed layout: macros, APB register file, groups by clock,
-and with --used the spares that an ECO took into use, ringed."""
+and with --used the spares that an ECO took into use, framed."""
 import argparse
 import os
 import re
@@ -38,6 +38,7 @@ def main():
                 f'height="{size[1] * scale:.1f}" fill="{fill}" fill-opacity="{opacity}"/>')
 
     shapes = []
+    frames = []
     clocks = {}
     for name, component in components.items():
         master = library[component["master"]]
@@ -58,8 +59,10 @@ def main():
             shapes.append(box(component["centre"], (max(size[0], 0.6), 0.6), COLOURS.get(clocks.get(group), "#000000")))
             if name in used:
                 x, y = component["centre"]
-                shapes.append(f'<circle cx="{x * scale:.1f}" cy="{(height - y) * scale:.1f}" r="{2.2 * scale:.1f}" '
-                              f'fill="none" stroke="#e0a000" stroke-width="{0.5 * scale:.1f}"/>')
+                # A frame of four filled bars: the picture's converter draws no strokes.
+                for centre, size in (((x, y + 2.2), (5.0, 0.6)), ((x, y - 2.2), (5.0, 0.6)),
+                                     ((x - 2.2, y), (0.6, 5.0)), ((x + 2.2, y), (0.6, 5.0))):
+                    frames.append(box(centre, size, "#000000"))
     missing = used - set(components)
     if missing:
         raise CheckError(f"spares named as used are not in the layout: {sorted(missing)[:3]}")
@@ -67,9 +70,9 @@ def main():
     with open(args.svg, "w") as svg:
         svg.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale:.0f}" height="{height * scale:.0f}">\n')
         svg.write(f'<rect width="100%" height="100%" fill="white" stroke="black"/>\n')
-        svg.write("\n".join(shapes) + "\n</svg>\n")
+        svg.write("\n".join(shapes + frames) + "\n</svg>\n")
     print(f"spare picture: {sum(1 for n in components if SPARE_NAME.match(n))} spare cells, "
-          f"{sum(1 for c in clocks.values() if c == 'apb_pclk')} groups on apb_pclk, {len(used)} ringed as used, "
+          f"{sum(1 for c in clocks.values() if c == 'apb_pclk')} groups on apb_pclk, {len(used)} framed as used, "
           f"in {args.svg}")
     return 0
 
