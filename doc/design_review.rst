@@ -414,8 +414,10 @@ it named are blocked to placement, and the part of it that holds is kept as a mi
        the base layers, is the next release's job.
      - The next release's ECO run: its ``[frozen]`` base-layer check, and the
        spare check on its layout with the used spares listed.
-     - open until that ECO; the sweep's skip was run on a small test block
-       (``runs/eco_compare.rst``)
+     - closed by release 1.4: its spare stage maps the change onto 34 spares,
+       and its sign-off run keeps ``base_layers`` and ``clock_tree`` with no
+       cell added, removed, moved or resized; the spare report lists the spares
+       used and the stock left (``runs/eco_no_block.rst``)
    * - SR-02
      - Every spare flop was on ``clk``. A configuration fix needs an
        APB-side flop. One taken from a ``clk`` spare samples the registered
@@ -467,3 +469,72 @@ it named are blocked to placement, and the part of it that holds is kept as a mi
      - The sign-off run of the 1.3 layout with the block configuration, and
        the library power goal.
      - passes (signoff-17: block configuration, no ``[frozen]``; library power 53.1 mW, 0.09 mW of it in the spares' 88 flops)
+
+Release 1.4: a chicken bit for the lookup block, in metal only
+--------------------------------------------------------------
+
+The plan of release 1.4 (Tekoa-LB plan, Release 1.4: CTRL.NO_BLOCK in metal only) was read
+with the requirements and the release 1.3 design, working cases through the new bit, its
+resets and mode changes, the kept ECO stages and the budgets. Three faults were serious and one
+minor; each was fixed in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - MR-01
+     - The core's copy cleared only on the core reset. On an APB reset alone the
+       core holds ``CTRL`` at 0 through ``hold_defaults``, but the new flop kept 1,
+       so a redirecting squash of a replay bundle during the reset blocked no
+       loop, and the block outlived the reset.
+     - serious
+     - Each new flop clears and loads through a hold mux on exactly its
+       neighbours' gate enable; the core's copy on ``hold_defaults`` or a
+       configuration taken.
+     - The ``reset_apb`` run's NO_BLOCK case (a squash held into an APB reset
+       with the bit set must block), on the patched RTL and in gate simulation
+       of the ECO's netlist; the faulty copy ``no_block_apb_reset`` fails it.
+     - passes (signoff-19, ``runs/eco_no_block.rst``)
+   * - MR-02
+     - The kept ECO stages run the round stage after the edit. Release 1.3's
+       layout already has an SRAM clock outside its window, so the round trims
+       clock leaves, re-places fill, repairs and pads hold, which breaks the
+       ``[frozen]`` clock tree, base layers and the zero cell goals.
+     - serious
+     - The spare stage writes the database that the final stage reads; the
+       round stage does not run on a metal-only change. New-path hold is judged
+       by sign-off's figure.
+     - The ECO's sign-off run with ``[frozen]`` keeping ``base_layers`` and
+       ``clock_tree``, and its four cell goals at 0.
+     - passes (signoff-19, ``runs/eco_no_block.rst``)
+   * - MR-03
+     - Release 1.3's worst hold end at FF (a body macro's write data) holds
+       +10.07 ps, 0.07 ps over the margin kept for the top. An incremental route
+       that rips up neighbours can take it under 10 ps with no cell left to fix
+       it.
+     - serious
+     - The route takes free tracks, and every other routed net is named among
+       the nets that give way last, so the router moved 9 neighbours' wires
+       (234 without). Every end is timed after the route, and an existing end
+       pushed under its target fails ``scripts/hold_ends.py``.
+     - Hold at FF in both modes, end by end against release 1.3, for every end
+       under 15 ps before or after (``runs/eco_hold_ends.txt``).
+     - passes (signoff-19, ``runs/eco_no_block.rst``)
+   * - MR-04
+     - Only the configuration word's bit had a hold mux. With the write mux
+       alone, the APB side's bit reloads every cycle while the address decodes
+       to ``CTRL``, so a read of ``CTRL`` with ``apb_pwdata[3]`` high, or a write
+       that ends in an error during a core reset, set it.
+     - minor
+     - Both APB-side flops load through hold muxes on their RTL gates' enables.
+     - The ``reset_core`` run's cases: a read of ``CTRL`` with write data bit 3
+       high, and a write of ``CTRL`` that overlaps a core reset, each followed by
+       a read and a squash check; the faulty copies ``no_block_decode`` and
+       ``no_block_finish`` fail them.
+     - passes (signoff-19, ``runs/eco_no_block.rst``)

@@ -11,18 +11,26 @@ Tekoa-LB interface, and the block's sizes and margins are derived in the
 Tekoa-LB plan.
 
 Each figure names the run or report it comes from. The layout handed off is that of
-release 1.3, the layout of signoff-17, a whole sign-off run
-(``make signoff SIGNOFF_ARGS=--record`` at commit 71c3ab1, ``runs/signoff_run17.rst``) which
-ended SIGNOFF PASS with 28 checks passed and six not applicable. Release 1.3 is commit 7874b49
-(tag ``v1.3``). Its release run rebuilt the same layout from a clean checkout, byte for byte,
-and ended SIGNOFF PASS (``runs/release_1_3.rst``). Release 1.3 is a re-spin from
-the RTL. The ``MIN_TRIP`` register (0x030), which release 1.2 added as an ECO, is now part of
-the RTL, and the layout carries 44 groups of spare cells for later metal-only fixes (see Spare
-cells). Every cell was placed afresh, so the layout is no longer an ECO on release 1.1's
-database. The die, the pins and their order, the macros and the power grid come from the same
-frozen outline and scripts, and signoff-17's LEF and DEF have them where release 1.2 had
-them. What the top sees changes in the scan chains and clock trees, which hold 88 spare
-flops more, in the pin loads and in the timing views' figures below.
+release 1.4, the layout of signoff-19, a whole sign-off run (``make signoff
+SIGNOFF_ARGS=--record`` at commit fbf0d10, ``runs/signoff_run19.rst``) with the ECO's
+configuration, ``signoff/tekoa_lb_no_block.toml``. Release 1.4 adds ``CTRL`` bit 3,
+``NO_BLOCK`` (interface specification, Registers, as patched by ``eco/spec.patch``): while it
+is set, a redirecting squash of a replay bundle blocks no loop. It is a metal-only change on
+release 1.3's routed database. Every cell of release 1.3 stands where it stood, with the same
+master, and the fill, the clock tree, the pins and their order and the outline are unchanged;
+34 spare cells were taken into use and 73 nets rewired on M1 to M7 (see Spare cells). What the
+top sees change is the register bit, the timing views' figures below, and the netlist and
+parasitics of those nets. The LEF's pins and obstructions, the GDS's base layers and M8 and M9,
+and the scan chains' order are release 1.3's. Where a section below gives signoff-17's figures
+for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured the same to the
+figures' last digit, with two exceptions given where they stand: the views' read-back and the
+worst data slew (288 ps against 286 ps at SS, within 320 ps).
+
+Release 1.3 is commit 7874b49 (tag ``v1.3``), the layout of signoff-17
+(``runs/signoff_run17.rst``, ``runs/release_1_3.rst``). It is a re-spin from the RTL that put
+release 1.2's ``MIN_TRIP`` into the RTL and 44 groups of spare cells into the layout; every cell
+was placed afresh, with the die, the pins and their order, the macros and the power grid from the
+same frozen outline and scripts.
 
 Release 1.2 is commit 548aba8 (tag ``v1.2``). It added ``MIN_TRIP`` as a functional ECO on
 release 1.1's routed database, signed off in signoff-15 (commit 9d7bfdc,
@@ -32,7 +40,7 @@ compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8
 ``v1.1``, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
 ``runs/signoff_run12.rst`` and ``runs/release_1_1.rst``. Release 1.0's figures are kept in
 ``runs/release_1_0.rst`` and come from commit ffd0b86. The clock report is
-``doc/clock_report.txt``, renewed from signoff-17's layout.
+``doc/clock_report.txt``, renewed from signoff-19's layout.
 
 Views
 -----
@@ -65,30 +73,34 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The read-back of signoff-17's views (``make views``, which ``make signoff`` runs) gave:
+The read-back of signoff-19's views (``make views FLOW=build/eco/flow``, which ``make signoff``
+runs on the ECO's layout) gave:
 
 =================================  =========================================================
-Read-back                          Result on signoff-17 (release 1.2's signoff-15 in brackets)
+Read-back                          Result on signoff-19 (release 1.3's signoff-17 in brackets)
 =================================  =========================================================
-Netlist, SPEF and func SDC         61,156 cells (60,993), 2,006 ports; setup +17.7 ps at SS
-                                   (+4.3), hold +13.0 ps at FF (+13.1)
-Netlist, SPEF and shift SDC        Setup +363.3 ps at SS (+374.8), hold +13.0 ps at FF
-                                   (+13.1)
+Netlist, SPEF and func SDC         61,156 cells (the same), 2,006 ports; setup +17.7 ps at SS
+                                   (+17.7), hold +13.0 ps at FF (+13.0)
+Netlist, SPEF and shift SDC        Setup +362.8 ps at SS (+363.3), hold +13.0 ps at FF
+                                   (+13.0)
 LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
                                    ``VSS`` with 17 shapes each on M9; obstructions on M1
                                    to M8; access found on every pin (all unchanged)
 Liberty, each corner               2,006 pins and 3,968 arcs (the same); clock to output
-                                   over the 1,083 outputs 288.0 to 1,153.0 ps at SS and
-                                   160.8 to 565.8 ps at FF (261.8 to 1,130.5 and 143.2 to
-                                   565.3 ps)
+                                   over the 1,083 outputs 288.2 to 1,210.0 ps at SS and
+                                   160.9 to 589.3 ps at FF (288.0 to 1,153.0 and 160.8 to
+                                   565.8 ps)
 =================================  =========================================================
 
 The latest outputs are ``apb_prdata``, which a read of the registers held on the APB side
-drives with no wait state through the read logic, in the 10 ns ``apb_pclk`` period. The
+drives with no wait state through the read logic, in the 10 ns ``apb_pclk`` period. In release
+1.4 ``apb_prdata[3]`` takes ``NO_BLOCK`` through spare gates beside the register file, and the
+latest clock to output of the model at SS rose from 1,153.0 ps to 1,210.0 ps; the read-back
+does not print which output that is. The
 two SPEF files have the same content, because the kit has one set of RC rules. The corners
 therefore differ only in the cell libraries. Sign-off extracts the layout again, and in
-signoff-17 it reads the worst hold at FF as +10.1 ps, against +13.0 ps by the flow's own
-extraction of the handed-off SPEF, and setup at SS as +32.1 ps against +17.7 ps.
+signoff-19, as in signoff-17, it reads the worst hold at FF as +10.1 ps, against +13.0 ps by the
+flow's own extraction of the handed-off SPEF, and setup at SS as +32.1 ps against +17.7 ps.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -431,12 +443,20 @@ point that fell on a macro or channel was moved off it, or dropped where another
 within 10 um, so ten column and row pairs have no group. ``doc/layout_spares.png``
 (``make picture-spares``, signoff-17's layout) draws the groups by clock.
 
-A later fix picks the spares near its logic by a name query, such as
-``get_cells spare_*_nand*``, and by their placement. It moves the inputs it needs from the tie
-onto its own nets and connects the outputs. The cells stay where they are, so only metal and
-vias change. A spare flop taken this way keeps its clock, balanced with the rest of its tree,
-and its place in the chain. The ECO stages (Tekoa-LB plan, Functional ECO stages) do not yet
-map a change onto spares, so no fix has used them so far.
+A fix picks the spares near its logic by a name query, such as ``get_cells spare_*_nand*``,
+and by their placement. It moves the inputs it needs from the tie onto its own nets and
+connects the outputs. The cells stay where they are, so only metal and vias change. A spare
+flop taken this way keeps its clock, balanced with the rest of its tree, and its place in the
+chain.
+
+Release 1.4 is such a fix (Tekoa-LB plan, Release 1.4). It takes 34 spares into use in seven
+groups: 30 gates and a ``BUFx4`` build the new logic, and three flops hold ``CTRL.NO_BLOCK``
+(``spare_1_4_flop1`` on ``apb_pclk``), its bit of the configuration word
+(``spare_1_5_flop1``, ``apb_pclk``) and the core's copy (``spare_1_3_flop1``, ``clk``). These
+keep their spare names in the netlist, the SPEF and the SDC that the top receives, so a top
+that names the registers of ``CTRL`` finds the new bit under those names. The other 494 spares,
+20 flops on ``apb_pclk`` and 65 on ``clk`` among them, are left for a later fix
+(``make eco-spare-report`` lists the stock by group).
 
 APB port
 --------

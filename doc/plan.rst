@@ -920,11 +920,10 @@ Functional ECO stages
 functional ECO on release 1.1's routed database, with the RTL, testbench and model changes as
 patches that ``make eco-src`` applies to a copy under ``build/eco/src``. Release 1.3 is a
 re-spin from the RTL, so it merges those patches into ``rtl/``, the model and the testbench,
-and no ECO is applied at the head. Release 1.2 rebuilds from its own commit. The ECO stages
-stay for the next change. They still build new cells and do not yet map a change onto the
-spares, so their dead-cell sweep leaves ``spare_*`` alone. A stage that maps a change onto
-spares within reach, with ``[frozen]`` keeping the base layers, is for the release that needs
-it. The stages, under ``build/eco``:
+and no ECO is applied at the head. Release 1.2 rebuilds from its own commit. Release 1.4
+adds a spare stage that builds a change from the spares in metal only (below); with
+``ECO_METAL_ONLY=0`` the stages build new cells as in release 1.2, and their dead-cell sweep
+leaves ``spare_*`` alone. The stages of release 1.2, under ``build/eco``:
 
 ============  ==============================================================================
 Stage         What it does
@@ -1058,6 +1057,111 @@ The ``[frozen]`` table compares the ECO's layout with 1.1's ``6_final.def``: pin
 outline and placement are kept, every removed start cell is listed under ``except``, and the
 clock tree is kept with the 45 new flops listed as its new sinks. The router may reroute
 neighbouring nets, and ``nets_rerouted`` is recorded.
+
+Release 1.4: CTRL.NO_BLOCK in metal only
+----------------------------------------
+
+The lookup block (a redirecting squash of a replay bundle keeps that loop's lookups from
+hitting until the trainer next writes its entry) guards against loops whose trip count has
+grown. On a workload whose trip counts wander it can also cost replays that would have been
+right, so release 1.4 adds ``CTRL`` bit 3, ``NO_BLOCK`` (interface specification, Registers).
+While the core's copy is set, a redirecting squash of a replay bundle sets no
+``block_pending`` in the issue stage, so no entry is taken and the victim pointer does not
+move. Held blocks stay until the trainer writes their entry. The bit travels in the
+configuration transfer with the rest of ``CTRL``, and the core runs with it clear during
+either reset and until the re-send, as for the other bits.
+
+The change is made in metal only on release 1.3's routed database, so the base layers of all
+96 instances stay as they are. As in release 1.2, the head keeps release 1.3's RTL, which
+rebuilds the base, and the RTL, model, specification and testbench changes are patches in
+``eco/``. The RTL is written the way the spares can build it. The three new flops have no
+asynchronous reset and no clock gate; each is cleared through logic and loaded through a hold
+mux on exactly the enable of its neighbours' gate:
+
+==================================  ==========  ===============================================
+Register                            Clock       Loads when
+==================================  ==========  ===============================================
+``u_apb_regs.no_block``             apb_pclk    ``apb_rst`` (to 0) or ``commit`` (the ``CTRL``
+                                                register's gate)
+``u_apb_regs.cfg_no_block``         apb_pclk    ``resend_launch`` or ``launch_cfg`` (the
+                                                configuration word's gate)
+``u_core_regs.no_block``            clk         ``hold_defaults`` (to 0) or ``take_cfg`` (the
+                                                core configuration's gate)
+==================================  ==========  ===============================================
+
+A read of ``CTRL`` and a write that ends in an error therefore leave the APB side's bit alone
+(MR-04), and the core's copy clears on an APB reset alone (MR-01).
+
+Spare stage
+~~~~~~~~~~~
+
+The comparison of release 1.3's and the patched synthesized netlists finds two changed points,
+``apb_prdata[3]`` and ``u_issue.block_pending``'s input, and the three new registers; every
+other point is proved equal. ``flow/eco_cones.py --cofactors`` then writes each endpoint that
+reads a new register, where it can, as a choice on that register between nets the layout
+already has: ``block_pending`` takes its old input when the core's copy is clear and 0 when it
+is set, which costs two gates instead of the 32-cell tag compare that synthesis had rebuilt.
+The other endpoints' cones are cut where a net computes what a net of the layout computes. A
+layout net is shared only where its cell still carries the old net's values. Repair had rebuilt
+the logic around cells that kept their names and functions (an inverter now fed by an inverter
+that repair added), so 5,495 of the old netlist's nets fail that test. The first mapping took
+such a net into ``apb_prdata[3]``, and the comparison of the routed and patched netlists caught
+it.
+
+``flow/eco_spares.py`` writes the 19 cells left as one module of plain assigns, synthesis maps
+it onto the spare gates' masters alone (NAND2, NOR2, INV, XOR2, AO22, OAI21 and the x4
+buffer; the tie-low is there for a constant), and each mapped cell and new register takes the
+free spare of its kind nearest its drivers and loads. A spare flop must be on the new
+register's clock, keeps its clock pin and its place in its chain, and takes its D off the tie.
+The layout's own nets weigh four times a new register's output in that choice, since they carry
+paths timed before the change while the new registers hold still for long stretches. A net
+that runs further than 60 um from a weak driver gets a spare buffer beside the driver; the
+core's copy reaches the gate beside ``block_pending``, 140 um away, through such a buffer.
+
+``flow/eco_spare_route.tcl`` lifts the spares' inputs off their ties, cuts the old connections
+(an endpoint's pin is moved at the head of its chain of hold or port buffers, so the path keeps
+its hold repair), and routes the touched nets again, the tie nets that lost pins among them. No
+cell is added, removed, moved or resized, and repair and hold buffering do not run. The router
+may move a routed neighbour to make way, so every other routed net is named among the nets that
+give way last. Its database is the one that the final stage reads; the ECO round stage of
+release 1.2 does not run on a metal-only change (MR-02). A hold miss on a new path would be
+fixed by another spare, a spare buffer or the route, never by a new cell.
+
+================================  ==========================================================
+Item                              Release 1.4
+================================  ==========================================================
+Changed points                    ``apb_prdata[3]``, ``u_issue.block_pending``
+Cells copied from the new netlist 19, 15 layout nets shared (8 by function)
+Spares taken into use             34: 12 INV, 5 NAND2, 5 NOR2, 4 AO22, 4 OAI21, 1 BUFx4,
+                                  3 scan flops (2 ``apb_pclk``, 1 ``clk``); no XOR2 or tie
+Groups used                       ``spare_0_3`` to ``0_5`` and ``1_3`` to ``1_5`` beside the
+                                  APB register file, ``spare_7_2`` beside the issue stage
+Nets routed again                 64, of which 7 tie nets and 1 left with its driver alone
+Neighbours rewired                9, no clock net
+Masks changed                     M1 to M7 and V1 to V6; M8 and M9 unchanged
+Stock left                        494 cells: 76 INV, 83 NAND2, 83 NOR2, 44 XOR2, 40 AO22,
+                                  40 OAI21, 43 BUFx4, 65 ``clk`` and 20 ``apb_pclk`` flops
+================================  ==========================================================
+
+The spare flop of the configuration word is ``spare_1_5_flop1``, the APB side's bit
+``spare_1_4_flop1`` and the core's copy ``spare_1_3_flop1``; metal cannot rename them, so the
+crossings entry of the ECO's configuration names the word's flop, and the equivalence check
+renames the three in its copy of the netlist. Release 1.3's clock rule put four north-centre
+groups on ``apb_pclk`` because it measured from the APB register file's reset synchronizer
+beside ``rst_n``; the change needed no flop there, and the spare report gives, for every cell
+that the change touches, the distance to the nearest free spare flop of each clock. The rule is
+for a later re-spin to fix.
+
+Frozen items
+~~~~~~~~~~~~
+
+The ECO's configuration, ``signoff/tekoa_lb_no_block.toml``, is the block configuration with a
+``[frozen]`` table against release 1.3's ``6_final.def``: ``base_layers`` (the same cells in the
+same places, fill too), ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` are kept,
+``layers`` holds M8 and M9, which the change does not touch, and the goals hold cells added,
+removed, moved and resized at 0. No ``except`` entry is needed. The spare check (complete groups
+and reach) stays a target of the base layout; on the ECO's layout ``make eco-spare-report``
+lists the spares used and the stock left.
 
 Sign-off names
 --------------

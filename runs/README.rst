@@ -101,6 +101,21 @@ before and after.
 | signoff-| 7874b49 | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_3.rst (the   |
 | 18      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| nb-1    | d9de195 | routed, spares;  | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | eco_no_block.rst       |
+|         | (+ work | whole sign-off,  |        |     | (FF) |          |           |       |                        |
+|         | tree)   | FAIL             |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| nb-2    | d9de195 | held route, 3    | --     | --  | --   | 0        | 6, 9, 36  | --    | eco_no_block.rst       |
+|         | (+ work | rounds, dropped  |        |     |      |          | markers   |       |                        |
+|         | tree)   |                  |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| nb-3    | f6b17a3 | routed, spares;  | +17.7  | 0   | +13.0| 0        | 0         | 9,976 | eco_no_block.rst       |
+|         |         | router's figures |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| fbf0d10 | routed, spares;  | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | signoff_run19.rst,     |
+| 19      |         | whole sign-off,  |        |     | (FF) |          |           |       | eco_no_block.rst       |
+|         |         | PASS             |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -111,3 +126,9 @@ spare-0 and spare-1 are the flow's figures after its ECO rounds (``6_1_eco.rpt``
 netlist, without and with the spare cells; spare-0 ran in a scratch copy with the spare script
 left out. The ECO comparison runs of release 1.1's and 1.2's netlists, which build no layout,
 are in ``eco_compare.rst``, and the testbench merge in ``testbench_merge.rst``.
+
+nb-1 to nb-3 are the NO_BLOCK ECO's layouts on release 1.3's database (``eco_no_block.rst``).
+nb-1's slack is sign-off's, from a whole run that failed on the equivalence of
+``apb_prdata[3]`` and on a testbench patch still being written; nb-3's is the router's after the
+spare stage. nb-2 built no layout that was kept: its markers are those of the spliced layout
+after each of three rounds.

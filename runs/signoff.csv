@@ -43,3 +43,25 @@ tekoa_lb_min_trip,setup_slack_ns,0.026332
 tekoa_lb_min_trip,synth_cells,46353
 tekoa_lb_min_trip,timed_endpoints,60104
 tekoa_lb_min_trip,wire_length_um,846964
+tekoa_lb_no_block,bench_cycles,7460
+tekoa_lb_no_block,bench_passthrough_bundles_per_fetch_bundle,1
+tekoa_lb_no_block,bench_replay_bundles_per_cycle,1
+tekoa_lb_no_block,bench_replay_instructions_per_cycle,15.97
+tekoa_lb_no_block,bench_replay_window_cycles,2416
+tekoa_lb_no_block,bench_replay_window_end_ns,6503.9
+tekoa_lb_no_block,bench_replay_window_start_ns,3845.1
+tekoa_lb_no_block,cell_area_um2,9975.78
+tekoa_lb_no_block,core_area_um2,19943.1
+tekoa_lb_no_block,die_area_um2,20575.3
+tekoa_lb_no_block,die_aspect_ratio,1.6
+tekoa_lb_no_block,excepted_endpoints,1288
+tekoa_lb_no_block,exceptions,7
+tekoa_lb_no_block,hold_slack_ns,0.010066
+tekoa_lb_no_block,library_power_mw,53.1145
+tekoa_lb_no_block,max_delays_ns,0.909
+tekoa_lb_no_block,period_ns,0.909
+tekoa_lb_no_block,power_mw,113.115
+tekoa_lb_no_block,setup_slack_ns,0.032072
+tekoa_lb_no_block,synth_cells,45940
+tekoa_lb_no_block,timed_endpoints,60280
+tekoa_lb_no_block,wire_length_um,852303
