@@ -22,9 +22,10 @@ master, and the fill, the clock tree, the pins and their order and the outline a
 top sees change is the register bit, the timing views' figures below, and the netlist and
 parasitics of those nets. The LEF's pins and obstructions, the GDS's base layers and M8 and M9,
 and the scan chains' order are release 1.3's. Where a section below gives signoff-17's figures
-for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured the same to the
-figures' last digit, with two exceptions given where they stand: the views' read-back and the
-worst data slew (288 ps against 286 ps at SS, within 320 ps).
+for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured the same within
+0.1 ps or the figures' last digit (``apb_pclk``'s spread at SS 12.4 ps against 12.5, its FF
+insertion 124.2 ps against 124.1), with two exceptions given where they stand: the views'
+read-back and the worst data slew (288 ps against 286 ps at SS, within 320 ps).
 
 Release 1.3 is commit 7874b49 (tag ``v1.3``), the layout of signoff-17
 (``runs/signoff_run17.rst``, ``runs/release_1_3.rst``). It is a re-spin from the RTL that put
@@ -227,7 +228,7 @@ Clocks
 
 ``make check-clock`` measures the clock tree of the final layout, one corner
 a session, and writes ``build/checks/clock/clock_report.txt``. ``make signoff`` runs it, and
-for signoff-17's layout it gave the figures below (``doc/clock_report.txt``). The counts
+for signoff-19's layout it gave the figures below (``doc/clock_report.txt``). The counts
 include the 88 spare flops. They are late arrivals counted from the clock port,
 with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
 driving cell on the port. The limits are 380 ps of insertion and 60 ps of
@@ -238,13 +239,14 @@ Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
 SS      ``clk``       13,488  317.0          330.2      356.2        39.2
 SS      SRAMs only    36      324.3          330.2      338.5        14.2
-SS      ``apb_pclk``  136     179.9          182.4      192.4        12.5
+SS      ``apb_pclk``  136     180.0          182.4      192.4        12.4
 FF      ``clk``       13,488  190.9          201.4      221.2        30.2
 FF      SRAMs only    36      193.1          204.1      213.4        20.4
-FF      ``apb_pclk``  136     112.8          115.0      124.1        11.3
+FF      ``apb_pclk``  136     112.8          115.1      124.2        11.3
 ======  ============  ======  =============  =========  ===========  ===========
 
-Release 1.2's tree (signoff-15) reached 13,422 ``clk`` pins with 353.3 ps at most and 44.5 ps
+signoff-17 gave the same but for ``apb_pclk`` (earliest 179.9 ps and spread 12.5 ps at SS,
+mean 115.0 ps and latest 124.1 ps at FF). Release 1.2's tree (signoff-15) reached 13,422 ``clk`` pins with 353.3 ps at most and 44.5 ps
 of spread at SS, and 114 ``apb_pclk`` pins with 196.6 ps and 23.6 ps.
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``

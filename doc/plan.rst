@@ -1110,7 +1110,8 @@ it.
 
 ``flow/eco_spares.py`` writes the 19 cells left as one module of plain assigns, synthesis maps
 it onto the spare gates' masters alone (NAND2, NOR2, INV, XOR2, AO22, OAI21 and the x4
-buffer; the tie-low is there for a constant), and each mapped cell and new register takes the
+buffer; a constant in the mapped cone would need a spare tie-low, which the stage does not
+yet wire and refuses), and each mapped cell and new register takes the
 free spare of its kind nearest its drivers and loads. A spare flop must be on the new
 register's clock, keeps its clock pin and its place in its chain, and takes its D off the tie.
 The layout's own nets weigh four times a new register's output in that choice, since they carry

@@ -116,6 +116,12 @@ before and after.
 | 19      |         | whole sign-off,  |        |     | (FF) |          |           |       | eco_no_block.rst       |
 |         |         | PASS             |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| 86dacbe | clean rebuild,   | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_4.rst        |
+| 1.4     |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 86dacbe | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_4.rst (the   |
+| 20      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

@@ -24,9 +24,14 @@ taken into use.
 
 ![Spare groups: clk in red, apb_pclk in blue, APB register file flops in green, spares used framed in black](doc/layout_spares.png)
 
-The 1.4 figures come from signoff-19, the whole recorded sign-off of the ECO's layout (commit
-fbf0d10, **SIGNOFF PASS** with `signoff/tekoa_lb_no_block.toml`, `runs/signoff_run19.rst`),
-and the ECO's record is `runs/eco_no_block.rst`. Release 1.4 is to be made from the commit that adds signoff-19's records; its release run and CI are recorded in `runs/release_1_4.rst` once made.
+The 1.4 figures come from signoff-19, the whole recorded sign-off of the ECO's layout
+(commit fbf0d10, **SIGNOFF PASS** with `signoff/tekoa_lb_no_block.toml`,
+`runs/signoff_run19.rst`), and the ECO's record is `runs/eco_no_block.rst`. Release 1.4 is
+commit 86dacbe (tag `v1.4`), whose release run from a clean checkout, `make signoff
+SIGNOFF_ARGS=--release`, rebuilt the base and the ECO's layout byte for byte and ended
+**SIGNOFF PASS** with every project check passing and every bad input refused
+(`runs/release_1_4.rst`). signoff-20, a recorded whole run of 86dacbe itself, passed and
+wrote `runs/signoff.csv` unchanged.
 
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
@@ -34,6 +39,7 @@ and the ECO's record is `runs/eco_no_block.rst`. Release 1.4 is to be made from 
 | 1.1 | f1e8d81 (tag `v1.1`) | release-1.1 | SIGNOFF PASS, 29 passed, five not applicable |
 | 1.2 | 548aba8 (tag `v1.2`) | release-1.2 | SIGNOFF PASS, 30 passed, four not applicable |
 | 1.3 | 7874b49 (tag `v1.3`) | release-1.3 | SIGNOFF PASS, 29 passed, five not applicable |
+| 1.4 | 86dacbe (tag `v1.4`) | release-1.4 | SIGNOFF PASS, 30 passed, four not applicable |
 
 Each earlier release rebuilds from its own commit: `make signoff SIGNOFF_ARGS=--release` in a
 clean checkout of it. Release 1.3 is a re-spin from the RTL with release 1.2's `MIN_TRIP`
@@ -98,7 +104,7 @@ configuration at its own commit.
 
 | Path | Contents |
 |---|---|
-| `doc/` | Plan (`plan.rst`), interface specification (`interface.rst`), design review table, integration notes, clock report, layout pictures |
+| `doc/` | Plan (`plan.rst`), interface specification (`interface.rst`; release 1.4 patches it in `eco/spec.patch`), design review table, integration notes, clock report, layout pictures |
 | `rtl/` | SystemVerilog, one module per file, top `tekoa_lb` |
 | `model/` | Reference model of the block at its ports |
 | `tb/` | Self-checking testbench, written from the interface specification |
@@ -106,7 +112,8 @@ configuration at its own commit.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, placement with spare cells, scan, clock tree, routing, ECO and GDS stages, and the frozen outline |
 | `scripts/` | The project's own checks for targets that the sign-off command does not measure |
-| `signoff/` | Sign-off configuration, the specification's locked limits, and the pending list |
+| `eco/` | Release 1.4's change as patches to the RTL, model, interface specification and testbench, which `make eco-src` applies to a copy |
+| `signoff/` | Sign-off configurations of the base and of the ECO's layout, the specification's locked limits, and the pending list |
 | `tools/` | Everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `runs/` | Table of flow runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -119,15 +126,18 @@ The test command, which CI runs, is
 It judges the release: the patched copy of the sources (`make eco-src`), the
 sign-off command's function checks on it with the ECO's configuration (lock,
 design, bench, coverage and mutants), the 8-lane bench, the `MIN_TRIP` run on
-a faulty copy that must fail, the four NO_BLOCK runs and their thirteen runs on
-faulty copies, the proofs behind the two surviving mutants with their
+a faulty copy that must fail, the four NO_BLOCK runs and their thirteen runs
+on faulty copies, the proofs behind the two surviving mutants with their
 bad-input counterparts, synthesis of both sources, the base flow through its
 final stage and the ECO through its routed netlist, the early sign-off and the
 `[frozen]` check on the ECO's layout, the floorplan check, the route check of
-the ECO's layout, the spare check of the base and the spare report of the
-ECO, the equivalence of the ECO's netlist with the patched RTL, and the
-hand-off views with their read-back, each own check with its bad-input
-counterpart. Its time at release 1.4 is recorded in `runs/release_1_4.rst`; the aim is 30 minutes. The tests folder's runs take the four-state simulator from commit 718b804, which cut the benches step from 568 s to about 10 s.
+the ECO's layout, the spare check of the base and the spare report of the ECO,
+the equivalence of the ECO's netlist with the patched RTL, and the hand-off
+views with their read-back, each own check with its bad-input counterpart. In
+a clean checkout of the release commit 86dacbe it passed in 2,085 s, over the
+aim of 30 minutes, while the release run and a recorded sign-off shared the
+machine (`runs/release_1_4.rst`). The tests folder's runs take the four-state
+simulator from commit 718b804, which cut the benches step from 568 s to 10 s.
 
     make signoff
 
@@ -210,11 +220,15 @@ Release 1.4: signoff-19, the recorded whole run of the ECO's layout, ended SIGNO
 `signoff/tekoa_lb_no_block.toml` (29 passed, five not applicable, nothing open): its
 `[frozen]` table kept release 1.3's base layers, clock tree, pins, pin order, outline and M8
 and M9, with no cell added, removed, moved or resized (73 nets rerouted), and the replay
-window, every project check on the ECO's layout, the spare check of the base, the equivalence
-of the ECO's netlist with the patched RTL, both proofs and the NO_BLOCK runs passed in the
-same run, and every bad-input target failed its bad input (`runs/signoff_run19.rst`).
-The release run of 1.4 from a clean checkout is to follow. Releases 1.3 (7874b49), 1.2 (548aba8), 1.1 (f1e8d81) and 1.0 (ffd0b86) each
-ended SIGNOFF PASS in their release runs, with nothing open.
+window, every project check on the ECO's layout, the spare check of the base, the
+equivalence of the ECO's netlist with the patched RTL, both proofs and the NO_BLOCK runs
+passed in the same run, and every bad-input target failed its bad input
+(`runs/signoff_run19.rst`). Release 1.4 is commit 86dacbe (tag `v1.4`): its release run from
+a clean checkout ended SIGNOFF PASS (30 passed, four not applicable, nothing open; the
+record check 24 of 24 against signoff-19), and the project's own checks, the proofs, the
+NO_BLOCK runs passed and every bad input was refused (`runs/release_1_4.rst`). Releases 1.3 (7874b49),
+1.2 (548aba8), 1.1 (f1e8d81) and 1.0 (ffd0b86) each ended SIGNOFF PASS in their release
+runs, with nothing open.
 
 Closed: specification, review table, reference model, RTL of all six units at full size,
 testbench, constraints for both modes, synthesis, the flow through floorplan, power grid,
@@ -226,6 +240,9 @@ of the testbench, each seen to fail on a faulty copy (review MR-01 to MR-04, and
 
 Open, or known weak:
 
+- CI at the release commit took 2,085 s, over the 30-minute aim; the release run and a
+  recorded sign-off ran beside it, and its flow and sign-off steps (about 25 minutes of it)
+  were slowed by them. No quiet run of it was measured.
 - Release 1.4's route keeps other nets' wires where it can, not everywhere: the router
   moved 9 neighbours' wires to make way (none a clock net), and the change touched masks M1
   to M7 and V1 to V6; only M8 and M9 are held by `[frozen]`. A route of the touched nets
