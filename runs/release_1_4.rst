@@ -68,8 +68,11 @@ CI
 
 ``make ci`` (``.ci/run`` with an empty ``HOME``) in a clean checkout of 86dacbe, before the tag,
 passed in 2,085 s (34.8 min), over the 30-minute aim. It ran while the release run's last steps
-and the recorded run signoff-20 shared the machine with it, so its steps were slowed by them; no
-quiet run of it was measured. Its steps::
+and the recorded run signoff-20 shared the machine with it. A second run in another clean
+checkout of 86dacbe, after both had ended and alone on the machine, passed in 1,949 s
+(32.5 min), still over the aim: the flow to its final stage (667 s), the function checks with
+the mutants (303 s), the early sign-off (222 s), the ``[frozen]`` run (153 s), the equivalence
+bad input (168 s) and the views (151 s) make most of it. The steps of the first run::
 
   patched sources               0.9 s
   function                    300.5 s

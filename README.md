@@ -134,9 +134,9 @@ final stage and the ECO through its routed netlist, the early sign-off and the
 the ECO's layout, the spare check of the base and the spare report of the ECO,
 the equivalence of the ECO's netlist with the patched RTL, and the hand-off
 views with their read-back, each own check with its bad-input counterpart. In
-a clean checkout of the release commit 86dacbe it passed in 2,085 s, over the
-aim of 30 minutes, while the release run and a recorded sign-off shared the
-machine (`runs/release_1_4.rst`). The tests folder's runs take the four-state
+clean checkouts of the release commit 86dacbe it passed in 1,949 s alone on the
+machine and in 2,085 s with the release run and a recorded sign-off beside it,
+over the aim of 30 minutes either way (`runs/release_1_4.rst`). The tests folder's runs take the four-state
 simulator from commit 718b804, which cut the benches step from 568 s to 10 s.
 
     make signoff
@@ -240,9 +240,9 @@ of the testbench, each seen to fail on a faulty copy (review MR-01 to MR-04, and
 
 Open, or known weak:
 
-- CI at the release commit took 2,085 s, over the 30-minute aim; the release run and a
-  recorded sign-off ran beside it, and its flow and sign-off steps (about 25 minutes of it)
-  were slowed by them. No quiet run of it was measured.
+- CI at the release commit took 1,949 s alone on the machine (2,085 s with other runs
+  beside it), over the 30-minute aim; the base flow, the mutants, the early and `[frozen]`
+  sign-off runs, the equivalence bad input and the views make most of it.
 - Release 1.4's route keeps other nets' wires where it can, not everywhere: the router
   moved 9 neighbours' wires to make way (none a clock net), and the change touched masks M1
   to M7 and V1 to V6; only M8 and M9 are held by `[frozen]`. A route of the touched nets
