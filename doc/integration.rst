@@ -27,18 +27,17 @@ for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured th
 insertion 124.2 ps against 124.1), with two exceptions given where they stand: the views'
 read-back and the worst data slew (288 ps against 286 ps at SS, within 320 ps).
 
-Release 1.3 is commit 7874b49 (tag ``v1.3``), the layout of signoff-17
+Release 1.3 is commit 7874b49, the layout of signoff-17
 (``runs/signoff_run17.rst``, ``runs/release_1_3.rst``). It is a re-spin from the RTL that put
 release 1.2's ``MIN_TRIP`` into the RTL and 44 groups of spare cells into the layout; every cell
 was placed afresh, with the die, the pins and their order, the macros and the power grid from the
 same frozen outline and scripts.
 
-Release 1.2 is commit 548aba8 (tag ``v1.2``). It added ``MIN_TRIP`` as a functional ECO on
+Release 1.2 is commit 548aba8. It added ``MIN_TRIP`` as a functional ECO on
 release 1.1's routed database, signed off in signoff-15 (commit 9d7bfdc,
 ``runs/signoff_run15.rst``), and its release run rebuilt the same layouts from a clean
 checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Where these notes
-compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8d81, tag
-``v1.1``, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
+compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8d81, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
 ``runs/signoff_run12.rst`` and ``runs/release_1_1.rst``. Release 1.0's figures are kept in
 ``runs/release_1_0.rst`` and come from commit ffd0b86. The clock report is
 ``doc/clock_report.txt``, renewed from signoff-19's layout.

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Run release-1.0: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
-of commit ffd0b86 (tagged ``v1.0``) with an empty build folder. It rebuilt
+of commit ffd0b86 with an empty build folder. It rebuilt
 synthesis, the whole flow to GDS, the layout picture and the hand-off views,
 read every view back, ran the sign-off command with the release bars and then
 ``make checks`` and ``make check-floorplan``. It took 35 min 49 s on this

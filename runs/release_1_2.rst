@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Run release-1.2: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
-548aba8 (tag ``v1.2``) with an empty build folder. It rebuilt synthesis and release 1.1's
+548aba8 with an empty build folder. It rebuilt synthesis and release 1.1's
 flow to GDS from release 1.1's own stages, then the ECO: the patched copy of the sources, its
 synthesis, the comparison of the two netlists, the cones, the edit on release 1.1's routed
 database, release 1.1's ECO rounds and final stage, and the GDS. It drew the layout picture,

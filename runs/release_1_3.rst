@@ -2,7 +2,7 @@ Release 1.3
 ===========
 
 Run release-1.3: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
-7874b49 (tag ``v1.3``) with an empty build folder. It synthesized the RTL, ran the flow to
+7874b49 with an empty build folder. It synthesized the RTL, ran the flow to
 GDS with the spare cells, drew the layout pictures, built and read back the hand-off views,
 ran the sign-off command with ``signoff/tekoa_lb.toml`` and the release bars, then ``make
 signoff-replay``, the project's checks with the spare check, the floorplan check and both

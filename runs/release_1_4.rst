@@ -1,8 +1,7 @@
 Release 1.4
 ===========
 
-Run release-1.4: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit 86dacbe
-(tag ``v1.4``) with an empty build folder. It synthesized the head's RTL and ran the base flow
+Run release-1.4: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit 86dacbe with an empty build folder. It synthesized the head's RTL and ran the base flow
 to GDS, applied the ECO of ``eco/`` (the patched copy, its synthesis, the comparison, the cones
 mapped onto 34 spares and the metal-only route), drew the pictures, built and read back the
 views of the ECO's layout, ran the sign-off command with ``signoff/tekoa_lb_no_block.toml`` and
