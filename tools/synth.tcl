@@ -44,6 +44,12 @@ link_design $top
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# A file that the constraints source but cannot be read is only a warning here, and synthesis
+# would then go on without clocks.
+foreach clock {clk apb_pclk} {
+  if {![llength [get_clocks -quiet $clock]]} { error "synthesis: $env(SYNTH_SDC) defines no clock $clock" }
+}
+
 # The RTL's clock gates stay as written, even where an enable turns out constant.
 set gates [get_cells -of_objects [get_pins -hierarchical */GCLK]]
 if {[llength $gates]} { set_dont_touch $gates }
