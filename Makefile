@@ -223,5 +223,5 @@ signoff-base-replay:
 	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(SIGNOFF_REPLAY_OUT).log; \
 	exit $$status
 
--include checks.mk ci.mk eco.mk
+-include checks.mk ci.mk eco.mk trial.mk periods.mk
 include views.mk
