@@ -1,6 +1,6 @@
 diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
---- a/tb/tekoa_lb_bench.svh	2026-12-26 02:03:22.953815197 +0000
-+++ b/tb/tekoa_lb_bench.svh	2026-12-26 02:03:22.957214995 +0000
+--- a/tb/tekoa_lb_bench.svh	2026-12-26 07:04:15.158876193 +0000
++++ b/tb/tekoa_lb_bench.svh	2026-12-26 07:04:19.228996117 +0000
 @@ -46,6 +46,7 @@
    localparam logic [2:0] CTRL_REPLAY = 3'b010;
    localparam logic [2:0] CTRL_TRAIN = 3'b100;
@@ -9,7 +9,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
  
    // Ports
    logic clk = 1'b0;
-@@ -364,6 +365,7 @@
+@@ -371,6 +372,7 @@
    int loop_replay_exec [MAX_LOOPS];
    int loop_first_iter [MAX_LOOPS];
    int loop_start_floor [MAX_LOOPS];
@@ -17,7 +17,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
    int last_progress_cycle = 0;
  
    // MIN_TRIP as the APB side holds it, which the core also holds once a transfer has settled. A lookup
-@@ -399,6 +401,30 @@
+@@ -406,6 +408,30 @@
    int cover_block_releases = 0;
    int cover_block_retrained = 0;
  
@@ -48,7 +48,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
    // Per bundle tag, valid while the bundle is outstanding
    int bundle_serial [TAGS];
    bit bundle_executed [TAGS];
-@@ -410,6 +436,7 @@
+@@ -417,6 +443,7 @@
    logic [PC_W-1:0] snap_pc [TAGS];
    int snap_iter [TAGS][MAX_LOOPS];
    int snap_exec [TAGS][MAX_LOOPS];
@@ -56,7 +56,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
    int bundle_branches [TAGS];
    int bundle_forced_loop [TAGS];
    int bundle_forced_exec [TAGS];
-@@ -430,6 +457,8 @@
+@@ -437,6 +464,8 @@
        loop_replay_exec[id] = -1;
        loop_first_iter[id] = -1;
        loop_start_floor[id] = 0;
@@ -65,7 +65,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
        for (int execution = 0; execution < 64; execution++) loop_forced[id][execution] = 0;
      end
      blocks_clear();
-@@ -499,6 +528,7 @@
+@@ -506,6 +535,7 @@
      for (int id = 0; id < loop_total; id++) begin
        snap_iter[tag][id] = arch_iter[id];
        snap_exec[tag][id] = arch_exec[id];
@@ -73,7 +73,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
      end
    endfunction
  
-@@ -507,6 +537,7 @@
+@@ -514,6 +544,7 @@
      for (int id = 0; id < loop_total; id++) begin
        arch_iter[id] = snap_iter[tag][id];
        arch_exec[id] = snap_exec[tag][id];
@@ -81,7 +81,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
      end
    endfunction
  
-@@ -698,6 +729,10 @@
+@@ -705,6 +736,10 @@
    bit mispredict_forced = 1'b0;
    logic [PC_W-1:0] mispredict_target;
  
@@ -92,7 +92,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
    // Squashes asked for by a run or planned on arrival
    bit request_squash = 1'b0;
    int request_squash_tag = 0;
-@@ -867,6 +902,12 @@
+@@ -875,6 +910,12 @@
        end
        bundle_loop[tag] = body;
        if (!last_delivered_replay) loop_replay_exec[body] = arch_exec[body];
@@ -105,7 +105,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
        if (!last_delivered_replay && loop_blocked[body] && !(wait_resend_seen && tag == resend_tag_seen) &&
            !block_release(body)) begin
          fail($sformatf("replay of the loop at %h started after a redirecting squash of its replay, before its next training",
-@@ -932,9 +973,9 @@
+@@ -940,9 +981,9 @@
            arch_lost = 1'b1;
            return;
          end
@@ -117,7 +117,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
            arch_lost = 1'b1;
            return;
          end
-@@ -965,6 +1006,7 @@
+@@ -973,6 +1014,7 @@
                fail($sformatf("execution %0d of the loop at %h ran without a replay, with its trip count trained and no block",
                               arch_exec[id], pc_of(loop_start[id])));
              arch_iter[id] = 0;
@@ -125,7 +125,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
              arch_exec[id]++;
              arch_pc = arch_pc + 4;
            end
-@@ -1292,9 +1334,28 @@
+@@ -1301,9 +1343,28 @@
        wait_ready = 1'b1;
        wait_ready_deadline = cycle + 7;
        last_delivered_replay = 1'b0;
@@ -155,7 +155,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
        end else begin
          cover_redirect_pass++;
        end
-@@ -1590,7 +1651,8 @@
+@@ -1599,7 +1660,8 @@
  
        // squash
        squash_now = 1'b0;
@@ -165,7 +165,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
          squash_now = 1'b1;
          drove_squash_tag = mispredict_tag;
          drove_squash_redirect = 1'b1;
-@@ -1664,7 +1726,7 @@
+@@ -1673,7 +1735,7 @@
    int apb_reset_low_edges = 0;
    real apb_reset_fall_ns = -1.0e9;
    real apb_reset_rise_ns = -1.0e9;
@@ -174,20 +174,20 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
    logic [2:0] apb_threshold = 3'd1;
    int config_writes = 0;
  
-@@ -1681,7 +1743,9 @@
+@@ -1690,7 +1752,9 @@
  
    always @(negedge apb_presetn) begin
      apb_reset_fall_ns = $realtime;
 -    apb_ctrl = 3'd0;
 +    no_block_open(1'b0);
-+    no_block_close(int'(6.0 * APB_PERIOD_NS / 0.909) + 12);
++    no_block_close(core_cycles(6.0 * APB_PERIOD_NS) + 12);
 +    apb_ctrl = 4'd0;
      apb_threshold = 3'd1;
      apb_min_trip = 0;
      floor_low = 0;
-@@ -1701,6 +1765,38 @@
+@@ -1710,6 +1774,38 @@
    always @(negedge rst_n) floor_open(0);
-   always @(posedge rst_n) floor_close(int'(40.0 * APB_PERIOD_NS / 0.909) + FLOOR_SETTLE);
+   always @(posedge rst_n) floor_close(core_cycles(40.0 * APB_PERIOD_NS) + FLOOR_SETTLE);
  
 +  function automatic bit no_block_settled();
 +    return !no_block_writing && !no_block_core_reset && cycle > no_block_until;
@@ -218,13 +218,13 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
 +
 +  always @(posedge rst_n) begin
 +    no_block_core_reset = 1'b0;
-+    no_block_close(int'(40.0 * APB_PERIOD_NS / 0.909) + FLOOR_SETTLE);
++    no_block_close(core_cycles(40.0 * APB_PERIOD_NS) + FLOOR_SETTLE);
 +  end
 +
    longint access_events_start [COUNTERS];
    real access_start_ns;
    real access_end_ns;
-@@ -1792,7 +1888,15 @@
+@@ -1803,7 +1899,15 @@
      if (address == REG_CTRL && data[2]) train_possible = 1'b1;
      if (address == REG_CTRL) train_sure = 1'b0;
      if (address[11:2] == REG_MIN_TRIP[11:2]) floor_open(int'(data[11:0]));
@@ -240,7 +240,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
      if (address[11:2] == REG_MIN_TRIP[11:2]) begin
        if (!aborted && !error) apb_min_trip = int'(data[11:0]);
        floor_close(FLOOR_SETTLE);
-@@ -1801,7 +1905,7 @@
+@@ -1812,7 +1916,7 @@
      check_core_error($sformatf("write of %h to %h", data, address), error);
      if (!error) begin
        config_writes++;
@@ -249,7 +249,7 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
        if (address == REG_CTRL && !data[2]) train_possible = 1'b0;
        if (address == REG_CTRL) train_sure = data[2] && !core_reset_mode;
        if (address == REG_CONF_THRESHOLD) apb_threshold = data[2:0];
-@@ -1812,7 +1916,7 @@
+@@ -1823,7 +1927,7 @@
      end
    endtask
  
@@ -259,8 +259,8 @@ diff -ru a/tb/tekoa_lb_bench.svh b/tb/tekoa_lb_bench.svh
      write_config(REG_CTRL, 32'(value), error);
      if (error) fail($sformatf("write of CTRL = %0d failed", value));
 diff -ru a/tb/tekoa_lb_runs.svh b/tb/tekoa_lb_runs.svh
---- a/tb/tekoa_lb_runs.svh	2026-12-26 02:03:22.953929442 +0000
-+++ b/tb/tekoa_lb_runs.svh	2026-12-26 02:03:22.957603253 +0000
+--- a/tb/tekoa_lb_runs.svh	2026-12-26 07:04:15.158974688 +0000
++++ b/tb/tekoa_lb_runs.svh	2026-12-26 07:04:15.167997684 +0000
 @@ -408,6 +408,8 @@
      int unrelated;
      int length;
@@ -348,7 +348,7 @@ diff -ru a/tb/tekoa_lb_runs.svh b/tb/tekoa_lb_runs.svh
      write_config(REG_CTRL | 12'h3, 32'h0000_0002, error);
      expect_register(REG_CTRL | 12'h2, 32'h2);
      write_config(REG_CONF_THRESHOLD, 32'hffff_fff6, error);
-@@ -894,7 +931,8 @@
+@@ -895,7 +932,8 @@
      // MIN_TRIP on a program of its own, from both resets
      check_min_trip(floor_met);
      check_floor_changes(changes_met);
@@ -358,7 +358,7 @@ diff -ru a/tb/tekoa_lb_runs.svh b/tb/tekoa_lb_runs.svh
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1483,6 +1521,133 @@
+@@ -1484,6 +1522,133 @@
    endtask
  
    // ---------------------------------------------------------------------------

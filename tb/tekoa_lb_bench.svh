@@ -128,13 +128,20 @@
   endfunction
 
   // Clocks
+  // The core clock's period comes from +period_ns, which sign-off sets to the design's clock. Every
+  // core-cycle figure that stands for a time is derived from it through core_cycles.
+  real core_period_ns = 0.909;
+
+  function automatic int core_cycles(real ns);
+    return int'(ns / core_period_ns);
+  endfunction
+
   initial begin : core_clock
-    real period;
     real high;
-    if (!$value$plusargs("period_ns=%f", period)) period = 0.909;
-    high = $floor(period * 500.0) / 1000.0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.909;
+    high = $floor(core_period_ns * 500.0) / 1000.0;
     forever begin
-      #(period - high) clk = 1'b1;
+      #(core_period_ns - high) clk = 1'b1;
       #(high) clk = 1'b0;
     end
   end
@@ -727,12 +734,13 @@
   int replay_run_start = 0;
   int replay_run_window_bundles = 0;
   int replay_run_window_start = 0;
+  real replay_run_window_start_ns = 0.0;
   int replay_run_window_instructions = 0;
   longint window_bundles = 0;
   longint window_cycles = 0;
   longint window_instructions = 0;
-  int window_first_cycle = -1;
-  int window_last_cycle = 0;
+  real window_start_ns = -1.0;
+  real window_end_ns = 0.0;
   int replay_forbidden_after = -1;
   int early_end_until = -1;
   bit exit_seen_now = 1'b0;
@@ -1189,6 +1197,7 @@
       replay_run_bundles++;
       if (replay_run_bundles == 5) begin
         replay_run_window_start = cycle;
+        replay_run_window_start_ns = $realtime;
         replay_run_window_bundles = 0;
         replay_run_window_instructions = 0;
       end
@@ -1200,8 +1209,8 @@
         window_bundles += replay_run_window_bundles;
         window_instructions += replay_run_window_instructions;
         window_cycles += cycle - replay_run_window_start + 1;
-        if (window_first_cycle < 0) window_first_cycle = replay_run_window_start;
-        window_last_cycle = cycle;
+        if (window_start_ns < 0.0) window_start_ns = replay_run_window_start_ns;
+        window_end_ns = $realtime;
       end
     end
     last_delivered_replay = replay && !bundle_exit[tag];
@@ -1687,8 +1696,8 @@
     floor_low = 0;
     train_sure = 1'b0;
     config_writes = 0;
-    early_end_until = cycle + 80;
-    replay_forbidden_after = cycle + int'(6.0 * APB_PERIOD_NS / 0.909) + 12;
+    replay_forbidden_after = cycle + core_cycles(6.0 * APB_PERIOD_NS) + 12;
+    early_end_until = replay_forbidden_after + 2;
     if (verbose) $display("bench: cycle %0d apb_presetn falls", cycle);
   end
 
@@ -1699,7 +1708,7 @@
   // The core runs with MIN_TRIP at 0 from a core reset until the APB side has sent it again, which the
   // bench allows the same 40 apb_pclk cycles as a write that waits on the resend
   always @(negedge rst_n) floor_open(0);
-  always @(posedge rst_n) floor_close(int'(40.0 * APB_PERIOD_NS / 0.909) + FLOOR_SETTLE);
+  always @(posedge rst_n) floor_close(core_cycles(40.0 * APB_PERIOD_NS) + FLOOR_SETTLE);
 
   longint access_events_start [COUNTERS];
   real access_start_ns;
@@ -1788,7 +1797,9 @@
     logic [31:0] read_data;
     bit aborted;
     if (address == REG_CTRL && data[1] && data[0]) replay_forbidden_after = -1;
-    if (address == REG_CTRL && !(data[1] && data[0])) early_end_until = cycle + 400;
+    // A write that clears REPLAY_EN or LOOKUP_EN may end a replay at any point of its transfer, which
+    // apb_pclk paces, so the window is a time.
+    if (address == REG_CTRL && !(data[1] && data[0])) early_end_until = cycle + core_cycles(364.0);
     if (address == REG_CTRL && data[2]) train_possible = 1'b1;
     if (address == REG_CTRL) train_sure = 1'b0;
     if (address[11:2] == REG_MIN_TRIP[11:2]) floor_open(int'(data[11:0]));
@@ -1883,16 +1894,16 @@
     repeat (count) @(negedge clk);
   endtask
 
-  // Holds rst_n low for length_ns from a random point of the clock period
+  // Holds rst_n low for length_ns from a random point of the core clock's period
   task automatic core_reset(input real length_ns);
-    #(0.05 + 0.8 * real'(random_below(1000)) / 1000.0);
+    #(core_period_ns * (0.055 + 0.88 * real'(random_below(1000)) / 1000.0));
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic apb_reset(input real length_ns);
-    #(0.05 + 0.8 * real'(random_below(1000)) / 1000.0);
+    #(core_period_ns * (0.055 + 0.88 * real'(random_below(1000)) / 1000.0));
     apb_presetn = 1'b0;
     #(length_ns);
     apb_presetn = 1'b1;

@@ -885,7 +885,8 @@
         if (!error) fail("counter read during a core reset ended without apb_pslverr");
       end
     join
-    clocks(400);
+    // the resend, which apb_pclk paces
+    clocks(core_cycles(364.0));
     expect_register(REG_STATUS, 32'h0);
     expect_register(REG_CTRL, 32'(CTRL_ALL));
     for (int index = 0; index < COUNTERS; index++) expect_register(REG_COUNTER_BASE + 12'(4 * index), 32'h0);
@@ -924,8 +925,8 @@
     $display("FIGURE replay_instructions_per_cycle %0.2f",
              real'(window_instructions) / real'(window_cycles > 0 ? window_cycles : 1));
     $display("FIGURE replay_window_cycles %0d", window_cycles);
-    $display("FIGURE replay_window_start_ns %0.1f", real'(window_first_cycle) * 0.909);
-    $display("FIGURE replay_window_end_ns %0.1f", real'(window_last_cycle) * 0.909);
+    $display("FIGURE replay_window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE replay_window_end_ns %0.1f", window_end_ns);
     if (window_bundles != window_cycles)
       fail($sformatf("steady replay sent %0d bundles in %0d cycles", window_bundles, window_cycles));
     finish_run(window_cycles >= 2000);
