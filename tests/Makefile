@@ -6,6 +6,12 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/tests
 SEED ?= 1
 
+# Core clock period of the bench runs, passed last as sign-off does. Each period's runs have a
+# folder of their own, and share the compiled images.
+PERIOD_NS ?= 0.909
+PERIOD_ARG = +period_ns=$(PERIOD_NS)
+RUNS = $(BUILD)/period_$(PERIOD_NS)
+
 include $(ROOT)/tools/simulate.mk
 
 # The sources that the lanes8 and MIN_TRIP runs take: the head's, or a patched copy
@@ -22,51 +28,51 @@ bench_run = cd $(ROOT) && $(call simulate_bench,$(1),$(2),$(TB_DIR),$(BUILD)/cac
 
 # DR-02: output bundles per predecode bundle in pass-through at 8 lanes
 lanes8:
-	@mkdir -p $(BUILD)/lanes8
-	$(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=passthrough +seed=$(SEED)) \
-	  | tee $(BUILD)/lanes8/passthrough.log
-	@grep -q '^BENCH PASS' $(BUILD)/lanes8/passthrough.log
+	@mkdir -p $(RUNS)/lanes8
+	$(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=passthrough +seed=$(SEED) $(PERIOD_ARG)) \
+	  | tee $(RUNS)/lanes8/passthrough.log
+	@grep -q '^BENCH PASS' $(RUNS)/lanes8/passthrough.log
 
 # Every run of the bench at 8 lanes, side by side
 LANES8_RUNS := passthrough capture exit resident squash_replay squash_pass reset_core reset_apb reset_both \
   registers workload blocks
 
 lanes8-all:
-	@mkdir -p $(BUILD)/lanes8
+	@mkdir -p $(RUNS)/lanes8
 	@for run in $(LANES8_RUNS); do \
-	  { $(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=$$run +seed=$(SEED)) \
-	    > $(BUILD)/lanes8/$$run.log 2>&1; } & \
+	  { $(call bench_run,$(RTL) $(MODELS) $(abspath lanes8/tekoa_lb_lanes8_tb.sv),tekoa_lb_lanes8_tb,+test=$$run +seed=$(SEED) $(PERIOD_ARG)) \
+	    > $(RUNS)/lanes8/$$run.log 2>&1; } & \
 	done; wait; status=0; for run in $(LANES8_RUNS); do \
-	  printf '%-14s %s\n' $$run "$$(grep '^BENCH' $(BUILD)/lanes8/$$run.log | tail -1)"; \
-	  grep '^BENCH' $(BUILD)/lanes8/$$run.log | tail -1 | grep -q '^BENCH PASS' || status=1; \
+	  printf '%-14s %s\n' $$run "$$(grep '^BENCH' $(RUNS)/lanes8/$$run.log | tail -1)"; \
+	  grep '^BENCH' $(RUNS)/lanes8/$$run.log | tail -1 | grep -q '^BENCH PASS' || status=1; \
 	done; exit $$status
 
 # The MIN_TRIP checks, which the registers run of the bench holds, run with that run's plusargs
 # from the design description. The faulty copy of the RTL drops the floor from the predictor's
 # usable check, and the run must fail on it with an error that names MIN_TRIP.
 MIN_TRIP_RUN = $(shell cd $(ROOT) && python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.split()[0] == "+test=registers"))')
-BAD_RTL_DIR := $(BUILD)/min_trip_bad/rtl
+BAD_RTL_DIR = $(RUNS)/min_trip_bad/rtl
 
 .PHONY: min-trip min-trip-fails
 min-trip:
-	@mkdir -p $(BUILD)/min_trip
-	@$(call bench_run,$(RTL) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN)) \
-	  > $(BUILD)/min_trip/run.log 2>&1; status=$$?; \
-	grep '^bench: .*MIN_TRIP cases\|^BENCH' $(BUILD)/min_trip/run.log | tail -2; \
-	test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(BUILD)/min_trip/run.log \
-	  && grep -q '^bench: 17 MIN_TRIP cases' $(BUILD)/min_trip/run.log \
-	  && grep '^BENCH' $(BUILD)/min_trip/run.log | tail -1 | grep -q '^BENCH PASS' \
-	  || { tail -5 $(BUILD)/min_trip/run.log; echo "min-trip: the run failed (exit $$status)"; exit 1; }
+	@mkdir -p $(RUNS)/min_trip
+	@$(call bench_run,$(RTL) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN) $(PERIOD_ARG)) \
+	  > $(RUNS)/min_trip/run.log 2>&1; status=$$?; \
+	grep '^bench: .*MIN_TRIP cases\|^BENCH' $(RUNS)/min_trip/run.log | tail -2; \
+	test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(RUNS)/min_trip/run.log \
+	  && grep -q '^bench: 17 MIN_TRIP cases' $(RUNS)/min_trip/run.log \
+	  && grep '^BENCH' $(RUNS)/min_trip/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  || { tail -5 $(RUNS)/min_trip/run.log; echo "min-trip: the run failed (exit $$status)"; exit 1; }
 
 min-trip-fails:
-	@rm -rf $(BUILD)/min_trip_bad && mkdir -p $(BUILD)/min_trip_bad
+	@rm -rf $(RUNS)/min_trip_bad && mkdir -p $(RUNS)/min_trip_bad
 	@cp -r $(RTL_SOURCE_DIR) $(BAD_RTL_DIR)
-	@patch -s -p1 -d $(BUILD)/min_trip_bad < cases/eco/no_floor.patch \
+	@patch -s -p1 -d $(RUNS)/min_trip_bad < cases/eco/no_floor.patch \
 	  || { echo "min-trip-fails: cases/eco/no_floor.patch does not apply"; exit 1; }
-	@$(call bench_run,$(patsubst $(RTL_SOURCE_DIR)/%,$(BAD_RTL_DIR)/%,$(RTL)) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN)) \
-	  > $(BUILD)/min_trip_bad/run.log 2>&1; status=$$?; \
-	grep '^BENCH' $(BUILD)/min_trip_bad/run.log | head -3; \
-	if grep -q '^BENCH FAIL' $(BUILD)/min_trip_bad/run.log && grep -q '^BENCH ERROR.*MIN_TRIP' $(BUILD)/min_trip_bad/run.log; then \
+	@$(call bench_run,$(patsubst $(RTL_SOURCE_DIR)/%,$(BAD_RTL_DIR)/%,$(RTL)) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN) $(PERIOD_ARG)) \
+	  > $(RUNS)/min_trip_bad/run.log 2>&1; status=$$?; \
+	grep '^BENCH' $(RUNS)/min_trip_bad/run.log | head -3; \
+	if grep -q '^BENCH FAIL' $(RUNS)/min_trip_bad/run.log && grep -q '^BENCH ERROR.*MIN_TRIP' $(RUNS)/min_trip_bad/run.log; then \
 	  echo "min-trip-fails: the run fails on the copy without the floor, as it must"; \
 	else echo "min-trip-fails: the run did not fail on MIN_TRIP on the copy without the floor (exit $$status)"; exit 1; fi
 
@@ -75,6 +81,7 @@ min-trip-fails:
 # the patched rtl/ must fail the run named with it (FAULT:RUN) with an error that names NO_BLOCK.
 # A copy named with two runs is built once and must fail both.
 NO_BLOCK_BUILD ?= $(ROOT)/build/tests_noblock
+NO_BLOCK_RUNS_DIR = $(NO_BLOCK_BUILD)/period_$(PERIOD_NS)
 ECO_SRC := $(ROOT)/build/eco/src
 NO_BLOCK_RUNS := registers:1 blocks:3 reset_core:3 reset_apb:2
 NO_BLOCK_FAULTS := no_block_ignored:blocks no_block_ignored:reset_apb no_block_apb_reset:reset_apb \
@@ -88,9 +95,9 @@ NO_BLOCK_BENCH = $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/tekoa_lb_tb.
 # Starts RUN on the RTL of FOLDER (eco, or a faulty copy) in the background, with its plusargs
 # from the patched design.json.
 no_block_launch = args=$$(cd $(ROOT) && python3 -c 'import json, sys; print(next(a for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]))' $$run) && \
-	  rtl=$$(if [ $$folder = eco ]; then echo "$(ECO_RTL)"; else echo "$(ECO_RTL)" | sed "s|$(ECO_SRC)/rtl|$(NO_BLOCK_BUILD)/$$folder/rtl|g"; fi) && \
-	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(NO_BLOCK_BENCH),tekoa_lb_tb,$(ECO_SRC)/tb,$(NO_BLOCK_BUILD)/cache,$$args) \
-	    > $(NO_BLOCK_BUILD)/$$folder/$$run.log 2>&1; echo $$? > $(NO_BLOCK_BUILD)/$$folder/$$run.rc; } &
+	  rtl=$$(if [ $$folder = eco ]; then echo "$(ECO_RTL)"; else echo "$(ECO_RTL)" | sed "s|$(ECO_SRC)/rtl|$(NO_BLOCK_RUNS_DIR)/$$folder/rtl|g"; fi) && \
+	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(NO_BLOCK_BENCH),tekoa_lb_tb,$(ECO_SRC)/tb,$(NO_BLOCK_BUILD)/cache,$$args $(PERIOD_ARG)) \
+	    > $(NO_BLOCK_RUNS_DIR)/$$folder/$$run.log 2>&1; echo $$? > $(NO_BLOCK_RUNS_DIR)/$$folder/$$run.rc; } &
 
 .PHONY: no-block no-block-fails no-block-runs no-block-fault-runs
 no-block:
@@ -102,10 +109,10 @@ no-block-fails:
 	@$(MAKE) --no-print-directory no-block-fault-runs
 
 no-block-runs:
-	@mkdir -p $(NO_BLOCK_BUILD)/eco
+	@mkdir -p $(NO_BLOCK_RUNS_DIR)/eco
 	@folder=eco; for pair in $(NO_BLOCK_RUNS); do run=$${pair%:*}; $(no_block_launch) done; wait; \
 	status=0; for pair in $(NO_BLOCK_RUNS); do \
-	  run=$${pair%:*}; count=$${pair#*:}; log=$(NO_BLOCK_BUILD)/eco/$$run.log; rc=$(NO_BLOCK_BUILD)/eco/$$run.rc; \
+	  run=$${pair%:*}; count=$${pair#*:}; log=$(NO_BLOCK_RUNS_DIR)/eco/$$run.log; rc=$(NO_BLOCK_RUNS_DIR)/eco/$$run.rc; \
 	  printf '%-11s %s | %s\n' $$run "$$(grep '^bench: .*NO_BLOCK cases' $$log | tail -1)" "$$(grep '^BENCH' $$log | tail -1)"; \
 	  test "$$(cat $$rc)" = 0 && ! grep -q '^BENCH FAIL' $$log && grep -q "^bench: $$count NO_BLOCK cases" $$log \
 	    && grep '^BENCH' $$log | tail -1 | grep -q '^BENCH PASS' \
@@ -114,17 +121,60 @@ no-block-runs:
 
 no-block-fault-runs:
 	@for fault in $(sort $(foreach pair,$(NO_BLOCK_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
-	  rm -rf $(NO_BLOCK_BUILD)/$$fault && mkdir -p $(NO_BLOCK_BUILD)/$$fault && cp -r $(ECO_SRC)/rtl $(NO_BLOCK_BUILD)/$$fault/rtl \
-	  && patch -s -p1 -d $(NO_BLOCK_BUILD)/$$fault < cases/eco/$$fault.patch \
+	  rm -rf $(NO_BLOCK_RUNS_DIR)/$$fault && mkdir -p $(NO_BLOCK_RUNS_DIR)/$$fault && cp -r $(ECO_SRC)/rtl $(NO_BLOCK_RUNS_DIR)/$$fault/rtl \
+	  && patch -s -p1 -d $(NO_BLOCK_RUNS_DIR)/$$fault < cases/eco/$$fault.patch \
 	  || { echo "no-block-fails: cases/eco/$$fault.patch does not apply"; exit 1; }; \
 	done
 	@for pair in $(NO_BLOCK_FAULTS); do folder=$${pair%:*}; run=$${pair#*:}; $(no_block_launch) done; wait; \
 	status=0; for pair in $(NO_BLOCK_FAULTS); do \
-	  fault=$${pair%:*}; run=$${pair#*:}; log=$(NO_BLOCK_BUILD)/$$fault/$$run.log; rc=$(NO_BLOCK_BUILD)/$$fault/$$run.rc; \
+	  fault=$${pair%:*}; run=$${pair#*:}; log=$(NO_BLOCK_RUNS_DIR)/$$fault/$$run.log; rc=$(NO_BLOCK_RUNS_DIR)/$$fault/$$run.rc; \
 	  if grep -q '^BENCH FAIL' $$log && grep -q '^BENCH ERROR.*NO_BLOCK' $$log; then \
 	    printf '%-19s %-10s %s\n' $$fault $$run "$$(grep -m1 '^BENCH ERROR.*NO_BLOCK' $$log | cut -c1-150)"; \
 	  else echo "no-block-fails: the $$run run did not fail on NO_BLOCK with $$fault (exit $$(cat $$rc))"; status=1; fi; \
 	done; exit $$status
+
+# Windows that the testbench derives from the core clock's period. Each faulty copy takes one
+# such figure late by a fixed number of cycles, beyond the window at 0.833 and at 0.909 ns, and
+# must fail the run named with it (FAULT:SOURCES:RUN) with an error that names the window's
+# subject. SOURCES is rtl for the head's sources and eco for the patched copy.
+WINDOW_FAULTS := apb_reset_late:rtl:reset_apb floor_late:rtl:registers no_block_apb_late:eco:reset_apb \
+  no_block_resend_late:eco:reset_core
+window_subject_apb_reset_late := sent while the core has replay disabled
+window_subject_floor_late := MIN_TRIP
+window_subject_no_block_apb_late := NO_BLOCK
+window_subject_no_block_resend_late := NO_BLOCK
+WINDOW_BUILD = $(RUNS)/windows
+
+window_plusargs = python3 -c 'import json, sys; print(next(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[2]))'
+window_rtl = python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], os.path.basename(f)) for f in json.load(open(sys.argv[1]))["files"]))'
+
+define window_verdict
+	log=$(WINDOW_BUILD)/$(1)/run.log; \
+	if grep -q '^BENCH FAIL' $$log && grep -q '^BENCH ERROR.*$(window_subject_$(1))' $$log; then \
+	  printf '%-21s %-10s %s\n' $(1) $(2) "$$(grep -m1 '^BENCH ERROR.*$(window_subject_$(1))' $$log | cut -c1-150)"; \
+	else echo "window-fails: the $(2) run did not fail on $(1) (exit $$(cat $(WINDOW_BUILD)/$(1)/run.rc))"; status=1; fi;
+endef
+
+.PHONY: window-fails window-fault-runs
+window-fails:
+	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
+	@$(MAKE) --no-print-directory window-fault-runs
+
+window-fault-runs:
+	@rm -rf $(WINDOW_BUILD) && mkdir -p $(WINDOW_BUILD)
+	@for entry in $(WINDOW_FAULTS); do \
+	  fault=$${entry%%:*}; run=$${entry##*:}; sources=$${entry#*:}; sources=$${sources%%:*}; \
+	  if [ $$sources = eco ]; then source_dir=$(ECO_SRC); else source_dir=$(ROOT); fi; \
+	  copy=$(WINDOW_BUILD)/$$fault; mkdir -p $$copy && cp -r $$source_dir/rtl $$copy/rtl \
+	    && patch -s -p1 -d $$copy < cases/windows/$$fault.patch \
+	    || { echo "window-fails: cases/windows/$$fault.patch does not apply"; exit 1; }; \
+	  args=$$($(window_plusargs) $$source_dir/design.json $$run) && rtl=$$(cd $(ROOT) && $(window_rtl) $$source_dir/design.json $$copy/rtl) \
+	    || { echo "window-fails: no $$run run in $$source_dir/design.json"; exit 1; }; \
+	  { cd $(ROOT) && $(call simulate_bench,$$rtl $$source_dir/tb/models/*.v $$source_dir/tb/tekoa_lb_tb.sv,tekoa_lb_tb,$$source_dir/tb,$(BUILD)/cache,$$args $(PERIOD_ARG)) \
+	    > $$copy/run.log 2>&1; echo $$? > $$copy/run.rc; } & \
+	done; wait
+	@status=0; $(foreach entry,$(WINDOW_FAULTS),$(call window_verdict,$(word 1,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))) \
+	exit $$status
 
 # Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
 #   issue_head     no head bundle is held outside pass-through mode, so the issue stage's
