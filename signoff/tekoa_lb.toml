@@ -1,5 +1,8 @@
 # Sign-off configuration of tekoa_lb
 include = "signoff/tekoa_lb.block.toml"
+design = "$design"
+
+[vars]
 design = "design.json"
 
 [files]

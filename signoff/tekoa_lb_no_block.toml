@@ -2,6 +2,9 @@
 # release 1.3's routed database. The same block configuration, and so the same limits and goals,
 # as release 1.3.
 include = "signoff/tekoa_lb.block.toml"
+design = "$design"
+
+[vars]
 design = "build/eco/src/design.json"
 
 [files]
