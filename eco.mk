@@ -197,7 +197,7 @@ ECO_SIGNOFF_OUT ?= build/signoff_no_block
 ECO_REPLAY_CONFIG := signoff/$(DESIGN)_no_block_replay.toml
 ECO_REPLAY_OUT ?= build/signoff_no_block_replay
 BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-fails eco-fails formal-fails \
-	no-block-fails
+	no-block-fails window-fails
 
 .PHONY: signoff signoff-replay bad-inputs
 signoff:
@@ -231,11 +231,13 @@ signoff-replay:
 # Every bad-input target runs, and the target fails if any one passed its bad input.
 bad-inputs:
 	@failed=""; \
-	for target in $(filter-out views-fails formal-fails no-block-fails,$(BAD_INPUT_TARGETS)); do \
+	for target in $(filter-out views-fails formal-fails no-block-fails window-fails,$(BAD_INPUT_TARGETS)); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW) || failed="$$failed views-fails"; \
 	$(MAKE) --no-print-directory -C tests formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl || failed="$$failed formal-fails"; \
 	$(MAKE) --no-print-directory -C tests no-block-fails || failed="$$failed no-block-fails"; \
+	for period in 0.909 0.833; do \
+	  $(MAKE) --no-print-directory -C tests window-fails PERIOD_NS=$$period || failed="$$failed window-fails($$period)"; done; \
 	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
 	echo "every check failed its bad input"
 
