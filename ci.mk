@@ -3,7 +3,12 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/tekoa_lb.toml
-CI_JOBS ?= 8
+
+# CI runs in three phases, and the steps of a phase in lanes side by side. The router keeps its
+# eight threads, so the sign-off runs beside it take fewer jobs, and the machine's 15 cores
+# carry about 14 threads at a time.
+CI_FUNCTION_JOBS ?= 6
+CI_SIGNOFF_JOBS ?= 5
 
 # Function checks of the sign-off command; make ci CI_MUTANTS=no leaves the mutants out
 # for a quick local run.
@@ -26,43 +31,78 @@ ROUTE_INPUTS = --drc $(ROUTE_FLOW)/reports/6_1_eco_check.rpt --def $(ROUTE_FLOW)
 CI_ROUTE_CHECK ?= $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending signoff/pending
 CI_UNROUTED_STAGES := floorplan grid place
 
-# Runs one step, failing on its failure, and adds its wall time to the table.
+# A step's own makes run one job at a time, whatever the lanes around them take.
+CI_MAKE := $(MAKE) --no-print-directory -j1
+
+# Runs one step into its own log, prints the log when it ends, fails on its failure and adds
+# its wall time to the table: $(call ci_step,NAME,LOG,COMMAND)
 define ci_step
-	@echo "== ci: $(1)"
-	@start=$$(date +%s.%N); \
-	$(2) || { echo "ci: $(1) failed"; exit 1; }; \
-	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-24s %8.1f s\n", "$(1)", end - start }' \
+	@start=$$(date +%s.%N); status=0; \
+	{ $(3); } > $(CI_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	echo "== ci: $(1)"; cat $(CI_DIR)/logs/$(2).log; \
+	test $$status -eq 0 || { echo "ci: $(1) failed"; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-26s %8.1f s\n", "$(1)", end - start }' \
 	  >> $(CI_DIR)/times.txt
 endef
 
-.PHONY: ci ci-route-check ci-route-check-fails
+# Runs lanes side by side, each lane's output in one piece: $(call ci_phase,NAME,LANES)
+define ci_phase
+	@start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory -j$(words $(2)) --output-sync=target $(2) || { echo "ci: $(1) failed"; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%-26s %8.1f s\n", "phase: $(1)", end - start }' \
+	  >> $(CI_DIR)/phases.txt
+endef
+
+.PHONY: ci ci-route-check ci-route-check-fails ci-function ci-layout ci-signoff-early ci-signoff-frozen ci-layout-checks
 # CI judges the release: the function checks on the patched copy of the sources (eco/), the
 # base layout, and the ECO on it. The tests folder's runs take the patched copy as well.
 ci:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/times.txt
-	$(call ci_step,patched sources,$(MAKE) --no-print-directory eco-src)
-	$(call ci_step,function,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,benches and their faults,$(MAKE) --no-print-directory -C tests lanes8-all min-trip-fails \
-	  no-block no-block-fails DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
-	$(call ci_step,proofs,$(MAKE) --no-print-directory -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
-	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth eco-synth)
-	$(call ci_step,flow to $(CI_LAST_STAGE),$(MAKE) --no-print-directory $(CI_LAST_STAGE))
-	$(call ci_step,eco,$(MAKE) --no-print-directory eco-final)
-	$(call ci_step,early sign-off,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/6_1_eco.def --out $(CI_DIR)/early)
-	$(call ci_step,frozen,$(SIGNOFF) run -j $(CI_JOBS) $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out $(CI_DIR)/frozen)
-	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan eco-check-floorplan)
-	$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
-	$(call ci_step,route check,$(MAKE) --no-print-directory ci-route-check ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,route check fails,$(MAKE) --no-print-directory ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,spare check,$(MAKE) --no-print-directory check-spares eco-spare-report)
-	$(call ci_step,spare check fails,$(MAKE) --no-print-directory check-spares-fails)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory eco-equiv)
-	$(call ci_step,equivalence fails,$(MAKE) --no-print-directory equiv-clones-fails eco-fails)
-	$(call ci_step,views,$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views FLOW=$(ECO_FLOW))
-	$(call ci_step,views fails,$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW))
-	@awk '{ total += $$(NF - 1); print } END { printf "%-24s %8.1f s\n", "total", total }' $(CI_DIR)/times.txt
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/times.txt $(CI_DIR)/phases.txt
+	@mkdir -p $(CI_DIR)/logs
+	@date +%s.%N > $(CI_DIR)/start
+	$(call ci_step,patched sources,eco_src,$(CI_MAKE) eco-src)
+	$(call ci_phase,sources and layout,ci-function ci-layout)
+	$(call ci_phase,judging the layout,ci-signoff-early ci-signoff-frozen ci-layout-checks)
+	@cat $(CI_DIR)/times.txt $(CI_DIR)/phases.txt
+	@awk -v start=$$(cat $(CI_DIR)/start) -v end=$$(date +%s.%N) 'BEGIN { printf "%-26s %8.1f s\n", "total, wall time", end - start }'
 
+# Sources: the sign-off command's function checks, the project's benches with their faulty
+# copies and the function checks without mutants at the 1.2 GHz grade's period, and the proofs
+ci-function:
+	$(call ci_step,function,function,$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+	$(call ci_step,benches and their faults,benches,$(CI_MAKE) -C tests lanes8-all min-trip-fails \
+	  no-block no-block-fails window-fails DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
+	$(call ci_step,benches at 0.833 ns,benches_833,$(CI_MAKE) -C tests lanes8-all min-trip-fails \
+	  no-block no-block-fails window-fails PERIOD_NS=0.833 DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
+	$(call ci_step,function at 0.833 ns,function_833,$(CI_MAKE) bench-periods-quick PERIODS=0.833 PERIOD_JOBS=$(CI_FUNCTION_JOBS))
+	$(call ci_step,proofs,proofs,$(CI_MAKE) -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
+
+# Layout: both syntheses, the base flow and the ECO on it
+ci-layout:
+	$(call ci_step,synthesis,synthesis,$(CI_MAKE) synth eco-synth)
+	$(call ci_step,flow to $(CI_LAST_STAGE),flow,$(CI_MAKE) $(CI_LAST_STAGE))
+	$(call ci_step,eco,eco,$(CI_MAKE) eco-final)
+
+# Judging the layout, in three lanes of about the same length
+ci-signoff-early:
+	$(call ci_step,early sign-off,early,$(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/6_1_eco.def --out $(CI_DIR)/early)
+	$(call ci_step,route check,route_check,$(CI_MAKE) ci-route-check ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,route check fails,route_check_fails,$(CI_MAKE) ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
+	$(call ci_step,spare check,spare_check,$(CI_MAKE) check-spares eco-spare-report)
+	$(call ci_step,spare check fails,spare_check_fails,$(CI_MAKE) check-spares-fails)
+
+# The goals check needs the figures of the whole run, so CI runs the frozen check alone; the
+# cell comparison of the ECO's own stage refuses any cell added, removed, moved or resized.
+ci-signoff-frozen:
+	$(call ci_step,frozen,frozen,$(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only frozen --out $(CI_DIR)/frozen)
+	$(call ci_step,views,views,$(CI_MAKE) eco && $(CI_MAKE) views FLOW=$(ECO_FLOW))
+	$(call ci_step,views fails,views_fails,$(CI_MAKE) views-fails FLOW=$(ECO_FLOW))
+
+ci-layout-checks:
+	$(call ci_step,check-floorplan,check_floorplan,$(CI_MAKE) check-floorplan eco-check-floorplan)
+	$(call ci_step,check-floorplan-fails,check_floorplan_fails,$(CI_MAKE) check-floorplan-fails)
+	$(call ci_step,equivalence,equivalence,$(CI_MAKE) eco-equiv)
+	$(call ci_step,equivalence fails,equivalence_fails,$(CI_MAKE) equiv-clones-fails eco-fails)
 ci-route-check:
 ifneq ($(strip $(CI_ROUTE_CHECK)),)
 	$(CI_ROUTE_CHECK)
