@@ -122,6 +122,14 @@ before and after.
 | signoff-| 86dacbe | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_4.rst (the   |
 | 20      |         | sign-off, PASS   |        |     | (FF) |          |           |       | recorded run)          |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| trial-  | e4f92d8 | place at 833 ps  | -57.9  |-102 | --   | --       | --        | 9,127 | trial_1g2.rst          |
+| 1g2-1   |         | (ideal clocks),  |        |     |      |          |           |       |                        |
+|         |         | stopped          |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| trial-  | e4f92d8 | global route at  | -15.3  | -38 | +1.2 | 23,895   | --        | 9,861 | trial_1g2.rst          |
+| 1g2-2   |         | 833 ps, past the |        |     | (FF) | before   |           |       |                        |
+|         |         | placed limit     |        |     |      | repair   |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -138,3 +146,7 @@ nb-1's slack is sign-off's, from a whole run that failed on the equivalence of
 ``apb_prdata[3]`` and on a testbench patch still being written; nb-3's is the router's after the
 spare stage. nb-2 built no layout that was kept: its markers are those of the spliced layout
 after each of three rounds.
+
+trial-1g2-1 and trial-1g2-2 are the trial of the 1.2 GHz grade (``trial_1g2.rst``), on release
+1.4's sources synthesized at 833 ps; their figures are at 833 ps, and trial-1g2-2 went past the
+target's placed limit on purpose.
