@@ -50,7 +50,7 @@ $(addprefix period-quick-,$(PERIOD_CASES)): period-quick-%: $(ECO_SRC)/design.js
 PERIOD_SUFFIX ?=
 period-verdicts:
 	@status=0; for case in $(PERIOD_CASES); do \
-	  log=$(PERIODS_DIR)/$$case$(PERIOD_SUFFIX).log; \
+	  log=$(PERIODS_DIR)/$${case}$(PERIOD_SUFFIX).log; \
 	  echo "== $$case"; grep -h "^\(PASS\|FAIL\|OPEN\|N/A\) \|^SIGNOFF" $$log; \
 	  for check in $(subst $(period_comma), ,$(PERIOD_CHECKS)); do \
 	    grep -q "^PASS  $$check " $$log || { echo "bench-periods: $$check did not pass in $$case"; status=1; }; \

@@ -48,8 +48,8 @@ tekoa_lb_no_block,bench_passthrough_bundles_per_fetch_bundle,1
 tekoa_lb_no_block,bench_replay_bundles_per_cycle,1
 tekoa_lb_no_block,bench_replay_instructions_per_cycle,15.97
 tekoa_lb_no_block,bench_replay_window_cycles,2416
-tekoa_lb_no_block,bench_replay_window_end_ns,6503.9
-tekoa_lb_no_block,bench_replay_window_start_ns,3845.1
+tekoa_lb_no_block,bench_replay_window_end_ns,6503.4
+tekoa_lb_no_block,bench_replay_window_start_ns,3844.6
 tekoa_lb_no_block,cell_area_um2,9975.78
 tekoa_lb_no_block,core_area_um2,19943.1
 tekoa_lb_no_block,die_area_um2,20575.3
