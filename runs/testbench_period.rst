@@ -37,7 +37,94 @@ a time or cycle figure only; no check was removed or loosened:
 * The replay window's start and end are the simulation's times at the
   window's first and last cycle.
 
-=======.. list-table::
+=============================  ===========  ===========
+Window, in core cycles         0.909 ns     0.833 ns
+=============================  ===========  ===========
+Replay after an APB reset      78           84
+Early end after an APB reset   80           86
+Floor after a core reset       504          544
+Early end after a CTRL write   400          437
+``STATUS`` wait                400          437
+=============================  ===========  ===========
+
+``tests/Makefile`` passes ``+period_ns=$(PERIOD_NS)`` last to every bench run
+(lanes8, MIN_TRIP, NO_BLOCK), and ``make bench-periods`` (``periods.mk``) runs
+the sign-off command's function checks with a copy of each design description
+at each period (``scripts/period_design.py``).
+
+Results at 0.909 ns
+-------------------
+
+Every run of the twelve in ``design.json`` and in the patched copy's, and the
+twelve 8-lane runs, were run with the old and the new bench at 0.909 ns. All
+36 logs are the same apart from the two window lines, and the 24 main runs
+with ``+verbose``, which log every replay, squash and redirect by cycle, are
+the same too. Pass-through bundles per fetch bundle 1.0000, replay bundles per
+cycle 1.000, 15.97 instructions per cycle and a replay window of 2,416 cycles
+are signoff-19's figures.
+
+The replay window's start and end move from 3,845.1 and 6,503.9 ns to
+3,844.6 and 6,503.4 ns. The offset is exactly the clock's high time,
+-0.454 ns: cycle *c*'s rising edge is at *c* x 0.909 - 0.454 ns, and the old
+figures took *c* x 0.909. At 0.833 ns the offset would be 0.416 ns.
+
+Function checks at both periods
+-------------------------------
+
+``make -j2 bench-periods PERIOD_JOBS=3`` at commit b8c50df (1,143 s) ran
+design, bench, coverage and mutants in four cases. Each ended SIGNOFF PARTIAL
+with those four checks passed (design 14 of 14, bench 16 of 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Coverage, lines and branches
+     - Mutants
+     - Window cycles
+     - Instructions per cycle
+     - Window start and end
+   * - head, 0.909 ns
+     - 99.60%, 98.87%
+     - 29 of 30, 19 of 20
+     - 2,416
+     - 15.97
+     - 3,844.6 and 6,503.4 ns
+   * - head, 0.833 ns
+     - 99.60%, 98.87%
+     - 29 of 30, 19 of 20
+     - 2,049
+     - 15.96
+     - 3,548.2 and 6,726.9 ns
+   * - patched copy, 0.909 ns
+     - 99.61%, 98.91%
+     - 29 of 30, 19 of 20
+     - 2,416
+     - 15.97
+     - 3,844.6 and 6,503.4 ns
+   * - patched copy, 0.833 ns
+     - 99.61%, 98.91%
+     - 29 of 30, 19 of 20
+     - 2,049
+     - 15.96
+     - 3,548.2 and 6,726.9 ns
+
+Replay bundles per cycle are 1.000 and pass-through bundles per fetch bundle
+1.0000 in every case. The runs' cycle counts at 0.833 ns differ from those at
+0.909 ns (workload 8,405 against 7,460 cycles), because the APB writes that set
+up each run take more core cycles and so shift the bench's random stream.
+signoff-21 ran the same checks on the patched copy at 0.909 ns in the whole
+run, and CI runs design, bench and coverage at 0.833 ns on both sources.
+
+Faulty copies
+-------------
+
+``make -C tests window-fails PERIOD_NS=...`` applies each patch of
+``tests/cases/windows/`` to a copy of the sources and runs the run that holds
+its window. The target passes only if each run fails with an error that names
+the window's subject. All four failed at 0.909 and at 0.833 ns:
+
+.. list-table::
    :header-rows: 1
 
    * - Fault
