@@ -27,6 +27,15 @@ for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured th
 insertion 124.2 ps against 124.1), with two exceptions given where they stand: the views'
 read-back and the worst data slew (288 ps against 286 ps at SS, within 320 ps).
 
+Release 1.4.1 hands off the same layout. It changes the testbench, which now
+takes its windows and the replay window's times from its own clock period, the
+README and CI, and adds a trial of the 1.2 GHz grade that builds no layout for
+hand-off. Its recorded run, signoff-21 (``runs/signoff_run21.rst``), rebuilt release 1.3's
+base and release 1.4's ECO layout byte for byte, and the views, the clock
+report and every figure below stand for it as written. The one figure that
+moves is the replay window's power, whose window now starts and ends at the
+simulation's times, 0.454 ns earlier than the cycle counts gave (146.0 mW against 145.9 mW, and the same drop).
+
 Release 1.3 is commit 7874b49, the layout of signoff-17
 (``runs/signoff_run17.rst``, ``runs/release_1_3.rst``). It is a re-spin from the RTL that put
 release 1.2's ``MIN_TRIP`` into the RTL and 44 groups of spare cells into the layout; every cell

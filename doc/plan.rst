@@ -78,22 +78,22 @@ flops. The lane crossbar and the capture rotation came out smaller than
 estimated, and the replay engine, the checkpoint queue and the predecode input
 stage hold most of the flops.
 
-=========================  ==============  ===============  ========================
-Figure                     First estimate  Measured         Run
-=========================  ==============  ===============  ========================
-Cells, synthesized         about 80,000    45,780           synth-1, commit e7a6492
-Cells, frozen netlist                      46,127           signoff-6, commit 464b456
-Cells, final netlist                       46,131           signoff-8, commit 77f0b80
-Flops                      about 8,000     13,325           synth-1, commit e7a6492
-Scan flops, routed                         13,455           signoff-8, commit 77f0b80
-Cells placed and routed                    60,686           signoff-8, commit 77f0b80
-Standard-cell area         9,500 um2       7,550 um2        synth-1, commit e7a6492
-Standard-cell area, final                  9,981.7 um2      signoff-8, commit 77f0b80
-Cells, synthesized, 1.3                    46,353           signoff-17, commit 71c3ab1
-Scan flops, routed, 1.3                    13,588           signoff-17, 88 of them spares
-Cells placed and routed, 1.3               60,922           signoff-17, 572 of them spares
-Standard-cell area, final, 1.3             9,975.8 um2      signoff-17, 76.3 um2 of spares
-=========================  ==============  ===============  ========================
+===============================  ==============  ===============  ========================
+Figure                           First estimate  Measured         Run
+===============================  ==============  ===============  ========================
+Cells, synthesized               about 80,000    45,780           synth-1, commit e7a6492
+Cells, frozen netlist                            46,127           signoff-6, commit 464b456
+Cells, final netlist                             46,131           signoff-8, commit 77f0b80
+Flops                            about 8,000     13,325           synth-1, commit e7a6492
+Scan flops, routed                               13,455           signoff-8, commit 77f0b80
+Cells placed and routed                          60,686           signoff-8, commit 77f0b80
+Standard-cell area               9,500 um2       7,550 um2        synth-1, commit e7a6492
+Standard-cell area, final                        9,981.7 um2      signoff-8, commit 77f0b80
+Cells, synthesized, 1.3                          46,353           signoff-17, commit 71c3ab1
+Scan flops, routed, 1.3                          13,588           signoff-17, 88 of them spares
+Cells placed and routed, 1.3                     60,922           signoff-17, 572 of them spares
+Standard-cell area, final, 1.3                   9,975.8 um2      signoff-17, 76.3 um2 of spares
+===============================  ==============  ===============  ========================
 
 The planned size is therefore about 46,000 cells at 16 lanes, in place of the
 80,000 first estimated. The sign-off limits set the block's cell figure at
@@ -1128,21 +1128,21 @@ give way last. Its database is the one that the final stage reads; the ECO round
 release 1.2 does not run on a metal-only change (MR-02). A hold miss on a new path would be
 fixed by another spare, a spare buffer or the route, never by a new cell.
 
-================================  ==========================================================
-Item                              Release 1.4
-================================  ==========================================================
-Changed points                    ``apb_prdata[3]``, ``u_issue.block_pending``
-Cells copied from the new netlist 19, 15 layout nets shared (8 by function)
-Spares taken into use             34: 12 INV, 5 NAND2, 5 NOR2, 4 AO22, 4 OAI21, 1 BUFx4,
-                                  3 scan flops (2 ``apb_pclk``, 1 ``clk``); no XOR2 or tie
-Groups used                       ``spare_0_3`` to ``0_5`` and ``1_3`` to ``1_5`` beside the
-                                  APB register file, ``spare_7_2`` beside the issue stage
-Nets routed again                 64, of which 7 tie nets and 1 left with its driver alone
-Neighbours rewired                9, no clock net
-Masks changed                     M1 to M7 and V1 to V6; M8 and M9 unchanged
-Stock left                        494 cells: 76 INV, 83 NAND2, 83 NOR2, 44 XOR2, 40 AO22,
-                                  40 OAI21, 43 BUFx4, 65 ``clk`` and 20 ``apb_pclk`` flops
-================================  ==========================================================
+==================================  ==========================================================
+Item                                Release 1.4
+==================================  ==========================================================
+Changed points                      ``apb_prdata[3]``, ``u_issue.block_pending``
+Cells copied from the new netlist   19, 15 layout nets shared (8 by function)
+Spares taken into use               34: 12 INV, 5 NAND2, 5 NOR2, 4 AO22, 4 OAI21, 1 BUFx4,
+                                    3 scan flops (2 ``apb_pclk``, 1 ``clk``); no XOR2 or tie
+Groups used                         ``spare_0_3`` to ``0_5`` and ``1_3`` to ``1_5`` beside the
+                                    APB register file, ``spare_7_2`` beside the issue stage
+Nets routed again                   64, of which 7 tie nets and 1 left with its driver alone
+Neighbours rewired                  9, no clock net
+Masks changed                       M1 to M7 and V1 to V6; M8 and M9 unchanged
+Stock left                          494 cells: 76 INV, 83 NAND2, 83 NOR2, 44 XOR2, 40 AO22,
+                                    40 OAI21, 43 BUFx4, 65 ``clk`` and 20 ``apb_pclk`` flops
+==================================  ==========================================================
 
 The spare flop of the configuration word is ``spare_1_5_flop1``, the APB side's bit
 ``spare_1_4_flop1`` and the core's copy ``spare_1_3_flop1``; metal cannot rename them, so the
@@ -1163,6 +1163,65 @@ same places, fill too), ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` 
 removed, moved and resized at 0. No ``except`` entry is needed. The spare check (complete groups
 and reach) stays a target of the base layout; on the ECO's layout ``make eco-spare-report``
 lists the spares used and the stock left.
+
+Release 1.4.1: the testbench at both grades' periods
+-----------------------------------------------------
+
+Release 1.4.1 keeps release 1.4's layouts and prepares the re-spin at 1.2 GHz
+(833 ps), for which the testbench will be locked. Every window that the bench
+counts in core cycles from a time is now derived from the run's own
+``+period_ns``, and the replay window's start and end are the simulation's
+times, so the replay-window power run reads the right interval at any period.
+At 0.909 ns every run gives the same results and cycle figures as before
+(``runs/testbench_period.rst``). ``make bench-periods`` runs the sign-off
+command's function checks on the head's and the patched sources at 0.833 and
+0.909 ns, and ``make -C tests window-fails PERIOD_NS=...`` shows each window
+failing on a faulty copy at either period.
+
+The trial of the 1.2 GHz grade (``make trial-1g2``, ``runs/trial_1g2.rst``)
+synthesizes release 1.4's function at 833 ps with the specification's port
+shares (``dq_`` 542 ps, ``pd_`` 376 ps, ``be_`` 417 ps) and places it in the
+frozen outline with the base's pins, in its own build folder. Its placement
+meets 890.9 ps with ideal clocks, outside the 5% that lets the target go on;
+a second run taken past that limit closed at the tree (+28.8 ps) and read
+-15.3 ps at global route. The record gives what each path class needs.
+
+CI runs in three phases, with the steps of each in lanes side by side: the
+function checks, benches and proofs beside synthesis, the base flow and the
+ECO, then the layout's checks in three lanes (``ci.mk``).
+
+Make targets
+------------
+
+===================================  =============================================
+Target                               What it does
+===================================  =============================================
+``make synth``, ``place``,           Synthesis and the flow's stages of the base
+``route``, ``gds``, ``views``        layout, each redone when its inputs' content
+                                     changes
+``make eco-src``, ``eco-synth``,     The ECO stages on the patches in ``eco/``
+``eco-compare``, ``eco``,
+``eco-final``, ``eco-equiv``
+``make eco-spare-report``            Spares used by the ECO and the stock left
+``make equiv``                       Equivalence of the routed netlist with the
+                                     RTL
+``make checks``, ``eco-checks``,     The project's own checks, and their bad
+``checks-fail``, ``bad-inputs``      inputs
+``make report-clock-slew``,          Reports that judge nothing
+``report-hold-classes``
+``make picture-spares``,             Layout pictures
+``eco-pictures``
+``make bench-periods``               Function checks at 0.833 and 0.909 ns
+``make trial-1g2``                   The 1.2 GHz trial
+``make -C tests lanes8-all``,        The project's bench runs, with
+``min-trip``, ``no-block``,          ``PERIOD_NS``
+``window-fails``, ``formal``
+===================================  =============================================
+
+``python3 scripts/power_report.py build/signoff`` gives power by part and
+unit, ``python3 scripts/hold_ends.py BEFORE AFTER`` compares hold at FF end by
+end between two sign-off runs, and ``python3 -m unittest tests.test_model``
+runs the model's unit tests.
 
 Sign-off names
 --------------
