@@ -49,7 +49,7 @@ checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Wher
 compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8d81, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
 ``runs/signoff_run12.rst`` and ``runs/release_1_1.rst``. Release 1.0's figures are kept in
 ``runs/release_1_0.rst`` and come from commit ffd0b86. The clock report is
-``doc/clock_report.txt``, renewed from signoff-19's layout.
+``doc/clock_report.txt``, renewed from signoff-21 (the same layout as signoff-19).
 
 Views
 -----
