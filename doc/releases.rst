@@ -51,12 +51,12 @@ Releases
      - SIGNOFF PASS, 30 passed, four not applicable
      - ``runs/release_1_4.rst``
    * - 1.4.1
-     - the commit that first carries this row
+     - d7ad104
      - Release 1.4's layouts unchanged. The testbench takes its windows and the
        replay window's times from its own clock period, a trial of the 1.2 GHz
        grade, a short README and CI under 30 minutes.
-     - release run to come
-     - ``runs/signoff_run21.rst`` (the recorded run)
+     - SIGNOFF PASS, 30 passed, four not applicable
+     - ``runs/release_1_4_1.rst``
 
 Release 1.2's own commit stops at the ECO's netlist comparison on some
 machines of the same kind: one sweep of the equivalence checker there left

@@ -130,6 +130,12 @@ before and after.
 | 1g2-2   |         | 833 ps, past the |        |     | (FF) | before   |           |       |                        |
 |         |         | placed limit     |        |     |      | repair   |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| b129f98 | routed, whole    | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | signoff_run21.rst      |
+| 21      |         | sign-off, PASS   |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| d7ad104 | clean rebuild,   | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_4_1.rst      |
+| 1.4.1   |         | release, PASS    |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

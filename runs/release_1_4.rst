@@ -56,7 +56,7 @@ and CI). So the file comes from a recorded whole run of the release commit.
   check_floorplan on the ECO's layout: 0 failed
   PASS spare reach: 60394 logic cells; the farthest is _048106_, 17.3 um from the box of spare_8_0
   spare report: 34 spares taken, 494 left
-  eqcheck Verdict: EQUIVALENT (the ECO's routed netlist against the patched RTL)
+  equivalence: EQUIVALENT (the ECO's routed netlist against the patched RTL)
   formal: issue_head proved; formal: bank15_copy_b proved (patched RTL)
   registers 1, blocks 3, reset_core 3, reset_apb 2 NO_BLOCK cases: BENCH PASS
   make bad-inputs: every check failed its bad input (checks-fail, check-floorplan-fails,

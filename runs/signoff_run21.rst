@@ -48,7 +48,7 @@ The project's checks of the same run::
   PASS xprop: 1843 samples of the control outputs, none unknown
   check_floorplan on the ECO's layout: every check passed
   PASS spare groups, spare clocks, spare reach (17.3 um) on the base; spare report: 34 taken, 494 left
-  eqcheck Verdict: EQUIVALENT (the ECO's routed netlist against the patched RTL)
+  equivalence: EQUIVALENT (the ECO's routed netlist against the patched RTL)
   formal: issue_head proved; formal: bank15_copy_b proved (patched RTL)
   registers 1, blocks 3, reset_core 3, reset_apb 2 NO_BLOCK cases: BENCH PASS
   make bad-inputs: every check failed its bad input, the window faults at 0.909 and 0.833 ns among them

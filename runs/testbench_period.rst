@@ -171,6 +171,10 @@ Weaknesses
 * The interface specification gives the reset length as 40 ns and, in
   passing, as just over 44 ``clk`` cycles, which holds at 1.1 GHz only. The
   bench uses 40 ns.
+* The two early-end windows (after an APB reset and after a ``CTRL`` write that
+  clears ``REPLAY_EN`` or ``LOOKUP_EN``) allow a replay to end early, and the
+  ``STATUS`` wait only delays a read; no faulty copy was made for these three,
+  so they were not seen to fail at either period.
 * No gate-level simulation or replay-window power run was made at 0.833 ns.
   Closing either gap above would need a new case in a run and change that
   run's results at 0.909 ns, and the bench already holds its twelve runs.

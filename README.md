@@ -12,7 +12,7 @@ at 1.1 GHz, with 36 kit SRAM macros and about 46,000 cells.
 
 ![Routed layout, 181.44 x 113.40 um](doc/layout_routed.png)
 
-The head builds release 1.4: release 1.3's layout, rebuilt from `rtl/`, with
+The head is release 1.4.1, whose layouts are release 1.4's: release 1.3's layout, rebuilt from `rtl/`, with
 `CTRL.NO_BLOCK` added in metal only from its spare cells by the patches in
 `eco/` (the releases page, `doc/releases.rst`, and the plan, Release 1.4).
 
@@ -66,7 +66,7 @@ release's figures side by side.
 | 1.2 | 548aba8 | `CTRL.MIN_TRIP` as an ECO with new cells | SIGNOFF PASS | `runs/release_1_2.rst` |
 | 1.3 | 7874b49 | Re-spin with `MIN_TRIP` in the RTL and 44 spare groups | SIGNOFF PASS | `runs/release_1_3.rst` |
 | 1.4 | 86dacbe | `CTRL.NO_BLOCK` in metal only on 34 spares | SIGNOFF PASS | `runs/release_1_4.rst` |
-| 1.4.1 | the commit that first carries this row | 1.4's layouts; testbench timed from its own clock, 1.2 GHz trial, CI under 30 minutes | release run to come | `runs/signoff_run21.rst` (recorded run) |
+| 1.4.1 | d7ad104 | 1.4's layouts; testbench timed from its own clock, 1.2 GHz trial, CI under 30 minutes | SIGNOFF PASS | `runs/release_1_4_1.rst` |
 
 A release is named by its commit: `make signoff SIGNOFF_ARGS=--release` in a
 clean checkout of that commit rebuilds and signs it off.
@@ -82,9 +82,9 @@ mutants) on the patched copy of the sources, the project's benches at 0.909
 and 0.833 ns with their faulty copies, the two proofs, both syntheses, the
 base flow and the ECO, the early sign-off and the `[frozen]` check of the
 ECO's layout, the floorplan, route, spare, equivalence and view checks, each
-with its bad input. Its steps run in lanes side by side. At release 1.4's
-commit it took 1,949 s alone on the machine, over the 30-minute aim; release
-1.4.1's record gives its time at that release's commit.
+with its bad input. Its steps run in lanes side by side: in a clean checkout
+of the release commit d7ad104 it passed in 1,069 s alone on the machine,
+against 1,949 s at release 1.4's commit (`runs/release_1_4_1.rst`).
 
     make signoff
 
@@ -122,10 +122,13 @@ blocks and the clock gate's cell before release 1.0, the clock gates of 1.1,
 
 ## Status
 
-Release 1.4.1: signoff-21, the recorded whole run at b129f98, ended SIGNOFF
-PASS with nothing open, rebuilt both layouts byte for byte, and every project
-check passed and every bad input was refused in the same run
-(`runs/signoff_run21.rst`). The release run from a clean checkout follows.
+Release 1.4.1 is commit d7ad104. Its release run from a clean checkout,
+`make signoff SIGNOFF_ARGS=--release`, rebuilt both layouts byte for byte and
+ended **SIGNOFF PASS** (30 passed, four not applicable, nothing open; the
+record check 24 of 24 against signoff-21), with every project check passing
+and every bad input refused (`runs/release_1_4_1.rst`). signoff-21, the
+recorded whole run at b129f98, passed the same way (`runs/signoff_run21.rst`).
+Releases 1.0 to 1.4 each ended SIGNOFF PASS in their release runs.
 
 Closed: the block from specification to signed-off GDS with its hand-off
 views, the ECOs of releases 1.2 and 1.4, the testbench's timing at both
