@@ -75,6 +75,11 @@ equiv: $(SYNTH_NETLIST)
 	grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "equiv: $(NETLIST_TO_CHECK) is not proved equal to the RTL (exit $$status)"; exit 1; fi
 
+# An equivalence run's verdict line, and a test that holds when the run gave any verdict but a
+# proof: $(call equiv_verdict,DIR), $(call equiv_refused,DIR)
+equiv_verdict = grep -h "Verdict" $(1)/eqcheck.out | cut -c1-160
+equiv_refused = grep -q "Verdict: " $(1)/eqcheck.out && ! grep -q "Verdict: EQUIVALENT" $(1)/eqcheck.out
+
 # The clone fold must refuse a clone whose enable is inverted.
 .PHONY: equiv-clones-fails
 equiv-clones-fails:
