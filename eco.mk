@@ -264,9 +264,8 @@ eco-fails:
 	@status=0; $(MAKE) --no-print-directory equiv NETLIST_TO_CHECK=$(ECO_DIR)/bad/unapplied.v SYNTH_DIR=$(ECO_SYNTH) \
 	  SYNTH_FILES="$(eco_files)" EQUIV_DIR=$(ECO_DIR)/bad/equiv EQUIV_RENAMES=$(ECO_FLOW)/eco_register_names.txt \
 	  > $(ECO_DIR)/bad/equiv.log 2>&1 || status=$$?; \
-	grep -h "Verdict" $(ECO_DIR)/bad/equiv/eqcheck.out | cut -c1-160; \
-	test $$status -ne 0 && grep -q "Verdict: " $(ECO_DIR)/bad/equiv/eqcheck.out \
-	  && ! grep -q "Verdict: EQUIVALENT" $(ECO_DIR)/bad/equiv/eqcheck.out \
+	$(call equiv_verdict,$(ECO_DIR)/bad/equiv); \
+	test $$status -ne 0 && $(call equiv_refused,$(ECO_DIR)/bad/equiv) \
 	  || { echo "eco-fails: the equivalence did not refuse the netlist with the endpoint on its old net"; exit 1; }
 	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /^    - _[0-9]+_ .*PLACED \( [0-9]+ [0-9]+ \)/ \
 	  { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " x + 54); moved = 1 } \
