@@ -116,6 +116,19 @@ alone on purpose, into its own folder; the goals, the cell counts among them,
 are judged in every whole run, and the ECO's own cell comparison refuses any
 cell added, removed, moved or resized.
 
+After the release
+-----------------
+
+Two commits after the release move the ECO bad input's reading of the
+equivalence checker's verdict into ``tools/`` (d78c659, fbb8a7a), so that no
+file outside it reads the checker's output; ``make eco-fails`` refused both
+bad inputs as before (INCONCLUSIVE, and the moved cell, 144 s). The records
+no longer quote the checker by name. ``.ci/run`` in a clean checkout of
+fbb8a7a, alone on the machine, passed in 896 s (``make ci`` 892.6 s: 611.4 s
+in the first phase and 280.2 s in the second). The same flow took 515.7 s
+there against 654.3 s at d7ad104, on the same machine an hour apart, so CI's
+time moves by about a tenth from run to run.
+
 Other changes
 -------------
 

@@ -48,7 +48,7 @@ run.
 | Squash to corrected bundle | <= 7 cycles | squash runs pass | signoff-21, bench |
 | Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff-21 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff-21 |
-| Cells | about 46,000 | 45,940 synthesized, 60,922 placed | signoff-21 |
+| Cells | about 46,000 | 45,940 synthesized, 61,120 placed (sign-off's counts) | signoff-21 |
 | Scan | every chain shifts | 17 chains, 13,588 flops | signoff-21, scan check |
 | Spare groups, base layout | complete by kind and clock, every logic cell within 25 um | 44 groups, 17.3 um at worst; 34 spares used by 1.4, 494 left | signoff-21, spare check |
 | Metal-only change | no cell added, removed, moved or resized | none; 73 nets rerouted, M8 and M9 unchanged | signoff-21, `[frozen]` |
@@ -83,8 +83,9 @@ and 0.833 ns with their faulty copies, the two proofs, both syntheses, the
 base flow and the ECO, the early sign-off and the `[frozen]` check of the
 ECO's layout, the floorplan, route, spare, equivalence and view checks, each
 with its bad input. Its steps run in lanes side by side: in a clean checkout
-of the release commit d7ad104 it passed in 1,069 s alone on the machine,
-against 1,949 s at release 1.4's commit (`runs/release_1_4_1.rst`).
+of the release commit d7ad104 it passed in 1,069 s alone on the machine, and
+in 893 s at fbb8a7a, against 1,949 s at release 1.4's commit
+(`runs/release_1_4_1.rst`).
 
     make signoff
 
