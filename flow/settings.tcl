@@ -396,7 +396,8 @@ set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 10
 set hold_prefix hold_
-set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+# Shift mode: one file beside the functional ones, the same at both grades
+set shift_sdc [file join [file dirname $::env(SDC)] tekoa_lb.shift.sdc]
 
 set slew_margin 10
 

@@ -53,6 +53,7 @@ COUNTERS = (BUNDLES, REPLAY_BUNDLES, LOOPS, ABANDONED, SQUASHES, EXITS, TRAINED)
 LOOKUP_EN = 1 << 0
 REPLAY_EN = 1 << 1
 TRAIN_EN = 1 << 2
+NO_BLOCK = 1 << 3  # release 1.4
 
 
 # Slot fields
@@ -643,7 +644,7 @@ class TekoaModel:
             self.next_tag = (target.tag + 1) % TAGS
             self._replay = None
             self._count = None
-            if target.replay is not None:
+            if target.replay is not None and not self.core_ctrl & NO_BLOCK:
                 branch = target.replay.branch
                 self.blocked.add((predictor_index(branch), predictor_tag(branch)))
         else:
@@ -729,7 +730,7 @@ class TekoaModel:
         if address == CTRL:
             if self.core_in_reset:
                 return True
-            self.apb_ctrl = data & 0x7
+            self.apb_ctrl = data & 0xF
             self._pump()
             return False
         if address == CONF_THRESHOLD:

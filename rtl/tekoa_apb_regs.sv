@@ -30,6 +30,7 @@ module tekoa_apb_regs (
   // To the core half
   output logic        cfg_req,
   output logic [17:0] cfg_data,
+  output logic        cfg_no_block,
   output logic        cmd_req,
   output logic [3:0]  cmd_code,
 
@@ -137,6 +138,14 @@ module tekoa_apb_regs (
   assign threshold_written = is_threshold ? pwdata_q[2:0] : threshold;
   assign min_trip_written = is_min_trip ? pwdata_q : min_trip;
 
+  // CTRL.NO_BLOCK, added in release 1.4 as a metal-only change on spare cells. Its register
+  // and its bit of the configuration word have no clock gate: each is cleared through logic
+  // and loaded through a hold mux on exactly the enable of its neighbours' gate.
+  logic no_block;
+  logic no_block_written;
+
+  assign no_block_written = is_ctrl ? pwdata_q[3] : no_block;
+
   // Handshake state
   logic cfg_free;
   logic cmd_free;
@@ -156,7 +165,7 @@ module tekoa_apb_regs (
 
   always_comb begin
     local_rdata = 32'd0;
-    if (is_ctrl) local_rdata[2:0] = ctrl;
+    if (is_ctrl) local_rdata[3:0] = {no_block, ctrl};
     if (is_threshold) local_rdata[2:0] = threshold;
     if (is_status) local_rdata[1:0] = {busy, core_reset_seen};
     if (is_min_trip) local_rdata[11:0] = min_trip;
@@ -316,6 +325,10 @@ module tekoa_apb_regs (
     end
   end
 
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst || commit) no_block <= apb_rst ? 1'b0 : no_block_written;
+  end
+
   // Handshakes. Either reset clears both requests and both answers, the
   // answers long before our side leaves the reset.
   always_ff @(posedge apb_pclk) begin
@@ -343,6 +356,10 @@ module tekoa_apb_regs (
 
   always_ff @(posedge cfg_data_clk) begin
     cfg_data <= resend_launch ? {min_trip, threshold, ctrl} : {min_trip_written, threshold_written, ctrl_written};
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (resend_launch || launch_cfg) cfg_no_block <= resend_launch ? no_block : no_block_written;
   end
 
   tekoa_clock_gate u_cmd_code_gate (

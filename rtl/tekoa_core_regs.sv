@@ -18,6 +18,7 @@ module tekoa_core_regs (
   // From the APB half
   input  logic        cfg_req,
   input  logic [17:0] cfg_data,
+  input  logic        cfg_no_block,
   input  logic        cmd_req,
   input  logic [3:0]  cmd_code,
 
@@ -32,6 +33,7 @@ module tekoa_core_regs (
   output logic        train_en,
   output logic [2:0]  conf_threshold,
   output logic [11:0] min_trip,
+  output logic        no_block,
 
   // Counted events
   input  logic        ev_bundle,
@@ -115,6 +117,12 @@ module tekoa_core_regs (
     end else begin
       {min_trip, conf_threshold, train_en, replay_en, lookup_en} <= cfg_data;
     end
+  end
+
+  // CTRL.NO_BLOCK (release 1.4): no clock gate, and a hold mux on the enable of the
+  // configuration's gate, so that it clears with the other bits of CTRL.
+  always_ff @(posedge clk) begin
+    if (hold_defaults || take_cfg) no_block <= hold_defaults ? 1'b0 : cfg_no_block;
   end
 
   // Events

@@ -20,6 +20,7 @@ module tekoa_issue
   input  logic                   credit,
 
   input  logic                   replay_en,
+  input  logic                   no_block,
 
   // Input head
   input  logic                   head_valid,
@@ -338,7 +339,7 @@ module tekoa_issue
 
   always_ff @(posedge clk) begin
     if (rst) block_pending <= 1'b0;
-    else block_pending <= squash_valid & squash_redirect & entry_replay;
+    else block_pending <= squash_valid & squash_redirect & entry_replay & !no_block;
   end
 
   always_ff @(posedge clk) begin

@@ -122,6 +122,7 @@ module tekoa_lb
   logic        train_en;
   logic [2:0]  conf_threshold;
   logic [11:0] min_trip;
+  logic        no_block;
 
   // Input stage
   logic                    accept_en;
@@ -395,6 +396,7 @@ module tekoa_lb
     .retire_tag           (retire_tag),
     .credit               (credit),
     .replay_en            (replay_en),
+    .no_block             (no_block),
     .head_valid           (head_valid),
     .head_nonempty        (head_nonempty),
     .head_last            (head_last),
@@ -546,6 +548,7 @@ module tekoa_lb
   // Register file
   logic        cfg_req;
   logic [17:0] cfg_data;
+  logic        cfg_no_block;
   logic        cmd_req;
   logic [3:0]  cmd_code;
   logic        cfg_ack;
@@ -567,6 +570,7 @@ module tekoa_lb
     .rst_n        (rst_n),
     .cfg_req      (cfg_req),
     .cfg_data     (cfg_data),
+    .cfg_no_block (cfg_no_block),
     .cmd_req      (cmd_req),
     .cmd_code     (cmd_code),
     .cfg_ack      (cfg_ack),
@@ -581,6 +585,7 @@ module tekoa_lb
     .apb_presetn     (apb_presetn),
     .cfg_req         (cfg_req),
     .cfg_data        (cfg_data),
+    .cfg_no_block    (cfg_no_block),
     .cmd_req         (cmd_req),
     .cmd_code        (cmd_code),
     .cfg_ack         (cfg_ack),
@@ -591,6 +596,7 @@ module tekoa_lb
     .train_en        (train_en),
     .conf_threshold  (conf_threshold),
     .min_trip        (min_trip),
+    .no_block        (no_block),
     .ev_bundle       (ev_bundle),
     .ev_replay_bundle(ev_replay_bundle),
     .ev_loop         (ev_loop),

@@ -46,6 +46,7 @@
   localparam logic [2:0] CTRL_REPLAY = 3'b010;
   localparam logic [2:0] CTRL_TRAIN = 3'b100;
   localparam logic [2:0] CTRL_ALL = 3'b111;
+  localparam logic [3:0] CTRL_NO_BLOCK = 4'b1000;
 
   // Ports
   logic clk = 1'b0;
@@ -371,6 +372,7 @@
   int loop_replay_exec [MAX_LOOPS];
   int loop_first_iter [MAX_LOOPS];
   int loop_start_floor [MAX_LOOPS];
+  int iter_base [MAX_LOOPS];
   int last_progress_cycle = 0;
 
   // MIN_TRIP as the APB side holds it, which the core also holds once a transfer has settled. A lookup
@@ -406,6 +408,30 @@
   int cover_block_releases = 0;
   int cover_block_retrained = 0;
 
+  // CTRL.NO_BLOCK as the core holds it. Once settled it is the APB side's bit; while a CTRL write is
+  // under way, through a core reset and until no_block_until after either reset or a write, the core
+  // may hold any value in no_block_window. A block taken in a NO_BLOCK case carries its name.
+  localparam int NO_BLOCK_SETTLE = 2;
+  bit [1:0] no_block_window = 2'b01;
+  bit no_block_writing = 1'b0;
+  bit no_block_core_reset = 1'b0;
+  int no_block_until = -1;
+  string no_block_case = "";
+  string block_note [MAX_LOOPS];
+  int no_block_cases = 0;
+  int no_block_kept = 0;
+
+  // The first redirecting squash of a replay bundle of squash_watch_loop, what the bench knew then, and
+  // whether the loop replayed after it
+  int squash_watch_loop = -1;
+  bit squash_watch_seen = 1'b0;
+  int squash_watch_core = 0;
+  bit squash_watch_apb = 1'b1;
+  bit squash_watch_restarted = 1'b0;
+
+  // A loop whose held block must keep it from replaying while NO_BLOCK is set
+  int held_watch_loop = -1;
+
   // Per bundle tag, valid while the bundle is outstanding
   int bundle_serial [TAGS];
   bit bundle_executed [TAGS];
@@ -417,6 +443,7 @@
   logic [PC_W-1:0] snap_pc [TAGS];
   int snap_iter [TAGS][MAX_LOOPS];
   int snap_exec [TAGS][MAX_LOOPS];
+  int snap_base [TAGS][MAX_LOOPS];
   int bundle_branches [TAGS];
   int bundle_forced_loop [TAGS];
   int bundle_forced_exec [TAGS];
@@ -437,6 +464,8 @@
       loop_replay_exec[id] = -1;
       loop_first_iter[id] = -1;
       loop_start_floor[id] = 0;
+      iter_base[id] = 0;
+      block_note[id] = "";
       for (int execution = 0; execution < 64; execution++) loop_forced[id][execution] = 0;
     end
     blocks_clear();
@@ -506,6 +535,7 @@
     for (int id = 0; id < loop_total; id++) begin
       snap_iter[tag][id] = arch_iter[id];
       snap_exec[tag][id] = arch_exec[id];
+      snap_base[tag][id] = iter_base[id];
     end
   endfunction
 
@@ -514,6 +544,7 @@
     for (int id = 0; id < loop_total; id++) begin
       arch_iter[id] = snap_iter[tag][id];
       arch_exec[id] = snap_exec[tag][id];
+      iter_base[id] = snap_base[tag][id];
     end
   endfunction
 
@@ -705,6 +736,10 @@
   bit mispredict_forced = 1'b0;
   logic [PC_W-1:0] mispredict_target;
 
+  // Holds back the redirecting squash of a replay bundle of squash_watch_loop. Any other mispredict
+  // is sent as usual, since predecode cannot move on past one that waits.
+  bit mispredict_hold = 1'b0;
+
   // Squashes asked for by a run or planned on arrival
   bit request_squash = 1'b0;
   int request_squash_tag = 0;
@@ -875,6 +910,12 @@
       end
       bundle_loop[tag] = body;
       if (!last_delivered_replay) loop_replay_exec[body] = arch_exec[body];
+      if (!last_delivered_replay && body == squash_watch_loop && squash_watch_seen) squash_watch_restarted = 1'b1;
+      if (!last_delivered_replay && body == held_watch_loop)
+        fail($sformatf("NO_BLOCK set while the loop's block is held: the loop at %h replayed", dq_pc));
+      if (!last_delivered_replay && loop_blocked[body] && block_note[body] != "" && release_credits == 0 &&
+          !(wait_resend_seen && tag == resend_tag_seen))
+        fail($sformatf("NO_BLOCK %s: replay of the loop at %h started while its block was held", block_note[body], dq_pc));
       if (!last_delivered_replay && loop_blocked[body] && !(wait_resend_seen && tag == resend_tag_seen) &&
           !block_release(body)) begin
         fail($sformatf("replay of the loop at %h started after a redirecting squash of its replay, before its next training",
@@ -940,9 +981,9 @@
           arch_lost = 1'b1;
           return;
         end
-        if (dq_lane_iter[lane*6 +: 6] != 6'(arch_iter[body])) begin
+        if (dq_lane_iter[lane*6 +: 6] != 6'(arch_iter[body] - iter_base[body])) begin
           fail($sformatf("replay bundle %0d lane %0d at pc %h has iteration tag %0d, the iteration is %0d", tag, lane,
-                         arch_pc, dq_lane_iter[lane*6 +: 6], arch_iter[body]));
+                         arch_pc, dq_lane_iter[lane*6 +: 6], arch_iter[body] - iter_base[body]));
           arch_lost = 1'b1;
           return;
         end
@@ -973,6 +1014,7 @@
               fail($sformatf("execution %0d of the loop at %h ran without a replay, with its trip count trained and no block",
                              arch_exec[id], pc_of(loop_start[id])));
             arch_iter[id] = 0;
+            iter_base[id] = 0;
             arch_exec[id]++;
             arch_pc = arch_pc + 4;
           end
@@ -1301,9 +1343,28 @@
       wait_ready = 1'b1;
       wait_ready_deadline = cycle + 7;
       last_delivered_replay = 1'b0;
+      // The block's iteration count ends here and starts afresh at the next sighting.
+      if (code_body[word_of(drove_squash_target)] >= 0)
+        iter_base[code_body[word_of(drove_squash_target)]] = arch_iter[code_body[word_of(drove_squash_target)]];
       if (bundle_replay[tag]) begin
         cover_redirect_replay++;
-        if (bundle_loop[tag] >= 0) block_loop(bundle_loop[tag]);
+        if (bundle_loop[tag] >= 0 && bundle_loop[tag] == squash_watch_loop && !squash_watch_seen) begin
+          squash_watch_seen = 1'b1;
+          squash_watch_core = core_no_block();
+          squash_watch_apb = apb_presetn;
+        end
+        // With the core's copy unsettled the bench cannot tell whether a block was taken, so the
+        // loop leaves the check that a trained loop replays until its next training.
+        if (bundle_loop[tag] >= 0) begin
+          case (core_no_block())
+            0: begin
+              block_loop(bundle_loop[tag]);
+              block_note[bundle_loop[tag]] = no_block_case;
+            end
+            1: no_block_kept++;
+            default: replay_due_from[bundle_loop[tag]] = 32'h7fff_ffff;
+          endcase
+        end
       end else begin
         cover_redirect_pass++;
       end
@@ -1599,7 +1660,8 @@
 
       // squash
       squash_now = 1'b0;
-      if (mispredict_pending && cycle >= mispredict_fire) begin
+      if (mispredict_pending && cycle >= mispredict_fire &&
+          !(mispredict_hold && mispredict_replay && bundle_loop[mispredict_tag] == squash_watch_loop)) begin
         squash_now = 1'b1;
         drove_squash_tag = mispredict_tag;
         drove_squash_redirect = 1'b1;
@@ -1673,7 +1735,7 @@
   int apb_reset_low_edges = 0;
   real apb_reset_fall_ns = -1.0e9;
   real apb_reset_rise_ns = -1.0e9;
-  logic [2:0] apb_ctrl = 3'd0;
+  logic [3:0] apb_ctrl = 4'd0;
   logic [2:0] apb_threshold = 3'd1;
   int config_writes = 0;
 
@@ -1690,7 +1752,9 @@
 
   always @(negedge apb_presetn) begin
     apb_reset_fall_ns = $realtime;
-    apb_ctrl = 3'd0;
+    no_block_open(1'b0);
+    no_block_close(core_cycles(6.0 * APB_PERIOD_NS) + 12);
+    apb_ctrl = 4'd0;
     apb_threshold = 3'd1;
     apb_min_trip = 0;
     floor_low = 0;
@@ -1709,6 +1773,38 @@
   // bench allows the same 40 apb_pclk cycles as a write that waits on the resend
   always @(negedge rst_n) floor_open(0);
   always @(posedge rst_n) floor_close(core_cycles(40.0 * APB_PERIOD_NS) + FLOOR_SETTLE);
+
+  function automatic bit no_block_settled();
+    return !no_block_writing && !no_block_core_reset && cycle > no_block_until;
+  endfunction
+
+  // 0 or 1, or -1 while the core may hold either value
+  function automatic int core_no_block();
+    if (!no_block_settled() && no_block_window == 2'b11) return -1;
+    return int'(apb_ctrl[3]);
+  endfunction
+
+  // A value the core may take before its copy settles again
+  function automatic void no_block_open(bit value);
+    if (no_block_settled()) no_block_window = 2'b01 << apb_ctrl[3];
+    no_block_window |= 2'b01 << value;
+  endfunction
+
+  function automatic void no_block_close(int settle);
+    if (no_block_until < cycle + settle) no_block_until = cycle + settle;
+  endfunction
+
+  // The core runs with CTRL at 0 from a core reset until the resend, which gets the same 40 apb_pclk
+  // cycles as above
+  always @(negedge rst_n) begin
+    no_block_open(1'b0);
+    no_block_core_reset = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    no_block_core_reset = 1'b0;
+    no_block_close(core_cycles(40.0 * APB_PERIOD_NS) + FLOOR_SETTLE);
+  end
 
   longint access_events_start [COUNTERS];
   real access_start_ns;
@@ -1803,7 +1899,15 @@
     if (address == REG_CTRL && data[2]) train_possible = 1'b1;
     if (address == REG_CTRL) train_sure = 1'b0;
     if (address[11:2] == REG_MIN_TRIP[11:2]) floor_open(int'(data[11:0]));
+    if (address[11:2] == REG_CTRL[11:2]) begin
+      no_block_open(data[3]);
+      no_block_writing = 1'b1;
+    end
     apb_access(1'b1, address, data, read_data, error, aborted);
+    if (address[11:2] == REG_CTRL[11:2]) begin
+      no_block_writing = 1'b0;
+      no_block_close(NO_BLOCK_SETTLE);
+    end
     if (address[11:2] == REG_MIN_TRIP[11:2]) begin
       if (!aborted && !error) apb_min_trip = int'(data[11:0]);
       floor_close(FLOOR_SETTLE);
@@ -1812,7 +1916,7 @@
     check_core_error($sformatf("write of %h to %h", data, address), error);
     if (!error) begin
       config_writes++;
-      if (address == REG_CTRL) apb_ctrl = data[2:0];
+      if (address == REG_CTRL) apb_ctrl = data[3:0];
       if (address == REG_CTRL && !data[2]) train_possible = 1'b0;
       if (address == REG_CTRL) train_sure = data[2] && !core_reset_mode;
       if (address == REG_CONF_THRESHOLD) apb_threshold = data[2:0];
@@ -1823,7 +1927,7 @@
     end
   endtask
 
-  task automatic set_ctrl(input logic [2:0] value);
+  task automatic set_ctrl(input logic [3:0] value);
     bit error;
     write_config(REG_CTRL, 32'(value), error);
     if (error) fail($sformatf("write of CTRL = %0d failed", value));

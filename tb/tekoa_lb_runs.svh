@@ -408,6 +408,8 @@
     int unrelated;
     int length;
     int id;
+    int replays;
+    bit blocks_met;
     program_clear();
     forward_branch_rate = 0;
     emit_code(8);
@@ -453,7 +455,30 @@
                                                         pc_of(loop_start[blocking[index]])));
     $display("bench: %0d blocks, %0d released by a later block, %0d cleared by training", cover_blocks, cover_block_releases,
              cover_block_retrained);
-    finish_run(cover_blocks == 16 && cover_block_releases == 8 && cover_block_retrained == 8 && loop_replays[unrelated] >= 40);
+    blocks_met = cover_blocks == 16 && cover_block_releases == 8 && cover_block_retrained == 8 && loop_replays[unrelated] >= 40;
+
+    // NO_BLOCK, with training off so that a block stays until training is turned on again
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY | CTRL_NO_BLOCK);
+    no_block_squash(blocking[0], 1'b0, "set");
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY);
+    no_block_squash(blocking[1], 1'b1, "cleared again");
+    id = blocking[1];
+    replays = loop_replays[id];
+    held_watch_loop = id;
+    wait_execution(id, arch_exec[id] + 1, 4000);
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY | CTRL_NO_BLOCK);
+    block_note[id] = "set while the loop's block is held";
+    wait_execution(id, arch_exec[id] + 2, 4000);
+    held_watch_loop = -1;
+    set_ctrl(CTRL_ALL | CTRL_NO_BLOCK);
+    wait_execution(id, arch_exec[id] + 4, 6000);
+    if (loop_replays[id] == replays)
+      fail($sformatf("NO_BLOCK set: the held block of the loop at %h stayed after the trainer wrote its entry",
+                     pc_of(loop_start[id])));
+    no_block_cases++;
+    set_ctrl(CTRL_ALL);
+    $display("bench: %0d NO_BLOCK cases", no_block_cases);
+    finish_run(blocks_met && no_block_cases == 3);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -559,6 +584,10 @@
     join
     expect_replay(1'b1, 1500);
 
+    // The NO_BLOCK cases come before the sweeps, so that a write that a core reset should fail but
+    // does not is reported here before the sweeps use up the error limit.
+    no_block_core_resets();
+
     // in each cycle of a configuration write and of a counter read
     for (int offset = 0; offset < 90; offset += stride) begin
       core_reset_in_write(offset, (offset / stride) % 2 == 0 ? (CTRL_LOOKUP | CTRL_TRAIN) : CTRL_ALL);
@@ -571,7 +600,8 @@
     set_ctrl(CTRL_ALL);
     expect_replay(1'b1, 1500);
     check_counter(CNT_BUNDLES);
-    finish_run(reset_count >= 60);
+    $display("bench: %0d NO_BLOCK cases", no_block_cases);
+    finish_run(reset_count >= 60 && no_block_cases == 3);
   endtask
 
   // APB reset in the middle of a replay after the given number of configuration writes
@@ -651,7 +681,9 @@
     for (int offset = 0; offset < 90; offset += stride)
       apb_reset_in_write(offset, (offset / stride) % 2 == 0 ? CTRL_ALL : (CTRL_LOOKUP | CTRL_TRAIN));
     check_counter(CNT_BUNDLES);
-    finish_run(cover_early_ends >= 4);
+    no_block_apb_reset();
+    $display("bench: %0d NO_BLOCK cases", no_block_cases);
+    finish_run(cover_early_ends >= 4 && no_block_cases == 2);
   endtask
 
   task automatic run_reset_both();
@@ -797,7 +829,12 @@
 
     // read and write, unused bits, address bits 1:0
     write_config(REG_CTRL, 32'hffff_fffd, error);
-    expect_register(REG_CTRL, 32'h5);
+    expect_register(REG_CTRL, 32'hd);
+    write_config(REG_CTRL, 32'hffff_fff8, error);
+    no_block_expect_ctrl(32'h8, "written with bits 31:3 set");
+    write_config(REG_CTRL, 32'h0000_0007, error);
+    no_block_expect_ctrl(32'h7, "cleared with bits 2:0 set");
+    no_block_cases++;
     write_config(REG_CTRL | 12'h3, 32'h0000_0002, error);
     expect_register(REG_CTRL | 12'h2, 32'h2);
     write_config(REG_CONF_THRESHOLD, 32'hffff_fff6, error);
@@ -895,7 +932,8 @@
     // MIN_TRIP on a program of its own, from both resets
     check_min_trip(floor_met);
     check_floor_changes(changes_met);
-    finish_run(registers_met && floor_met && changes_met);
+    $display("bench: %0d NO_BLOCK cases", no_block_cases);
+    finish_run(registers_met && floor_met && changes_met && no_block_cases == 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1481,6 +1519,133 @@
                   "after a core reset with MIN_TRIP at 12 and the loop's branch first");
     $display("bench: %0d cases of configuration changes in a loop and after a core reset", change_cases);
     met = change_cases == 5;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // NO_BLOCK
+
+  task automatic no_block_expect_ctrl(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    bit error;
+    read_register(REG_CTRL, value, error);
+    if (error || value !== expected)
+      fail($sformatf("NO_BLOCK %s: CTRL reads %h (apb_pslverr %0d), expected %h", when, value, error, expected));
+  endtask
+
+  // Stops predecode between two executions of the loop and lets every record before them train
+  task automatic pause_outside_loop(input int id);
+    int waited;
+    for (waited = 0; waited < 20000 && (code_body[word_of(arch_pc)] == id || code_body[word_of(fetch_pc)] == id); waited++)
+      @(negedge clk);
+    drain();
+    clocks(60);
+    for (int settle = 0; settle < 2000 && !no_block_settled(); settle++) @(negedge clk);
+    if (waited >= 20000 || code_body[word_of(arch_pc)] == id)
+      fail($sformatf("predecode did not stop outside the loop at %h", pc_of(loop_start[id])));
+  endtask
+
+  function automatic void no_block_watch(int id, string when);
+    no_block_case = when;
+    squash_watch_loop = id;
+    squash_watch_seen = 1'b0;
+    squash_watch_restarted = 1'b0;
+  endfunction
+
+  // Without a block, the next sighting of the loop, in the same execution, replays again. A block
+  // keeps it in pass-through, which execute_bundle checks at each replay start.
+  function automatic void no_block_verdict(int id, bit blocks, string when);
+    if (!squash_watch_seen)
+      fail($sformatf("NO_BLOCK %s: no redirecting squash of a replay bundle of the loop at %h", when, pc_of(loop_start[id])));
+    else if (squash_watch_core != int'(!blocks))
+      fail($sformatf("NO_BLOCK %s: the squash came while the bench had the core's copy at %0d", when, squash_watch_core));
+    else if (!blocks && !squash_watch_restarted)
+      fail($sformatf("NO_BLOCK %s: the loop at %h did not replay at its next sighting after a redirecting squash of its replay",
+                     when, pc_of(loop_start[id])));
+    squash_watch_loop = -1;
+    no_block_case = "";
+    no_block_cases++;
+  endfunction
+
+  // One execution of the loop runs three iterations past its trained count, so its replay claims the
+  // exit too early and the back end squashes that bundle with a redirect.
+  task automatic no_block_squash(input int id, input bit blocks, input string when);
+    int execution;
+    pause_outside_loop(id);
+    execution = arch_exec[id];
+    change_trip(id, execution, loop_trips[id][0] + 3);
+    no_block_watch(id, when);
+    start_traffic();
+    wait_execution(id, execution + 1, 20000);
+    no_block_verdict(id, blocks, when);
+  endtask
+
+  // A read of CTRL with apb_pwdata[3] high and a CTRL write that a core reset fails leave the bit as
+  // it was, and the core takes it with the rest of CTRL. The window from a core reset to the resend,
+  // in which the core runs with CTRL at 0, holds no replay bundle to squash.
+  task automatic no_block_core_resets();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    apb_access(1'b0, REG_CTRL, 32'hffff_ffff, value, error, aborted);
+    no_block_expect_ctrl(32'(CTRL_ALL), "clear, after a read of CTRL with apb_pwdata[3] high");
+    set_threshold(3'd0);
+    no_block_squash(probe_loop, 1'b1, "clear, after a read of CTRL with apb_pwdata[3] high");
+
+    fork
+      write_config(REG_CTRL, 32'(CTRL_ALL | CTRL_NO_BLOCK), error);
+      begin
+        @(posedge apb_pclk);
+        core_reset(RESET_MIN_NS);
+      end
+    join
+    if (!error) fail("NO_BLOCK: a CTRL write across a core reset ended without apb_pslverr");
+    if (rst_n !== 1'b1) @(posedge rst_n);
+    no_block_expect_ctrl(32'(CTRL_ALL), "clear, after a CTRL write that a core reset failed");
+    wait_replay_of(probe_loop, 1, 8000);
+    no_block_squash(probe_loop, 1'b1, "clear, after a CTRL write that a core reset failed");
+
+    set_ctrl(CTRL_ALL | CTRL_NO_BLOCK);
+    core_reset(RESET_MIN_NS);
+    wait_replay_of(probe_loop, 1, 8000);
+    no_block_squash(probe_loop, 1'b0, "set, after the resend that follows a core reset");
+    set_ctrl(CTRL_ALL);
+    expect_replay(1'b1, 1500);
+  endtask
+
+  // With NO_BLOCK set, a squash of the early exit leaves the loop unblocked. The next one waits
+  // until the APB reset has set the core's CTRL to 0, so it blocks the loop with NO_BLOCK set
+  // before the reset. The block must then stay with NO_BLOCK set again and training off.
+  task automatic no_block_apb_reset();
+    int execution;
+    int waited;
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY | CTRL_NO_BLOCK);
+    no_block_squash(probe_loop, 1'b0, "set, before an APB reset");
+    pause_outside_loop(probe_loop);
+    execution = arch_exec[probe_loop];
+    change_trip(probe_loop, execution, loop_trips[probe_loop][0] + 3);
+    no_block_watch(probe_loop, "set, with a redirecting squash in an APB reset");
+    mispredict_hold = 1'b1;
+    start_traffic();
+    for (waited = 0; waited < 20000 && !(mispredict_pending && mispredict_replay && bundle_loop[mispredict_tag] == probe_loop);
+         waited++)
+      @(negedge clk);
+    fork
+      apb_reset(300.0);
+      begin
+        @(negedge apb_presetn);
+        repeat (10) @(posedge apb_pclk);
+        mispredict_hold = 1'b0;
+      end
+    join
+    wait_execution(probe_loop, execution + 1, 20000);
+    if (squash_watch_seen && squash_watch_apb !== 1'b0)
+      fail("NO_BLOCK: the redirecting squash of the replay bundle came outside the APB reset");
+    no_block_verdict(probe_loop, 1'b1, "set, with a redirecting squash in an APB reset");
+    set_threshold(3'd0);
+    set_ctrl(CTRL_LOOKUP | CTRL_REPLAY | CTRL_NO_BLOCK);
+    wait_execution(probe_loop, arch_exec[probe_loop] + 2, 8000);
+    set_ctrl(CTRL_ALL);
+    wait_replay_of(probe_loop, 1, 8000);
   endtask
 
   // ---------------------------------------------------------------------------

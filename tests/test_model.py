@@ -4,7 +4,7 @@ import math
 import unittest
 
 from model.tekoa_model import (
-    ABANDONED, BUNDLES, CONF_THRESHOLD, COUNT_CLEAR, COUNTERS, CTRL, EXITS, F_TAKEN,
+    ABANDONED, BUNDLES, CONF_THRESHOLD, COUNT_CLEAR, COUNTERS, CTRL, EXITS, F_TAKEN, NO_BLOCK,
     LOOKUP_EN, LOOPS, MIN_TRIP, REPLAY_BUNDLES, REPLAY_EN, SQUASHES, STATUS, TRAIN_EN, TRAINED,
     Bundle, Lane, Redirect, TekoaModel, is_taken_branch, loop_branch_slot, make_slot,
     pack_bundle, predictor_index, replay_packing, sequencer_start,
@@ -899,7 +899,7 @@ class RegisterTest(unittest.TestCase):
         for address in COUNTERS:
             self.assertEqual(model.apb_read(address), (0, False))
         self.assertFalse(model.apb_write(CTRL | 3, 0xFFFF_FFFF))
-        self.assertEqual(model.apb_read(CTRL), (7, False))
+        self.assertEqual(model.apb_read(CTRL), (15, False))
         self.assertFalse(model.apb_write(CONF_THRESHOLD, 0x1D))
         self.assertEqual(model.apb_read(CONF_THRESHOLD + 2), (5, False))
 
@@ -1001,6 +1001,63 @@ class RegisterTest(unittest.TestCase):
         model.squash(replay[1].tag, False)
         self.assertEqual(model.redirects()[-1], Redirect(0x1008 + 4 * replay[1].lanes[0].offset,
                                                          "early"))
+
+
+class NoBlockTest(unittest.TestCase):
+    """CTRL.NO_BLOCK (release 1.4): a redirecting squash of a replay bundle blocks no loop."""
+
+    example = SquashTest.example
+
+    def blocked_after_squash(self, ctrl):
+        model, program, branch, before = self.example()
+        model.apb_write(CTRL, ctrl)
+        model.squash(3, True)
+        return model, program, branch
+
+    def test_bit_reads_back(self):
+        model = ready_model()
+        self.assertFalse(model.apb_write(CTRL, 0xFFFF_FFF8))
+        self.assertEqual(read(model, CTRL), NO_BLOCK)
+        self.assertFalse(model.apb_write(CTRL, LOOKUP_EN | NO_BLOCK))
+        self.assertEqual(read(model, CTRL), LOOKUP_EN | NO_BLOCK)
+
+    def test_squash_blocks_nothing(self):
+        model, program, branch = self.blocked_after_squash(LOOKUP_EN | REPLAY_EN | TRAIN_EN | NO_BLOCK)
+        self.assertEqual(model.blocked, set())
+        settle(model)
+        mark = len(list(model.bundles()))
+        drive(model, program, 0x1008 - 8, bundles=4)
+        self.assertTrue(any(b.replay for b in list(model.bundles())[mark:]))
+
+    def test_held_block_stays_until_trained(self):
+        model, program, branch = self.blocked_after_squash(LOOKUP_EN | REPLAY_EN | TRAIN_EN)
+        self.assertEqual(len(model.blocked), 1)
+        model.apb_write(CTRL, LOOKUP_EN | REPLAY_EN | TRAIN_EN | NO_BLOCK)
+        self.assertEqual(len(model.blocked), 1)
+        settle(model)
+        mark = len(list(model.bundles()))
+        drive(model, program, 0x1008 - 8, bundles=4)
+        self.assertFalse(any(b.replay for b in list(model.bundles())[mark:]))
+        train(model, branch, 10, times=1)
+        self.assertEqual(model.blocked, set())
+
+    def test_cleared_blocks_again(self):
+        model = ready_model()
+        model.apb_write(CTRL, LOOKUP_EN | REPLAY_EN | TRAIN_EN | NO_BLOCK)
+        model.apb_write(CTRL, LOOKUP_EN | REPLAY_EN | TRAIN_EN)
+        program, branch = loop_program(0x1008, 5)
+        train(model, branch, 10)
+        drive(model, program, 0x1008 - 8, bundles=2, back_end=None)
+        model.squash(3, True)
+        self.assertEqual(len(model.blocked), 1)
+
+    def test_apb_reset_clears_the_core_copy(self):
+        model, program, branch, before = self.example()
+        model.apb_write(CTRL, LOOKUP_EN | REPLAY_EN | TRAIN_EN | NO_BLOCK)
+        model.set_apb_reset(True)
+        self.assertEqual(model.core_ctrl, 0)
+        model.set_apb_reset(False)
+        self.assertEqual(read(model, CTRL), 0)
 
 
 class MinTripTest(unittest.TestCase):
