@@ -22,7 +22,7 @@ EQUIV ?= eqcheck
 
 SYNTH_DIR := build/synth
 SYNTH_THREADS ?= 8
-SYNTH_SDC := constraints/tekoa_lb.func.sdc
+SYNTH_SDC := constraints/tekoa_lb_1200mhz.func.sdc
 LANES ?=
 
 # Sources as design.json lists them
