@@ -5,7 +5,9 @@ include tools/tools.mk
 DESIGN := tekoa_lb
 FLOW ?= build/flow
 NETLIST ?= $(SYNTH_NETLIST)
-SDC ?= constraints/$(DESIGN).func.sdc
+# The flow implements against the 1.2 GHz grade, whose limits are as tight or tighter than
+# the 1.1 GHz grade's everywhere; the 1.1 GHz grade signs off the same layout.
+SDC ?= constraints/$(DESIGN)_1200mhz.func.sdc
 # The functional constraints source the others beside them.
 SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
