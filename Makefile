@@ -183,47 +183,64 @@ check-floorplan-fails: $(FLOW)/3_place.def $(FLOW)/2_grid.def
 	done < $(FLOW)/bad/expected; \
 	echo "check_floorplan failed the faulty layout on every planted fault"
 
-# Sign-off of the base layout alone (release 1.3's, from rtl/): every result rebuilt from the
-# sources as far as GDS and the hand-off views, then the sign-off command, the replay window,
-# the project's own checks, the floorplan check and the proofs behind the surviving mutants.
-# Each runs even when another fails, and any failure fails the target. make signoff, in eco.mk,
-# signs off the release: this base with the ECO of eco/ applied. SIGNOFF_ARGS=--record also
-# writes runs/signoff.csv, and SIGNOFF_ARGS=--release is the release run, which compares its
-# figures with that file, so the file must come from a recorded run of the same sources.
+# Sign-off of the release: every result rebuilt from the sources as far as GDS, the pictures and
+# both grades' hand-off views, then the sign-off command with each grade's configuration on the
+# one layout, each grade's replay window, the project's own checks, the floorplan and spare
+# checks, the equivalence of the routed netlist with the RTL, the proofs, the NO_BLOCK runs, and
+# last every bad-input target, each of which must fail its bad input. Each step runs even when
+# another fails, and any failure fails the target. SIGNOFF_ARGS=--record also writes each
+# grade's rows of runs/signoff.csv, and SIGNOFF_ARGS=--release is the release run, which
+# compares its figures with that file, so the file must come from a recorded run of the same
+# sources.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+SIGNOFF_DIR := build/signoff
+BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-fails formal-fails \
+	no-block-fails window-fails min-trip-fails
 
-.PHONY: signoff-base
-signoff-base:
+.PHONY: signoff signoff-replay bad-inputs
+signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
-	$(MAKE) --no-print-directory views
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -4 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-base-replay || status=1; \
+	$(MAKE) --no-print-directory picture-routed picture-spares design-1200mhz
+	$(MAKE) --no-print-directory views-grades
+	@status=0; for grade in $(GRADES); do \
+	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$$grade.toml $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)_$$grade.log 2>&1 || status=1; \
+	  echo "== $$grade"; tail -4 $(SIGNOFF_DIR)_$$grade.log; \
+	done; \
+	$(MAKE) --no-print-directory signoff-replay || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_SDC=$(GRADE_SDC_$(DESIGN)) CLOCK_OUT=$(CHECKS)/clock_$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv || status=1; \
 	$(MAKE) --no-print-directory -C tests formal || status=1; \
+	for period in 0.909 0.833; do \
+	  $(MAKE) --no-print-directory -C tests no-block min-trip PERIOD_NS=$$period || status=1; done; \
+	$(MAKE) --no-print-directory bad-inputs || status=1; \
 	exit $$status
 
 # Power and static drop over the workload's replay window alone, where both copies of every
-# bank can be enabled every cycle, on the layout that the whole run judged. It runs after the
-# whole run, which it would otherwise empty the parasitics of.
-SIGNOFF_REPLAY_CONFIG := signoff/$(DESIGN)_replay.toml
-SIGNOFF_REPLAY_OUT ?= build/signoff_replay
+# bank can be enabled every cycle, at each grade. Each runs after the whole runs, into its own
+# folder.
+signoff-replay:
+	@status=0; for grade in $(GRADES); do \
+	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$${grade}_replay.toml --only power,ir --out $(SIGNOFF_DIR)/$${grade}_replay \
+	    > $(SIGNOFF_DIR)_$${grade}_replay.log 2>&1 || status=1; \
+	  echo "== $${grade}_replay"; grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(SIGNOFF_DIR)_$${grade}_replay.log; \
+	done; exit $$status
 
-.PHONY: signoff-base-replay
-signoff-base-replay:
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_REPLAY_CONFIG) --only power,ir --out $(SIGNOFF_REPLAY_OUT) \
-	  > $(SIGNOFF_REPLAY_OUT).log 2>&1 || status=1; \
-	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(SIGNOFF_REPLAY_OUT).log; \
-	exit $$status
+# Every bad-input target runs, and the target fails if any one passed its bad input.
+bad-inputs:
+	@failed=""; \
+	for target in $(filter-out formal-fails no-block-fails window-fails min-trip-fails,$(BAD_INPUT_TARGETS)); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(MAKE) --no-print-directory -C tests formal-fails || failed="$$failed formal-fails"; \
+	for period in 0.909 0.833; do \
+	  for target in no-block-fails window-fails min-trip-fails; do \
+	    $(MAKE) --no-print-directory -C tests $$target PERIOD_NS=$$period || failed="$$failed $$target($$period)"; done; done; \
+	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
+	echo "every check failed its bad input"
 
--include checks.mk ci.mk eco.mk trial.mk periods.mk
+-include checks.mk ci.mk eco.mk grades.mk
 include views.mk

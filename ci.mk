@@ -2,12 +2,13 @@
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/tekoa_lb.toml
+# The flow builds the layout at 833 ps, so the layout's own checks are judged at the 1.2 GHz grade.
+CI_CONFIG := signoff/$(DESIGN)_1200mhz.toml
 
-# CI runs in three phases, and the steps of a phase in lanes side by side. The router keeps its
+# CI runs in two phases, and the steps of a phase in lanes side by side. The router keeps its
 # eight threads, so the sign-off runs beside it take fewer jobs, and the machine's 15 cores
 # carry about 14 threads at a time.
-CI_FUNCTION_JOBS ?= 6
+CI_FUNCTION_JOBS ?= 3
 CI_SIGNOFF_JOBS ?= 5
 
 # Function checks of the sign-off command; make ci CI_MUTANTS=no leaves the mutants out
@@ -24,9 +25,10 @@ CI_EARLY_DEF ?= $(FLOW)/3_place.def
 # Routed results. CI_ROUTE_CHECK names a command that fails on a router DRC violation, an
 # unrouted net, or a negative slack or missed limit in the flow's timing after the ECO
 # rounds that signoff/pending does not list. CI refuses a flow past placement without one.
-# ROUTE_FLOW is the folder of the layout that it judges.
+# ROUTE_FLOW is the folder of the layout that it judges. The flow's timing is at 833 ps, so
+# its misses are looked up under the 1.2 GHz grade's name.
 ROUTE_FLOW ?= $(FLOW)
-ROUTE_CHECK = $(PYTHON) scripts/ci_route_check.py --design $(DESIGN)
+ROUTE_CHECK = $(PYTHON) scripts/ci_route_check.py --design $(DESIGN)_1200mhz
 ROUTE_INPUTS = --drc $(ROUTE_FLOW)/reports/6_1_eco_check.rpt --def $(ROUTE_FLOW)/6_1_eco.def --timing $(ROUTE_FLOW)/reports/6_1_eco.rpt
 CI_ROUTE_CHECK ?= $(ROUTE_CHECK) $(ROUTE_INPUTS) --pending signoff/pending
 CI_UNROUTED_STAGES := floorplan grid place
@@ -53,56 +55,57 @@ define ci_phase
 	  >> $(CI_DIR)/phases.txt
 endef
 
-.PHONY: ci ci-route-check ci-route-check-fails ci-function ci-layout ci-signoff-early ci-signoff-frozen ci-layout-checks
-# CI judges the release: the function checks on the patched copy of the sources (eco/), the
-# base layout, and the ECO on it. The tests folder's runs take the patched copy as well.
+.PHONY: ci ci-route-check ci-route-check-fails ci-function-1100 ci-function-1200 ci-layout ci-signoff-early \
+	ci-signoff-frozen ci-layout-checks
 ci:
 	@rm -rf $(CI_DIR)/logs $(CI_DIR)/times.txt $(CI_DIR)/phases.txt
 	@mkdir -p $(CI_DIR)/logs
 	@date +%s.%N > $(CI_DIR)/start
-	$(call ci_step,patched sources,eco_src,$(CI_MAKE) eco-src)
-	$(call ci_phase,sources and layout,ci-function ci-layout)
+	$(call ci_phase,sources and layout,ci-function-1100 ci-function-1200 ci-layout)
 	$(call ci_phase,judging the layout,ci-signoff-early ci-signoff-frozen ci-layout-checks)
 	@cat $(CI_DIR)/times.txt $(CI_DIR)/phases.txt
 	@awk -v start=$$(cat $(CI_DIR)/start) -v end=$$(date +%s.%N) 'BEGIN { printf "%-26s %8.1f s\n", "total, wall time", end - start }'
 
-# Sources: the sign-off command's function checks, the project's benches with their faulty
-# copies and the function checks without mutants at the 1.2 GHz grade's period, and the proofs
-ci-function:
-	$(call ci_step,function,function,$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-	$(call ci_step,benches and their faults,benches,$(CI_MAKE) -C tests lanes8-all min-trip-fails \
-	  no-block no-block-fails window-fails DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
-	$(call ci_step,benches at 0.833 ns,benches_833,$(CI_MAKE) -C tests lanes8-all min-trip-fails \
-	  no-block no-block-fails window-fails PERIOD_NS=0.833 DESIGN_JSON=$(abspath $(ECO_SRC))/design.json)
-	$(call ci_step,function at 0.833 ns,function_833,$(CI_MAKE) bench-periods-quick PERIODS=0.833 PERIOD_JOBS=$(CI_FUNCTION_JOBS))
-	$(call ci_step,proofs,proofs,$(CI_MAKE) -C tests formal formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl)
+# Sources, one lane a grade: the sign-off command's function checks, the project's benches with
+# their faulty copies at the grade's period, and the proofs
+ci_function = $(CI_MAKE) $(1) FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) FUNCTION_JOBS=$(CI_FUNCTION_JOBS) FUNCTION_DIR=$(CI_DIR)/function
+ci_benches = $(CI_MAKE) -C tests lanes8-all min-trip min-trip-fails no-block no-block-fails window-fails PERIOD_NS=$(1)
 
-# Layout: both syntheses, the base flow and the ECO on it
+ci-function-1100:
+	$(call ci_step,function at 0.909 ns,function_909,$(call ci_function,function-$(DESIGN)))
+	$(call ci_step,benches at 0.909 ns,benches_909,$(call ci_benches,0.909))
+	$(call ci_step,proofs,proofs,$(CI_MAKE) -C tests formal formal-fails)
+
+ci-function-1200:
+	$(call ci_step,function at 0.833 ns,function_833,$(call ci_function,function-$(DESIGN)_1200mhz))
+	$(call ci_step,benches at 0.833 ns,benches_833,$(call ci_benches,0.833))
+
 ci-layout:
-	$(call ci_step,synthesis,synthesis,$(CI_MAKE) synth eco-synth)
+	$(call ci_step,synthesis,synthesis,$(CI_MAKE) synth)
 	$(call ci_step,flow to $(CI_LAST_STAGE),flow,$(CI_MAKE) $(CI_LAST_STAGE))
-	$(call ci_step,eco,eco,$(CI_MAKE) eco-final)
 
 # Judging the layout, in three lanes of about the same length
 ci-signoff-early:
-	$(call ci_step,early sign-off,early,$(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --early $(ECO_FLOW)/6_1_eco.def --out $(CI_DIR)/early)
-	$(call ci_step,route check,route_check,$(CI_MAKE) ci-route-check ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,route check fails,route_check_fails,$(CI_MAKE) ci-route-check-fails ROUTE_FLOW=$(ECO_FLOW))
-	$(call ci_step,spare check,spare_check,$(CI_MAKE) check-spares eco-spare-report)
+	$(call ci_step,early sign-off,early,$(CI_MAKE) design-1200mhz && $(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(CI_CONFIG) --early $(FLOW)/6_1_eco.def --out $(CI_DIR)/early)
+	$(call ci_step,route check,route_check,$(CI_MAKE) ci-route-check)
+	$(call ci_step,route check fails,route_check_fails,$(CI_MAKE) ci-route-check-fails)
+	$(call ci_step,spare check,spare_check,$(CI_MAKE) check-spares)
 	$(call ci_step,spare check fails,spare_check_fails,$(CI_MAKE) check-spares-fails)
 
-# The goals check needs the figures of the whole run, so CI runs the frozen check alone; the
-# cell comparison of the ECO's own stage refuses any cell added, removed, moved or resized.
+# The goals check needs the figures of the whole run, so CI runs the frozen check alone, at
+# both grades, whose configurations share the [frozen] table.
 ci-signoff-frozen:
-	$(call ci_step,frozen,frozen,$(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only frozen --out $(CI_DIR)/frozen)
-	$(call ci_step,views,views,$(CI_MAKE) eco && $(CI_MAKE) views FLOW=$(ECO_FLOW))
-	$(call ci_step,views fails,views_fails,$(CI_MAKE) views-fails FLOW=$(ECO_FLOW))
+	$(call ci_step,frozen,frozen,$(CI_MAKE) design-1200mhz && $(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) $(CI_CONFIG) --only frozen --out $(CI_DIR)/frozen_1200mhz \
+	  && $(SIGNOFF) run -j $(CI_SIGNOFF_JOBS) signoff/$(DESIGN).toml --only frozen --out $(CI_DIR)/frozen)
+	$(call ci_step,views,views,$(CI_MAKE) gds && $(CI_MAKE) views-grades)
+	$(call ci_step,views fails,views_fails,$(CI_MAKE) views-fails VIEWS=$(FLOW)/views/$(DESIGN)_1200mhz SDC=$(GRADE_SDC_$(DESIGN)_1200mhz))
 
 ci-layout-checks:
-	$(call ci_step,check-floorplan,check_floorplan,$(CI_MAKE) check-floorplan eco-check-floorplan)
+	$(call ci_step,check-floorplan,check_floorplan,$(CI_MAKE) check-floorplan)
 	$(call ci_step,check-floorplan-fails,check_floorplan_fails,$(CI_MAKE) check-floorplan-fails)
-	$(call ci_step,equivalence,equivalence,$(CI_MAKE) eco-equiv)
-	$(call ci_step,equivalence fails,equivalence_fails,$(CI_MAKE) equiv-clones-fails eco-fails)
+	$(call ci_step,equivalence,equivalence,$(CI_MAKE) equiv)
+	$(call ci_step,equivalence fails,equivalence_fails,$(CI_MAKE) equiv-clones-fails)
+
 ci-route-check:
 ifneq ($(strip $(CI_ROUTE_CHECK)),)
 	$(CI_ROUTE_CHECK)

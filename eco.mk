@@ -1,7 +1,7 @@
 # Functional ECO stages on the routed database, included by the Makefile
 #
 # A change after the layout is made as patches in eco/, which make applies to a copy of the
-# sources under $(ECO_SRC). The copy is synthesized, its netlist compared with the layout's own
+# sources under $(ECO_SRC); with no patch in eco/ the stages refuse to run. The copy is synthesized, its netlist compared with the layout's own
 # synthesized netlist, and the changed cones are taken into the routed database of $(FLOW) in
 # stages of their own under $(ECO_FLOW), which mirror the flow's names from 6_1_eco on, so that
 # the views and checks run there as on any layout.
@@ -185,61 +185,10 @@ eco-checks:
 eco-check-floorplan:
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_grid.def --placed $(ECO_FLOW)/6_final.def
 
-# Sign-off of the release: the base rebuilt from rtl/, the ECO of eco/ applied on its routed
-# database, and the ECO's layout signed off with its own configuration, then the replay window,
-# the project's checks on the ECO's layout, the spare check on the base and the spare report on
-# the ECO, the equivalence of the ECO's netlist with the patched RTL, the proofs and the
-# NO_BLOCK runs on the patched copy, and last every bad-input target of those checks, each of
-# which must fail its bad input. Each step runs even when another fails, and any failure fails
-# the target.
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_no_block.toml
-ECO_SIGNOFF_OUT ?= build/signoff_no_block
-ECO_REPLAY_CONFIG := signoff/$(DESIGN)_no_block_replay.toml
-ECO_REPLAY_OUT ?= build/signoff_no_block_replay
-BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-fails eco-fails formal-fails \
-	no-block-fails window-fails
-
-.PHONY: signoff signoff-replay bad-inputs
-signoff:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW)/6_final.gds $(FLOW)/6_final.v
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-pictures
-	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -4 $(ECO_SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-replay || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	$(MAKE) --no-print-directory -C tests formal RTL_DIR=$(abspath $(ECO_SRC))/rtl || status=1; \
-	$(MAKE) --no-print-directory -C tests no-block || status=1; \
-	$(MAKE) --no-print-directory bad-inputs || status=1; \
-	exit $$status
-
-# Power and drop over the replay window on the ECO's layout, after the whole run
-signoff-replay:
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_REPLAY_CONFIG) --only power,ir --out $(ECO_REPLAY_OUT) \
-	  > $(ECO_REPLAY_OUT).log 2>&1 || status=1; \
-	grep -h "^\(PASS\|FAIL\)  \(power\|ir\) \|^SIGNOFF" $(ECO_REPLAY_OUT).log; \
-	exit $$status
-
-# Every bad-input target runs, and the target fails if any one passed its bad input.
-bad-inputs:
-	@failed=""; \
-	for target in $(filter-out views-fails formal-fails no-block-fails window-fails,$(BAD_INPUT_TARGETS)); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	$(MAKE) --no-print-directory views-fails FLOW=$(ECO_FLOW) || failed="$$failed views-fails"; \
-	$(MAKE) --no-print-directory -C tests formal-fails RTL_DIR=$(abspath $(ECO_SRC))/rtl || failed="$$failed formal-fails"; \
-	$(MAKE) --no-print-directory -C tests no-block-fails || failed="$$failed no-block-fails"; \
-	for period in 0.909 0.833; do \
-	  $(MAKE) --no-print-directory -C tests window-fails PERIOD_NS=$$period || failed="$$failed window-fails($$period)"; done; \
-	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
-	echo "every check failed its bad input"
+# A release made by an ECO signs off the ECO's layout with a configuration of its own, whose
+# files name $(ECO_FLOW) and whose [frozen] table starts from the base's routed database, and
+# runs the project's checks there (eco-checks, eco-equiv, eco-fails). Release 1.4 was made so,
+# with signoff/tekoa_lb_no_block.toml at its own commit. The head holds no ECO.
 
 # The spares on the ECO's layout: those taken into use and the stock left
 .PHONY: eco-spare-report

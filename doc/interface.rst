@@ -41,7 +41,7 @@ hold element *i* at bits ``[W*i+W-1 : W*i]``.
 ===========================  =====  =============  ==========================================
 Port                         Dir    Width          Meaning
 ===========================  =====  =============  ==========================================
-``clk``                      in     1              Core clock, 909 ps
+``clk``                      in     1              Core clock, 909 ps (1.1 GHz) or 833 ps (1.2 GHz)
 ``rst_n``                    in     1              Core reset, active low, asynchronous
 ``pd_valid``                 in     1              Predecode bundle offered
 ``pd_ready``                 out    1              Block accepts the bundle this cycle
@@ -377,8 +377,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each is
 asynchronous at its port and is synchronized in its own domain before it acts.
-Each must be held low for at least 4 ``apb_pclk`` periods (40 ns, which is
-just over 44 ``clk`` cycles). Either can be reset alone, and both can be reset together in any
+Each must be held low for at least 4 ``apb_pclk`` periods. The rule is the
+time, 40 ns, which is just over 44 ``clk`` cycles at 1.1 GHz and just over 48
+at 1.2 GHz. Either can be reset alone, and both can be reset together in any
 order and overlap.
 
 Core reset alone

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("period_ns", type=float, help="period and target of the core clock in ns")
     parser.add_argument("out", help="the copy")
     parser.add_argument("--clock", default="clk", help="port of the clock to set")
+    parser.add_argument("--sdc", nargs="+", help="the flow's constraints of the copy, in place of the original's")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -21,6 +22,8 @@ def main():
         raise SystemExit(f"{args.design}: no single clock on port {args.clock}")
     clocks[0]["period_ns"] = args.period_ns
     clocks[0]["target_ns"] = args.period_ns
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:

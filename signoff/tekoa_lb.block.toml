@@ -1,10 +1,15 @@
-# Sign-off configuration shared by every layout of tekoa_lb, the one level, placed flat:
-# the locked limits, modes, macros, crossings and goals
-include = "signoff/tekoa_lb.limits.toml"
+# Block configuration of tekoa_lb shared by both grades, the one level placed flat: layout files,
+# modes, macros, crossings, allowances and goals. Each grade's file includes its locked limits
+# and this file, and names its design description, its functional constraints and its power goal.
+
+[files]
+synth = "build/synth/tekoa_lb.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tekoa_lb.func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -44,8 +49,8 @@ reason = "toggle answers from the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cfg_data*", "u_apb_regs.cmd_code*"]
-reason = "configuration and counter command, held from the request toggle until its answer"
+from = ["u_apb_regs.cfg_data*", "u_apb_regs.cfg_no_block*", "u_apb_regs.cmd_code*"]
+reason = "configuration word (CTRL.NO_BLOCK's bit beside the rest) and counter command, held from the request toggle until its answer"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,9 +64,32 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the register file takes the cycle after the setup phase as the access phase, as the APB protocol fixes it (Tekoa-LB interface, Registers)"
 
-# Power of the design itself by the libraries, without the specification's macro estimates
-# that sign-off adds to power_mw for the drop.
-[[goal]]
-figure = "library_power_mw"
-value = "internal_power_mw + switching_power_mw + leakage_power_mw"
-max = 60
+# APB addresses name 32-bit registers, and no register is wider than twelve bits on writes, so
+# the interface specification ignores these bits.
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]",
+  "apb_paddr[1]",
+  "apb_pwdata[12]",
+  "apb_pwdata[13]",
+  "apb_pwdata[14]",
+  "apb_pwdata[15]",
+  "apb_pwdata[16]",
+  "apb_pwdata[17]",
+  "apb_pwdata[18]",
+  "apb_pwdata[19]",
+  "apb_pwdata[20]",
+  "apb_pwdata[21]",
+  "apb_pwdata[22]",
+  "apb_pwdata[23]",
+  "apb_pwdata[24]",
+  "apb_pwdata[25]",
+  "apb_pwdata[26]",
+  "apb_pwdata[27]",
+  "apb_pwdata[28]",
+  "apb_pwdata[29]",
+  "apb_pwdata[30]",
+  "apb_pwdata[31]",
+]
+reason = "address bits 1:0 and write-data bits 31:12 are ignored by every register (Tekoa-LB interface, Registers)"

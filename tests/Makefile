@@ -14,7 +14,7 @@ RUNS = $(BUILD)/period_$(PERIOD_NS)
 
 include $(ROOT)/tools/simulate.mk
 
-# The sources that the lanes8 and MIN_TRIP runs take: the head's, or a patched copy
+# The sources that the runs here take: the head's, or a patched copy
 # (DESIGN_JSON=$(ROOT)/build/eco/src/design.json, which make eco-src writes).
 DESIGN_JSON ?= $(ROOT)/design.json
 design_list = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
@@ -67,8 +67,8 @@ min-trip:
 min-trip-fails:
 	@rm -rf $(RUNS)/min_trip_bad && mkdir -p $(RUNS)/min_trip_bad
 	@cp -r $(RTL_SOURCE_DIR) $(BAD_RTL_DIR)
-	@patch -s -p1 -d $(RUNS)/min_trip_bad < cases/eco/no_floor.patch \
-	  || { echo "min-trip-fails: cases/eco/no_floor.patch does not apply"; exit 1; }
+	@patch -s -p1 -d $(RUNS)/min_trip_bad < cases/rtl/no_floor.patch \
+	  || { echo "min-trip-fails: cases/rtl/no_floor.patch does not apply"; exit 1; }
 	@$(call bench_run,$(patsubst $(RTL_SOURCE_DIR)/%,$(BAD_RTL_DIR)/%,$(RTL)) $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(MIN_TRIP_RUN) $(PERIOD_ARG)) \
 	  > $(RUNS)/min_trip_bad/run.log 2>&1; status=$$?; \
 	grep '^BENCH' $(RUNS)/min_trip_bad/run.log | head -3; \
@@ -76,54 +76,43 @@ min-trip-fails:
 	  echo "min-trip-fails: the run fails on the copy without the floor, as it must"; \
 	else echo "min-trip-fails: the run did not fail on MIN_TRIP on the copy without the floor (exit $$status)"; exit 1; fi
 
-# CTRL.NO_BLOCK (release 1.4) on the patched copy of the sources that make eco-src writes. Four
-# runs hold its checks, each with its count of NO_BLOCK cases (RUN:COUNT), and each faulty copy of
-# the patched rtl/ must fail the run named with it (FAULT:RUN) with an error that names NO_BLOCK.
-# A copy named with two runs is built once and must fail both.
+# CTRL.NO_BLOCK. Four runs hold its checks, each with its count of NO_BLOCK cases (RUN:COUNT), and
+# each faulty copy of rtl/ must fail the run named with it (FAULT:RUN) with an error that names
+# NO_BLOCK. A copy named with two runs is built once and must fail both.
 NO_BLOCK_BUILD ?= $(ROOT)/build/tests_noblock
 NO_BLOCK_RUNS_DIR = $(NO_BLOCK_BUILD)/period_$(PERIOD_NS)
-ECO_SRC := $(ROOT)/build/eco/src
 NO_BLOCK_RUNS := registers:1 blocks:3 reset_core:3 reset_apb:2
 NO_BLOCK_FAULTS := no_block_ignored:blocks no_block_ignored:reset_apb no_block_apb_reset:reset_apb \
   no_block_decode:reset_core no_block_read:registers no_block_resend:reset_core no_block_sticky:blocks \
   no_block_held:blocks no_block_keep:blocks no_block_apb_sticky:registers no_block_finish:reset_core \
   no_block_abort:reset_core no_block_lookup:reset_apb
 
-ECO_RTL = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
-NO_BLOCK_BENCH = $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/tekoa_lb_tb.sv
+NO_BLOCK_BENCH = $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv
 
-# Starts RUN on the RTL of FOLDER (eco, or a faulty copy) in the background, with its plusargs
-# from the patched design.json.
-no_block_launch = args=$$(cd $(ROOT) && python3 -c 'import json, sys; print(next(a for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]))' $$run) && \
-	  rtl=$$(if [ $$folder = eco ]; then echo "$(ECO_RTL)"; else echo "$(ECO_RTL)" | sed "s|$(ECO_SRC)/rtl|$(NO_BLOCK_RUNS_DIR)/$$folder/rtl|g"; fi) && \
-	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(NO_BLOCK_BENCH),tekoa_lb_tb,$(ECO_SRC)/tb,$(NO_BLOCK_BUILD)/cache,$$args $(PERIOD_ARG)) \
+# Starts RUN on the RTL of FOLDER (head, or a faulty copy) in the background, with its plusargs
+# from the design description.
+no_block_launch = args=$$(cd $(ROOT) && python3 -c 'import json, sys; print(next(a for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.split()[0] == "+test=" + sys.argv[1]))' $$run) && \
+	  rtl=$$(if [ $$folder = head ]; then echo "$(RTL)"; else echo "$(RTL)" | sed "s|$(RTL_SOURCE_DIR)|$(NO_BLOCK_RUNS_DIR)/$$folder/rtl|g"; fi) && \
+	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(NO_BLOCK_BENCH),tekoa_lb_tb,$(TB_DIR),$(NO_BLOCK_BUILD)/cache,$$args $(PERIOD_ARG)) \
 	    > $(NO_BLOCK_RUNS_DIR)/$$folder/$$run.log 2>&1; echo $$? > $(NO_BLOCK_RUNS_DIR)/$$folder/$$run.rc; } &
 
-.PHONY: no-block no-block-fails no-block-runs no-block-fault-runs
+.PHONY: no-block no-block-fails
 no-block:
-	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
-	@$(MAKE) --no-print-directory no-block-runs
-
-no-block-fails:
-	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
-	@$(MAKE) --no-print-directory no-block-fault-runs
-
-no-block-runs:
-	@mkdir -p $(NO_BLOCK_RUNS_DIR)/eco
-	@folder=eco; for pair in $(NO_BLOCK_RUNS); do run=$${pair%:*}; $(no_block_launch) done; wait; \
+	@mkdir -p $(NO_BLOCK_RUNS_DIR)/head
+	@folder=head; for pair in $(NO_BLOCK_RUNS); do run=$${pair%:*}; $(no_block_launch) done; wait; \
 	status=0; for pair in $(NO_BLOCK_RUNS); do \
-	  run=$${pair%:*}; count=$${pair#*:}; log=$(NO_BLOCK_RUNS_DIR)/eco/$$run.log; rc=$(NO_BLOCK_RUNS_DIR)/eco/$$run.rc; \
+	  run=$${pair%:*}; count=$${pair#*:}; log=$(NO_BLOCK_RUNS_DIR)/head/$$run.log; rc=$(NO_BLOCK_RUNS_DIR)/head/$$run.rc; \
 	  printf '%-11s %s | %s\n' $$run "$$(grep '^bench: .*NO_BLOCK cases' $$log | tail -1)" "$$(grep '^BENCH' $$log | tail -1)"; \
 	  test "$$(cat $$rc)" = 0 && ! grep -q '^BENCH FAIL' $$log && grep -q "^bench: $$count NO_BLOCK cases" $$log \
 	    && grep '^BENCH' $$log | tail -1 | grep -q '^BENCH PASS' \
 	    || { tail -5 $$log; echo "no-block: the $$run run failed (exit $$(cat $$rc))"; status=1; }; \
 	done; exit $$status
 
-no-block-fault-runs:
+no-block-fails:
 	@for fault in $(sort $(foreach pair,$(NO_BLOCK_FAULTS),$(firstword $(subst :, ,$(pair))))); do \
-	  rm -rf $(NO_BLOCK_RUNS_DIR)/$$fault && mkdir -p $(NO_BLOCK_RUNS_DIR)/$$fault && cp -r $(ECO_SRC)/rtl $(NO_BLOCK_RUNS_DIR)/$$fault/rtl \
-	  && patch -s -p1 -d $(NO_BLOCK_RUNS_DIR)/$$fault < cases/eco/$$fault.patch \
-	  || { echo "no-block-fails: cases/eco/$$fault.patch does not apply"; exit 1; }; \
+	  rm -rf $(NO_BLOCK_RUNS_DIR)/$$fault && mkdir -p $(NO_BLOCK_RUNS_DIR)/$$fault && cp -r $(RTL_SOURCE_DIR) $(NO_BLOCK_RUNS_DIR)/$$fault/rtl \
+	  && patch -s -p1 -d $(NO_BLOCK_RUNS_DIR)/$$fault < cases/rtl/$$fault.patch \
+	  || { echo "no-block-fails: cases/rtl/$$fault.patch does not apply"; exit 1; }; \
 	done
 	@for pair in $(NO_BLOCK_FAULTS); do folder=$${pair%:*}; run=$${pair#*:}; $(no_block_launch) done; wait; \
 	status=0; for pair in $(NO_BLOCK_FAULTS); do \
@@ -135,10 +124,9 @@ no-block-fault-runs:
 
 # Windows that the testbench derives from the core clock's period. Each faulty copy takes one
 # such figure late by a fixed number of cycles, beyond the window at 0.833 and at 0.909 ns, and
-# must fail the run named with it (FAULT:SOURCES:RUN) with an error that names the window's
-# subject. SOURCES is rtl for the head's sources and eco for the patched copy.
-WINDOW_FAULTS := apb_reset_late:rtl:reset_apb floor_late:rtl:registers no_block_apb_late:eco:reset_apb \
-  no_block_resend_late:eco:reset_core
+# must fail the run named with it (FAULT:RUN) with an error that names the window's subject.
+WINDOW_FAULTS := apb_reset_late:reset_apb floor_late:registers no_block_apb_late:reset_apb \
+  no_block_resend_late:reset_core
 window_subject_apb_reset_late := sent while the core has replay disabled
 window_subject_floor_late := MIN_TRIP
 window_subject_no_block_apb_late := NO_BLOCK
@@ -155,25 +143,20 @@ define window_verdict
 	else echo "window-fails: the $(2) run did not fail on $(1) (exit $$(cat $(WINDOW_BUILD)/$(1)/run.rc))"; status=1; fi;
 endef
 
-.PHONY: window-fails window-fault-runs
+.PHONY: window-fails
 window-fails:
-	@$(MAKE) --no-print-directory -C $(ROOT) eco-src ECO_DIR=$(patsubst $(ROOT)/%/src,%,$(ECO_SRC))
-	@$(MAKE) --no-print-directory window-fault-runs
-
-window-fault-runs:
 	@rm -rf $(WINDOW_BUILD) && mkdir -p $(WINDOW_BUILD)
 	@for entry in $(WINDOW_FAULTS); do \
-	  fault=$${entry%%:*}; run=$${entry##*:}; sources=$${entry#*:}; sources=$${sources%%:*}; \
-	  if [ $$sources = eco ]; then source_dir=$(ECO_SRC); else source_dir=$(ROOT); fi; \
-	  copy=$(WINDOW_BUILD)/$$fault; mkdir -p $$copy && cp -r $$source_dir/rtl $$copy/rtl \
+	  fault=$${entry%%:*}; run=$${entry##*:}; \
+	  copy=$(WINDOW_BUILD)/$$fault; mkdir -p $$copy && cp -r $(RTL_SOURCE_DIR) $$copy/rtl \
 	    && patch -s -p1 -d $$copy < cases/windows/$$fault.patch \
 	    || { echo "window-fails: cases/windows/$$fault.patch does not apply"; exit 1; }; \
-	  args=$$($(window_plusargs) $$source_dir/design.json $$run) && rtl=$$(cd $(ROOT) && $(window_rtl) $$source_dir/design.json $$copy/rtl) \
-	    || { echo "window-fails: no $$run run in $$source_dir/design.json"; exit 1; }; \
-	  { cd $(ROOT) && $(call simulate_bench,$$rtl $$source_dir/tb/models/*.v $$source_dir/tb/tekoa_lb_tb.sv,tekoa_lb_tb,$$source_dir/tb,$(BUILD)/cache,$$args $(PERIOD_ARG)) \
+	  args=$$(cd $(ROOT) && $(window_plusargs) $(DESIGN_JSON) $$run) && rtl=$$(cd $(ROOT) && $(window_rtl) $(DESIGN_JSON) $$copy/rtl) \
+	    || { echo "window-fails: no $$run run in $(DESIGN_JSON)"; exit 1; }; \
+	  { cd $(ROOT) && $(call simulate_bench,$$rtl $(MODELS) $(TB_DIR)/tekoa_lb_tb.sv,tekoa_lb_tb,$(TB_DIR),$(BUILD)/cache,$$args $(PERIOD_ARG)) \
 	    > $$copy/run.log 2>&1; echo $$? > $$copy/run.rc; } & \
 	done; wait
-	@status=0; $(foreach entry,$(WINDOW_FAULTS),$(call window_verdict,$(word 1,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))) \
+	@status=0; $(foreach entry,$(WINDOW_FAULTS),$(call window_verdict,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))) \
 	exit $$status
 
 # Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
