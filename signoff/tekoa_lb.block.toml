@@ -7,6 +7,15 @@ synth = "build/synth/tekoa_lb.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# The re-spin keeps release 1.4's ports, pins and their order, outline and the supply wires on M8
+# and M9 under the top's M9 pins, so that the top places either grade in the same spot. The start
+# is written by scripts/frozen_start.py from release 1.4.1's routed layout.
+[frozen]
+start = "signoff/frozen/tekoa_lb_release_1_4.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "the 1.2 GHz re-spin keeps release 1.4's ports, pins, pin order, outline and M8 and M9 supply wires"
+
 [[mode]]
 name = "func"
 sdc = ["$func_sdc"]
