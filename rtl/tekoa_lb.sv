@@ -522,6 +522,7 @@ module tekoa_lb
     .pass_lane_slot     (x2_lane_slot),
     .pass_lane_offset   (x2_lane_offset),
     .replay_valid       (rp_valid & ~replay_flush),
+    .replay_valid_raw   (rp_valid),
     .replay_tag         (rp_tag),
     .replay_pc          (rp_pc),
     .replay_final       (rp_final),

@@ -21,6 +21,7 @@ module tekoa_output_stage
 
   // Replay bundle from the crossbar
   input  logic                    replay_valid,
+  input  logic                    replay_valid_raw,
   input  logic [TAG_W-1:0]        replay_tag,
   input  logic [PC_W-1:0]         replay_pc,
   input  logic                    replay_final,
@@ -78,6 +79,10 @@ module tekoa_output_stage
   end
 
   // Bundle registers
+  // The data select takes the replay valid before the squash flush, to keep the registered
+  // squash off these wide registers (981 bits at 16 lanes). The two selects differ only when a
+  // squash flushes a replay bundle, and that squash flushes the pass-through valid too, so the
+  // gate is shut.
   logic bundle_clk;
 
   tekoa_clock_gate u_gate_bundle (
@@ -88,7 +93,7 @@ module tekoa_output_stage
   );
 
   always_ff @(posedge bundle_clk) begin
-    if (replay_valid) begin
+    if (replay_valid_raw) begin
       dq_tag <= replay_tag;
       dq_pc <= replay_pc;
       dq_lane_slot <= replay_lane_slot;

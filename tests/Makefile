@@ -159,17 +159,20 @@ window-fails:
 	@status=0; $(foreach entry,$(WINDOW_FAULTS),$(call window_verdict,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))) \
 	exit $$status
 
-# Proofs behind the surviving mutants, by k-induction from reset (see formal/*.py):
+# Proofs by k-induction from reset (see formal/*.py). The first two stand behind surviving
+# mutants, and output_select compares the output stage with release 1.4's (formal/reference/):
 #   issue_head     no head bundle is held outside pass-through mode, so the issue stage's
 #                  head pop does not depend on its mode term
 #   bank15_copy_b  no lane selects copy B of body-store bank 15, so that macro's data reaches
 #                  no output
+#   output_select  the bundle registers select on the unflushed replay valid under the same
+#                  gate, so every output of the stage is unchanged
 # Each proof has a faulty copy that must fail it with a trace from reset. RTL_DIR can point at
 # another copy of the sources, such as the patched one of an ECO.
 SBY ?= sby
 FORMAL := $(BUILD)/formal
 RTL_DIR ?= $(ROOT)/rtl
-PROOFS := issue_head bank15_copy_b
+PROOFS := issue_head bank15_copy_b output_select
 
 .PHONY: formal formal-fails
 formal:
