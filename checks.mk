@@ -176,6 +176,9 @@ check-spares-fails:
 	$(call expect_fail,check-spares,spares_reach,$(SPARE_DEF),$(BAD)/spares_reach.def,SPARE_DEF=$(BAD)/spares_reach.def)
 	@grep -q "^FAIL spare reach: [0-9]* of [0-9]* logic cells lie beyond" $(BAD)/check-spares.log \
 	  || { echo "FAIL check-spares did not fail on the cells left without a group"; exit 1; }
+	$(call expect_fail,check-spares,spares_sync,$(SPARE_DEF),$(BAD)/spares_sync.def,SPARE_DEF=$(BAD)/spares_sync.def)
+	@grep -q "^FAIL spare clocks: .*spare_[0-9]*_[0-9]* is on apb_pclk .* only [0-9.]* um from the synchronizer stage" \
+	  $(BAD)/check-spares.log || { echo "FAIL check-spares did not fail on a group on apb_pclk beside a synchronizer alone"; exit 1; }
 
 check-xprop-fails:
 	$(call expect_fail,check-xprop,xprop,$(XPROP_RTL),$(BAD)/rtl,XPROP_RTL=$(BAD)/rtl XPROP_OUT=$(BAD)/xprop)

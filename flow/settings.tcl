@@ -85,6 +85,8 @@ set spare_pitch 20.0
 set spare_merge_distance 10.0
 # Every placed logic cell must lie within this of a group on the routed layout.
 set spare_reach 25.0
+# A group's flops take apb_pclk within this of a flop of spare_apb_cells on apb_pclk, its
+# synchronizer stages not counted, and clk otherwise.
 set spare_apb_distance 30.0
 set spare_apb_cells u_apb_regs.*
 set spare_mix {nand {NAND2x1_ASAP7_75t_R 2} nor {NOR2x1_ASAP7_75t_R 2} inv {INVx1_ASAP7_75t_R 2} xor {XOR2x1_ASAP7_75t_R 1} ao {AO22x1_ASAP7_75t_R 1} oai {OAI21x1_ASAP7_75t_R 1} buf {BUFx4_ASAP7_75t_R 1} flop {SDFHx1_ASAP7_75t_R 2}}

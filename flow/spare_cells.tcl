@@ -136,17 +136,153 @@ foreach point $displaced {
   }
 }
 
+# Cells by their pins
+proc spare_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  return $inputs
+}
+
+proc spare_is_flop {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}
+}
+
+proc spare_is_gate {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] eq "NULL"}
+}
+
+# Tracing through the netlist. A net's source is followed back through buffers and inverters
+# (any cell with one signal input), and through clock gates when a clock is traced.
+proc spare_source {net {through_gates 0}} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set inputs [spare_inputs $inst]
+    if {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } elseif {$through_gates && [spare_is_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return {}
+}
+
+# Pins that a net reaches through buffers and inverters; scan inputs are left out.
+proc spare_reached {net} {
+  set pins {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} { lappend pins [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set inst [$iterm getInst]
+      if {[llength [spare_inputs $inst]] == 1} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      } else {
+        lappend pins [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc spare_clock {inst} {
+  lassign [spare_source [[$inst findITerm CLK] getNet] 1] kind name
+  expr {$kind eq "port" ? $name : ""}
+}
+
+# The APB register file's own flops: those of spare_apb_cells on apb_pclk that are not a
+# synchronizer stage. A first stage samples, through buffers and inverters only, a flop on the
+# other clock or a port that also reaches a flop on the other clock (the reset ports), and its
+# output goes only to the D of one flop on its own clock, the second stage.
+proc spare_first_stage {inst clock} {
+  lassign [spare_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    set foreign 0
+    foreach pin [spare_reached [[$::block findBTerm $source] getNet]] {
+      lassign $pin load pin_name
+      if {$load ne "port" && $pin_name eq "D" && [spare_is_flop $load] && [spare_clock $load] ne $clock} {
+        set foreign 1
+      }
+    }
+  } elseif {$kind eq "cell"} {
+    set foreign [expr {[spare_is_flop $source] && [spare_clock $source] ne $clock}]
+  } else {
+    return 0
+  }
+  if {!$foreign} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend loads {*}[spare_reached [$iterm getNet]] }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  lassign [lindex $loads 0] load pin_name
+  expr {$load ne "port" && $pin_name eq "D" && [spare_is_flop $load] && [spare_clock $load] eq $clock}
+}
+
 # Distance to the APB register file: from a group's point to the centre of the nearest of its
-# cells (its flops and clock gates) as global placement left them.
-set apb_cells {}
+# own flops as global placement left them. Synchronizer stages are left out: a first stage can be
+# placed by the port that it samples (rst_n, on the north edge), far from the rest of the file.
+set apb_flops {}
+set first_stages {}
 foreach inst [$block getInsts] {
-  if {![string match $spare_apb_cells [$inst getName]]} continue
+  if {![string match $spare_apb_cells [$inst getName]] || ![spare_is_flop $inst]} continue
+  if {[spare_clock $inst] ne "apb_pclk"} continue
+  if {[spare_first_stage $inst apb_pclk]} {
+    lappend first_stages $inst
+  } else {
+    lappend apb_flops $inst
+  }
+}
+set synchronizer_stages [lmap inst $first_stages {$inst getName}]
+foreach inst $apb_flops {
+  lassign [spare_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "cell" && $source in $first_stages} {
+    lappend synchronizer_stages [$inst getName]
+  }
+}
+set apb_cells {}
+foreach inst $apb_flops {
+  if {[$inst getName] in $synchronizer_stages} continue
   set box [$inst getBBox]
   lappend apb_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 if {[llength $apb_cells] == 0} {
-  error "spare cells: no cell matches $spare_apb_cells"
+  error "spare cells: no flop of $spare_apb_cells on apb_pclk outside a synchronizer"
 }
+puts [format "spare cells: %d flops of %s on apb_pclk, %d of them synchronizer stages, not counted (%s)" \
+  [expr {[llength $apb_cells] + [llength $synchronizer_stages]}] $spare_apb_cells \
+  [llength $synchronizer_stages] [string map {\\ {}} [join [lsort $synchronizer_stages] {, }]]]
 
 # Groups. The tie holds every gate input and flop D of its group, and gate outputs stay open.
 # The flops take their clock at the port, as the other sinks do, and the stitch chains them.

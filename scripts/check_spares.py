@@ -14,8 +14,6 @@ import flowlib
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 TIE_CLASSES = ("CORE TIELOW", "CORE TIEHIGH")
-CLOCK_GATE = re.compile(r"^ICG")
-CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def tcl_list(text):
@@ -122,6 +120,7 @@ class Connections:
 
     def __init__(self, path, top, library):
         netlist = Netlist(path, top)
+        self.library = library
         self.instances = {}
         for name, (master, pins) in netlist.instances.items():
             self.instances[name.lstrip("\\")] = (master, {pin: net.lstrip("\\") for pin, net in pins.items() if net})
@@ -145,25 +144,97 @@ class Connections:
     def net(self, instance, pin):
         return self.instances[instance][1].get(pin)
 
-    def clock_port(self, instance, pin="CLK"):
-        """Input port that reaches a pin through clock gates, buffers and inverters, or None."""
-        net = self.net(instance, pin)
-        for _ in range(32):
+    def pins(self, instance, direction):
+        master, pins = self.instances[instance]
+        records = self.library[master]["pins"]
+        return [pin for pin in pins if records.get(pin, {}).get("direction") == direction
+                and records[pin]["use"] not in ("POWER", "GROUND")]
+
+    def is_flop(self, instance):
+        pins = self.library[self.instances[instance][0]]["pins"]
+        return "CLK" in pins and "D" in pins
+
+    def is_gate(self, instance):
+        pins = self.library[self.instances[instance][0]]["pins"]
+        return "CLK" in pins and "D" not in pins
+
+    def source(self, net, through_gates=False):
+        """Port or cell behind a net, through buffers and inverters (any cell with one signal input), and
+        through clock gates when asked: ("port", name), ("cell", instance) or None."""
+        for _ in range(64):
             if net is None:
                 return None
             if net in self.inputs:
-                return net
+                return ("port", net)
             if net not in self.driver:
                 return None
-            source, _ = self.driver[net]
-            master = self.instances[source][0]
-            if CLOCK_GATE.match(master):
-                net = self.net(source, "CLK")
-            elif CLOCK_BUFFER.match(master):
-                net = self.net(source, "A")
+            instance, _ = self.driver[net]
+            inputs = self.pins(instance, "INPUT")
+            if len(inputs) == 1:
+                net = self.net(instance, inputs[0])
+            elif through_gates and self.is_gate(instance):
+                net = self.net(instance, "CLK")
             else:
-                return None
+                return ("cell", instance)
         return None
+
+    def reached(self, net):
+        """Pins and output ports that a net reaches through buffers and inverters, scan inputs left out."""
+        pins = []
+        seen = set()
+        pending = [net]
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net in self.outputs:
+                pins.append(("port", net))
+            for instance, pin in self.loads.get(net, []):
+                if pin == "SI":
+                    continue
+                if len(self.pins(instance, "INPUT")) == 1:
+                    pending.extend(self.net(instance, output) for output in self.pins(instance, "OUTPUT"))
+                else:
+                    pins.append((instance, pin))
+        return pins
+
+    def clock_port(self, instance):
+        """Input port that reaches a CLK pin through clock gates, buffers and inverters, or None."""
+        source = self.source(self.net(instance, "CLK"), through_gates=True)
+        return source[1] if source and source[0] == "port" else None
+
+    def first_stage(self, instance):
+        """A synchronizer's first stage samples, through buffers and inverters only, a flop on another clock or
+        a port that also reaches a flop on another clock (the reset ports), and its output goes only to the D
+        of one flop on its own clock."""
+        clock = self.clock_port(instance)
+        source = self.source(self.net(instance, "D"))
+        if source is None:
+            return False
+        kind, name = source
+        if kind == "port":
+            foreign = any(load != "port" and pin == "D" and self.is_flop(load) and self.clock_port(load) != clock
+                          for load, pin in self.reached(name))
+        else:
+            foreign = self.is_flop(name) and self.clock_port(name) != clock
+        if not foreign:
+            return False
+        loads = [pin for output in self.pins(instance, "OUTPUT") for pin in self.reached(self.net(instance, output))]
+        if len(loads) != 1:
+            return False
+        load, pin = loads[0]
+        return load != "port" and pin == "D" and self.is_flop(load) and self.clock_port(load) == clock
+
+    def synchronizer_stages(self, flops):
+        """Those of the flops that are a synchronizer's first stage or the stage after one."""
+        first = {name for name in flops if self.first_stage(name)}
+        second = set()
+        for name in flops:
+            source = self.source(self.net(name, "D"))
+            if source and source[0] == "cell" and source[1] in first:
+                second.add(name)
+        return first | second
 
 
 def manhattan(a, b):
@@ -271,18 +342,25 @@ def judge(args):
 
     # Clocks. The flow picks a group's clock from its grid point and the APB register file as global placement
     # left them, which the layout no longer holds. So a group is judged by its own cells as they stand: an
-    # apb_pclk group must have a cell within spare_apb_distance of a flop of the register file, and a clk group
-    # a cell beyond it. Only a group that straddles the line could read either way. The register file's clock
-    # gates are left out, because the clock tree stage moves them well away from where placement left them.
-    apb_cells = [c["centre"] for n, c in layout.items() if fnmatch.fnmatchcase(n, spares["apb_cells"])
-                 and c["centre"] is not None and not is_physical(library[c["master"]])
-                 and not CLOCK_GATE.match(c["master"])]
+    # apb_pclk group must have a cell within spare_apb_distance of one of the register file's own apb_pclk flops,
+    # and a clk group a cell beyond it. Only a group that straddles the line could read either way. The flops
+    # are found as the flow finds them, so that synchronizer stages do not count.
+    register_flops = sorted(name for name in netlist.instances if fnmatch.fnmatchcase(name, spares["apb_cells"])
+                            and netlist.is_flop(name) and netlist.clock_port(name) == "apb_pclk")
+    stages = netlist.synchronizer_stages(register_flops)
+    unplaced = [name for name in register_flops if name not in layout or layout[name]["centre"] is None]
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} flops of {spares['apb_cells']} are not placed in {args.layout}, "
+                         f"such as {unplaced[0]}")
+    apb_cells = [layout[name]["centre"] for name in register_flops if name not in stages]
+    stage_cells = [(layout[name]["centre"], name) for name in sorted(stages)]
     if not apb_cells:
-        raise CheckError(f"no placed flop in {args.layout} matches {spares['apb_cells']}")
+        raise CheckError(f"no flop of {spares['apb_cells']} on apb_pclk outside a synchronizer in {args.netlist}")
     limit_apb = spares["apb_distance"]
     clock_faults = []
     group_clock = {}
     apb_span = {}
+    stage_reach = {}
     for group, members in sorted(groups.items()):
         flops = sorted(name for name, kind in members.items() if kind == "flop" and name in netlist.instances)
         ports = {name: netlist.clock_port(name) for name in flops}
@@ -297,6 +375,8 @@ def judge(args):
         if placed:
             reach = [min(manhattan(point, cell) for cell in apb_cells) for point in placed]
             apb_span[group] = (min(reach), max(reach))
+            if stage_cells:
+                stage_reach[group] = min((manhattan(point, cell), name) for point in placed for cell, name in stage_cells)
     apb_groups = sorted(g for g, clock in group_clock.items() if clock == "apb_pclk")
     if not apb_groups:
         clock_faults.append("no group is on apb_pclk")
@@ -305,8 +385,11 @@ def judge(args):
             continue
         nearest, farthest = apb_span[group]
         if clock == "apb_pclk" and nearest > limit_apb:
-            clock_faults.append(f"{group} is on apb_pclk with its nearest cell {nearest:.1f} um from the APB register "
-                                f"file's flops")
+            fault = f"{group} is on apb_pclk with its nearest cell {nearest:.1f} um from the APB register file's flops"
+            if group in stage_reach and stage_reach[group][0] <= limit_apb:
+                fault += (f", and only {stage_reach[group][0]:.1f} um from the synchronizer stage "
+                          f"{stage_reach[group][1]}")
+            clock_faults.append(fault)
         if clock != "apb_pclk" and farthest <= limit_apb:
             clock_faults.append(f"{group} is on {clock} with every cell within {farthest:.1f} um of the APB register "
                                 f"file's flops")
@@ -315,9 +398,10 @@ def judge(args):
     margins = [abs(span[0] - limit_apb) if group_clock.get(g) == "apb_pclk" else abs(span[1] - limit_apb)
                for g, span in apb_span.items() if g in group_clock]
     results.append(("spare clocks", not clock_faults, summary(clock_faults) or
-                    f"{len(apb_groups)} groups on apb_pclk, each with a cell within {limit_apb:g} um of a flop of "
-                    f"{spares['apb_cells']}, the other {len(group_clock) - len(apb_groups)} on clk with a cell beyond "
-                    f"it (closest to the line by {min(margins):.1f} um); both flops of every group on one clock"))
+                    f"{len(apb_groups)} groups on apb_pclk, each with a cell within {limit_apb:g} um of one of "
+                    f"{len(apb_cells)} flops of {spares['apb_cells']} on apb_pclk ({len(stages)} synchronizer stages "
+                    f"not counted), the other {len(group_clock) - len(apb_groups)} on clk with a cell beyond it "
+                    f"(closest to the line by {min(margins):.1f} um); both flops of every group on one clock"))
 
     # Reach: every placed logic cell within spare_reach of some group's bounding box
     boxes = {}
@@ -363,6 +447,7 @@ def judge(args):
     cell_area = sum(area(library[c["master"]]) for c in layout.values()
                     if not is_macro(library[c["master"]]) and not is_physical(library[c["master"]]))
     print(f"spare groups: {len(groups)}, {len(apb_groups)} on apb_pclk")
+    print(f"synchronizer stages of {spares['apb_cells']} not counted: {', '.join(sorted(stages)) or 'none'}")
     print("spare cells by kind: " + ", ".join(f"{kind} {kinds[kind]}" for kind in wanted))
     print("spare flops by clock: " + ", ".join(f"{clock} {count}" for clock, count in
                                               sorted(flops_by_clock.items(), key=str)))

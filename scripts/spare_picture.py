@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the spare groups on the routed layout: macros, APB register file, groups by clock,
-and with --used the spares that an ECO took into use, framed."""
+"""Picture of the spare groups on the routed layout: macros, APB register file (its synchronizer stages
+apart), groups by clock, and with --used the spares that an ECO took into use, framed."""
 import argparse
 import os
 import re
@@ -37,6 +37,10 @@ def main():
         return (f'<rect x="{x * scale:.1f}" y="{(height - y) * scale:.1f}" width="{size[0] * scale:.1f}" '
                 f'height="{size[1] * scale:.1f}" fill="{fill}" fill-opacity="{opacity}"/>')
 
+    register_flops = [name for name in connections.instances if name.startswith("u_apb_regs.")
+                      and connections.is_flop(name) and connections.clock_port(name) == "apb_pclk"]
+    stages = connections.synchronizer_stages(register_flops)
+
     shapes = []
     frames = []
     clocks = {}
@@ -46,6 +50,8 @@ def main():
             raise CheckError(f"{name} is not placed")
         if is_macro(master):
             shapes.append(box(component["centre"], master["size"], "#b8b8b8"))
+        elif name in stages:
+            shapes.append(box(component["centre"], (1.2, 0.54), "#e08a00"))
         elif name.startswith("u_apb_regs.") and re.search(r"DFF|SDF", component["master"]):
             shapes.append(box(component["centre"], (1.2, 0.54), "#2a9a2a"))
         match = SPARE_NAME.match(name)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copies of a layout, netlist or RTL with one known fault each, for the project's own checks to fail on."""
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -250,6 +251,71 @@ def spares_reach(source, target):
             f"a cell left about {farthest / 1000:.0f} um from the nearest group")
 
 
+def spares_sync(source, target):
+    """The group nearest to a synchronizer of the APB register file among those that lie beyond
+    spare_apb_distance of its other flops, clocked by apb_pclk. The synchronizers are told by their RTL
+    instance names (u_sync_*) here, so that the bad input does not lean on the check's own reading of the
+    netlist. The DEF keeps its placement, and the flops' clock pins move in its nets and in the netlist."""
+    settings = flowlib.read_settings(SETTINGS)
+    limit = settings["spare_apb_distance"]
+    pattern = re.compile(fnmatch.translate(str(settings["spare_apb_cells"])))
+    layout = open(source).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", layout, re.M).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", layout, re.M | re.S).group(1)
+    synchronizers, others = [], []
+    for name, master, x, y in re.findall(r"^\s+- (\S+) (\S+) [^;\n]*?\b(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                         section, re.M):
+        name = name.replace("\\", "")
+        if pattern.match(name) and re.match(r"DFF|SDF", master):
+            point = (int(x) / units, int(y) / units)
+            (synchronizers if re.search(r"\.u_sync\w*\.", name) else others).append((point, name))
+    if not synchronizers or not others:
+        sys.exit("bad_inputs: the layout needs flops of the APB register file both in and outside synchronizers")
+
+    netlist = open(os.path.splitext(source)[0] + ".v").read()
+    statements = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)", match.group(3)))
+        statements[match.group(2)] = (match.group(1), match, pins)
+    driver = {pins[pin]: name for name, (_, _, pins) in statements.items() for pin in ("Y", "GCLK") if pin in pins}
+
+    def clock_port(name):
+        net = statements[name][2].get("CLK")
+        for _ in range(32):
+            if net not in driver:
+                return net
+            master, _, pins = statements[driver[net]]
+            net = pins.get("CLK" if master.startswith("ICG") else "A")
+        return None
+
+    flops = {name: clock_port(name) for name in statements if re.match(r"spare_\d+_\d+_flop\d+$", name)}
+    onto = next((name for name in sorted(flops) if flops[name] == "apb_pclk"), None)
+    candidates = []
+    for group, cells in sorted(spare_groups(layout).items()):
+        points = [(x / units, y / units) for _, x, y in cells]
+        members = sorted(name for name, _, _ in cells if name in flops)
+        near = min((abs(p[0] - s[0]) + abs(p[1] - s[1]), name) for p in points for s, name in synchronizers)
+        far = min(abs(p[0] - o[0]) + abs(p[1] - o[1]) for p in points for o, _ in others)
+        if members and near[0] <= limit and far > limit and all(flops[name] == "clk" for name in members):
+            candidates.append((near, far, group, members))
+    if not candidates or onto is None:
+        sys.exit("bad_inputs: no clk group lies near a synchronizer of the APB register file alone, "
+                 "or no spare flop is on apb_pclk")
+    (distance, synchronizer), far, group, members = min(candidates)
+
+    clock_net = statements[onto][2]["CLK"]
+    for name in members:
+        statement = statements[name][1].group(0)
+        body = re.sub(r"\.CLK\(\s*(\\\S+|[^()\s]*)\s*\)", lambda _: f".CLK({clock_net} )", statement, count=1)
+        netlist = netlist.replace(statement, body, 1)
+        layout = replace_once(layout, rf" \( {name} CLK \)", "", f"{name} CLK in the nets")
+        layout = replace_once(layout, rf"\( {onto} CLK \)", f"( {onto} CLK ) ( {name} CLK )", f"{onto} CLK in the nets")
+    open(target, "w").write(layout)
+    open(os.path.splitext(target)[0] + ".v", "w").write(netlist)
+    return (f"{group} clocked by apb_pclk, {distance:.1f} um from {synchronizer} and {far:.1f} um from the "
+            f"nearest other flop of {settings['spare_apb_cells']}")
+
+
 def scan_spares(source, target):
     """A spare flop of the apb_pclk chain given the clock of a clk spare flop, so it shifts in a chain of the
     other clock. Clock nets are followed back through the outputs of buffers, inverters and clock gates."""
@@ -296,7 +362,7 @@ def xprop(source, target):
 def main():
     faults = {"clock": clock, "clock_macro": clock_macro, "clock_reach": clock_reach, "hold": hold, "vt": vt,
               "utilization": utilization, "scan": scan, "scan_spares": scan_spares, "spares": spares,
-              "spares_reach": spares_reach, "xprop": xprop}
+              "spares_reach": spares_reach, "spares_sync": spares_sync, "xprop": xprop}
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
