@@ -9,7 +9,8 @@ set dq_delay 5000
 set be_delay 5000
 source [file join [file dirname [info script]] tekoa_lb.ports.sdc]
 
-# Crossings and resets keep the 1.1 GHz grade's bound of 909 ps in shift at both grades, as
-# in release 1.4: both clocks run at 100 MHz here, so the bound only keeps the wires short.
-set crossing_bound 909
+# Crossings and resets are bounded by the shorter grade's core period in shift too, since the
+# 1.2 GHz limits hold every maximum delay to 833 ps. Both clocks run at 100 MHz here, so the
+# bound only keeps the wires short.
+set crossing_bound 833
 source [file join [file dirname [info script]] tekoa_lb.async.sdc]
