@@ -288,6 +288,7 @@ estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+speed_up_deep_logic
 unset_dont_use $hold_cells
 repair_hold_both_modes $hold_margin
 repair_limits_and_hold $hold_margin

@@ -62,9 +62,10 @@ while 1 {
   repair_timing -setup -skip_pin_swap {*}$::setup_few_cells_args
   unset_dont_use $hold_cells
   if {$limits > 0} {
-    repair_design
+    with_enable_free { repair_design }
   }
   repair_hold_both_modes $eco_hold_margin {*}$::hold_missed_args
+  repair_hold_on_branches $eco_macro_hold_margin macros
   set_dont_use $hold_cells
   buffer_inputs
   buffer_outputs

@@ -406,11 +406,19 @@ set slew_margin 10
 # Hold in the functional mode, then in shift: the scan paths are timed only with the
 # enable at 1, so the shift constraints are read for one round and the functional ones
 # read back.
+#
+# Buffers can end up as delay cells, and wires and legalization move the slack of a path after
+# its delay cell went in: on the 1.2 GHz trial's global routes an HB1 that had been a buffer sat
+# on a crossbar select net, and a hold cell after the gather of an e3 slot register, on the two
+# worst setup ends. So each round ends by taking the delay cells off the paths under the hold
+# setup margin and mending the ends that this leaves short of hold on their branches.
 proc repair_hold_both_modes {margin args} {
   repair_timing -hold -hold_margin $margin {*}$args
   read_sdc $::shift_sdc
   repair_timing -hold -hold_margin $margin {*}$args
   read_sdc $::env(SDC)
+  take_delay_cells_off_late_paths
+  repair_hold_on_branches $margin
 }
 
 # Hold repair does not check the slew limit, and a weak delay cell on a long wire or an
@@ -418,12 +426,163 @@ proc repair_hold_both_modes {margin args} {
 # a delay cell can be sized up, and the ends that this costs hold are mended again.
 proc repair_limits_and_hold {margin} {
   for {set round 1} {$round <= 3} {incr round} {
-    repair_design -slew_margin $::slew_margin
+    with_enable_free { repair_design -slew_margin $::slew_margin }
     repair_hold_both_modes $margin {*}$::hold_missed_args
     set missed [slew_violations]
     puts "limits and hold, round $round: limits missed $missed"
     if {$missed == 0} break
   }
+}
+
+# Setup slack that every path through a delay cell keeps
+set hold_setup_margin 20
+set branch_hold_cell HB1xp67_ASAP7_75t_R
+set branch_hold_cells_per_end 4
+set branch_hold_count 0
+
+# Delay cells on paths under the hold setup margin: added ones are taken out, and buffers that
+# became delay cells are buffers again.
+proc take_delay_cells_off_late_paths {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set removed {}
+  set nets {}
+  set restored 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+    if {[get_property [get_pins "[$inst getName]/Y"] slack_max] >= $::hold_setup_margin} continue
+    if {[regexp "^(${::hold_prefix}|hold\\d|branch_hold_)" [$inst getName]]} {
+      lappend removed [get_cells [$inst getName]]
+      foreach pin {A Y} { lappend nets [[[$inst findITerm $pin] getNet] getName] }
+    } else {
+      $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$vt]
+      incr restored
+    }
+  }
+  if {[llength $removed]} { remove_buffers $removed }
+  # On a routed design the joined net keeps the wire of one side only, so it is routed again.
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "delay cells off paths under $::hold_setup_margin ps of setup: [llength $removed] taken out, $restored made buffers again"
+}
+
+# Ends still under the hold margin, such as an e3 slot register whose delay cell was taken off
+# the shared data after the 32-to-1 gather, where the short input from the nearest body macro
+# meets the long ones. Each gets delay cells on the earliest input pin of its worst hold path
+# through which setup keeps the margin with the cell in place. That is the short input's own
+# branch ahead of the gather, never a select net or the data after the gather, whose setup
+# slack is that of the long paths.
+proc repair_hold_on_branches {margin {ends_on all}} {
+  set block [ord::get_db_block]
+  set added 0
+  set left 0
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  set ends [lmap path $ends {get_full_name [get_property $path endpoint]}]
+  if {$ends_on eq "macros"} {
+    set ends [lmap end $ends {
+      set inst [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+      expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? $end : [continue]}
+    }]
+  }
+  foreach end $ends {
+    for {set tries 0} {$tries < $::branch_hold_cells_per_end} {incr tries} {
+      set path [find_timing_paths -path_delay min -to [get_pins $end] -endpoint_path_count 1]
+      if {$path eq "" || [get_property $path slack] >= $margin} break
+      set placed 0
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] < $::hold_setup_margin} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        incr added
+        set name "branch_hold_[incr ::branch_hold_count]"
+        set cell [insert_buffer -buffer_cell $::branch_hold_cell -load_pins [list $pin] \
+          -location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+          -buffer_name $name -net_name ${name}_net]
+        if {[get_property [get_pins "[get_full_name $cell]/Y"] slack_max] >= $::hold_setup_margin} {
+          set placed 1
+          break
+        }
+        remove_buffers [list $cell]
+        incr added -1
+      }
+      if {!$placed} break
+    }
+    set path [find_timing_paths -path_delay min -to [get_pins $end] -endpoint_path_count 1]
+    if {$path ne "" && [get_property $path slack] < $margin} { incr left }
+  }
+  puts "hold on branches: [llength $ends] ends under $margin ps, $added delay cells, $left ends left under it"
+}
+
+# Deep logic in short wires
+# An end whose worst setup path is mostly logic over a short distance (the tracker's restore
+# arithmetic, issue into the predictor's read enable, the loop directory's use order) gains
+# little from buffers or moves, and loses little more on the routes. Such paths under the
+# margin have their cells moved to SLVT in place, worst end first, while the SLVT share of
+# the cells stays under the cap, which leaves the later repairs room under the 32% limit.
+set deep_logic_cells 12
+set deep_logic_wire 100
+set deep_logic_margin 40
+set slvt_share_cap 20
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  return [list $slvt $cells]
+}
+
+proc speed_up_deep_logic {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set deep {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::deep_logic_margin -sort_by_slack] {
+    set logic 0
+    set wire 0
+    set last ""
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} continue
+      set inst [$block findInst [get_full_name $sta_inst]]
+      set box [$inst getBBox]
+      set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$last ne ""} {
+        incr wire [expr {abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+      }
+      set last $here
+      set master [$inst getMaster]
+      if {[get_property $pin direction] ne "output" || [$master isSequential]} continue
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} { incr logic }
+      if {![string match HB* [$master getName]]} { lappend cells $inst }
+    }
+    if {$logic >= $::deep_logic_cells && $wire <= $::deep_logic_wire * $dbu} { lappend deep $cells }
+  }
+
+  lassign [slvt_share] slvt cells
+  set swapped 0
+  foreach path_cells $deep {
+    foreach inst $path_cells {
+      if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+      if {$twin eq "NULL" || 100.0 * ($slvt + 1) / $cells > $::slvt_share_cap} continue
+      $inst swapMaster $twin
+      incr slvt
+      incr swapped
+    }
+  }
+  puts [format "deep logic: %d ends, %d cells to SLVT, SLVT share %.1f%%" [llength $deep] $swapped [expr {100.0 * $slvt / $cells}]]
 }
 
 # Cells that hold repair added since the names in before were taken are renamed
@@ -530,6 +689,7 @@ proc report_stage_timing {stem} {
 # for pin access, so that detailed routing can fill what global routing plans.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
+set route_setup_rounds 3
 # Setup on global routes reads pessimistic on the long wires from the sequencer to the
 # west lanes: one end read -35.3 ps there, +2.8 ps after detailed routing and +18.7 ps in
 # sign-off. So a route within 60 ps goes on, and the ECO rounds take the rest.
@@ -578,6 +738,10 @@ proc mend_route {report} {
 # 4.6 ps with a floor of 7).
 set eco_hold_floor 12
 set eco_hold_margin 13
+# SRAM input pins: on the first layout at 833 ps the router's extraction read the worst ones
+# (write data of body and predictor macros) 3 to 4 ps better than sign-off's, whose hold
+# then stood at 9.8 ps. Hold repair takes them to 17 ps, on their own branches.
+set eco_macro_hold_margin 17
 set eco_rounds 3
 
 # Hold cells on ends that miss setup, where hold would keep this much over the ECO margin

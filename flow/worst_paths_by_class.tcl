@@ -1,14 +1,15 @@
-# Cell mix and worst setup paths of one stage's database, for the trial record
+# Cell mix and worst setup paths of one stage's database (PATHS_STAGE, PATHS_DB), one line a
+# path in PATHS_OUT, which scripts/paths_by_class.py sorts into classes
 source flow/settings.tcl
-set stage $::env(TRIAL_STAGE)
-set out [open $::env(TRIAL_PATHS) w]
+set stage $::env(PATHS_STAGE)
+set out [open $::env(PATHS_OUT) w]
 
 if {$stage in {2_grid 3_place}} {
   read_libraries
-  read_db $::env(TRIAL_DB)
+  read_db $::env(PATHS_DB)
 } else {
   read_corner_libraries
-  read_db $::env(TRIAL_DB)
+  read_db $::env(PATHS_DB)
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
@@ -48,16 +49,24 @@ if {$stage eq "2_grid"} {
 }
 
 # Parasitics as the stage judged them
+# A placed database can also be timed on a trial global route (PATHS_ROUTE=1), which shows
+# what the crossbar's long nets lose on the routes long before the route stage.
 if {$stage eq "3_place"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  estimate_parasitics -placement
+  if {[info exists ::env(PATHS_ROUTE)] && $::env(PATHS_ROUTE)} {
+    foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 } elseif {$stage eq "4_cts"} {
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 } else {
   set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-  if {![grt::have_routes]} { error "$::env(TRIAL_DB) holds no global routes" }
+  if {![grt::have_routes]} { error "$::env(PATHS_DB) holds no global routes" }
   estimate_parasitics -global_routing
 }
 

@@ -1,26 +1,21 @@
 #!/usr/bin/env python3
-"""Figures of the 1.2 GHz trial from its stage reports and path lists."""
+"""Worst setup paths of flow stages by class, from the lists that flow/worst_paths_by_class.tcl writes."""
 import argparse
 import collections
 import os
 import re
 import sys
 
-PERIOD = 833.0
-BASE_PERIOD = 909.0
 MARGIN = 0.05
 CLASSES = ["unit to unit", "flop to macro", "macro to flop", "ports", "crossings and resets"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--trial", required=True)
-parser.add_argument("--stages", required=True)
-parser.add_argument("--base-reports", required=True)
-parser.add_argument("--limit", type=float, required=True)
-parser.add_argument("--out", required=True)
+parser.add_argument("paths", nargs="+", metavar="TSV")
+parser.add_argument("--period", type=float, default=833.0, help="clock period in ps; 'near' is under 5%% of it")
+parser.add_argument("--count", type=int, default=3, help="worst paths listed for each class")
 args = parser.parse_args()
 
 lines = []
-problems = []
 
 
 def say(text=""):
@@ -29,13 +24,14 @@ def say(text=""):
 
 def need(path):
     if not os.path.exists(path):
-        sys.exit(f"trial_report: {path} is missing")
+        sys.exit(f"paths_by_class: {path} is missing")
     return open(path).read()
 
 
-def read_paths(name):
+def read_paths(path):
     """Cell mix, stage figures and paths of one path list."""
-    text = need(os.path.join(args.trial, "paths", name + ".tsv"))
+    name = os.path.basename(path)
+    text = need(path)
     result = {"paths": []}
     for line in text.splitlines():
         fields = line.split("\t")
@@ -50,14 +46,14 @@ def read_paths(name):
                 "wire": float(fields[8]), "hop": float(fields[9]),
                 "cells": fields[10].split(",") if fields[10] else []})
         else:
-            sys.exit(f"trial_report: unparsed line in {name}.tsv: {line[:80]}")
+            sys.exit(f"paths_by_class: unparsed line in {name}: {line[:80]}")
     worst = {}
     for path in result["paths"]:
         if path["end"] not in worst or path["slack"] < worst[path["end"]]["slack"]:
             worst[path["end"]] = path
     result["paths"] = sorted(worst.values(), key=lambda path: path["slack"])
     if "mix" not in result:
-        sys.exit(f"trial_report: no cell mix in {name}.tsv")
+        sys.exit(f"paths_by_class: no cell mix in {name}")
     return result
 
 
@@ -171,121 +167,13 @@ def utilization(mix):
     return 100 * (mix["area"] + mix["taps"] + mix["macros"]) / mix["core"]
 
 
-def stage_report(name):
-    """First line of a flow stage report: setup and hold as the stage judged them."""
-    path = os.path.join(args.trial, "flow", "reports", name + ".rpt")
-    text = need(path)
-    return text.splitlines()[0], text.splitlines()[1]
-
-
-def stage_time(name):
-    path = os.path.join(args.trial, "flow", "logs", name + ".time")
-    if not os.path.exists(path):
-        problems.append(f"no time recorded for {name} ({path})")
-        return "no time recorded"
-    return open(path).read().strip()
-
-
-def hold_cells(name):
-    log = need(os.path.join(args.trial, "flow", "logs", name + ".log"))
-    match = re.search(r"hold cells added in cts: (\d+)", log)
-    if not match:
-        sys.exit(f"trial_report: no hold cell count in the {name} log")
-    return int(match.group(1))
-
-
-stages = args.stages.split()
-synth_counts = dict(re.findall(r"^(\S+)\s+(.+)$", need(os.path.join(args.trial, "synth", "cell_count.rpt")), re.M))
-for key in ("cells", "flops", "slvt_cells", "cell_area_um2", "macro_area_um2"):
-    if key not in synth_counts:
-        sys.exit(f"trial_report: no {key} in the synthesis cell count")
-
-say("Tekoa-LB trial of the 1.2 GHz grade (833 ps)")
-say()
-say("Run")
-say("  " + open(os.path.join(args.trial, "synth", "synth.time")).read().strip())
-for name in ["1_floorplan", "2_grid", "3_place"] + [s for s in stages if s != "3_place"]:
-    say("  " + stage_time(name))
-say()
-
-say("Synthesis at 833 ps")
-say(f"  cells {synth_counts['cells']}, flops {synth_counts['flops']}, SLVT {synth_counts['slvt_cells']}, "
-    f"cell area {synth_counts['cell_area_um2']} um2, macros {synth_counts['macro_area_um2']} um2 (Liberty)")
-grid = read_paths("2_grid")
-say(f"  in the frozen outline after the scan swap and taps: {mix_line(grid['mix'])}")
-say(f"  starting utilization {utilization(grid['mix']):.1f}% (cells {grid['mix']['area']:.1f} + taps "
-    f"{grid['mix']['taps']:.1f} + macros {grid['mix']['macros']:.1f} um2 in {grid['mix']['core']:.1f} um2 of core)")
-base_grid = os.path.join(args.trial, "paths", "base_2_grid.tsv")
-if os.path.exists(base_grid):
-    base = read_paths("base_2_grid")
-    say(f"  release 1.3 at 909 ps, same outline: {mix_line(base['mix'])}, "
-        f"starting utilization {utilization(base['mix']):.1f}%")
-else:
-    problems.append("release 1.3's floorplan database was not there, so its starting utilization is not compared")
-say()
-
-place = read_paths("3_place")
-wns = place["setup"]["setup"]
-say("Place, setup at SS, func mode, ideal clocks")
-say(f"  WNS {wns:.1f} ps, TNS {place['setup']['tns']:.1f} ps, failing endpoints {int(place['setup']['failing'])}")
-say(f"  {mix_line(place['mix'])}, utilization {utilization(place['mix']):.1f}%")
-say(f"  period that this placement meets: {PERIOD - min(wns, 0.0):.1f} ps "
-    f"({1000.0 / (PERIOD - min(wns, 0.0)):.3f} GHz)")
-if wns >= args.limit:
-    say(f"  within the limit of {args.limit} ps, so the trial went on to the tree and global route")
-else:
-    say(f"  misses the limit of {args.limit} ps (5% of the period), so the trial stopped after place")
-say()
-say(f"Classes at place (worst path to each endpoint; 'under 5%' counts slack under {MARGIN * PERIOD:.1f} ps)")
-place_classes = class_table(place["paths"], PERIOD)
-say()
-worst_paths(place_classes, 3, PERIOD)
-
-for name, title in (("base_3_place", "Release 1.3's placement at 909 ps"),
-                    ("base_3_place_833", "Release 1.3's placement timed at 833 ps")):
-    if not os.path.exists(os.path.join(args.trial, "paths", name + ".tsv")):
-        problems.append(f"{title} was not timed: release 1.3's placed database was not there")
-        continue
-    base = read_paths(name)
-    period = BASE_PERIOD if name == "base_3_place" else PERIOD
-    say(f"{title}, setup at SS")
-    say(f"  WNS {base['setup']['setup']:.1f} ps, TNS {base['setup']['tns']:.1f} ps, "
-        f"failing endpoints {int(base['setup']['failing'])}; {mix_line(base['mix'])}")
-    classes = class_table(base["paths"], period)
-    say()
-    if name == "base_3_place_833":
-        worst_paths(classes, 1, period)
-
-for name in stages:
-    if name == "3_place":
-        continue
-    figures = read_paths(name)
-    first, second = stage_report(name)
-    say(f"{name}, setup at SS and hold at FF, func mode")
-    say(f"  stage report: {first}")
-    say(f"  stage report: {second}")
-    say(f"  WNS {figures['setup']['setup']:.1f} ps, TNS {figures['setup']['tns']:.1f} ps, failing endpoints "
-        f"{int(figures['setup']['failing'])}; hold WNS {figures['hold']['hold']:.1f} ps, "
-        f"TNS {figures['hold']['tns']:.1f} ps")
+for path in args.paths:
+    figures = read_paths(path)
+    say(path)
+    say("  " + "; ".join(f"{key} {value:g}" for key, value in figures["setup"].items()))
+    if "hold" in figures:
+        say("  hold " + "; ".join(f"{key} {value:g}" for key, value in figures["hold"].items()))
     say(f"  {mix_line(figures['mix'])}, utilization {utilization(figures['mix']):.1f}%")
-    if name == "4_cts":
-        say(f"  hold cells added by the tree stage's repair: {hold_cells(name)}")
     say()
-    classes = class_table(figures["paths"], PERIOD)
-    say()
-    worst_paths(classes, 3, PERIOD)
-
-for name in ("4_cts", "5_1_global_route"):
-    path = os.path.join(args.base_reports, name + ".rpt")
-    if os.path.exists(path):
-        say(f"Release 1.3 at 909 ps, {name}: {open(path).readline().strip()}")
-    else:
-        problems.append(f"{path} is missing, so release 1.3's {name} figures are not compared")
-say()
-if problems:
-    say("Not compared or not recorded")
-    for problem in problems:
-        say("  " + problem)
-
-with open(args.out, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    worst_paths(class_table(figures["paths"], args.period), args.count, args.period)
+print("\n".join(lines))
