@@ -75,7 +75,7 @@ $(FLOW)/2_grid.odb: $(FLOW)/2_grid.digest $(FLOW)/1_floorplan.odb
 
 # Global placement, scan chains, repair and detailed placement
 $(FLOW)/3_place.digest: $(FLOW)/2_grid.digest FORCE
-	@$(STAMP) $@ $< flow/3_place.tcl flow/address_registers.tcl flow/register_places.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
+	@$(STAMP) $@ $< flow/3_place.tcl flow/address_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
 
 $(FLOW)/3_place.odb: $(FLOW)/3_place.digest $(FLOW)/2_grid.odb
 	$(call run_stage,3_place)

@@ -8,7 +8,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement
 source flow/address_registers.tcl
-source flow/register_places.tcl
 global_placement -timing_driven -density $place_density
 foreach inst $held {
   $inst setPlacementStatus PLACED

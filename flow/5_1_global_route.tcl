@@ -50,26 +50,6 @@ if {[slew_violations] > 0} {
   global_route -end_incremental
 }
 
-# Setup again on the routes as laid
-# Inside an incremental route the repair times its new nets by placement, so it can end
-# closed (+11.8 ps in one run) on crossbar nets that the rerouted design reads 90 ps worse.
-# Setup is repaired again on the new routes while an end misses and the round before gained.
-set worst [worst_slack -max -scene slow]
-for {set round 1} {$round <= $route_setup_rounds && $worst < 0} {incr round} {
-  global_route -start_incremental
-  set_dont_use $hold_cells
-  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
-  unset_dont_use $hold_cells
-  repair_hold_both_modes $route_hold_margin {*}$::hold_missed_args
-  repair_limits_and_hold $route_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  set last $worst
-  set worst [worst_slack -max -scene slow]
-  puts [format "setup on the routes as laid, round %d: %.1f ps, from %.1f ps" $round $worst $last]
-  if {$worst <= $last} break
-}
 set_dont_use $hold_cells
 name_hold_cells $before route
 check_placement -verbose

@@ -689,7 +689,6 @@ proc report_stage_timing {stem} {
 # for pin access, so that detailed routing can fill what global routing plans.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
-set route_setup_rounds 3
 # Setup on global routes reads pessimistic on the long wires from the sequencer to the
 # west lanes: one end read -35.3 ps there, +2.8 ps after detailed routing and +18.7 ps in
 # sign-off. So a route within 60 ps goes on, and the ECO rounds take the rest.
