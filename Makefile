@@ -233,8 +233,10 @@ signoff-replay:
 # Every bad-input target runs, and the target fails if any one passed its bad input.
 bad-inputs:
 	@failed=""; \
-	for target in $(filter-out formal-fails no-block-fails window-fails min-trip-fails,$(BAD_INPUT_TARGETS)); do \
+	for target in $(filter-out views-fails formal-fails no-block-fails window-fails min-trip-fails,$(BAD_INPUT_TARGETS)); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(MAKE) --no-print-directory views-fails VIEWS=$(FLOW)/views/$(DESIGN)_1200mhz SDC=$(GRADE_SDC_$(DESIGN)_1200mhz) \
+	  || failed="$$failed views-fails"; \
 	$(MAKE) --no-print-directory -C tests formal-fails || failed="$$failed formal-fails"; \
 	for period in 0.909 0.833; do \
 	  for target in no-block-fails window-fails min-trip-fails; do \

@@ -255,7 +255,7 @@ from the APB side, the slower one. A core reset that starts just after an
 ``apb_pclk`` edge is seen by the APB domain's synchronizer at the third edge at
 worst, and one more edge clears that side's half of each handshake. Both resets
 must therefore be held for 4 ``apb_pclk`` periods, 40 ns, which is just over 44
-``clk`` periods.
+``clk`` periods at 1.1 GHz and 48 at 1.2 GHz.
 
 A counter read whose reply has been captured on the APB side waits three more
 ``apb_pclk`` cycles before it completes, and ends with ``pslverr`` if the
@@ -880,11 +880,15 @@ of its clock, so the tree balances it and scan tests it. A later fix can then ta
 is already clocked and balanced, which a metal-only change could not do for an unclocked one.
 
 A configuration fix needs flops in both domains, and chains never mix clocks. The groups within
-30 um of the APB register file therefore take ``apb_pclk`` flops and join the ``apb_pclk`` chain,
-and the others take ``clk``. The distance is taken from the group's grid point to the nearest
-cell of ``u_apb_regs`` as global placement left it. That module includes the APB side's
-synchronizer of the core reset, which is placed beside ``rst_n`` on the north edge, so four
-groups in the north centre take ``apb_pclk`` as well as the seven along the west edge. A later
+30 um of the APB register file's own ``apb_pclk`` flops therefore take ``apb_pclk`` flops and
+join the ``apb_pclk`` chain, and the others take ``clk``. The distance is taken from the group's
+grid point to the nearest such flop as global placement left it. The register file also holds
+synchronizers that bring the core's answers and reset into ``apb_pclk``, and these do not
+count: a synchronizer stage is found in the netlist as an ``apb_pclk`` flop whose input comes
+from a flop of the other clock, or from a reset port, and whose output feeds one flop, and the
+flop after it. In release 1.3 the distance was taken to any cell of ``u_apb_regs``, so four
+groups in the north centre took ``apb_pclk`` from the core reset's synchronizer beside
+``rst_n``. Release 2.0 leaves out the six stages, and those four groups take ``clk``. A later
 fix that needs a gated flop builds the enable as a hold mux from spare gates.
 
 =================================  ============  =========================================
@@ -1150,8 +1154,8 @@ crossings entry of the ECO's configuration names the word's flop, and the equiva
 renames the three in its copy of the netlist. Release 1.3's clock rule put four north-centre
 groups on ``apb_pclk`` because it measured from the APB register file's reset synchronizer
 beside ``rst_n``; the change needed no flop there, and the spare report gives, for every cell
-that the change touches, the distance to the nearest free spare flop of each clock. The rule is
-for a later re-spin to fix.
+that the change touches, the distance to the nearest free spare flop of each clock. Release 2.0
+mends the rule (see Spare cells).
 
 Frozen items
 ~~~~~~~~~~~~
@@ -1190,29 +1194,158 @@ CI runs in three phases, with the steps of each in lanes side by side: the
 function checks, benches and proofs beside synthesis, the base flow and the
 ECO, then the layout's checks in three lanes (``ci.mk``).
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The processor's faster bin runs the core clock at 1.2 GHz (833 ps). Release 2.0
+is a re-spin in release 1.3's outline, with the same ports, pins and pin
+order, so that the top places either grade in the same spot. One layout is
+signed off at both grades: ``signoff/tekoa_lb_1200mhz.toml`` with the 1.2 GHz
+limits, and ``signoff/tekoa_lb.toml`` with the 1.1 GHz limits. Every limit at
+833 ps is at least as tight as at 909 ps, so synthesis and the flow work
+against ``constraints/tekoa_lb_1200mhz.func.sdc``, and the 1.1 GHz run judges
+the same netlist and layout with ``constraints/tekoa_lb.func.sdc``. Scan
+shift, APB and the hold figures do not depend on the grade, and both grades
+share ``constraints/tekoa_lb.shift.sdc``.
+
+``CTRL.NO_BLOCK`` is merged into ``rtl/``, the model and the interface
+specification exactly as release 1.4's patches applied it, and ``tb/`` is the
+locked testbench. The ECO stages stay for the next change, with no patch in
+``eco/``. The merged configuration crossing (``u_apb_regs.cfg_no_block`` into
+the core's copy) joins the qualified entry of the configuration word.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets keep the specification's shares of the core period, rounded
+up. Inside budgets are what the period leaves after the outside delay and the
+27 ps of setup uncertainty.
+
+=================================  =================  ==========  ==========
+Ports                              Outside            Inside      At 909 ps
+=================================  =================  ==========  ==========
+``dq_`` outputs and ``dq_credit``  542 ps (65%)       264 ps      292 ps
+``pd_`` inputs and outputs         376 ps (410/909)   430 ps      472 ps
+``be_`` inputs                     417 ps (455/909)   389 ps      427 ps
+``apb_``                           5,000 ps           4,973 ps    4,973 ps
+Scan ports on ``clk``, ``func``    416.5 ps           389.5 ps    427.5 ps
+Scan ports in ``shift``            5,000 ps           4,973 ps    4,973 ps
+=================================  =================  ==========  ==========
+
+===========================  ================================================  =======  =======
+Path                         Derivation at 833 ps                              Time     909 ps
+===========================  ================================================  =======  =======
+e0 to e1                     833 - 27                                          806 ps   882 ps
+e1 to e2                     833 - 27 - 50 macro setup - 20 early macro clock  736 ps   812 ps
+e2 to e3                     833 - 27 - 240 macro read                         566 ps   642 ps
+e3 to e4                     833 - 27                                          806 ps   882 ps
+e4 to the ``dq_`` pins       Port budget                                       264 ps   292 ps
+===========================  ================================================  =======  =======
+
+Crossings and resets are bounded by one core period of the grade, 833 ps in
+the 1.2 GHz constraints and 909 ps in the 1.1 GHz ones. The minimum reset
+length stays 40 ns, which is 48 ``clk`` cycles at 1.2 GHz. The macro power
+estimates for the drop scale with the clock to 1.64 mW per body macro and
+3.28 mW per predictor macro in the 1.2 GHz limits.
+
+Where the time goes, and the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial of release 1.4.1 (``runs/trial_1g2.rst``) placed the old function at
+833 ps with setup 57.9 ps short, all of it on the registered squash into the
+output stage's 981 bundle register bits. After the tree the worst ends were
+deep logic in short wires, and at global route the crossbar (e2 select to e3
+slot, 303 um) and a body read into the slot registers, each with a delay cell
+on it. The re-spin makes these changes, each for a path class that a report
+showed (``runs/respin_1g2.rst``).
+
+RTL. The output stage's bundle registers select replay or pass-through data
+on the unflushed replay valid, ``rp_valid``, while their clock gate keeps the
+flushed valids as its enable. The two selects differ only in a cycle where a
+squash flushes a replay bundle, and the issue stage flushes the pass-through
+bundle in the same cycle, so the gate is shut and no register loads.
+``tests/formal/output_select.py`` proves by k-induction from reset that the
+gate and every output of the stage equal release 1.4's in every cycle, and
+the locked testbench gives the same logs at both periods. Placed setup then
+read -8.6 ps, inside the 5% guide (41.7 ps), with the crossbar as the worst
+class. No further RTL change was needed: the tree's repair closed every class
+(+26.2 ps). The squash bound, the one-cycle sequencer and the e0 to e4 stages
+are unchanged, and the crossbar keeps its one cycle, because a stage there
+would move every replay bundle a cycle later at the ports.
+
+Placement. Three placements from the data flow were tried, each as a script that
+found its registers by query and held them in rows of their own through global
+placement (``flow/register_places.tcl`` at commit f3b666f). None is in the
+flow:
+
+* Each lane's e1 and e2 select, tag and offset registers beside that lane's e3
+  slot registers, lanes in order along the south band. Held that way, they
+  left no room under the body array for the 32-to-1 gathers (12,434 cells),
+  which went west of the array, and the select to slot paths grew to 250 to
+  365 um: -84 ps at place and -410 ps on a trial global route, against -8.6
+  and about -200 ps with the crossbar free.
+* The input stage's entry registers that feed the predictor's lookup address
+  and enable, in a 12 um column west of the predictor's address pins, and
+* each ``dq_`` output register, with the inverter behind its output, right over
+  its south pin. With these two, the routes west of the body array, where
+  3,033 nets must cross an edge that holds 2,562 tracks, overflowed: global
+  route stopped on congestion in two of four runs, against none of two
+  without them, and the first routes' overflow rose by 7 to 8%. The one run
+  that routed (``runs/respin_1g2.rst``) read the ``dq_`` ports at +45.4 ps and
+  the predictor's address at +44.5 ps at global route, against +16.8 and
+  +13.9 ps in the first run of the flow without them, on the old RTL.
+
+Without them the ``dq_`` ports and the predictor's address closed at every
+stage of the routed runs, so the placer keeps the registers where
+timing-driven placement leaves them. A placement that frees routes west of the array is left for a
+later change.
+
+Hold. Hold repair keeps 20 ps of setup on every path through a delay cell.
+After each round, delay cells on paths under that margin are taken out (or
+made buffers again, where repair had turned a buffer into one), and an end
+left short of hold gets its delay cells on the earliest input of its worst
+hold path whose setup keeps the margin with the cell in place. For the slot
+registers behind the 32-to-1 gather that is the short input's own branch, from
+the nearest body macro, ahead of the gather; never a select net, and never the
+shared data after the gather, whose setup slack is that of the long paths.
+The SRAM clocks keep the tree's aim (the mean of their flops, at most 10 ps
+early at SS), which the ECO rounds hold. The ECO mends SRAM input pins to
+17 ps, since on the first routed layout the router's extraction read the worst
+of them 3 to 4 ps better than sign-off's.
+
+Sizing. An end under 40 ps whose worst path has at least 12 logic cells within
+100 um (the tracker's restore, issue into the predictor's read enable, the
+loop directory's use order) has those cells moved to SLVT in place, worst end
+first, while SLVT stays under 20% of the cells.
+
 Make targets
 ------------
 
 ===================================  =============================================
 Target                               What it does
 ===================================  =============================================
-``make synth``, ``place``,           Synthesis and the flow's stages of the base
+``make synth``, ``place``,           Synthesis and the flow's stages of the
 ``route``, ``gds``, ``views``        layout, each redone when its inputs' content
                                      changes
+``make views-grades``                Hand-off views of both grades
+``make design-1200mhz``              The 1.2 GHz grade's design description
+``make function-grades``             The sign-off command's function checks at
+                                     both grades
+``make signoff``                     The release: both grades' whole runs,
+                                     replay windows, project checks, proofs
+                                     and bad inputs
 ``make eco-src``, ``eco-synth``,     The ECO stages on the patches in ``eco/``
-``eco-compare``, ``eco``,
+``eco-compare``, ``eco``,            (none at the head)
 ``eco-final``, ``eco-equiv``
-``make eco-spare-report``            Spares used by the ECO and the stock left
 ``make equiv``                       Equivalence of the routed netlist with the
                                      RTL
-``make checks``, ``eco-checks``,     The project's own checks, and their bad
-``checks-fail``, ``bad-inputs``      inputs
+``make checks``, ``checks-fail``,    The project's own checks, and their bad
+``bad-inputs``                       inputs
 ``make report-clock-slew``,          Reports that judge nothing
 ``report-hold-classes``
-``make picture-spares``,             Layout pictures
-``eco-pictures``
-``make bench-periods``               Function checks at 0.833 and 0.909 ns
-``make trial-1g2``                   The 1.2 GHz trial
+``make picture``,                    Layout pictures
+``picture-routed``,
+``picture-spares``
 ``make -C tests lanes8-all``,        The project's bench runs, with
 ``min-trip``, ``no-block``,          ``PERIOD_NS``
 ``window-fails``, ``formal``
@@ -1230,8 +1363,18 @@ Sign-off names
 Item                         Name
 ===========================  ===============================================
 Level and top module         ``tekoa_lb``
-Configuration                ``signoff/tekoa_lb.toml``, with the locked
-                             ``signoff/tekoa_lb.limits.toml``
+Configurations               ``signoff/tekoa_lb.toml`` (1.1 GHz), with the
+                             locked ``signoff/tekoa_lb.limits.toml``, and
+                             ``signoff/tekoa_lb_1200mhz.toml`` (1.2 GHz),
+                             with the locked
+                             ``signoff/tekoa_lb_1200mhz.limits.toml``; both
+                             include ``signoff/tekoa_lb.block.toml``
+Design descriptions          ``design.json`` at 0.909 ns, and at 0.833 ns
+                             ``build/design/tekoa_lb_1200mhz.json``, written
+                             by ``scripts/period_design.py``
+Replay-window runs           ``signoff/tekoa_lb_replay.toml`` and
+                             ``signoff/tekoa_lb_1200mhz_replay.toml``
+Locked testbench             ``tb/``, with ``tb/pending`` in the lock
 Modes                        ``func``, ``shift``
 Clocks                       ``clk``, ``apb_pclk``
 Resets                       ``rst_n`` (main), ``apb_presetn``

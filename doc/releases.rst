@@ -66,6 +66,17 @@ stages carry the decisive comparison from commit ef3eeb3 on
 ``runs/signoff.csv`` still holds release 1.2's ``tekoa_lb_min_trip`` rows,
 which no later configuration reads.
 
+Release 2.0 locks the testbench and adds the 1.2 GHz limits to the lock. A
+release 1.x commit still rebuilds its layouts, since the flow reads nothing
+of the lock, but its own sign-off run now fails the lock check: at d7ad104,
+``signoff run signoff/tekoa_lb_no_block.toml --only lock`` and the same with
+``signoff/tekoa_lb.toml`` report 3 of 8 locked files missing or changed
+(``signoff/tekoa_lb_1200mhz.limits.toml``, ``tb/tekoa_lb_bench.svh`` and
+``tb/tekoa_lb_runs.svh``). The other checks were not run again at those
+commits. Release 1.4's ECO patches left the head with release 2.0, so
+release 1.4's layout is rebuilt from its own commit (86dacbe, or d7ad104 for
+release 1.4.1).
+
 Release 1.4: NO_BLOCK in metal only
 -----------------------------------
 
