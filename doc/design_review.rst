@@ -538,3 +538,118 @@ minor; each was fixed in the plan before the RTL was written.
        a read and a squash check; the faulty copies ``no_block_decode`` and
        ``no_block_finish`` fail them.
      - passes (signoff-19, ``runs/eco_no_block.rst``)
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The plan of release 2.0 (Tekoa-LB plan, Release 2.0: the 1.2 GHz grade) was read
+with the requirements, the 1.2 GHz limits before they were locked, the trial
+record and the design as built, working cases through the merge, the locked
+testbench, one layout signed off at two grades, the hold and placement plan
+and the budgets. Four findings were serious; one case, as worked, does not
+occur and is clarified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 21 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V-01
+     - As worked, a locked ``tb/pending`` beside ``signoff/pending`` stops
+       every run, and a locked list admits only its own rows. The locked list
+       is the one row ``*`` and is taken with ``--exclude pending``, so the
+       case does not occur.
+     - minor
+     - The project keeps one list, ``signoff/pending``, which the locked row
+       admits.
+     - The ``lock`` check at both grades with a row in ``signoff/pending``.
+     - passes (``--only lock`` at both grades with a listed row, ``runs/respin_1g2.rst``)
+   * - V-02
+     - The fix for an end that needs setup and hold was the macro's clock
+       within its 20 ps window, but the flow aims each SRAM clock at most
+       10 ps early, and moving it trades setup for hold on the same path.
+     - serious
+     - Hold repair keeps 20 ps of setup on every path through a delay cell; an
+       end that needs both gets its delay on the short input's own branch
+       ahead of the gather; the SRAM clocks keep the tree's aim.
+     - Setup and hold at both grades on the release layout; the hold cells by
+       class in ``runs/respin_1g2.rst``.
+     - setup passes (signoff-22: +47.6 ps at 833 ps, +78.9 ps at 909 ps); no delay cell on a path under 20 ps of setup and none on the slot registers' paths; hold +9.3 ps, under the 10 ps kept, and the ECO's margin raised after it (open)
+   * - V-03
+     - "Global-route setup no worse than -8.8 ps" misstated the base flow,
+       whose route limit is 60 ps because global route reads pessimistic on
+       the sequencer-to-lane wires; the trial's -15.3 ps would have been
+       refused.
+     - serious
+     - Detailed routing starts within the 60 ps limit, and -8.8 ps is the
+       figure to compare with.
+     - CI's flow through detailed routing; the global-route and routed
+       figures side by side in ``runs/respin_1g2.rst``.
+     - passes (flow-C: -51.2 ps at global route, +37.4 ps routed; CI at ff4dcdb)
+   * - V-04
+     - A setup miss at 833 ps alone: a ``tekoa_lb_1200mhz:`` row is unseen by
+       CI's route check, which judged the flow as ``tekoa_lb``, and a
+       ``tekoa_lb:`` row fails the 1.1 GHz run, which finds nothing under it.
+     - serious
+     - Misses at 1.2 GHz alone are listed under ``tekoa_lb_1200mhz:`` keys,
+       and CI's route check looks rows up under that name.
+     - CI with a listed 1.2 GHz row; both grades' runs with one pending list.
+     - passes (route check with listed rows, ``runs/respin_1g2.rst``; CI at ff4dcdb)
+   * - V-05
+     - The merged crossing from ``u_apb_regs.cfg_no_block`` matched no
+       crossings entry.
+     - minor
+     - The crossing joins the configuration word's qualified entry.
+     - Sign-off ``crossings`` at both grades.
+     - passes (signoff-22, both grades)
+   * - V-06
+     - The plan said the squash bound leaves no spare stage, but the re-sent
+       bundle reaches the ports in the sixth cycle of seven.
+     - minor
+     - The crossbar keeps its one cycle because a stage would move every
+       replay bundle a cycle later at the ports.
+     - The locked testbench's squash runs at both grades.
+     - passes (signoff-22, both grades)
+   * - V-07
+     - A hard 5% gate at placement would have stopped release 1.3's own
+       placement, which missed by 6.0% and closed after the tree.
+     - minor
+     - 5% at placement is a guide; a further RTL fix only for a class that
+       the tree's repair does not mend.
+     - The placed and post-tree figures by class in the run records.
+     - passes (flow-1 and flow-C in ``runs/respin_1g2.rst``)
+   * - V-08
+     - ``cells = 92000`` lets the size check pass up to 138,000 synthesized
+       cells.
+     - minor
+     - No change: the figure follows the project's rule, twice the level's
+       estimate.
+     - The ``size`` check's figure in every run record.
+     - recorded (signoff-22: 45,834 logic cells of the 92,000)
+   * - V-09
+     - A start DEF with only the die and pins fails the ``outline`` item, and
+       ``pins`` leaves out the supply pins.
+     - minor
+     - The start DEF holds the die, rows, pins and the M8 and M9 supply wires,
+       and ``[frozen]`` keeps the layers M8 and M9.
+     - The ``frozen`` check at both grades from a clean checkout.
+     - passes (signoff-22, both grades; CI at ff4dcdb from a clean checkout)
+   * - V-10
+     - Release 1.x commits fail their own ``lock`` check once the testbench and
+       the 1.2 GHz limits are locked.
+     - minor
+     - The releases page says so.
+     - None: documentation.
+     - done (releases page)
+   * - V-11
+     - The trial's own global-route session read 1.4 ps worse than the stage's
+       report.
+     - minor
+     - A gate uses the stage's own figure.
+     - The run records.
+     - done (``runs/respin_1g2.rst`` gives the stages' own figures)

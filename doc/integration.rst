@@ -3,12 +3,23 @@ Tekoa-LB integration
 
 Tekoa-LB is the loop-stream buffer of one core's front end. It is one flat
 level, ``tekoa_lb``, in ASAP7 with 36 kit SRAM macros, and the processor
-places it 96 times, once per core. The block runs ``clk`` at 909 ps (1.1 GHz)
-and its APB port on ``apb_pclk`` at 10 ns, asynchronous to ``clk``. These notes
-give what the top needs to place, connect, clock, constrain and time an
-instance. What is seen at the ports and registers is specified in the
-Tekoa-LB interface, and the block's sizes and margins are derived in the
-Tekoa-LB plan.
+places it 96 times, once per core. One layout serves two grades of the core
+clock: ``clk`` at 909 ps (1.1 GHz) and at 833 ps (1.2 GHz). The APB port runs
+on ``apb_pclk`` at 10 ns, asynchronous to ``clk``, at both grades. The
+outline, the pins and their order, and the M8 and M9 supply wires are release
+1.4's, so the top places either grade in the same spot. These notes give what
+the top needs to place, connect, clock, constrain and time an instance. What
+is seen at the ports and registers is specified in the Tekoa-LB interface,
+and the block's sizes and margins are derived in the Tekoa-LB plan.
+
+Release 2.0 is a re-spin from the RTL, built against the 1.2 GHz constraints
+and signed off with each grade's own configuration,
+``signoff/tekoa_lb_1200mhz.toml`` and ``signoff/tekoa_lb.toml``. It merges
+release 1.4's ``CTRL.NO_BLOCK`` into the RTL and changes the output stage's
+data select (plan, Release 2.0), so that every cell is placed afresh. The top
+takes each grade's own SDC and timing model (see Views); the GDS, LEF, netlist
+and SPEF are the same for both. Where a section below gives release 1.4's
+figures (signoff-19) and says so, release 2.0's recorded run renews them.
 
 Each figure names the run or report it comes from. The layout handed off is that of
 release 1.4, the layout of signoff-19, a whole sign-off run (``make signoff
@@ -54,13 +65,17 @@ compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/flow/views/`` (``VIEWS=`` puts them elsewhere). It never rebuilds the
-layout, so ``make final gds`` has to come first. The rules are in ``views.mk``
-and the sessions in ``flow/views_abstract.tcl``, ``flow/views_model.tcl``,
-``flow/views_sdc.tcl`` and ``flow/views_check.tcl``. Each view but the GDS is
-read back by the kind of tool that takes it, and ``make views-fails`` shows
-each read-back failing on copies with planted faults. CI runs both.
+``make views-grades`` writes the hand-off views of the final layout for each
+grade into ``build/flow/views/tekoa_lb/`` (1.1 GHz) and
+``build/flow/views/tekoa_lb_1200mhz/`` (1.2 GHz), by ``make views`` with the
+grade's functional constraints. The layout, netlist, SPEF and LEF in the two
+folders are the same files; the SDC of each mode and the timing models are the
+grade's own. It never rebuilds the layout, so ``make final gds`` has to come
+first. The rules are in ``views.mk`` and ``grades.mk`` and the sessions in
+``flow/views_abstract.tcl``, ``flow/views_model.tcl``, ``flow/views_sdc.tcl``
+and ``flow/views_check.tcl``. Each view but the GDS is read back by the kind
+of tool that takes it, and ``make views-fails`` shows each read-back failing on
+copies with planted faults. CI runs both.
 
 ======================  ==========================================  ==========================================
 File                    Contents                                    Read back
@@ -507,30 +522,37 @@ pin. An output delay is the time that the top needs from the pin to its own
 capturing register, counted to the next edge at the same point. The minimum
 delays are all zero.
 
-======  ===================================  ============  ========  ======================
-Mode    Ports                                Clock         Outside   Inside, after 27 ps
-                                                                     uncertainty
-======  ===================================  ============  ========  ======================
-func    ``dq_`` outputs and ``dq_credit``    ``clk``       590 ps    292 ps
-func    ``pd_`` inputs and outputs           ``clk``       410 ps    472 ps
-func    ``be_`` inputs                       ``clk``       455 ps    427 ps
-func    ``apb_`` inputs and outputs          ``apb_pclk``  5,000 ps  4,973 ps
-func    ``scan_in`` and ``scan_out`` 0 to    ``clk``       454.5 ps  427.5 ps
+======  ===================================  ============  ==================  ======================
+Mode    Ports                                Clock         Outside, 1.1 GHz    Inside, after 27 ps
+                                                           and 1.2 GHz         uncertainty
+======  ===================================  ============  ==================  ======================
+func    ``dq_`` outputs and ``dq_credit``    ``clk``       590 ps, 542 ps      292 ps, 264 ps
+func    ``pd_`` inputs and outputs           ``clk``       410 ps, 376 ps      472 ps, 430 ps
+func    ``be_`` inputs                       ``clk``       455 ps, 417 ps      427 ps, 389 ps
+func    ``apb_`` inputs and outputs          ``apb_pclk``  5,000 ps            4,973 ps
+func    ``scan_in`` and ``scan_out`` 0 to    ``clk``       454.5 ps, 416.5 ps  427.5 ps, 389.5 ps
         15, ``scan_en``
-func    ``scan_in[16]``, ``scan_out[16]``,   ``apb_pclk``  5,000 ps  4,973 ps
+func    ``scan_in[16]``, ``scan_out[16]``,   ``apb_pclk``  5,000 ps            4,973 ps
         ``scan_en``
-shift   Every port                           Its clock,    5,000 ps  4,973 ps
+shift   Every port                           Its clock,    5,000 ps            4,973 ps
                                              10 ns
-======  ===================================  ============  ========  ======================
+======  ===================================  ============  ==================  ======================
+
+Each grade's functional constraints are its own file:
+``constraints/tekoa_lb.func.sdc`` at 909 ps and
+``constraints/tekoa_lb_1200mhz.func.sdc`` at 833 ps. Both source the same
+clocks, ports and crossings files, and both grades share
+``constraints/tekoa_lb.shift.sdc``.
 
 The ``be_squash_valid`` and ``be_squash_tag`` inputs also reach the D inputs of
 ``dq_valid`` and ``pd_redirect_valid`` through logic in the same cycle, within
 the same 427 ps. Each input is assumed to be driven by ``BUFx4_ASAP7_75t_L``
 and each output to see 10 fF.
 
-The two clocks are asynchronous. Each crossing between them is bounded to
-909 ps with the clock latency ignored and the hold check removed, and so are
-the reset ports (``constraints/tekoa_lb.async.sdc``). The top needs the same
+The two clocks are asynchronous. Each crossing between them is bounded to one
+core period of the grade (909 or 833 ps, and 833 ps in shift) with the clock
+latency ignored and the hold check removed, and so are the reset ports
+(``constraints/tekoa_lb.async.sdc``). The top needs the same
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the

@@ -1177,12 +1177,12 @@ counts in core cycles from a time is now derived from the run's own
 ``+period_ns``, and the replay window's start and end are the simulation's
 times, so the replay-window power run reads the right interval at any period.
 At 0.909 ns every run gives the same results and cycle figures as before
-(``runs/testbench_period.rst``). ``make bench-periods`` runs the sign-off
+(``runs/testbench_period.rst``). At release 1.4.1's commit, ``make bench-periods`` ran the sign-off
 command's function checks on the head's and the patched sources at 0.833 and
 0.909 ns, and ``make -C tests window-fails PERIOD_NS=...`` shows each window
 failing on a faulty copy at either period.
 
-The trial of the 1.2 GHz grade (``make trial-1g2``, ``runs/trial_1g2.rst``)
+The trial of the 1.2 GHz grade (``make trial-1g2`` at that commit, ``runs/trial_1g2.rst``)
 synthesizes release 1.4's function at 833 ps with the specification's port
 shares (``dq_`` 542 ps, ``pd_`` 376 ps, ``be_`` 417 ps) and places it in the
 frozen outline with the base's pins, in its own build folder. Its placement

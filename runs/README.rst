@@ -136,6 +136,19 @@ before and after.
 | release-| d7ad104 | clean rebuild,   | +32.1  | 0   | +10.1| 0        | 0         | 9,976 | release_1_4_1.rst      |
 | 1.4.1   |         | release, PASS    |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-1  | 3d03874 | routed, ECO at   | +2.8   | 0   | +13.0| 3 edges  | 0         | 10,138| respin_1g2.rst         |
+|         |         | 833 ps           |        |     | (FF) | after GR |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-2  | f3b666f | global route at  | --     | --  | --   | GRT-0232 | --        | --    | respin_1g2.rst         |
+|         |         | 833 ps, stopped  |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-C  | 0bc0241 | routed, ECO at   | +23.9  | 0   | +12.9| 3 edges  | 0         | 10,114| respin_1g2.rst         |
+|         |         | 833 ps           |        |     | (FF) | after GR |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| ff4dcdb | routed, whole    | +47.6  | 0   | +9.3 | 0        | 0         | 10,123| respin_1g2.rst         |
+| 22      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
+|         |         | grades, PASS     |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -156,3 +169,10 @@ after each of three rounds.
 trial-1g2-1 and trial-1g2-2 are the trial of the 1.2 GHz grade (``trial_1g2.rst``), on release
 1.4's sources synthesized at 833 ps; their figures are at 833 ps, and trial-1g2-2 went past the
 target's placed limit on purpose.
+
+flow-1, flow-2 and flow-C are the re-spin's flows at 833 ps (``respin_1g2.rst``), with the
+router's figures after its ECO rounds, and the helper runs h-0 to h-3 and the ECO trials are
+in the same record. Their overflow is the number of gcell edges short of free tracks after
+the global route stage's repair; detailed routing ended with no violation in both. signoff-22's
+slack is sign-off's at 1.2 GHz (+78.9 ps at 1.1 GHz); its hold, +9.3 ps at both grades, is
+under the 10 ps kept for the top.

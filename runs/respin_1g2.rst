@@ -230,3 +230,100 @@ with the hold rule and the sizing taken out (commit 800fed1 there, not kept),
 so that a routed layout would stand if flow-C stopped. Its place, tree and
 global route figures equalled flow-1's, and it was stopped in detailed
 routing once flow-C had closed.
+
+Hold at the top's margin
+------------------------
+
+Sign-off's timing of flow-C's layout at 909 ps (in signoff-22, below) read hold
+at FF +9.3 ps on ``u_input.port_slot[30]``, from ``pd_slot[30]``, with ten
+ends under the 10 ps kept for the top, all of them input port registers, where
+the flow's extraction had read +12.9 ps. The SRAM pins, which had been the
+worst ends in flow-1, stood at 10.8 ps and more. Two ECO rounds were tried on
+flow-C's routed database (``5_route.odb``), in a scratch clone of ff4dcdb with
+the stage scripts changed as said and not committed:
+
+* eco-try-1: the branch repair of SRAM pins extended to ends whose worst hold
+  path starts at an input port, to 17 ps, with the delay after the port
+  buffer. It put 225 delay cells in the first round and 140 in the second,
+  the second round's route left setup at -21.2 ps, and the third round took
+  hold cells off the paths that missed setup, which left hold at -31.7 ps.
+  Dropped.
+* eco-try-2: the ECO's hold margin from 13 to 15 ps for every end, with the
+  SRAM pins still at 17 ps. The first round added 4,135 hold cells (2,588 at
+  13 ps), the second 111, and the flow read +21.5 ps, hold +14.6 ps, with
+  9,427 hold cells (5.85% of cell area) and 9.9% SLVT. Sign-off's slack and
+  electrical checks at 1.2 GHz on it (``--only slack,electrical``) passed:
+  setup +38.8 ps (``pd_pc[13]`` into its port register) and hold +12.1 ps
+  (``pd_slot[28]`` into its port register).
+
+The ECO's margin is therefore 15 ps.
+
+Cases of the plan review
+------------------------
+
+With a row ``tekoa_lb_1200mhz:slack`` in ``signoff/pending``, ``--only lock``
+passed 3 of 3 at both grades (V-01). The route check, given a copy of the
+flow's report with setup at -12.5 ps (``tests/cases/ci_route/bad_timing.py``),
+reported the miss as open with a pending list holding
+``tekoa_lb_1200mhz:slack:setup/func/SS`` and failed it with one holding
+``tekoa_lb:slack:setup/func/SS`` (V-04), since CI now judges the flow under
+the 1.2 GHz grade's name.
+
+CI
+--
+
+``make ci`` in a clean checkout of ff4dcdb passed in 1,337 s, on a machine
+that ran signoff-22 and the ECO trials beside it: the function checks at each
+grade 473 and 487 s, the flow to its final stage 1,005 s, the early sign-off
+262 s, the frozen check at both grades 168 s, and every other step under
+150 s. It has not yet been timed alone on the machine.
+
+signoff-22
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` at ff4dcdb rebuilt flow-C's layout
+(the same stages, already built) and signed it off at both grades. Both whole
+runs ended **SIGNOFF PASS**, 29 passed, five not applicable (antenna,
+rebuilt, levels, faults, record), and each wrote its 22 rows of
+``runs/signoff.csv``.
+
+=============================  =====================  =====================
+Figure                         ``tekoa_lb`` (909 ps)  ``tekoa_lb_1200mhz``
+=============================  =====================  =====================
+Setup at SS                    +78.9 ps               +47.6 ps
+Worst setup end                ``dq_lane_slot[287]``  ``u_predictor.read_allowed``
+                               output                 from ``u_input.entry_valid[1]``
+Hold at FF, both modes         +9.3 ps                +9.3 ps
+Worst hold end                 ``pd_slot[30]`` into   the same
+                               its port register
+Clock insertion, SS mean       301 ps                 301 ps
+Clock skew, SS                 35.3 ps                35.3 ps
+Clock slew, TT                 42.6 ps                42.6 ps
+Port skew                      18.2 ps                18.2 ps
+Drop at the workload           1.35%                  1.33%
+Drop, replay window            2.11%                  1.82%
+Library power, workload        52.9 mW                53.2 mW
+``power_mw``                   112.9 mW               118.8 mW
+``power_mw``, replay window    145.8 mW               142.0 mW
+Coverage, lines and branches   99.6%, 98.9%           99.6%, 98.9%
+Mutants                        29 of 30, 19 of 20     29 of 30, 19 of 20
+Cells, synthesized and placed  45,935 and 62,482      the same
+Router and DRC violations      0                      0
+=============================  =====================  =====================
+
+The rest of the target passed in the same run, which took 85 minutes: each
+grade's replay window (power and drop), the project's checks on the layout
+(clock tree at both grades' constraints: insertion 345 ps and spread 39 ps
+at SS for ``clk``, SRAM clocks -9.7 to +0.1 ps from their flops' mean, gate
+reach 57.0 um; hold cells 4.95%; SLVT 10.16%; utilization 62.11% at the
+start; 17 scan chains of 13,591 flops shifted; the four-state run; 44 spare
+groups, 7 of them on ``apb_pclk``, every logic cell within 17.4 um), the
+floorplan check, the equivalence of the routed netlist with the RTL, the three
+proofs, the NO_BLOCK and MIN_TRIP runs at 0.909 and 0.833 ns, and every
+bad-input target, each of which refused its bad input.
+
+Hold stood 0.7 ps under the 10 ps kept for the top on ten input port
+registers at both grades, which the sign-off command's slack check does not
+hold the block to. The ECO's margin is therefore 15 ps from the commit after
+signoff-22 (eco-try-2 above), which changes the layout, so the release needs a
+recorded run of its own.

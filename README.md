@@ -8,54 +8,58 @@ replays the remaining iterations, 16 instructions per bundle and one bundle
 per cycle, so that a four-instruction loop delivers four iterations a cycle.
 On the last counted iteration the back branch is sent as not taken and fetch
 is redirected to the exit. The block is one flat level, `tekoa_lb`, in ASAP7
-at 1.1 GHz, with 36 kit SRAM macros and about 46,000 cells.
+with 36 kit SRAM macros and about 46,000 cells. One layout serves two grades
+of the core clock, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
-![Routed layout, 181.44 x 113.40 um](doc/layout_routed.png)
+![Routed layout of signoff-22, 181.44 x 113.40 um](doc/layout_routed.png)
 
-The head is release 1.4.1, whose layouts are release 1.4's: release 1.3's layout, rebuilt from `rtl/`, with
-`CTRL.NO_BLOCK` added in metal only from its spare cells by the patches in
-`eco/` (the releases page, `doc/releases.rst`, and the plan, Release 1.4).
+The head is the re-spin towards release 2.0, the 1.2 GHz grade: release 1.4's
+`CTRL.NO_BLOCK` merged into `rtl/`, the output stage's data select moved off
+the registered squash, and a layout built against the 1.2 GHz constraints in
+release 1.3's outline, pins and pin order (the plan, Release 2.0). Release
+2.0 has not yet been made; the last release is 1.4.1, commit d7ad104.
 
 ## Targets and results
 
-The limits are the specification's. The measured figures are the head's, from
-signoff-21, the whole recorded sign-off of the ECO's layout (commit b129f98,
-**SIGNOFF PASS** with `signoff/tekoa_lb_no_block.toml`, `runs/signoff_run21.rst`): the
-sign-off command, its replay-window run, or the project's checks in the same
-run.
+The limits are the specification's. The measured figures are from
+signoff-22, the whole recorded sign-off at commit ff4dcdb, which ended
+**SIGNOFF PASS** with `signoff/tekoa_lb.toml` and with
+`signoff/tekoa_lb_1200mhz.toml` on the same layout (`runs/respin_1g2.rst`):
+the sign-off command, its replay-window runs, or the project's checks in the
+same run. The head differs from ff4dcdb in the ECO's hold margin alone (15 ps
+for 13 ps), which changes the layout; its recorded run is still to be made.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 909 ps | WNS >= 0 | +32.1 ps (flop to predictor SRAM address) | signoff-21 |
-| Hold at FF | WNS >= 0, +10 ps kept for the top | +10.1 ps in both modes | signoff-21 |
-| Clock insertion delay | <= 380 ps at SS | 356 ps at SS, 221 ps at FF | signoff-21, clock check |
-| Clock spread, flops and SRAMs | <= 60 ps at SS | 39.2 ps at SS, 30.2 ps at FF | signoff-21, clock check |
-| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.0 to +6.8 ps | signoff-21, clock check |
-| Clock gate reach | <= 70 um (plan) | 59.4 um | signoff-21, clock check |
-| Clock port skew, `clk` | <= 45.5 ps | 22.5 ps at SS | signoff-21 |
-| Clock slew at TT | <= 60 ps | 33.3 ps | signoff-21 |
-| Data slew and capacitance | Liberty, 320 ps | no pin over, worst 288 ps at SS | signoff-21 |
-| Hold buffers | < 7% of cell area | 4.18% | signoff-21, hold-buffer check |
-| SLVT cells | <= 32% | 6.12% | signoff-21, Vt check |
-| Starting utilization | 62% | 62.06% (68.78% final) | signoff-21, utilization check |
-| Die | 1.6:1 at 62% of the frozen netlist | 181.44 x 113.40 um, 20,575 um2, 1.600 | frozen outline |
-| Router, DRC and LVS | no violation | none; DRC and LVS pass | signoff-21 |
-| Static IR drop, workload | <= 3% per rail | 1.35% VDD, 1.25% VSS | signoff-21 |
-| Static IR drop, replay window | <= 3% per rail | 2.11% VDD, 1.95% VSS | signoff-21, replay window |
-| Library power, workload at TT | <= 60 mW (project goal) | 53.1 mW | signoff-21 |
-| Power with the macro estimates (`power_mw`) | reported | 113.1 mW, 146.0 mW over the replay window | signoff-21 |
-| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 instructions per cycle) | signoff-21, bench |
-| Squash to corrected bundle | <= 7 cycles | squash runs pass | signoff-21, bench |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff-21 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff-21 |
-| Cells | about 46,000 | 45,940 synthesized, 61,120 placed (sign-off's counts) | signoff-21 |
-| Scan | every chain shifts | 17 chains, 13,588 flops | signoff-21, scan check |
-| Spare groups, base layout | complete by kind and clock, every logic cell within 25 um | 44 groups, 17.3 um at worst; 34 spares used by 1.4, 494 left | signoff-21, spare check |
-| Metal-only change | no cell added, removed, moved or resized | none; 73 nets rerouted, M8 and M9 unchanged | signoff-21, `[frozen]` |
+| Target | Limit | 1.1 GHz | 1.2 GHz | Run |
+|---|---|---|---|---|
+| Setup at SS | WNS >= 0 | +78.9 ps | +47.6 ps (input stage to predictor read) | signoff-22 |
+| Hold at FF | +10 ps kept for the top | +9.3 ps, a miss (input port registers) | +9.3 ps, a miss | signoff-22 |
+| Hold at FF with the head's ECO margin | +10 ps | not run | +12.1 ps (slack check only) | eco-try-2 |
+| Clock insertion delay | <= 380 ps at SS | 345 ps at SS, 217 ps at FF | the same tree | signoff-22, clock check |
+| Clock spread, flops and SRAMs | <= 60 ps at SS | 39 ps at SS, 36 ps at FF | the same | signoff-22, clock check |
+| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.7 to +0.1 ps | the same | signoff-22, clock check |
+| Clock gate reach | <= 70 um (plan) | 57.0 um | the same | signoff-22, clock check |
+| Clock slew at TT | <= 60 ps | 42.6 ps | 42.6 ps | signoff-22 |
+| Clock port skew, `clk` | <= 5% of the period | 18.2 ps | 18.2 ps | signoff-22 |
+| Hold buffers | < 7% of cell area | 4.95% | the same cells | signoff-22, hold-buffer check |
+| SLVT cells | <= 32% | 10.16% | the same cells | signoff-22, Vt check |
+| Starting utilization | 62% | 62.11% (69.52% final) | the same | signoff-22, utilization check |
+| Die | 1.6:1, frozen outline | 181.44 x 113.40 um, 20,575 um2 | the same | signoff-22, `[frozen]` |
+| Router, DRC and LVS | no violation | none | none | signoff-22 |
+| Static IR drop, workload | <= 3% per rail | 1.35% | 1.33% | signoff-22 |
+| Static IR drop, replay window | <= 3% per rail | 2.11% | 1.82% | signoff-22, replay window |
+| Library power, workload at TT | <= 60 mW, <= 65 mW | 52.9 mW | 53.2 mW | signoff-22 |
+| Power with the macro estimates | reported | 112.9 mW | 118.8 mW | signoff-22 |
+| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 per cycle) | 1.0 (15.96) | signoff-22, bench |
+| Coverage | 90% lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | signoff-22 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff-22 |
+| Cells | about 46,000 | 45,935 synthesized, 62,482 placed | the same | signoff-22 |
+| Scan | every chain shifts | 17 chains, 13,591 flops | the same | signoff-22, scan check |
+| Spare groups | by kind and clock, every cell within 25 um | 44 groups, 17.4 um at worst | the same | signoff-22, spare check |
 
 The library power is what the cell and SRAM libraries charge; `power_mw` adds
-the specification's 60 mW of macro estimates. The releases page gives every
-release's figures side by side.
+the specification's macro estimates, scaled by the clock at 1.2 GHz: 145.8
+and 142.0 mW over the replay window, whose 2,049 cycles at 833 ps hold a
+different stretch of the workload from the 2,416 at 909 ps.
 
 ## Releases
 
@@ -69,7 +73,9 @@ release's figures side by side.
 | 1.4.1 | d7ad104 | 1.4's layouts; testbench timed from its own clock, 1.2 GHz trial, CI under 30 minutes | SIGNOFF PASS | `runs/release_1_4_1.rst` |
 
 A release is named by its commit: `make signoff SIGNOFF_ARGS=--release` in a
-clean checkout of that commit rebuilds and signs it off.
+clean checkout of that commit rebuilds and signs it off. Since the testbench
+and the 1.2 GHz limits were locked, a release 1.x commit still rebuilds its
+layout but fails its own lock check (releases page).
 
 ## Building and testing
 
@@ -77,27 +83,25 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants) on the patched copy of the sources, the project's benches at 0.909
-and 0.833 ns with their faulty copies, the two proofs, both syntheses, the
-base flow and the ECO, the early sign-off and the `[frozen]` check of the
-ECO's layout, the floorplan, route, spare, equivalence and view checks, each
-with its bad input. Its steps run in lanes side by side: in a clean checkout
-of the release commit d7ad104 it passed in 1,069 s alone on the machine, and
-in 893 s at fbb8a7a, against 1,949 s at release 1.4's commit
-(`runs/release_1_4_1.rst`).
+It runs, in lanes side by side, the sign-off command's function checks
+(lock, design, bench, coverage, mutants) at each grade, the project's benches
+at 0.909 and 0.833 ns with their faulty copies, the three proofs, synthesis
+and the flow to its final stage, then the early sign-off at 1.2 GHz, the
+route check under the 1.2 GHz grade's name, the `[frozen]` check at both
+grades, the floorplan, spare, equivalence and view checks, each with its bad
+input. In a clean checkout of ff4dcdb it passed in 1,337 s on a busy machine
+(`runs/respin_1g2.rst`).
 
     make signoff
 
-rebuilds the base layout and the ECO from the sources to GDS and the hand-off
-views, runs the whole sign-off command with the ECO's configuration and its
-replay-window run, the project's own checks, the proofs and the NO_BLOCK runs,
-and last every bad-input target. `SIGNOFF_ARGS=--record` renews
+rebuilds the layout from the sources to GDS, the pictures and both grades'
+hand-off views, runs the whole sign-off command with each grade's
+configuration and each grade's replay-window run, the project's own checks
+(the clock check at both grades), the equivalence of the routed netlist with
+the RTL, the proofs and the NO_BLOCK and MIN_TRIP runs at both periods, and
+last every bad-input target. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`; `SIGNOFF_ARGS=--release` is the release run, which compares
-its figures with that file. `make signoff-base` signs off the base layout alone
-with `signoff/tekoa_lb.toml`. `make bench-periods` runs the function checks at
-both grades' periods, and `make trial-1g2` the 1.2 GHz trial
-(`runs/trial_1g2.rst`). The plan lists the other targets.
+its figures with that file. The plan lists the other targets.
 
 How the top places, connects, clocks and times the block is in the integration
 notes (`doc/integration.rst`), with the clock report `doc/clock_report.txt`.
@@ -118,51 +122,51 @@ netlist of 464b456 at 62% starting utilization with a 1.6:1 die
 (`flow/outline_frozen.json`). Each later change carries its reason from a
 report, a review or a failing test in its commit: the predictor's lookup
 blocks and the clock gate's cell before release 1.0, the clock gates of 1.1,
-`MIN_TRIP` (1.2, merged into `rtl/` in 1.3), and `NO_BLOCK` as the patches in
-`eco/` (1.4).
+`MIN_TRIP` (1.2, merged into `rtl/` in 1.3), `NO_BLOCK` (1.4, merged in 2.0),
+and the output stage's select on the unflushed replay valid (2.0).
 
 ## Status
 
-Release 1.4.1 is commit d7ad104. Its release run from a clean checkout,
-`make signoff SIGNOFF_ARGS=--release`, rebuilt both layouts byte for byte and
-ended **SIGNOFF PASS** (30 passed, four not applicable, nothing open; the
-record check 24 of 24 against signoff-21), with every project check passing
-and every bad input refused (`runs/release_1_4_1.rst`). signoff-21, the
-recorded whole run at b129f98, passed the same way (`runs/signoff_run21.rst`).
-Releases 1.0 to 1.4 each ended SIGNOFF PASS in their release runs.
+Release 1.4.1 is commit d7ad104, and its release run ended **SIGNOFF PASS**
+(`runs/release_1_4_1.rst`). Releases 1.0 to 1.4 each ended SIGNOFF PASS in
+their release runs.
 
-Closed: the block from specification to signed-off GDS with its hand-off
-views, the ECOs of releases 1.2 and 1.4, the testbench's timing at both
-grades' periods, and the 1.2 GHz trial as a record.
+Release 2.0, the 1.2 GHz grade, is under way. Done at the head: the merge of
+`NO_BLOCK` with the locked testbench, both grades' configurations and
+constraints, the output stage's change with its proof, the spare clock rule
+mended and checked on the layout, the frozen start of release 1.4's pins and
+supply wires, the hold rule and sizing in the flow, and signoff-22, which
+passed at both grades. Open:
 
-Open, or known weak:
-
-- The 1.2 GHz grade is a trial only (`runs/trial_1g2.rst`). Its placement
-  meets 890.9 ps with ideal clocks, outside the 5% that lets it go on; a run
-  past that limit closed at the tree (+28.8 ps) and read -15.3 ps at global
-  route. The crossbar and the SRAM reads need placement and sizing there.
+- Hold at FF was +9.3 ps in signoff-22, under the 10 ps kept for the top, on
+  ten input port registers. The ECO's margin is now 15 ps, which read +12.1 ps
+  in a slack check at 1.2 GHz on a trial ECO of the same routes; the head's
+  recorded run, the release run and CI alone on the machine are still to be
+  made.
+- Three placements from the data flow were tried and are not in the flow:
+  the crossbar's lane registers beside their slot registers (the gathers lost
+  their room, -410 ps on a trial route), and the predictor's lookup registers
+  and the output registers held at their pins, with which global route
+  stopped on congestion west of the body array in two of four runs (plan,
+  Release 2.0).
+- The integration notes give release 1.4's figures in the sections that the
+  release's recorded run is to renew, and say so; the clock report is still
+  release 1.4's.
+- The frozen check compares no supply pin shapes; the M8 and M9 wires under
+  the pins stand for them.
 - The testbench cannot see a late `MIN_TRIP` floor before about 5,600 cycles
   after a core reset, nor a `NO_BLOCK` bit cleared 78 to 110 cycles after an
   APB reset; at 0.833 ns the workload's replay window has 2,049 cycles against
   its floor of 2,000 (`runs/testbench_period.rst`).
-- Release 1.4's route moved 9 neighbours' wires and touched masks M1 to M7 and
-  V1 to V6; only M8 and M9 are held by `[frozen]`. The next metal-only change
-  should route its nets under a layer ceiling where timing allows, to change
-  fewer masks.
 - The NO_BLOCK checks cannot see the window between a core reset and the
   re-send; squashes in the bench's unknown windows are not checked, and two
   guards of the bench's own timing were not seen to fail on an RTL fault.
-- The ECO's equivalence bad input ends INCONCLUSIVE rather than with a trace,
-  and the spare flops are renamed for that check; the spare stage shares nets
-  with more than 16 leaves on random words.
 - Mutants 20 and 99 survive; the proofs of `make -C tests formal` show that
   they change no output, which the sign-off command does not read.
-- The `MIN_TRIP` checks cannot see what the core uses between a core reset
-  and the re-send, and some of their guards were not seen to fail.
-- Release 1.3's spare clock rule (four north-centre `apb_pclk` groups), the
-  floorplan check's bad input, the spare tree's power, the spare ties' 22 pins,
-  `apb_penable` unread, the global-route slack allowance, the clone fold in
-  equivalence, the model's ninth block, typical-only SRAM views and one
-  workload for power and drop, as the plan and the releases page describe.
-- Release 1.2's own commit stops at the netlist comparison on some machines of
-  the same kind (releases page).
+- Carried from earlier releases: the ECO stages' bad inputs need an ECO and do
+  not run at the head, a layer ceiling for the next metal-only change, the
+  floorplan check's bad input, the spare tree's power, the spare ties' 22
+  pins, `apb_penable` unread, the global-route slack allowance, the clone fold
+  in equivalence, the model's ninth block, typical-only SRAM views, one
+  workload for power and drop, and release 1.2's commit on some machines
+  (releases page).
