@@ -732,11 +732,12 @@ proc mend_route {report} {
 # ECO rounds on the extracted routes. On the layout of signoff-1, sign-off's extraction read
 # hold up to 6.2 ps worse than the router's (2,834 ends under 25 ps compared, scan paths
 # the worst), so a round runs while an end is under 12 ps by the router's figure, and
-# mends such ends to 13 ps. That keeps about 6 ps of hold in sign-off for flat timing at
-# the top, where the block's internal hold reads a few ps worse than alone (signoff-7 had
-# 4.6 ps with a floor of 7).
+# mends such ends to 15 ps. At 833 ps, 13 ps left the input port registers at 9.3 ps in
+# sign-off against 12.9 ps by the router, under the 10 ps kept for the top, where the
+# block's internal hold reads a few ps worse than alone (signoff-7 had 4.6 ps with a floor
+# of 7); 15 ps left them at 12.1 ps.
 set eco_hold_floor 12
-set eco_hold_margin 13
+set eco_hold_margin 15
 # SRAM input pins: on the first layout at 833 ps the router's extraction read the worst ones
 # (write data of body and predictor macros) 3 to 4 ps better than sign-off's, whose hold
 # then stood at 9.8 ps. Hold repair takes them to 17 ps, on their own branches.
