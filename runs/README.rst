@@ -149,6 +149,10 @@ before and after.
 | 22      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
 |         |         | grades, PASS     |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-D  | 4136a68 | routed, ECO at   | +38.8  | 0   | +12.1| 3 edges  | 0         | 10,211| respin_1g2.rst         |
+|         |         | 833 ps, slack    |        |     | (FF) | after GR |           |       |                        |
+|         |         | check            |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -175,4 +179,5 @@ router's figures after its ECO rounds, and the helper runs h-0 to h-3 and the EC
 in the same record. Their overflow is the number of gcell edges short of free tracks after
 the global route stage's repair; detailed routing ended with no violation in both. signoff-22's
 slack is sign-off's at 1.2 GHz (+78.9 ps at 1.1 GHz); its hold, +9.3 ps at both grades, is
-under the 10 ps kept for the top.
+under the 10 ps kept for the top. flow-D's slack is sign-off's slack check at 1.2 GHz on the
+head's layout, with the ECO's margin at 15 ps.

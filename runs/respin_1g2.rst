@@ -327,3 +327,14 @@ registers at both grades, which the sign-off command's slack check does not
 hold the block to. The ECO's margin is therefore 15 ps from the commit after
 signoff-22 (eco-try-2 above), which changes the layout, so the release needs a
 recorded run of its own.
+
+flow-D
+------
+
+``make gds`` at 4136a68, the head with the ECO's margin at 15 ps, rebuilt the
+layout from the floorplan in 775 s (tree 243 s, global route 129 s, detailed
+route 277 s, ECO 95 s) and gave eco-try-2's figures exactly: +21.5 ps, hold
++14.6 ps by the router, 9,427 hold cells (5.85% of cell area), 9.9% SLVT.
+Sign-off's slack and electrical checks at 1.2 GHz on it
+(``--only slack,electrical``) passed with setup +38.8 ps and hold +12.1 ps.
+No whole sign-off run has been made of this layout yet.

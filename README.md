@@ -33,7 +33,7 @@ for 13 ps), which changes the layout; its recorded run is still to be made.
 |---|---|---|---|---|
 | Setup at SS | WNS >= 0 | +78.9 ps | +47.6 ps (input stage to predictor read) | signoff-22 |
 | Hold at FF | +10 ps kept for the top | +9.3 ps, a miss (input port registers) | +9.3 ps, a miss | signoff-22 |
-| Hold at FF with the head's ECO margin | +10 ps | not run | +12.1 ps (slack check only) | eco-try-2 |
+| Hold at FF with the head's ECO margin | +10 ps | not run | +12.1 ps, setup +38.8 ps (slack check only) | flow-D |
 | Clock insertion delay | <= 380 ps at SS | 345 ps at SS, 217 ps at FF | the same tree | signoff-22, clock check |
 | Clock spread, flops and SRAMs | <= 60 ps at SS | 39 ps at SS, 36 ps at FF | the same | signoff-22, clock check |
 | SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.7 to +0.1 ps | the same | signoff-22, clock check |
@@ -139,10 +139,10 @@ supply wires, the hold rule and sizing in the flow, and signoff-22, which
 passed at both grades. Open:
 
 - Hold at FF was +9.3 ps in signoff-22, under the 10 ps kept for the top, on
-  ten input port registers. The ECO's margin is now 15 ps, which read +12.1 ps
-  in a slack check at 1.2 GHz on a trial ECO of the same routes; the head's
-  recorded run, the release run and CI alone on the machine are still to be
-  made.
+  ten input port registers. The ECO's margin is now 15 ps, and the head's
+  layout (flow-D) read +12.1 ps in sign-off's slack check at 1.2 GHz; the
+  head's whole recorded run, the release run and CI alone on the machine are
+  still to be made.
 - Three placements from the data flow were tried and are not in the flow:
   the crossbar's lane registers beside their slot registers (the gathers lost
   their room, -410 ps on a trial route), and the predictor's lookup registers
