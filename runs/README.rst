@@ -175,7 +175,7 @@ trial-1g2-1 and trial-1g2-2 are the trial of the 1.2 GHz grade (``trial_1g2.rst`
 target's placed limit on purpose.
 
 flow-1, flow-2 and flow-C are the re-spin's flows at 833 ps (``respin_1g2.rst``), with the
-router's figures after its ECO rounds, and the helper runs h-0 to h-3 and the ECO trials are
+router's figures after its ECO rounds, and the working-copy runs h-0 to h-3 and the ECO trials are
 in the same record. Their overflow is the number of gcell edges short of free tracks after
 the global route stage's repair; detailed routing ended with no violation in both. signoff-22's
 slack is sign-off's at 1.2 GHz (+78.9 ps at 1.1 GHz); its hold, +9.3 ps at both grades, is
