@@ -336,5 +336,6 @@ layout from the floorplan in 775 s (tree 243 s, global route 129 s, detailed
 route 277 s, ECO 95 s) and gave eco-try-2's figures exactly: +21.5 ps, hold
 +14.6 ps by the router, 9,427 hold cells (5.85% of cell area), 9.9% SLVT.
 Sign-off's slack and electrical checks at 1.2 GHz on it
-(``--only slack,electrical``) passed with setup +38.8 ps and hold +12.1 ps.
-No whole sign-off run has been made of this layout yet.
+(``--only slack,electrical``) passed with setup +38.8 ps and hold +12.1 ps,
+and at 1.1 GHz with setup +78.5 ps and hold +12.1 ps. No whole sign-off run
+has been made of this layout yet.

@@ -33,7 +33,7 @@ for 13 ps), which changes the layout; its recorded run is still to be made.
 |---|---|---|---|---|
 | Setup at SS | WNS >= 0 | +78.9 ps | +47.6 ps (input stage to predictor read) | signoff-22 |
 | Hold at FF | +10 ps kept for the top | +9.3 ps, a miss (input port registers) | +9.3 ps, a miss | signoff-22 |
-| Hold at FF with the head's ECO margin | +10 ps | not run | +12.1 ps, setup +38.8 ps (slack check only) | flow-D |
+| Hold at FF with the head's ECO margin | +10 ps | +12.1 ps, setup +78.5 ps (slack check only) | +12.1 ps, setup +38.8 ps (slack check only) | flow-D |
 | Clock insertion delay | <= 380 ps at SS | 345 ps at SS, 217 ps at FF | the same tree | signoff-22, clock check |
 | Clock spread, flops and SRAMs | <= 60 ps at SS | 39 ps at SS, 36 ps at FF | the same | signoff-22, clock check |
 | SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.7 to +0.1 ps | the same | signoff-22, clock check |
@@ -140,7 +140,7 @@ passed at both grades. Open:
 
 - Hold at FF was +9.3 ps in signoff-22, under the 10 ps kept for the top, on
   ten input port registers. The ECO's margin is now 15 ps, and the head's
-  layout (flow-D) read +12.1 ps in sign-off's slack check at 1.2 GHz; the
+  layout (flow-D) read +12.1 ps in sign-off's slack check at both grades; the
   head's whole recorded run, the release run and CI alone on the machine are
   still to be made.
 - Three placements from the data flow were tried and are not in the flow:
