@@ -34,8 +34,8 @@ Bundle tags       32       Tags are 5 bits and count modulo 32
 Ports
 -----
 
-All ports are on ``clk`` except the APB port and ``apb_presetn``, which are on
-``apb_pclk``, and the two reset inputs, which are asynchronous. Packed buses
+All ports are on ``clk`` except the APB port, which is on ``apb_pclk``, and the
+two reset inputs, which are asynchronous. Packed buses
 hold element *i* at bits ``[W*i+W-1 : W*i]``.
 
 ===========================  =====  =============  ==========================================
@@ -155,7 +155,9 @@ to ``pd_pc``. With 16 lanes, lane *j* carries slot *j* unchanged and
 ``dq_lane_offset[j]`` is *j*. With fewer lanes, the valid slots are packed into
 lanes 0 upwards in slot order, each lane's offset being its slot number; when
 more than ``LANES`` slots are valid, the rest go out in a second bundle with
-the same ``dq_pc`` in the next cycle, and ``pd_ready`` is low for that cycle.
+the same ``dq_pc``, in the next cycle that the credits and the tag window allow.
+With credits available, ``pd_ready`` is low for one cycle, the first or the
+second after the acceptance.
 An accepted bundle with no valid slot sends nothing and is ignored, as if it
 had not been offered. Pass-through lanes have
 ``dq_lane_iter`` = 0.
@@ -182,14 +184,18 @@ When a loop branch is seen, the block looks it up in the loop predictor (with
 The prediction is usable when the entry is valid, its confidence is at least
 ``CONF_THRESHOLD``, *N* is below 4,095, *N* is at least ``MIN_TRIP``, and
 lookups of *B* are not blocked (see Training). Every bundle whose last valid
-slot is a loop branch is looked up afresh, so a new ``CONF_THRESHOLD`` or
+slot is a loop branch is looked up afresh as the block issues it, when it takes
+its tag and credit. That can be some cycles after predecode offered it, while
+the credits or the tag window are used up. A new ``CONF_THRESHOLD`` or
 ``MIN_TRIP`` applies from the next lookup that the core makes after taking the
 value. Usability decides only whether a capture is claimed and whether a
 replay starts. A replay that has started, or restarts after a squash, is not
 judged again. The block counts the iterations *k* of the loop that it has passed
 through: *k* is 1 after the first sighting of *B*, and each later bundle with
 the same loop branch adds one. A bundle that is not part of the body (any
-valid instruction outside *S* to *B*) ends the count.
+valid instruction outside *S* to *B*) ends the count. After a replay that ended
+early, *k* counts the iterations delivered, replayed ones included, so a later
+replay of the same execution starts at the next undelivered iteration.
 
 Capture
 ~~~~~~~
@@ -205,7 +211,8 @@ predicted-taken branch before *B*. A loop slot is *live* while a replay bundle
 that reads it is outstanding; a capture takes only a slot that is not live,
 and with no such slot the loop stays in pass-through. A capture takes an
 invalid slot if there is one, else a valid slot that is not live; which one of
-several is free.
+several is free. A loop whose body runs across the top of the 48-bit address
+space is never replayed, and each capture of it is abandoned.
 
 The loop directory records each valid slot's *S* and *L*. When the loop branch
 of a loop that is already in the directory (same *S* and *L*) is seen, no
@@ -263,7 +270,11 @@ Squash and retire
   younger bundle. The stream restarts unchanged at *T*, under tag *T*. If *T*
   was a replay bundle, the block resends it and what follows from the body
   store, stalling predecode again if replay had ended; the first resent bundle
-  is on the ports at most 7 cycles after the squash cycle. If *T* was a
+  is on the ports at most 7 cycles after the squash cycle. While the core's
+  ``REPLAY_EN`` is clear (after a write, or during an APB reset), nothing is
+  resent, and ``pd_redirect_valid`` is high at most 7 cycles after the squash
+  cycle with ``pd_redirect_pc`` set to the PC of *T*'s first instruction, as
+  for a pass-through bundle. If *T* was a
   pass-through bundle, ``pd_redirect_valid`` is high at most 7 cycles after
   the squash cycle with ``pd_redirect_pc`` set to the PC of *T*'s first valid
   instruction, and the bundles that predecode then sends are delivered as
@@ -283,8 +294,9 @@ After the squash cycle no discarded bundle appears on the ``dq_`` ports and no
 ``pd_redirect_valid`` pulse from before the squash appears. The bundle on the
 ports in the squash cycle itself is covered by the decode queue's own flush.
 Bundles that the block accepted from predecode before a squash and had not
-sent are dropped. The block returns internally the credit of any bundle that
-it discards before the port.
+sent are dropped. Whether such a bundle had already advanced, completed or
+abandoned a capture, and counted in ``ABANDONED``, is free. The block returns
+internally the credit of any bundle that it discards before the port.
 
 Training
 --------
@@ -306,15 +318,17 @@ Every trainer write sets the written entry's age to 0, and each valid way of
 the set that was younger ages by one (an invalid way counts as age 3).
 
 A trip count of 4,095 or more is stored as 4,095, which is never usable. With
-``TRAIN_EN`` clear, records are ignored. The trainer holds one update; an
-execution that ends while an update is pending is not trained.
+``TRAIN_EN`` clear, records are ignored and leave the count as it was, and an
+update already held when ``TRAIN_EN`` is cleared is still written. The trainer
+holds one update; an execution that ends while an update is pending is not
+trained.
 
 After a redirecting squash of a replay bundle, lookups of that loop's branch
 PC miss until the trainer next writes its entry. This keeps a loop whose trip
 count has grown from being cut short at every old count. The block holds eight
 such blocks at once, keyed by PC bits 25:2. A ninth loop blocked while all
-eight are held takes the place of one of them, in turn, and that loop's
-lookups can hit again.
+eight are held takes the entry that a victim pointer names, and the pointer
+moves on to the next of the eight entries at each such displacement. The displaced loop's lookups can hit again.
 
 From release 1.4, ``CTRL.NO_BLOCK`` turns this off. While the core's copy of the
 bit is set, a redirecting squash of a replay bundle blocks no loop: no block is
@@ -324,8 +338,12 @@ release 1.3.
 
 The predictor has 256 sets of 4 ways, indexed by PC bits 9:2, with a 16-bit
 tag from PC bits 25:10. After a core reset it is cleared over 256 cycles, and
-lookups miss until then. Lookups take the macros before the trainer; the
-trainer waits.
+lookups miss until then. An update that comes during the clearing waits for it
+and is then written. Lookups take the macros before the trainer, which waits.
+An update reads its set in the first cycle without a lookup or the clearing,
+from the second cycle after the record that ends the execution, and writes it
+in the first such cycle from two cycles after the read. A lookup after the
+write sees it.
 
 Registers
 ---------
@@ -367,7 +385,9 @@ copied to the core together, in one configuration transfer; from release 1.4,
 ``CTRL.NO_BLOCK`` travels in it with the other bits of ``CTRL``. A write to any of
 them completes once the core has taken the new value, at
 most 16 ``apb_pclk`` cycles after its setup phase. Reading them returns the
-APB side's value with no wait state. The counters live in the core. A read of
+APB side's value with no wait state. A loop branch looked up within two cycles
+before the core takes a transfer may be judged partly on the old values and
+partly on the new. The counters live in the core. A read of
 a counter returns a snapshot taken by the core when the request reaches it,
 and completes at most 16 ``apb_pclk`` cycles after its setup phase. The
 order of a counter's increment and the snapshot in the same cycle is free.
@@ -388,7 +408,8 @@ Core reset alone
   again), ``pd_ready``, ``dq_valid`` and ``pd_redirect_valid``
   are low, and ``be_`` inputs and ``dq_credit`` are ignored. Afterwards tags
   restart at 0, the credit counter at ``DQ_CREDITS``, the loop directory is
-  empty, the counters read 0, and the predictor is cleared over 256 cycles.
+  empty, the counters read 0, the trainer's count and any held update are
+  cleared, and the predictor is cleared over 256 cycles.
   The core runs with ``CTRL`` = 0, ``CONF_THRESHOLD`` = 1 and ``MIN_TRIP`` = 0
   until the APB side has sent the configuration again, which it does by itself once it sees the core out of
   reset. An APB access to a counter, or a write to ``CTRL``,
@@ -421,8 +442,14 @@ Case                                               Outcome
 =================================================  =================================================
 Squash and retire in one cycle                     Both act. The retired bundles are older than the
                                                    squashed one.
-Squash during capture                              Any squash abandons the capture and leaves its
-                                                   slot invalid. A clear squash restores *k* as above.
+Squash during capture                              A squash before the bundle that holds the
+                                                   captured iteration's *B* is accepted abandons
+                                                   the capture and leaves its slot invalid. Once
+                                                   that bundle has been on the ``dq_`` ports, a
+                                                   squash leaves the loop resident, even one that
+                                                   discards that bundle. In the cycles between,
+                                                   either is allowed. A clear squash restores *k*
+                                                   as above.
 Squash on the final replay bundle                  Clear: it is resent from the store, with the exit
                                                    redirect again. Redirecting: no exit redirect,
                                                    and lookups of *B* are blocked.
@@ -444,7 +471,8 @@ a replay                                           value applies from the next l
                                                    is below the new floor, no replay starts, and the
                                                    loop stays in pass-through while it is below it.
 APB access during a core reset                     As under Resets: error, no change.
-APB access during an APB reset                     Does not complete.
+APB access during an APB reset                     Does not complete. A ``COUNT_CLEAR`` cut by the
+                                                   reset may or may not clear the counters.
 APB write while the configuration is being sent    The write waits until the transfer in progress
 again after a core reset                           ends, then goes on as usual; the core ends with
                                                    the written value.
