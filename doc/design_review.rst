@@ -98,8 +98,8 @@ First review
        slots. The ninth overwrote slot 0, and a clear squash of the first loop
        then re-sent the ninth loop's instructions.
      - serious
-     - Each loop slot has a live bit and its youngest unretired replay tag.
-       Capture takes only a slot that is not live, an abandoned capture leaves
+     - Each loop slot has a live bit, set while a replay bundle read from it is
+       outstanding. Capture takes only a slot that is not live, an abandoned capture leaves
        its slot invalid, and with no free slot the loop stays in pass-through.
      - ``test=resident``: nine loops with retirement stalled, then a squash
        into the oldest.

@@ -326,9 +326,10 @@ trained.
 After a redirecting squash of a replay bundle, lookups of that loop's branch
 PC miss until the trainer next writes its entry. This keeps a loop whose trip
 count has grown from being cut short at every old count. The block holds eight
-such blocks at once, keyed by PC bits 25:2. A ninth loop blocked while all
-eight are held takes the entry that a victim pointer names, and the pointer
-moves on to the next of the eight entries at each such displacement. The displaced loop's lookups can hit again.
+such blocks at once, keyed by PC bits 25:2. A loop that is already held takes
+no second entry. A ninth loop blocked while all eight are held takes the entry
+that a victim pointer names, and the pointer moves on to the next of the eight
+entries at each such displacement. The displaced loop's lookups can hit again.
 
 From release 1.4, ``CTRL.NO_BLOCK`` turns this off. While the core's copy of the
 bit is set, a redirecting squash of a replay bundle blocks no loop: no block is

@@ -47,9 +47,12 @@ Units
      - 16 banks in two copies (A and B), 32 ``fakeram_32x46`` macros. The row
        address is {loop slot, body row}, 3 + 2 bits, which gives 8 loops of up
        to 64 instructions. A loop directory in flops holds, for each loop slot,
-       *S*, the length *L*, the constants *q* and *r* below, a live bit and the
-       tag of its youngest unretired replay bundle. Writes happen only in
-       pass-through and reads only in replay.
+       *S*, the length *L*, the constants *q* and *r* below and a live bit.
+       The live bits are registered each cycle from the replay flag and slot
+       of every checkpoint entry in the outstanding window, less the
+       pass-through bundle in x1, whose entry is written only at the end of
+       that cycle. Writes happen only in pass-through and reads only in
+       replay.
    * - Iteration sequencer
      - Holds offset (6 bits, body index of lane 0), iteration (6 bits) and
        remaining trips (12 bits), and steps them once per cycle.
@@ -57,8 +60,10 @@ Units
      - Gives each lane one of the 32 macro outputs, and stamps it with its PC
        offset and iteration tag.
    * - Checkpoint queue
-     - 32 entries of flops, indexed by bundle tag. An entry is written when its
-       bundle is issued, freed in order by retire and read by a squash.
+     - 32 entries of flops, indexed by bundle tag. A replay bundle's entry is
+       written as the bundle is issued and a pass-through bundle's in x1, the
+       cycle after. Entries are freed in order by retire and read by a squash
+       and by the loop directory's liveness.
    * - APB register file
      - Enables, the confidence threshold and the event counters, in the
        ``apb_pclk`` domain, with a toggle handshake to the core.

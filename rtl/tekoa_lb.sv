@@ -319,7 +319,9 @@ module tekoa_lb
     .touch_slot       (touch_slot),
     .oldest_tag       (oldest_tag),
     .outstanding      (outstanding),
-    .checkpoint_slots (checkpoint_slots)
+    .checkpoint_slots (checkpoint_slots),
+    .x1_valid         (x1_valid),
+    .x1_tag           (x1_tag)
   );
 
   // Loop predictor

@@ -1,8 +1,9 @@
 // Loop directory: start, length, liveness and use order of the eight body store slots.
 // A slot is live while an outstanding bundle was replayed from it, which we read from the
-// checkpoint queue's replay flags and the outstanding window. A new capture takes an empty slot
-// that is not live first, else the least recently used slot that is not live. The live bits are
-// registered, so a slot freed by a retire becomes free for capture one cycle later.
+// checkpoint queue's replay flags and the outstanding window, less the pass-through bundle in
+// x1. A new capture takes an empty slot that is not live first, else the least recently used
+// slot that is not live. The live bits are registered, so a slot freed by a retire becomes free
+// for capture one cycle later.
 module tekoa_loop_directory
   import tekoa_pkg::*;
 (
@@ -34,7 +35,11 @@ module tekoa_loop_directory
   // Outstanding window and the replay slot of every checkpoint
   input  logic [TAG_W-1:0]               oldest_tag,
   input  logic [WINDOW_W-1:0]            outstanding,
-  input  logic [TAGS*(LOOP_SLOT_W+1)-1:0] checkpoint_slots
+  input  logic [TAGS*(LOOP_SLOT_W+1)-1:0] checkpoint_slots,
+
+  // Pass-through bundle in x1, whose checkpoint is written at the end of the cycle
+  input  logic                           x1_valid,
+  input  logic [TAG_W-1:0]               x1_tag
 );
 
   logic [LOOP_SLOTS-1:0]  entry_valid;
@@ -144,6 +149,9 @@ module tekoa_loop_directory
   end
 
   // Liveness
+  // A pass-through bundle's tag joins the window as it is issued, but its checkpoint is only
+  // written in x1, so in that cycle the entry still holds the tag's previous bundle. We leave
+  // the tag in x1 out, so that a stale replay flag never marks a slot live.
   logic [LOOP_SLOTS-1:0] live_next;
   always_comb begin
     live_next = '0;
@@ -151,7 +159,7 @@ module tekoa_loop_directory
       logic                   held;
       logic                   replayed;
       logic [LOOP_SLOT_W-1:0] slot;
-      held = WINDOW_W'(TAG_W'(TAG_W'(t) - oldest_tag)) < outstanding;
+      held = WINDOW_W'(TAG_W'(TAG_W'(t) - oldest_tag)) < outstanding && !(x1_valid && x1_tag == TAG_W'(t));
       {replayed, slot} = checkpoint_slots[t*(LOOP_SLOT_W+1) +: LOOP_SLOT_W+1];
       if (held && replayed) live_next[slot] = 1'b1;
     end

@@ -120,7 +120,8 @@ module tekoa_predictor (
   // Lookup blocks
   // Each entry holds the predictor key, PC[25:2], of one blocked loop, and a write of
   // that key by the trainer clears it. With every entry taken, a new block replaces the
-  // entries in turn.
+  // entries in turn. A block of a key that is already held takes no entry and leaves the
+  // victim where it is, unless the trainer clears that entry in the same cycle.
   localparam int BLOCKS = 8;
 
   logic [BLOCKS-1:0] blocked;
@@ -128,10 +129,14 @@ module tekoa_predictor (
   logic [BLOCKS-1:0] block_load;
   logic [BLOCKS-1:0] block_clear;
   logic [BLOCKS-1:0] block_lookup;
+  logic [BLOCKS-1:0] block_same;
+  logic              block_new;
+
+  assign block_new = block_set && !(|block_same);
 
   always_comb begin
     block_load = '0;
-    if (block_set) begin
+    if (block_new) begin
       if (&blocked) begin
         block_load[block_victim] = 1'b1;
       end else begin
@@ -148,6 +153,7 @@ module tekoa_predictor (
 
     assign block_clear[e] = train_grant && train_request && train_write && train_key == key;
     assign block_lookup[e] = blocked[e] && key == lookup_pc[25:2];
+    assign block_same[e] = blocked[e] && !block_clear[e] && key == block_pc[25:2];
 
     tekoa_clock_gate u_key_gate (
       .clk      (clk),
@@ -174,7 +180,7 @@ module tekoa_predictor (
   always_ff @(posedge clk) begin
     if (rst) begin
       block_victim <= 3'd0;
-    end else if (block_set && &blocked) begin
+    end else if (block_new && &blocked) begin
       block_victim <= block_victim + 3'd1;
     end
   end
