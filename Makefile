@@ -197,7 +197,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := build/signoff
 BAD_INPUT_TARGETS := checks-fail check-floorplan-fails equiv-clones-fails views-fails formal-fails \
-	no-block-fails window-fails min-trip-fails
+	no-block-fails window-fails min-trip-fails directed-fails
 
 .PHONY: signoff signoff-replay bad-inputs
 signoff:
@@ -216,7 +216,7 @@ signoff:
 	$(MAKE) --no-print-directory equiv || status=1; \
 	$(MAKE) --no-print-directory -C tests formal || status=1; \
 	for period in 0.909 0.833; do \
-	  $(MAKE) --no-print-directory -C tests no-block min-trip PERIOD_NS=$$period || status=1; done; \
+	  $(MAKE) --no-print-directory -C tests no-block min-trip directed PERIOD_NS=$$period || status=1; done; \
 	$(MAKE) --no-print-directory bad-inputs || status=1; \
 	exit $$status
 
@@ -233,13 +233,13 @@ signoff-replay:
 # Every bad-input target runs, and the target fails if any one passed its bad input.
 bad-inputs:
 	@failed=""; \
-	for target in $(filter-out views-fails formal-fails no-block-fails window-fails min-trip-fails,$(BAD_INPUT_TARGETS)); do \
+	for target in $(filter-out views-fails formal-fails no-block-fails window-fails min-trip-fails directed-fails,$(BAD_INPUT_TARGETS)); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	$(MAKE) --no-print-directory views-fails VIEWS=$(FLOW)/views/$(DESIGN)_1200mhz SDC=$(GRADE_SDC_$(DESIGN)_1200mhz) \
 	  || failed="$$failed views-fails"; \
 	$(MAKE) --no-print-directory -C tests formal-fails || failed="$$failed formal-fails"; \
 	for period in 0.909 0.833; do \
-	  for target in no-block-fails window-fails min-trip-fails; do \
+	  for target in no-block-fails window-fails min-trip-fails directed-fails; do \
 	    $(MAKE) --no-print-directory -C tests $$target PERIOD_NS=$$period || failed="$$failed $$target($$period)"; done; done; \
 	if [ -n "$$failed" ]; then echo "bad inputs that a check passed or could not judge:$$failed"; exit 1; fi; \
 	echo "every check failed its bad input"

@@ -69,7 +69,8 @@ ci:
 # Sources, one lane a grade: the sign-off command's function checks, the project's benches with
 # their faulty copies at the grade's period, and the proofs
 ci_function = $(CI_MAKE) $(1) FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) FUNCTION_JOBS=$(CI_FUNCTION_JOBS) FUNCTION_DIR=$(CI_DIR)/function
-ci_benches = $(CI_MAKE) -C tests lanes8-all min-trip min-trip-fails no-block no-block-fails window-fails PERIOD_NS=$(1)
+ci_benches = $(CI_MAKE) -C tests lanes8-all min-trip min-trip-fails no-block no-block-fails window-fails \
+  directed directed-fails PERIOD_NS=$(1)
 
 ci-function-1100:
 	$(call ci_step,function at 0.909 ns,function_909,$(call ci_function,function-$(DESIGN)))

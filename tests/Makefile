@@ -199,3 +199,5 @@ formal-fails:
 	    echo "formal-fails: the faulty copy of $$proof fails the proof, as it must"; \
 	  else echo "formal-fails: the faulty copy of $$proof was not refuted (exit $$result)"; status=1; fi; \
 	done; exit $$status
+
+include directed/directed.mk

@@ -1192,5 +1192,124 @@ def model_lane(valid, iteration=0):
     return Lane(make_slot(9) if valid else 0, iteration, 0)
 
 
+def replay_bundles(model, mark):
+    return [event for event in model.events[mark:] if isinstance(event, Bundle) and event.replay]
+
+
+class HeldBlockTest(unittest.TestCase):
+    """A loop that is already held takes no second block entry."""
+
+    def test_second_block_of_a_held_loop(self):
+        model = ready_model()
+        loops = []
+        for n in range(8):
+            program, branch = loop_program(0x20004 + 0x1040 * n, 1, prefix=1, suffix=0)
+            train(model, branch, 40)
+            loops.append((program, branch))
+
+        # Each loop is captured and held by a squash of a replay bundle. The eighth is held twice
+        # within one replay, by its younger bundle first.
+        for n, (program, branch) in enumerate(loops):
+            mark = len(model.events)
+            drive(model, program, branch - 4, bundles=2, back_end=credits_only)
+            replay = replay_bundles(model, mark)
+            self.assertGreaterEqual(len(replay), 2)
+            if n < 7:
+                model.squash(replay[0].tag, True)
+            else:
+                model.squash(replay[1].tag, True)
+                self.assertEqual(len(model.blocked), 8)
+                model.squash(replay[0].tag, True)
+            settle(model)
+        self.assertEqual(model.blocked, {(predictor_index(branch), branch >> 10 & 0xFFFF)
+                                         for _, branch in loops})
+
+        # None of the eight replays until the trainer writes its entry
+        for program, branch in loops:
+            mark = len(model.events)
+            drive(model, program, branch - 4, bundles=3)
+            self.assertEqual(replay_bundles(model, mark), [])
+        program, branch = loops[0]
+        train(model, branch, 40, times=1)
+        mark = len(model.events)
+        drive(model, program, branch - 4, bundles=3)
+        self.assertNotEqual(replay_bundles(model, mark), [])
+
+
+class LiveSlotTest(unittest.TestCase):
+    """A slot is live only while a replay bundle that reads it is outstanding."""
+
+    def test_capture_takes_the_slot_whose_replays_retired(self):
+        model = ready_model()
+        first, first_branch = loop_program(0x30004, 16, prefix=1, suffix=0)
+        train(model, first_branch, 41)
+        others = []
+        for n in range(7):
+            program, branch = loop_program(0x31004 + 0x40 * n, 1, prefix=1, suffix=0)
+            train(model, branch, 6)
+            others.append((program, branch))
+        late, late_branch = loop_program(0x32004, 1, prefix=1, suffix=0)
+
+        # The eight loops take the eight slots
+        drive(model, first, 0x30000)
+        for program, branch in others:
+            drive(model, program, branch - 4)
+        self.assertEqual(sorted(model.directory), sorted([(0x30004, 16)] + [(b, 1) for _, b in others]))
+        first_slot = model.directory.index((0x30004, 16))
+
+        # The first loop replays 40 bundles, all retired, so every tag was last one of them
+        mark = len(model.events)
+        drive(model, first, 0x30000)
+        replay = replay_bundles(model, mark)
+        self.assertEqual(len(replay), 40)
+        first_tags = {bundle.tag for bundle in replay}
+        self.assertEqual(len(first_tags), 32)
+        self.assertEqual(model.outstanding, [])
+
+        # The seven others replay with retirement held, and the late loop is sighted
+        for program, branch in others:
+            mark = len(model.events)
+            drive(model, program, branch - 4, back_end=credits_only)
+            self.assertEqual(len(replay_bundles(model, mark)), 1)
+        self.assertFalse(model.live(first_slot))
+        self.assertTrue(all(model.live(slot) for slot in range(8) if slot != first_slot))
+        train(model, late_branch, 6)
+        mark = len(model.events)
+        drive(model, late, late_branch - 4, back_end=credits_only)
+        sighting = model.events[mark]
+        self.assertIn(sighting.tag, first_tags)
+        self.assertFalse(sighting.replay)
+        self.assertEqual(model.directory[first_slot], (late_branch, 1))
+        replay = replay_bundles(model, mark)
+        self.assertEqual(replay[0].lanes[0].iteration, 2)
+
+    def test_captures_after_core_reset_take_invalid_slots(self):
+        model = ready_model()
+        program, branch = loop_program(0x30004, 16, prefix=1, suffix=0)
+        train(model, branch, 41)
+        drive(model, program, 0x30000)
+        drive(model, program, 0x30000, back_end=credits_only)
+        self.assertGreaterEqual(len(model.outstanding), 8)
+        model.set_core_reset(True)
+        model.set_core_reset(False)
+        model.tick(256)
+
+        # Eight loops of one instruction in one fetch block
+        block = Program()
+        block.straight(0x60000, 8)
+        branches = [block.loop(0x60020 + 4 * n, 1) for n in range(8)]
+        for loop_branch in branches:
+            train(model, loop_branch, 6)
+        for expected in (2, 1):
+            mark = len(model.events)
+            drive(model, block, 0x60000)
+            replay = replay_bundles(model, mark)
+            self.assertEqual([bundle.pc for bundle in replay], branches)
+            self.assertEqual({bundle.lanes[0].iteration for bundle in replay}, {expected})
+            self.assertEqual(sorted(model.directory), [(b, 1) for b in branches])
+            if expected == 2:
+                self.assertLessEqual(max(bundle.tag for bundle in replay), 31)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,0 +1,12 @@
+`timescale 1ns/1ps
+// Directed testbench of tekoa_lb at 16 lanes
+module tekoa_lb_directed_tb;
+
+  localparam int LANES = 16;
+
+  `include "tekoa_lb_directed.svh"
+  `include "tekoa_lb_directed_runs.svh"
+
+  tekoa_lb #(.LANES(LANES)) dut (.*);
+
+endmodule
