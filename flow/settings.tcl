@@ -126,7 +126,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 15
 # A gate's registers are kept within this distance (Manhattan, um) of the gate or of a clone
-# of it. The check allows 80 um on the final layout (derived in the block plan, Clock tree),
+# of it. The check allows 70 um on the final layout (derived in the block plan, Clock tree),
 # and legalization and repair move cells after the clones are placed.
 set clock_gate_clone_reach 60
 set macro_clock_pin clk
@@ -689,10 +689,11 @@ proc report_stage_timing {stem} {
 # for pin access, so that detailed routing can fill what global routing plans.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin 5
-# Setup on global routes reads pessimistic on the long wires from the sequencer to the
-# west lanes: one end read -35.3 ps there, +2.8 ps after detailed routing and +18.7 ps in
-# sign-off. So a route within 60 ps goes on, and the ECO rounds take the rest.
-set route_slack_limit 60
+# Setup on global routes reads pessimistic on long wires behind slew buffers, such as the
+# crossbar's select fanout: lane 15's e3_slot read -51.2 ps on global routes and +37.4 ps
+# after detailed routing, and in the next layout the same class read -62.6 ps with the
+# next end at -30.7 ps. So a route within 75 ps goes on, and the ECO rounds take the rest.
+set route_slack_limit 75
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # Hold repair on the routes mends only the ends under its margin: padding every end as
 # well took some 2,800 ends that already met, and the hold cells came to 6.6% of cell
