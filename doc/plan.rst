@@ -785,9 +785,11 @@ trimmed only macros under 306 ps, which left three of them more than 20 ps early
 stage tries, for each gate, its own net, the two nets above it and the nearest other ungated
 tree nets that leave the gate and leaf their budget, with every gate drive and leaf size, and
 keeps the nearest to the target whose pin slew and gate enable setup keep their margins. The
-ECO rounds on the routed design trim every macro outside its window the same way. An offset
-beyond 20 ps either way would use up the 60 ps spread limit, and ``make check-clock`` fails a
-macro that lies further than that from its flops.
+ECO rounds on the routed design trim every macro outside its window the same way. Where the
+routes leave a macro more than 15 ps from its mean at the fastest gate and leaf, the ECO moves
+its gate to the ungated tap within 50 um whose arrival comes nearest the target, and the next
+round trims it there. An offset beyond 20 ps either way would use up the 60 ps spread limit,
+and ``make check-clock`` fails a macro that lies further than that from its flops.
 
 The gate's clock pin is a stage ahead of the macro's, so the gate's enable has that much less
 of the cycle. This matters for the predictor, whose enable is combinational (Tekoa-LB plan,
@@ -1316,7 +1318,10 @@ shared data after the gather, whose setup slack is that of the long paths.
 The SRAM clocks keep the tree's aim (the mean of their flops, at most 10 ps
 early at SS), which the ECO rounds hold. The ECO mends SRAM input pins to
 17 ps, since on the first routed layout the router's extraction read the worst
-of them 3 to 4 ps better than sign-off's.
+of them 3 to 4 ps better than sign-off's. A register clock pin over 60 ps of
+slew at SS on the flow's extraction (sign-off's limit is 60 ps at TT) moves,
+with the other such pins of its leaf net, to a new buffer beside the leaf's
+own buffer, so that the long wire gets a driver of its own at the same depth.
 
 Sizing. An end under 40 ps whose worst path has at least 12 logic cells within
 100 um (the tracker's restore, issue into the predictor's read enable, the

@@ -153,6 +153,25 @@ before and after.
 |         |         | 833 ps, slack    |        |     | (FF) | after GR |           |       |                        |
 |         |         | check            |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-E  | e74d9e2 | global route,    | -62.6  | 206 | +4.3 | 0        | --        | 9,864 | blocks_liveness.rst    |
+|         |         | stopped at the   |        |     | (FF) |          |           |       |                        |
+|         |         | 60 ps gate       |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-F  | 064a3e2 | routed, ECO at   | +6.0   | 0   | +15.1| 0        | 0         | 10,115| blocks_liveness.rst    |
+|         |         | 833 ps           |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 064a3e2 | whole sign-off,  | +67.2  | 0   | +13.0| 0        | 0         | 10,124| blocks_liveness.rst    |
+| 23      |         | 1.1 GHz FAIL on  | (909)  |     | (FF) |          |           |       |                        |
+|         |         | clock slew;      |        |     |      |          |           |       |                        |
+|         |         | stopped          |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-G, | 40b0206 | routed, ECO at   | +6.1   | 0   | +15.0| 0        | 0         | 10,116| blocks_liveness.rst    |
+| H, I    | (flow-I)| 833 ps (flow-I)  |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 40b0206 | routed, whole    | +19.9  | 0   | +12.8| 0        | 0         | 10,125| blocks_liveness.rst    |
+| 24      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
+|         |         | grades, PASS     |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -181,3 +200,9 @@ the global route stage's repair; detailed routing ended with no violation in bot
 slack is sign-off's at 1.2 GHz (+78.9 ps at 1.1 GHz); its hold, +9.3 ps at both grades, is
 under the 10 ps kept for the top. flow-D's slack is sign-off's slack check at 1.2 GHz on the
 head's layout, with the ECO's margin at 15 ps.
+
+flow-E to flow-I and signoff-23 and -24 are the layouts of the mended RTL (``blocks_liveness.rst``).
+flow-E stopped at the global route stage's gate, then at 60 ps; flow-F is its route with the gate
+at 75 ps, and signoff-23 failed its clock slew at 1.1 GHz and was stopped. flow-G to flow-I
+changed only the ECO stage on flow-F's routed database; flow-I's layout is the one of
+signoff-24, whose slack is sign-off's at 1.2 GHz (+66.7 ps at 1.1 GHz).
