@@ -226,7 +226,7 @@ Clock port skew, ``clk``        20.2 (limit 45.5)               20.2 (limit 41.7
 Static drop, workload           1.35%                           1.33%
 Library power, workload         52.5 mW                         52.7 mW
 ``power_mw``                    112.5 mW                        118.3 mW
-Static drop, replay window      2.12% (145.6 mW)                to follow
+Static drop, replay window      2.12% (145.6 mW)                1.82% (141.7 mW)
 Coverage, mutants               99.6%, 98.9%; 29 of 30, 19 of   the same
                                 20
 Replay window                   2,416 cycles, 15.97 per cycle   2,049 cycles, 15.96 per cycle
@@ -237,6 +237,20 @@ Cells                           46,475 synthesized, 62,158      the same
 
 Against signoff-22 (the re-spin's layout before the mends), setup at 1.2 GHz
 went from +47.6 to +19.9 ps and hold from +9.3 to +12.8 ps, now over the
-10 ps kept for the top. The project's checks, the proofs, the NO_BLOCK,
-MIN_TRIP and directed runs and the bad inputs of the same run follow in the
-release's record.
+10 ps kept for the top. The rest of the same run passed (the whole make
+took 119 minutes, its last 20 beside the release run's synthesis and flow):
+
+- replay windows: drop 2.12% and 1.82%, ``power_mw`` 145.6 and 141.7 mW;
+- ``make checks``: clock tree PASS (clk insertion 326 ps at SS and 204 ps at
+  FF, spread 41 ps at both, SRAM clocks -9.1 to +14.1 ps, gate reach 61.7 um),
+  hold buffers 5.35% (8,311 cells), SLVT 7.76%, utilization 62.30% at the
+  start and 69.53% final, 17 scan chains traced and shifted (13,591 flops),
+  the four-state run, 44 spare groups (6 on ``apb_pclk``, the farthest logic
+  cell 17.2 um from its group) and the floorplan check;
+- equivalence of the routed netlist with the RTL (74 clock gate clones
+  folded), the three proofs, the NO_BLOCK runs (1, 3, 3 and 2 cases), the
+  MIN_TRIP run (17 cases) and the directed runs at 0.909 and 0.833 ns;
+- every bad-input target failed its bad input, the directed runs' faulty
+  copies at both periods among them.
+
+The clock report (``doc/clock_report.txt``) is this run's.

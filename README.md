@@ -29,39 +29,38 @@ signoff-24, the whole recorded sign-off at commit 40b0206, which ended
 **SIGNOFF PASS** with `signoff/tekoa_lb.toml` and with
 `signoff/tekoa_lb_1200mhz.toml` on the same layout, 29 checks passed and five
 not applicable in each (`runs/blocks_liveness.rst`): the sign-off command, its
-replay-window runs, or the project's checks in the same run. Figures marked
-flow-I are the flow's own report of the same layout.
+replay-window runs, or the project's checks in the same run.
 
 | Target | Limit | 1.1 GHz | 1.2 GHz | Run |
 |---|---|---|---|---|
 | Setup at SS | WNS >= 0 | +66.7 ps (output port register) | +19.9 ps (tracker, `m1_distance` to `track_s`) | signoff-24 |
 | Hold at FF | +10 ps kept for the top | +12.8 ps | +12.8 ps | signoff-24 |
-| Clock insertion delay | <= 380 ps at SS | 326 ps at SS, 204 ps at FF | the same tree | flow-I, clock check (`make check-clock`) |
-| Clock spread, flops and SRAMs | <= 60 ps at SS | 41 ps at SS, 41 ps at FF | the same | flow-I, clock check (`make check-clock`) |
-| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.1 to +14.1 ps | the same | flow-I, clock check (`make check-clock`) |
-| Clock gate reach | <= 70 um (plan) | 61.7 um | the same | flow-I, clock check (`make check-clock`) |
+| Clock insertion delay | <= 380 ps at SS | 326 ps at SS, 204 ps at FF | the same tree | signoff-24, clock check |
+| Clock spread, flops and SRAMs | <= 60 ps at SS | 41 ps at SS, 41 ps at FF | the same | signoff-24, clock check |
+| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.1 to +14.1 ps | the same | signoff-24, clock check |
+| Clock gate reach | <= 70 um (plan) | 61.7 um | the same | signoff-24, clock check |
 | Clock slew at TT | <= 60 ps | 37.8 ps | 37.8 ps | signoff-24 |
 | Clock port skew, `clk` | <= 5% of the period | 20.2 ps | 20.2 ps | signoff-24 |
-| Hold buffers | < 7% of cell area | 5.35% (8,310 cells) | the same cells | flow-I |
-| SLVT cells | <= 32% | 7.8% | the same cells | flow-I |
-| Starting utilization | 62% | to be read from signoff-24's utilization check (69.53% final) | the same | signoff-24 |
+| Hold buffers | < 7% of cell area | 5.35% (8,311 cells) | the same cells | signoff-24, hold-buffer check |
+| SLVT cells | <= 32% | 7.76% | the same cells | signoff-24, Vt check |
+| Starting utilization | 62% | 62.30% (69.53% final) | the same | signoff-24, utilization check |
 | Die | 1.6:1, frozen outline | 181.44 x 113.40 um, 20,575 um2 | the same | signoff-24, `[frozen]` |
 | Router, DRC and LVS | no violation | none | none | signoff-24 |
 | Static IR drop, workload | <= 3% per rail | 1.35% | 1.33% | signoff-24 |
-| Static IR drop, replay window | <= 3% per rail | 2.12% | to follow from signoff-24 | signoff-24, replay window |
+| Static IR drop, replay window | <= 3% per rail | 2.12% | 1.82% | signoff-24, replay window |
 | Library power, workload at TT | <= 60 mW, <= 65 mW | 52.5 mW | 52.7 mW | signoff-24 |
 | Power with the macro estimates | reported | 112.5 mW | 118.3 mW | signoff-24 |
 | Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 per cycle) | 1.0 (15.96) | signoff-24, bench |
 | Coverage | 90% lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | signoff-24 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff-24 |
 | Cells | about 46,000 | 46,475 synthesized, 62,158 placed | the same | signoff-24 |
-| Scan | every chain shifts | to follow from signoff-24's scan check | the same | signoff-24, scan check |
-| Spare groups | by kind and clock, every cell within 25 um | to follow from signoff-24's spare check | the same | signoff-24, spare check |
+| Scan | every chain shifts | 17 chains, 13,591 flops | the same | signoff-24, scan check |
+| Spare groups | by kind and clock, every cell within 25 um | 44 groups, 17.2 um at worst | the same | signoff-24, spare check |
 
 The library power is what the cell and SRAM libraries charge; `power_mw` adds
-the specification's macro estimates, scaled by the clock at 1.2 GHz: 145.6 mW at 1.1 GHz
-over the replay window, whose 2,049 cycles at 833 ps hold a different stretch
-of the workload from the 2,416 at 909 ps.
+the specification's macro estimates, scaled by the clock at 1.2 GHz: 145.6
+and 141.7 mW over the replay window, whose 2,049 cycles at 833 ps hold a
+different stretch of the workload from the 2,416 at 909 ps.
 
 ## Releases
 
