@@ -15,52 +15,29 @@ and the block's sizes and margins are derived in the Tekoa-LB plan.
 Release 2.0 is a re-spin from the RTL, built against the 1.2 GHz constraints
 and signed off with each grade's own configuration,
 ``signoff/tekoa_lb_1200mhz.toml`` and ``signoff/tekoa_lb.toml``. It merges
-release 1.4's ``CTRL.NO_BLOCK`` into the RTL and changes the output stage's
-data select (plan, Release 2.0), so that every cell is placed afresh. The top
-takes each grade's own SDC and timing model (see Views); the GDS, LEF, netlist
-and SPEF are the same for both. Where a section below gives release 1.4's
-figures (signoff-19) and says so, release 2.0's recorded run renews them.
+release 1.4's ``CTRL.NO_BLOCK`` into the RTL and moves the output stage's data
+select off the registered squash (Tekoa-LB plan, Release 2.0). It also mends
+two faults of the RTL. A loop that is already held takes no second lookup
+block (Tekoa-LB interface, Training), and the loop directory's liveness leaves
+out the pass-through bundle in x1 whose checkpoint is not yet written
+(Tekoa-LB interface, Capture). Every cell is placed afresh. The top takes each
+grade's own functional SDC (see Views). The GDS, LEF, netlist and SPEF are the
+same for both grades, and in signoff-24 so are the timing models.
 
-Each figure names the run or report it comes from. The layout handed off is that of
-release 1.4, the layout of signoff-19, a whole sign-off run (``make signoff
-SIGNOFF_ARGS=--record`` at commit fbf0d10, ``runs/signoff_run19.rst``) with the ECO's
-configuration, ``signoff/tekoa_lb_no_block.toml``. Release 1.4 adds ``CTRL`` bit 3,
-``NO_BLOCK`` (interface specification, Registers, as patched by ``eco/spec.patch``): while it
-is set, a redirecting squash of a replay bundle blocks no loop. It is a metal-only change on
-release 1.3's routed database. Every cell of release 1.3 stands where it stood, with the same
-master, and the fill, the clock tree, the pins and their order and the outline are unchanged;
-34 spare cells were taken into use and 73 nets rewired on M1 to M7 (see Spare cells). What the
-top sees change is the register bit, the timing views' figures below, and the netlist and
-parasitics of those nets. The LEF's pins and obstructions, the GDS's base layers and M8 and M9,
-and the scan chains' order are release 1.3's. Where a section below gives signoff-17's figures
-for the clock trees, port skew, scan, drop, power or DRC, signoff-19 measured the same within
-0.1 ps or the figures' last digit (``apb_pclk``'s spread at SS 12.4 ps against 12.5, its FF
-insertion 124.2 ps against 124.1), with two exceptions given where they stand: the views'
-read-back and the worst data slew (288 ps against 286 ps at SS, within 320 ps).
+The layout described here is that of commit 40b0206, built by ``make gds`` in
+the flow run flow-I. Its recorded whole run is signoff-24 (``make signoff
+SIGNOFF_ARGS=--record`` at 40b0206), which ended SIGNOFF PASS at both grades,
+with 29 checks passed and five not applicable at each. Every step that ``make
+signoff`` runs after the two whole runs passed as well, and every check failed
+its bad input. Every figure below is signoff-24's unless it names flow-I.
+The release's record is ``runs/blocks_liveness.rst`` and
+``runs/release_2_0.rst``.
 
-Release 1.4.1 hands off the same layout. It changes the testbench, which now
-takes its windows and the replay window's times from its own clock period, the
-README and CI, and adds a trial of the 1.2 GHz grade that builds no layout for
-hand-off. Its recorded run, signoff-21 (``runs/signoff_run21.rst``), rebuilt release 1.3's
-base and release 1.4's ECO layout byte for byte, and the views, the clock
-report and every figure below stand for it as written. The one figure that
-moves is the replay window's power, whose window now starts and ends at the
-simulation's times, 0.454 ns earlier than the cycle counts gave (146.0 mW against 145.9 mW, and the same drop).
-
-Release 1.3 is commit 7874b49, the layout of signoff-17
-(``runs/signoff_run17.rst``, ``runs/release_1_3.rst``). It is a re-spin from the RTL that put
-release 1.2's ``MIN_TRIP`` into the RTL and 44 groups of spare cells into the layout; every cell
-was placed afresh, with the die, the pins and their order, the macros and the power grid from the
-same frozen outline and scripts.
-
-Release 1.2 is commit 548aba8. It added ``MIN_TRIP`` as a functional ECO on
-release 1.1's routed database, signed off in signoff-15 (commit 9d7bfdc,
-``runs/signoff_run15.rst``), and its release run rebuilt the same layouts from a clean
-checkout, byte for byte, and ended SIGNOFF PASS (``runs/release_1_2.rst``). Where these notes
-compare, release 1.2's figures are those of signoff-15. Release 1.1 (commit f1e8d81, signoff-12) gates each SRAM's clock when the macro is idle; its figures stay in
-``runs/signoff_run12.rst`` and ``runs/release_1_1.rst``. Release 1.0's figures are kept in
-``runs/release_1_0.rst`` and come from commit ffd0b86. The clock report is
-``doc/clock_report.txt``, renewed from signoff-21 (the same layout as signoff-19).
+Releases 1.0 (commit ffd0b86), 1.1 (f1e8d81), 1.2 (548aba8), 1.3 (7874b49),
+1.4 (86dacbe) and 1.4.1 (d7ad104) are recorded in ``runs/release_1_0.rst`` to
+``runs/release_1_4_1.rst``, and the Tekoa-LB releases page sets their figures
+side by side. Releases 1.4 and 1.4.1 hand off release 1.3's layout with
+``NO_BLOCK`` added in metal (signoff-19), which release 2.0 replaces.
 
 Views
 -----
@@ -68,14 +45,14 @@ Views
 ``make views-grades`` writes the hand-off views of the final layout for each
 grade into ``build/flow/views/tekoa_lb/`` (1.1 GHz) and
 ``build/flow/views/tekoa_lb_1200mhz/`` (1.2 GHz), by ``make views`` with the
-grade's functional constraints. The layout, netlist, SPEF and LEF in the two
-folders are the same files; the SDC of each mode and the timing models are the
-grade's own. It never rebuilds the layout, so ``make final gds`` has to come
-first. The rules are in ``views.mk`` and ``grades.mk`` and the sessions in
-``flow/views_abstract.tcl``, ``flow/views_model.tcl``, ``flow/views_sdc.tcl``
-and ``flow/views_check.tcl``. Each view but the GDS is read back by the kind
-of tool that takes it, and ``make views-fails`` shows each read-back failing on
-copies with planted faults. CI runs both.
+grade's functional constraints. The layout, netlist, SPEF, LEF and shift SDC in
+the two folders are the same files, and the functional SDC and the timing
+models are written with the grade's constraints. It never rebuilds the layout,
+so ``make final gds`` has to come first. The rules are in ``views.mk`` and
+``grades.mk`` and the sessions in ``flow/views_abstract.tcl``,
+``flow/views_model.tcl``, ``flow/views_sdc.tcl`` and ``flow/views_check.tcl``. Each view but the GDS is
+read back by the kind of tool that takes it, and ``make views-fails`` shows
+each read-back failing on copies with planted faults. CI runs both.
 
 ======================  ==========================================  ==========================================
 File                    Contents                                    Read back
@@ -86,8 +63,8 @@ File                    Contents                                    Read back
                                                                     small top for pin access
 ``tekoa_lb.slow.lib``   Timing model at SS (0.63 V, 100 C),         Linked into the wrapper and timed
                         functional mode
-``tekoa_lb.fast.lib``   Timing model at FF (0.77 V, 0 C),           As the SS model; each registered output
-                        functional mode                             must also be faster than at SS
+``tekoa_lb.fast.lib``   Timing model at FF (0.77 V, 0 C),           As the SS model, and each registered
+                        functional mode                             output must also be faster than at SS
 ``tekoa_lb.v``          Final netlist, without taps, fill or        Timed with both SPEF files and each mode's
                         supply connections                          SDC
 ``tekoa_lb.slow.spef``  Parasitics for SS, the router's extraction  Every driver with a load annotated
@@ -97,34 +74,35 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The read-back of signoff-19's views (``make views FLOW=build/eco/flow``, which ``make signoff``
-runs on the ECO's layout) gave:
+The views' read-back in signoff-24 (``make views-grades``, which ``make signoff`` runs) passed
+at both grades and gave the figures below. The grades differ only in the setup of the
+functional mode.
 
 =================================  =========================================================
-Read-back                          Result on signoff-19 (release 1.3's signoff-17 in brackets)
+Read-back                          Result in signoff-24
 =================================  =========================================================
-Netlist, SPEF and func SDC         61,156 cells (the same), 2,006 ports; setup +17.7 ps at SS
-                                   (+17.7), hold +13.0 ps at FF (+13.0)
-Netlist, SPEF and shift SDC        Setup +362.8 ps at SS (+363.3), hold +13.0 ps at FF
-                                   (+13.0)
-LEF                                181.440 x 113.400 um; 2,006 signal pins; ``VDD`` and
-                                   ``VSS`` with 17 shapes each on M9; obstructions on M1
-                                   to M8; access found on every pin (all unchanged)
-Liberty, each corner               2,006 pins and 3,968 arcs (the same); clock to output
-                                   over the 1,083 outputs 288.2 to 1,210.0 ps at SS and
-                                   160.9 to 589.3 ps at FF (288.0 to 1,153.0 and 160.8 to
-                                   565.8 ps)
+Netlist, SPEF and func SDC         62,194 cells, 2,006 ports, 64,561 nets. Setup at SS
+                                   +34.1 ps at 1.1 GHz and +6.1 ps at 1.2 GHz, hold at FF
+                                   +15.0 ps at both
+Netlist, SPEF and shift SDC        Setup +290.0 ps at SS, hold +15.0 ps at FF
+LEF                                181.440 x 113.400 um, 2,006 signal pins (93 on M4, 911
+                                   on M5, 93 on M6, 909 on M7), ``VDD`` and ``VSS`` with
+                                   17 shapes each on M9, obstructions on M1 to M8, access
+                                   found on every pin
+Liberty, each corner               2,006 pins and 3,968 arcs. Clock to output over the
+                                   1,083 outputs 241.7 to 966.2 ps at SS and 134.5 to
+                                   475.4 ps at FF
 =================================  =========================================================
 
-The latest outputs are ``apb_prdata``, which a read of the registers held on the APB side
-drives with no wait state through the read logic, in the 10 ns ``apb_pclk`` period. In release
-1.4 ``apb_prdata[3]`` takes ``NO_BLOCK`` through spare gates beside the register file, and the
-latest clock to output of the model at SS rose from 1,153.0 ps to 1,210.0 ps; the read-back
-does not print which output that is. The
-two SPEF files have the same content, because the kit has one set of RC rules. The corners
-therefore differ only in the cell libraries. Sign-off extracts the layout again, and in
-signoff-19, as in signoff-17, it reads the worst hold at FF as +10.1 ps, against +13.0 ps by the
-flow's own extraction of the handed-off SPEF, and setup at SS as +32.1 ps against +17.7 ps.
+In signoff-24 the two grades' Liberty models came out byte for byte the same, because no
+arc of the model depends on the period. The latest outputs are ``apb_prdata``, which a read
+of the registers held on the APB side drives with no wait state through the read logic, in
+the 10 ns ``apb_pclk`` period. The two SPEF files have the same content, because the kit has
+one set of RC rules. The corners therefore differ only in the cell libraries. Sign-off
+extracts the layout again. In signoff-24 it read hold at FF as +12.8 ps at both grades,
+against +15.0 ps by the flow's extraction of the handed-off SPEF, and setup at SS as
++66.7 ps at 1.1 GHz (the output ``dq_lane_slot[618]``) and +19.9 ps at 1.2 GHz
+(``u_tracker.m1_distance[0]`` to ``u_tracker.track_s[45]``), against +34.1 ps and +6.1 ps.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -135,7 +113,8 @@ Outline and macros
 
 The top places the block as a 1.6:1 rectangle. The outline was frozen at RTL
 freeze by ``flow/outline.py`` in ``flow/outline_frozen.json``, and the LEF has
-the same size.
+the same size. The figures below are release 1.4's frozen outline, which the
+``[frozen]`` check of signoff-24 found unchanged at both grades.
 
 ====================  ==========================================================
 Item                  Figure
@@ -147,8 +126,8 @@ Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
 ====================  ==========================================================
 
 ``flow/macros.tcl`` computes the macro positions from the core and the
-floorplan settings in ``flow/settings.tcl``. In the final DEF of signoff-17
-(``build/flow/6_final.def``) the 36 macros stand where release 1.2 had them:
+floorplan settings in ``flow/settings.tcl``. In flow-I's final DEF the 36
+macros stand where release 1.4 had them:
 
 ===========================  ==========================  ================  =================
 Macros                       Master and size             x                 y
@@ -172,8 +151,9 @@ layer settings in ``flow/settings.tcl`` (``pin_sides``,
 ``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
 edge spreads its pins evenly over a span, alternating between its two layers
 pin by pin, on each layer's track grid. The counts below are those of the LEF
-of signoff-17 (``build/flow/views/tekoa_lb.lef``), whose pins, shapes and order are those of
-release 1.2's LEF.
+of signoff-24's views. The pins, their shapes and their order are release
+1.4's frozen figures, which the ``[frozen]`` check of signoff-24 found
+unchanged at both grades.
 
 =====  =============================================  =====  ===============  ==================  ================
 Edge   Ports                                          Pins   Layers           Span                Mean pitch
@@ -207,12 +187,12 @@ Port                               Edge    Layer   Position (um)        Notes
 ``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
 =================================  ======  ======  ===================  ==================================
 
-The SS model of signoff-17 (``tekoa_lb.slow.lib``) gives the loads that the top drives:
-23.0 fF on ``clk``, 2.6 fF on ``apb_pclk``, 12.5 fF on ``scan_en`` and up to 19.2 fF on
-the other inputs (the largest on ``pd_slot``). The port buffers and trees behind them were
-built afresh, so these loads differ from release 1.2's. The constraints assume that
-each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output sees 10 fF
-(see Port budgets).
+The SS model of signoff-24's views (``tekoa_lb.slow.lib``, the same at both grades) gives the
+loads that the top drives: 19.9 fF on ``clk``, 14.1 fF on ``apb_pclk``, 31.5 fF on
+``scan_en`` and up to 31.8 fF on the other inputs (the largest on ``pd_slot[566]``). The port
+buffers and trees behind them were built afresh, so these loads differ from release 1.4's. The
+constraints assume that each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output
+sees 10 fF (see Port budgets).
 
 Supply
 ------
@@ -220,11 +200,13 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
 wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
 ``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
-each pair is 1.0 um apart (LEF of signoff-17, the same as release 1.2's). They are the block's top straps,
-pins along their whole length, and the top's grid lands on them from above
-(V9 from the Pad layer) or continues them on M9 at the same positions. Each
-of the 34 shapes should be reached, because the IR-drop figures below treat
-each one as an ideal source.
+each pair is 1.0 um apart (LEF of signoff-24's views). These are release 1.4's
+frozen supply wires, and the ``[frozen]`` check of signoff-24 found M8 and M9
+unchanged at both grades. They are the block's top straps, pins along their
+whole length, and the top's grid lands on them from above (V9 from the Pad
+layer) or continues them on M9 at the same positions. Each of the 34 shapes
+should be reached, because the IR-drop figures below treat each one as an
+ideal source.
 
 The grid below them, from ``flow/pdn.tcl``, with the pitch of one VDD and VSS
 pair:
@@ -249,68 +231,78 @@ over the block on M9 between them and on the Pad layer.
 Clocks
 ------
 
-``make check-clock`` measures the clock tree of the final layout, one corner
-a session, and writes ``build/checks/clock/clock_report.txt``. ``make signoff`` runs it, and
-for signoff-19's layout it gave the figures below (``doc/clock_report.txt``). The counts
-include the 88 spare flops. They are late arrivals counted from the clock port,
-with the 5% late derate of the constraints and the ``BUFx4_ASAP7_75t_L``
-driving cell on the port. The limits are 380 ps of insertion and 60 ps of
-spread at SS (Tekoa-LB requirements, Targets).
+``make check-clock`` measures the clock tree of the final layout, one corner a
+session, writes the clock report and judges it against 380 ps of insertion and
+60 ps of spread at SS (Tekoa-LB requirements, Targets), 70 um of clock gate
+reach and 20 ps of SRAM clock offset. ``make signoff`` runs it with each
+grade's functional constraints, and in signoff-24 it passed at both. The report
+at 1.2 GHz is ``doc/clock_report.txt``. The arrivals do not depend on the
+period, so the 1.1 GHz report (``build/checks/clock_tekoa_lb/``) differs only in
+the setup column of its macro table. The figures are late arrivals counted from
+the clock port, with the 5% late derate of the constraints and the
+``BUFx4_ASAP7_75t_L`` driving cell on the port.
 
 ======  ============  ======  =============  =========  ===========  ===========
 Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
-SS      ``clk``       13,488  317.0          330.2      356.2        39.2
-SS      SRAMs only    36      324.3          330.2      338.5        14.2
-SS      ``apb_pclk``  136     180.0          182.4      192.4        12.4
-FF      ``clk``       13,488  190.9          201.4      221.2        30.2
-FF      SRAMs only    36      193.1          204.1      213.4        20.4
-FF      ``apb_pclk``  136     112.8          115.1      124.2        11.3
+SS      ``clk``       13,499  284.6          300.3      325.9        41.3
+SS      SRAMs only    36      289.2          303.7      321.7        32.5
+SS      ``apb_pclk``  128     154.4          158.1      168.5        14.1
+FF      ``clk``       13,499  162.5          183.9      203.8        41.3
+FF      SRAMs only    36      171.1          189.0      202.2        31.1
+FF      ``apb_pclk``  128     92.0           94.0       103.1        11.1
 ======  ============  ======  =============  =========  ===========  ===========
 
-signoff-17 gave the same but for ``apb_pclk`` (earliest 179.9 ps and spread 12.5 ps at SS,
-mean 115.0 ps and latest 124.1 ps at FF). Release 1.2's tree (signoff-15) reached 13,422 ``clk`` pins with 353.3 ps at most and 44.5 ps
-of spread at SS, and 114 ``apb_pclk`` pins with 196.6 ps and 23.6 ps.
+The ``clk`` pins are 13,463 flops and the 36 SRAMs. The counts include the 88
+spare flops, 76 on ``clk`` and 12 on ``apb_pclk``.
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
-root and runs its trunks on M5 to M7 at double width and spacing. The two
-trees hold 248 clock gates (x2 to x5, LVT and SLVT, 186 from the RTL and 62 clones
-placed beside distant groups of their registers), and ``clk`` reaches each
-sink through 6 to 8 cells. Each SRAM clock pin hangs on its own clock gate and
-a leaf buffer beside it. ``apb_pclk`` enters at the south end of the west edge
-and reaches its 136 registers (114 in release 1.2) through 5 cells. Clock pin slew at
-TT is at most 33.3 ps on the flops (sign-off) and 43.6 ps on the SRAMs
-(``make report-clock-slew`` on signoff-17's layout), against 60 ps.
+root and runs its trunks on M5 to M7 at double width and spacing. The two trees
+hold 260 clock gates in flow-I's netlist (x2 to x5, 186 from the RTL and 74
+clones placed beside distant groups of their registers), and the widest reach
+from a gate to its registers is 61.7 um. ``clk`` reaches each pin through 5 to
+7 cells, and ``apb_pclk`` reaches its 128 flops through 4. Each SRAM clock pin
+hangs on its own clock gate and a leaf buffer beside it.
+
+Two flops of lane 5's crossbar stage, ``e3_slot[30]`` and ``e3_slot[45]``,
+stand 57.9 um from their gate clone and far from its other flops. They have a
+leaf buffer of their own, ``clock_leaf_split15806``, a ``BUFx12_ASAP7_75t_L``
+on the gate's output beside the leaf's buffer, because at the far end of the
+shared leaf their clock pin slew at TT was over 60 ps. Clock pin slew at TT is
+at most 37.8 ps on the flops (sign-off, on
+``u_replay.u_crossbar.g_lane[7].e3_slot[29]``) and 46.9 ps on the SRAMs,
+against 60 ps. The clock pins of the clock gates reach 59.9 ps, which no check
+limits. The SRAM and gate figures come from the session of ``make
+report-clock-slew`` on flow-I's layout.
 
 What the top balances
 ~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top's tree should therefore see each instance's ``clk`` pin as a sink whose
-registers are clocked that mean later, about 304 ps at SS and 187 ps at FF,
-and likewise about 172 ps and 109 ps behind the ``apb_pclk`` pin. Sign-off
+registers are clocked that mean later, about 278 ps at SS and 171 ps at FF,
+and likewise about 149 ps and 89 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-17 the items ``port_skew`` gave:
+signoff-24 the items ``port_skew`` gave the same figures at both grades:
 
-============  ======  =========  ==================================  ===========  ========  ==============
-Clock         Corner  Mean       Farthest port register              Port skew    Limit     Port registers
-============  ======  =========  ==================================  ===========  ========  ==============
-``clk``       SS      303.9 ps   ``u_input.port_slot[511]``,         22.5 ps      45.5 ps   1,916
-                                 326.4 ps
-``clk``       TT      228.8 ps   ``u_input.port_slot[404]``,         15.9 ps      45.5 ps
-                                 244.7 ps
-``clk``       FF      186.7 ps   The same, 199.7 ps                  13.0 ps      45.5 ps
-``apb_pclk``  SS      171.6 ps   ``u_sync_apb_reset.sync_stage1``,   4.2 ps       500 ps    85
-                                 175.8 ps
-``apb_pclk``  TT      132.0 ps   The same, 136.3 ps                  4.4 ps       500 ps
-``apb_pclk``  FF      109.4 ps   The same, 113.8 ps                  4.4 ps       500 ps
-============  ======  =========  ==================================  ===========  ========  ==============
+============  ======  =========  ===============================================  =========  ==============
+Clock         Corner  Mean       Farthest port register                           Port skew  Port registers
+============  ======  =========  ===============================================  =========  ==============
+``clk``       SS      278.0 ps   ``u_replay.u_crossbar.g_lane[2].e3_slot[13]``,   20.2 ps    1,915
+                                 298.2 ps
+``clk``       TT      209.3 ps   The same, 225.1 ps                               15.8 ps
+``clk``       FF      171.3 ps   ``u_output.dq_lane_slot[350]``, 153.8 ps         17.6 ps
+``apb_pclk``  SS      149.3 ps   ``u_apb_regs.rdata_q[8]``, 145.3 ps              4.0 ps     86
+``apb_pclk``  TT      110.8 ps   ``u_sync_apb_reset.sync_stage1``, 113.8 ps       3.0 ps
+``apb_pclk``  FF      89.2 ps    The same, 92.5 ps                                3.3 ps
+============  ======  =========  ===============================================  =========  ==============
 
-In signoff-15 the means were 300.0 ps and 185.1 ps for ``clk`` and 173.1 ps and 101.6 ps for
-``apb_pclk`` (SS and FF), with a port skew of 14.1 ps for ``clk`` at SS. The clock report
-lists late arrivals, which carry the 5% late derate, so its mean for ``clk`` at SS is some
-26 ps above sign-off's. The Liberty model carries the tree's delay as clock-tree-path arcs on
-both clock pins, so a tree builder that reads the model sees it too.
+The limit for ``clk`` is 5% of the period, 45.5 ps at 1.1 GHz and 41.7 ps at
+1.2 GHz, and for ``apb_pclk`` it is 500 ps. The clock report lists late
+arrivals, which carry the 5% late derate, so its mean for ``clk`` at SS is some
+22 ps above sign-off's. The Liberty model carries the tree's delay as
+clock-tree-path arcs on both clock pins, so a tree builder that reads the
+model sees it too.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -320,32 +312,34 @@ macro samples at that edge, and a leaf buffer beside the pin. Gate, tap and leaf
 are chosen for an arrival up to 10 ps before the mean of the flops that the
 macro exchanges data with, at SS. The clock report gives each of the 36 macros'
 arrival against the mean of those flops, with the worst setup out of it and
-hold into it. On signoff-17's layout (release 1.2's signoff-15 in brackets):
+hold into it. In signoff-24:
 
 ==============================  ==================================  ==================================
 Figure                          SS                                  FF
 ==============================  ==================================  ==================================
-Macro clock arrival             324.3 to 338.5 ps (312.9 to 330.4)  193.1 to 213.4 ps (191.0 to 205.8)
-Earliest against its flops      -9.0 ps, ``g_bank[1].u_copy_b``     -9.3 ps, ``g_bank[1].u_copy_b``
-                                (-9.2)                              (-6.6)
-Latest against its flops        +6.8 ps, predictor way 1 (-0.4)     +11.2 ps, ``g_bank[8].u_copy_b``
-                                                                    (+5.1)
-Macros more than 20 ps away     0 (0)                               0 (0)
-Worst setup, macro to flop      +84.5 ps by the report,
-                                ``g_bank[14].u_copy_a`` (+17.9)
-Worst hold, flop to macro                                           +13.3 ps by the report,
-                                                                    +10.1 ps in sign-off,
-                                                                    ``g_bank[10].u_copy_b``
-                                                                    (+13.2, +10.3)
-Clock pin slew at TT            16.0 to 43.6 ps (19.8 to 42.4)
+Macro clock arrival             289.2 to 321.7 ps                   171.1 to 202.2 ps
+Earliest against its flops      -9.1 ps, predictor way 3            -15.8 ps, ``g_bank[15].u_copy_b``
+Latest against its flops        +14.1 ps, ``g_bank[2].u_copy_b``    +15.2 ps, ``g_bank[4].u_copy_b``
+Macros more than 20 ps away     0                                   0
+Worst setup, macro to flop      +116.0 ps at 1.1 GHz and +40.0 ps
+                                at 1.2 GHz by the report,
+                                ``g_bank[15].u_copy_a``
+Worst hold, flop to macro                                           +17.6 ps by the report,
+                                                                    ``g_bank[2].u_copy_a``, and
+                                                                    +14.6 ps in sign-off, predictor
+                                                                    way 3, at both grades
+Clock pin slew at TT            21.3 to 46.9 ps (flow-I)
 ==============================  ==================================  ==================================
 
-The bank names are those of ``u_replay.u_store``. The offsets are internal to
-the block, and the top sees them only when it times the block flat. The report gives setup
-only out of each macro. Sign-off's worst setup in signoff-17, +32.1 ps at SS, runs into a
-macro, from ``u_input.entry_valid[0]`` to the address of predictor way 1. Release
-1.0 had macros from 25.5 ps early to 17.0 ps late at SS, three of them more
-than 20 ps early.
+The bank names are those of ``u_replay.u_store``. Banks 4 and 6 copy B take
+their clock from ``clknet_leaf_27_clk``, an earlier leaf than their first tap,
+because on that tap the ECO's trim could not bring them within 20 ps of their
+flops. The report gives setup only out of each macro. Sign-off's worst setup
+through a macro runs from ``g_bank[15].u_copy_a`` into lane 15's
+``e3_slot[25]``, +120.5 ps at 1.1 GHz and +44.5 ps at 1.2 GHz, and its worst
+setup into a macro is +126.9 ps and +50.9 ps, from ``u_input.entry_valid[1]``
+to the address of predictor way 0. The offsets are internal to the block, and
+the top sees them only when it times the block flat.
 
 Resets
 ------
@@ -375,55 +369,61 @@ the clock period, in its core, APB and both-resets runs (``RESET_MIN_NS`` in
 power-on holds ``apb_presetn`` for 43 ns and ``rst_n`` for 44.3 ns.
 
 The constraints bound the wire from each reset port to its synchronizers to
-909 ps, with the clock latency ignored and no hold check
-(``constraints/tekoa_lb.async.sdc``).
+one core period of the grade (909 ps or 833 ps, and 833 ps in shift), with the
+clock latency ignored and no hold check (``constraints/tekoa_lb.async.sdc``).
 
 Scan
 ----
 
-All 13,588 flops are scan flops in 17 chains, 88 of them spare flops (see Spare cells). The
-chains are stitched by location after the first global placement, once the spare cells are
-made, and each spare flop joins the nearest chain of its clock. ``scan_in[i]`` feeds chain *i*
-and ``scan_out[i]`` gives it out. The chain count and clocks are set in ``flow/settings.tcl``
-(``scan_chains``, ``scan_chain_clocks``). ``make check-scan-shift``, which ``make signoff``
-runs, traced and shifted the chains of signoff-17's netlist as follows (release 1.2 had 835 to
-847 flops in each ``clk`` chain and 114 in chain 16). The pins are on the west edge, and an
-inverting chain gives out the complement of what it was loaded with.
+Every flop is a scan flop. flow-I's netlist holds 13,591 scan flops and no
+other flop, 88 of them spare flops (see Spare cells). They stand in 17 chains,
+chains 0 to 15 on ``clk`` and chain 16 on ``apb_pclk``. The chains are stitched
+by location after the first global placement, once the spare cells are made,
+and each spare flop joins the nearest chain of its clock. ``scan_in[i]`` feeds
+chain *i* and ``scan_out[i]`` gives it out. The chain count and clocks are set
+in ``flow/settings.tcl`` (``scan_chains``, ``scan_chain_clocks``).
+
+``make check-scan-shift``, which ``make signoff`` runs, traced and shifted the
+chains of the final netlist in signoff-24 as below. The pins are on the west
+edge, at release 1.4's frozen positions. An inverting chain gives out the
+complement of what it was loaded with.
 
 =====  ============  ======  ======  ==================  ==================  ==========
 Chain  Clock         Flops   Spares  ``scan_in`` y (um)  ``scan_out`` y      Out
                                                          (um)
 =====  ============  ======  ======  ==================  ==================  ==========
-0      ``clk``       840     0       8.14, M6            9.04, M4            In phase
+0      ``clk``       841     0       8.14, M6            9.04, M4            Inverted
 1      ``clk``       841     0       14.27, M4           15.12, M6           Inverted
-2      ``clk``       841     16      20.37, M6           21.28, M4           Inverted
+2      ``clk``       842     16      20.37, M6           21.28, M4           In phase
 3      ``clk``       841     0       27.41, M6           28.28, M4           Inverted
-4      ``clk``       840     8       33.52, M4           34.38, M6           In phase
-5      ``clk``       841     8       40.52, M4           41.36, M6           Inverted
-6      ``clk``       841     0       46.61, M6           47.53, M4           Inverted
+4      ``clk``       842     0       33.52, M4           34.38, M6           In phase
+5      ``clk``       841     16      40.52, M4           41.36, M6           Inverted
+6      ``clk``       842     0       46.61, M6           47.53, M4           In phase
 7      ``clk``       841     12      52.76, M4           53.65, M6           Inverted
-8      ``clk``       840     0       59.77, M4           60.62, M6           In phase
-9      ``clk``       841     14      65.87, M6           66.78, M4           Inverted
-10     ``clk``       841     4       72.01, M4           72.91, M6           Inverted
-11     ``clk``       841     0       79.02, M4           79.89, M6           Inverted
-12     ``clk``       840     0       85.14, M6           86.03, M4           In phase
-13     ``clk``       841     4       92.11, M6           92.99, M4           Inverted
+8      ``clk``       841     0       59.77, M4           60.62, M6           Inverted
+9      ``clk``       842     17      65.87, M6           66.78, M4           In phase
+10     ``clk``       841     3       72.01, M4           72.91, M6           Inverted
+11     ``clk``       842     0       79.02, M4           79.89, M6           In phase
+12     ``clk``       841     0       85.14, M6           86.03, M4           Inverted
+13     ``clk``       842     12      92.11, M6           92.99, M4           In phase
 14     ``clk``       841     0       98.27, M4           99.15, M6           Inverted
-15     ``clk``       841     0       104.40, M6          105.28, M4          Inverted
-16     ``apb_pclk``  136     22      107.00, M4          107.86, M6          In phase
-All                  13,588  88
+15     ``clk``       842     0       104.40, M6          105.28, M4          In phase
+16     ``apb_pclk``  128     12      107.00, M4          107.86, M6          In phase
+All                  13,591  88
 =====  ============  ======  ======  ==================  ==================  ==========
 
 In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
-(1,690 cycles, zero delay). Shift timing is checked by sign-off. In the shift mode
-signoff-17 has setup +380.4 ps at SS and hold +10.1 ps at FF.
+(1,692 cycles, zero delay). Shift timing is checked by sign-off. In the shift
+mode signoff-24 has setup +299.6 ps at SS and hold +12.8 ps at FF, at both
+grades.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
-capture is not timed. It drives a buffer tree, with 13 loads at the port by
-``make check-floorplan``, to the scan flops and to the test enables of all 248 clock gates.
+capture is not timed. It drives a buffer tree, with 12 loads at the port by
+``make check-floorplan`` in signoff-24, to the scan flops and to the test
+enables of all 260 clock gates.
 
 Spare cells
 -----------
@@ -432,20 +432,24 @@ The layout carries spare cells for a later fix that changes metal only. They sta
 groups on a grid of about 20 um over the core, each group of two ``NAND2``, two ``NOR2``, two
 inverters, an ``XOR2``, an ``AO22``, an ``OAI21``, a ``BUFx4``, two scan flops
 (``SDFHx1``) and a tie-low cell, all RVT. The mix, the grid and the rule that picks each
-group's clock are in the Tekoa-LB plan, Spare cells. ``make check-spares``, which
-``make signoff`` runs, gave on signoff-17's layout:
+group's clock are in the Tekoa-LB plan, Spare cells. ``make check-spares``, which ``make
+signoff`` runs, judges the groups, ties, clocks and reach on the routed layout, and in
+signoff-24 it gave:
 
 =================================  ==============================================================
-Figure                             signoff-17
+Figure                             signoff-24
 =================================  ==============================================================
-Groups                             44, 11 of them near the APB register file with ``apb_pclk``
-                                   flops, 33 with ``clk`` flops
+Groups                             44, 6 of them with ``apb_pclk`` flops (``spare_0_0``,
+                                   ``spare_0_1``, ``spare_0_3``, ``spare_0_4``, ``spare_0_5`` and
+                                   ``spare_1_4``, in the two western columns), 38 with ``clk``
+                                   flops
 Cells                              572: 440 gates, 88 flops, 44 ties
-Area                               76.3 um2, 0.77% of the 9,975.8 um2 of standard cells
-Flops                              66 on ``clk`` in chains 2, 4, 5, 7, 9, 10 and 13, and 22 on
+Area                               76.3 um2, 0.75% of the 10,124.5 um2 of standard cells
+Flops                              76 on ``clk`` in chains 2, 5, 7, 9, 10 and 13, and 12 on
                                    ``apb_pclk`` in chain 16
-Farthest logic cell from a group   17.3 um (the plan asks for 25 um at most)
-Power on the workload at TT        0.09 mW of the library power, in sign-off's power run
+Farthest logic cell from a group   17.2 um (the plan asks for 25 um at most)
+Power on the workload at TT        0.10 mW of the library power at 1.1 GHz and 0.11 mW at
+                                   1.2 GHz, in sign-off's power runs
 =================================  ==============================================================
 
 Every gate input and every flop's D input is on the group's own tie-low net, and the gate
@@ -465,43 +469,36 @@ Each cell is named ``spare_<column>_<row>_<kind><index>``, with columns 0 to 8 f
 east, rows 0 to 5 from south to north, kinds ``nand``, ``nor``, ``inv``, ``xor``, ``ao``,
 ``oai``, ``buf``, ``flop`` and ``tie``, and indexes from 0 (``spare_4_0_nand1``). A grid
 point that fell on a macro or channel was moved off it, or dropped where another group stood
-within 10 um, so ten column and row pairs have no group. ``doc/layout_spares.png``
-(``make picture-spares``, signoff-17's layout) draws the groups by clock.
+within 10 um, so ten column and row pairs have no group. ``make picture-spares`` draws the
+groups by clock into ``doc/layout_spares.png``, which signoff-24 redrew from this layout.
 
 A fix picks the spares near its logic by a name query, such as ``get_cells spare_*_nand*``,
 and by their placement. It moves the inputs it needs from the tie onto its own nets and
 connects the outputs. The cells stay where they are, so only metal and vias change. A spare
 flop taken this way keeps its clock, balanced with the rest of its tree, and its place in the
-chain.
-
-Release 1.4 is such a fix (Tekoa-LB plan, Release 1.4). It takes 34 spares into use in seven
-groups: 30 gates and a ``BUFx4`` build the new logic, and three flops hold ``CTRL.NO_BLOCK``
-(``spare_1_4_flop1`` on ``apb_pclk``), its bit of the configuration word
-(``spare_1_5_flop1``, ``apb_pclk``) and the core's copy (``spare_1_3_flop1``, ``clk``). These
-keep their spare names in the netlist, the SPEF and the SDC that the top receives, so a top
-that names the registers of ``CTRL`` finds the new bit under those names. The other 494 spares,
-20 flops on ``apb_pclk`` and 65 on ``clk`` among them, are left for a later fix
-(``make eco-spare-report`` lists the stock by group).
+chain. No spare is in use in this layout.
 
 APB port
 --------
 
 The APB port is a 32-bit slave on ``apb_pclk`` with a 12-bit byte address,
-holding the enables, the confidence threshold, the least trip count
-(``MIN_TRIP`` at 0x030, an ECO in release 1.2 and part of the RTL from release 1.3) and seven
-event counters. The
-block takes the cycle after the setup phase as the access phase and does not
-read ``apb_penable``, so the master must raise ``apb_penable`` in that cycle,
-as the APB protocol requires. Writes to the configuration registers and reads
-of the counters cross to the core and complete within 16 ``apb_pclk`` cycles.
-Such an access ends with ``apb_pslverr`` if it overlaps a core reset. The
-register map and the error cases are in the Tekoa-LB interface, Registers.
+holding the enables (``CTRL``, with ``NO_BLOCK`` in bit 3), the confidence
+threshold, the least trip count (``MIN_TRIP`` at 0x030) and seven event
+counters. The block takes the cycle after the setup phase as the access phase
+and does not read ``apb_penable``, so the master must raise ``apb_penable`` in
+that cycle, as the APB protocol requires. Writes to the configuration
+registers and reads of the counters cross to the core and complete within 16
+``apb_pclk`` cycles. Such an access ends with ``apb_pslverr`` if it overlaps a
+core reset. The register map and the error cases are in the Tekoa-LB
+interface, Registers.
 
 ``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:12]`` are not read, so
-their timing does not matter to the block. ``MIN_TRIP`` reads ``apb_pwdata[11:0]``, where
-release 1.1 read ``apb_pwdata[2:0]`` only, and each bit read has a port buffer. The registers
-run of the testbench checks ``MIN_TRIP``, with the three cases that release 1.2's own run left
-out, and signoff-17 ran it on the RTL and on both gate-level netlists.
+their timing does not matter to the block. ``MIN_TRIP`` reads
+``apb_pwdata[11:0]``, and each bit read has a port buffer. The registers run of
+the testbench checks ``MIN_TRIP``, and signoff-24 ran it on the RTL and on both
+gate-level netlists at both grades. The ``NO_BLOCK`` runs under ``tests/``
+(its cases in the registers, blocks, core reset and APB reset runs) and the
+``MIN_TRIP`` run there (17 cases) passed in signoff-24 at 0.909 and 0.833 ns.
 
 Port budgets
 ------------
@@ -546,8 +543,8 @@ clocks, ports and crossings files, and both grades share
 
 The ``be_squash_valid`` and ``be_squash_tag`` inputs also reach the D inputs of
 ``dq_valid`` and ``pd_redirect_valid`` through logic in the same cycle, within
-the same 427 ps. Each input is assumed to be driven by ``BUFx4_ASAP7_75t_L``
-and each output to see 10 fF.
+the same inside budget (427 ps at 1.1 GHz, 389 ps at 1.2 GHz). Each input is
+assumed to be driven by ``BUFx4_ASAP7_75t_L`` and each output to see 10 fF.
 
 The two clocks are asynchronous. Each crossing between them is bounded to one
 core period of the grade (909 or 833 ps, and 833 ps in shift) with the clock
@@ -556,67 +553,77 @@ latency ignored and the hold check removed, and so are the reset ports
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the
-clock pin of the register nearest the mean arrival of its clock. On signoff-17's layout
-this is ``u_pass.x1_slot[176]`` for ``clk`` and ``u_apb_regs.word_q[1]`` for ``apb_pclk``
-(``u_input.g_entry[1].slot_value[534]`` and ``u_apb_regs.word_q[8]`` in release 1.2), in both
-modes. These are internal register clock pins, so the
-handed-off SDC applies with the netlist and SPEF, not with the Liberty model,
-which has no such pins. The pin follows the extraction and the corner, and at
-SS signoff-17 picks ``u_replay.u_crossbar.g_lane[3].e2_offset[1]`` for ``clk``
-and the same ``u_apb_regs.word_q[1]`` for ``apb_pclk``. With the Liberty model the top
-times the port paths from the model's arcs, which count from the block's clock
-pins and hold the tree's delay.
+clock pin of the register nearest the mean arrival of its clock. In signoff-24's
+views this is ``u_replay.u_sequencer.start_pc[25]`` for ``clk`` and
+``u_apb_regs.cmd_req`` for ``apb_pclk``, in both modes and at both grades. These
+are internal register clock pins, so the handed-off SDC applies with the netlist
+and SPEF, not with the Liberty model, which has no such pins. The pin follows
+the extraction and the corner, and at SS sign-off's own extraction in
+signoff-24 picks ``u_pass.x2_lane_slot[499]`` for ``clk`` and
+``u_apb_regs.cfg_data[16]`` for ``apb_pclk``, at both grades. With the Liberty
+model the top times the port paths from the model's arcs, which count from the
+block's clock pins and hold the tree's delay.
 
 Power and IR drop
 -----------------
 
 Sign-off measured the power of the workload run (``test=workload``, seed 11,
-6,781.5 ns) in the functional mode at TT, in signoff-17. ``power_mw`` holds the
-specification's macro estimates, which sign-off adds for the drop. The library
-power leaves them out.
+6,781.5 ns at 1.1 GHz and 7,001.5 ns at 1.2 GHz) in the functional mode at TT,
+and ``make signoff-replay``, which ``make signoff`` runs, measured it over the
+workload's replay window alone (3,844.6 to 6,503.4 ns at 1.1 GHz and 3,548.2 to
+6,726.9 ns at 1.2 GHz). ``power_mw`` holds the specification's macro estimates,
+which sign-off adds for the drop. The library power leaves them out.
 
-==================================================================  ==========  ==========  ==========
-Part                                                                1.0         signoff-15  signoff-17
-==================================================================  ==========  ==========  ==========
-Standard cells (clock tree, registers, logic, hold cells, spares)   19.6 mW     18.1 mW     18.7 mW
-SRAMs, from their Liberty (gated clocks from 1.1)                   112.1 mW    34.4 mW     34.4 mW
-Library power, the design's own                                     131.7 mW    52.5 mW     53.1 mW
-SRAMs, the specification's estimates (32 x 1.5 mW and 4 x 3 mW)     60.0 mW     60.0 mW     60.0 mW
-``power_mw``, with the estimates                                    191.7 mW    112.5 mW    113.1 mW
-==================================================================  ==========  ==========  ==========
+==================================================================  ==========  ==========  ==========  ==========
+Part                                                                Workload    Workload    Replay      Replay
+                                                                    1.1 GHz     1.2 GHz     1.1 GHz     1.2 GHz
+==================================================================  ==========  ==========  ==========  ==========
+Standard cells (clock tree, registers, logic, hold cells, spares)   18.1 mW     20.0 mW     18.1 mW     20.5 mW
+SRAMs, from their Liberty (gated clocks)                            34.4 mW     32.7 mW     67.5 mW     55.6 mW
+Library power, the design's own                                     52.5 mW     52.7 mW     85.6 mW     76.1 mW
+SRAMs, the specification's estimates (32 body and 4 predictor)      60.0 mW     65.6 mW     60.0 mW     65.6 mW
+``power_mw``, with the estimates                                    112.5 mW    118.3 mW    145.6 mW    141.7 mW
+==================================================================  ==========  ==========  ==========  ==========
 
-Of the 53.1 mW, 4.7 mW is leakage, 4.6 mW of it in the SRAMs, and the spare cells take
-0.09 mW. Release 1.1 (signoff-12) had the same figures as signoff-15. With gated
+The estimates are 1.5 mW per body macro and 3 mW per predictor macro at
+1.1 GHz, and 1.64 mW and 3.28 mW at 1.2 GHz, scaled by the clock. Of the
+library power, 4.7 mW is leakage at both grades, 4.6 mW of it in the SRAMs, and
+the spare cells take 0.10 mW at 1.1 GHz and 0.11 mW at 1.2 GHz. With gated
 clocks the average depends on the workload, and a long replay is the sustained
-case: in a replay of a body of 16 instructions or more, both copies of every
-bank are enabled every cycle. Over the workload's replay window alone
-(3,845.1 to 6,503.9 ns, ``make signoff-replay``, which ``make signoff`` runs) sign-off
-measured 145.9 mW with the estimates (85.9 mW by the libraries) in signoff-17, against
-145.7 mW in signoff-15. At 0.7 V that is about 162 mA per instance on the workload and
-208 mA over the replay window. Sign-off notes
-that the activity comes from a run without cell delays, so glitch power is
-left out, and that the SRAMs' power is only what their Liberty and the power
-settings state, so the power and the IR drop are estimates.
+case. In a replay of a body of 16 instructions or more, both copies of every
+bank are enabled every cycle. The bench's replay window holds 2,416 cycles of
+steady replay in its 2,925 core cycles at 1.1 GHz, but 2,049 in 3,816 at
+1.2 GHz, so at 1.2 GHz the window's SRAM power and drop are lower than those of
+a replay that never pauses. At 0.7 V the workload draws about 161 mA per
+instance at 1.1 GHz and 169 mA at 1.2 GHz, and the replay window 208 mA and
+202 mA. Sign-off notes that the activity comes from a run without cell delays,
+so glitch power is left out, and that the SRAMs' power is only what their
+Liberty and the power settings state, so the power and the IR drop are
+estimates.
 
-The static IR drop of signoff-17, against 3% of 0.7 V (21 mV) on each rail, is within a
-hundredth of a percent of signoff-15's:
+The static IR drop of signoff-24, against 3% of 0.7 V (21 mV) on each rail:
 
-==================  =====  ==========  =======  ================================================
-Power window        Rail   Drop        mV       Worst point
-==================  =====  ==========  =======  ================================================
-Workload            VDD    1.3511 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Workload            VSS    1.2513 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-Replay window       VDD    2.1139 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Replay window       VSS    1.9514 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-==================  =====  ==========  =======  ================================================
+========================  =====  ==========  =======  ================================================
+Power window              Rail   Drop        mV       Worst point
+========================  =====  ==========  =======  ================================================
+Workload, 1.1 GHz         VDD    1.3517 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload, 1.1 GHz         VSS    1.2511 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Workload, 1.2 GHz         VDD    1.3349 %    9.34     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload, 1.2 GHz         VSS    1.2567 %    8.80     ``g_bank[5].u_copy_b`` at (55.2, 40.368) um
+Replay window, 1.1 GHz    VDD    2.1156 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window, 1.1 GHz    VSS    1.9516 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window, 1.2 GHz    VDD    1.8181 %    12.7     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window, 1.2 GHz    VSS    1.6817 %    11.8     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+========================  =====  ==========  =======  ================================================
 
-The grid is that of release 1.0, which dropped 2.53% at the workload and 2.56%
-at the replay window. The analysis is static, with an ideal supply on each of
-the 17 M9 pin shapes of each rail. Whatever the top's grid drops before the
-pins, or any difference between the shapes, adds to these figures. The top
-should budget with the replay window's figures: if the 3% is to hold for the
-sum of both levels, the top's share is 0.89% (6.2 mV) on VDD and 1.05%
-(7.3 mV) on VSS.
+The analysis is static, with an ideal supply on each of the 17 M9 pin shapes of
+each rail. Whatever the top's grid drops before the pins, or any difference
+between the shapes, adds to these figures. The top should budget with the
+replay window's figures at its grade. If the 3% is to hold for the sum of both
+levels, the top's share at 1.1 GHz is 0.88% (6.2 mV) on VDD and 1.05% (7.3 mV)
+on VSS. At 1.2 GHz the window's figures would leave 1.18% (8.3 mV) and 1.32%
+(9.2 mV), but that window pauses its replay more often, so no share has been
+measured at 1.2 GHz for a replay that never pauses.
 
 Timing model
 ------------
@@ -628,15 +635,17 @@ The top should keep the following in mind when it times with them.
   through an SRAM is an estimate at both corners.
 * The model carries the block's derates, 5% on cells and nets and 10% on the
   SRAMs. The top must not derate the instance again.
-* The ``minimum_period`` of ``clk`` in signoff-17's models (891.4 ps at SS, 682.5 ps at
-  FF; 904.7 ps at SS in release 1.2) and of ``apb_pclk`` (1,208.2 ps and 591.7 ps) includes the
-  block's 27 ps setup uncertainty. The port setup and hold arcs carry no uncertainty, so the
-  uncertainty that the top sets is the only one on the port paths.
+* The ``minimum_period`` of ``clk`` in signoff-24's models (822.4 ps at SS and
+  622.0 ps at FF, at both grades) and of ``apb_pclk`` (1,110.1 ps and 543.1 ps)
+  includes the block's 27 ps setup uncertainty. The port setup and hold arcs
+  carry no uncertainty, so the uncertainty that the top sets is the only one on
+  the port paths.
 * The writer leaves out exceptions with ``-to`` or ``-through``, and says that
   the model may then be too tight. Paths that the block bounds across its two
   clocks are therefore timed as ordinary paths. At the ports this shows on
   ``rst_n`` and ``apb_presetn``, which have setup arcs to both clocks and no
-  hold arcs, where the block's constraints set a 909 ps bound.
+  hold arcs, where the block's constraints set a bound of one core period
+  (909 or 833 ps).
 * The model is of the functional mode only. ``scan_en`` is held at 0 and has
   no arc, only its pin load. The ``scan_in`` and ``scan_out`` arcs are those of
   the functional mode at the ``clk`` period, not of shift. Shift timing at the
@@ -647,16 +656,18 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. In signoff-17
-the worst hold inside the block is +10.1 ps at FF, into ``g_bank[10].u_copy_b`` of the body
-store (release 1.2 had +10.3 ps into ``g_bank[12].u_copy_a``, release 1.1 +10.2 ps into
-``u_predictor.g_way[2].u_ram``, release 1.0 +10.1 ps). The flow's last repair rounds on the
-extracted routes mend every end under 12 ps by the router's figure to 13 ps
-(``flow/settings.tcl``), because sign-off reads hold a few ps worse than the router
-(+13.0 ps against +10.1 ps in signoff-17). Hold inside a block reads a few ps
-worse in flat timing at the top than when the block is timed alone, and the
-model cannot show that loss. If the top's margin is under that figure, the top
-should be timed flat, with both netlists and both sets of SPEF.
+The block keeps hold margin inside for flat timing at the top. In signoff-24
+the worst hold inside the block is +12.8 ps at FF at both grades, on the scan
+input of ``u_checkpoint.g_entry[15].value[69]`` from ``u_pass.x2_pc[3]``, and
+the worst into a macro is +14.6 ps, the write data of predictor way 3. The
+flow's ECO rounds on the extracted routes run while an end is under 12 ps by
+the router's figure, and mend such ends to 15 ps and the SRAM input pins to
+17 ps (``flow/settings.tcl``), because sign-off reads hold a few ps worse than
+the router (+12.8 ps in signoff-24 against +15.0 ps after flow-I's ECO). Hold
+inside a block reads a few ps worse in flat timing at the top than when the
+block is timed alone, and the model cannot show that loss. If the top's margin
+is under that figure, the top should be timed flat, with both netlists and both
+sets of SPEF.
 
 Not checked
 -----------
@@ -666,18 +677,20 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC of signoff-17 ran its deck on 46 of the die's 228
-  windows and did not judge 54,824 markers in 13 rules that stock blocks also
-  break (53,623 in signoff-15). Its LVS traced metal and vias to the cells' pins and extracted no
+  empty. Sign-off's DRC in signoff-24 ran its deck on 46 of the die's 228
+  windows at each grade and did not judge 55,632 markers in 13 rules that stock
+  blocks also break. Its LVS traced metal and vias to the cells' pins and extracted no
   devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-17).
+  antenna check does not apply (signoff-24).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.
 * SRAM timing and power come from typical-only views, and the SRAM power
   includes the specification's estimates.
-* The power is that of one workload run, without glitches. The IR drop is
+* The power is that of one workload run at each grade, without glitches. At
+  1.2 GHz the replay window is steady replay for only 54% of its cycles (83% at
+  1.1 GHz), so no figure covers unbroken replay at that grade. The IR drop is
   static only, and no dynamic drop or electromigration was checked.
 * The shift check runs at zero delay. The switching of ``scan_en`` is not
   timed, no capture timing other than the functional mode's was run, and no
@@ -687,14 +700,9 @@ Not checked
   alone.
 * No reset shorter than 40 ns was tried, nor a reset with a stopped clock,
   which the design does not support.
-* The power, IR drop, port skew, DRC and LVS figures above are signoff-17's,
-  a whole sign-off run at commit 71c3ab1 (release 1.2's, signoff-15, where
-  marked). The release run of 7874b49 rebuilt the same layout and gave the
-  same figures (``runs/release_1_3.rst``).
-* No fix has been made with the spare cells yet. ``make check-spares`` checks
-  their groups, ties, clocks and reach on the routed layout, but no metal-only
-  change has been routed on them, and no top-level flow has been tried on
-  whether it keeps them.
+* No fix has been made with the spare cells yet. No metal-only change has been
+  routed on them, and no top-level flow has been tried on whether it keeps
+  them.
 * Copy b of bank 15 is written and clocked but never read, since a lane reads
   copy b only at body indexes up to 14. Its data reaches no output, and its
   gate still opens on reads across a body end.

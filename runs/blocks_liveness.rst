@@ -176,9 +176,9 @@ the ECO stage on (``make gds`` on flow-F's routed database):
 
 =======  =====================================  =======  ======  ===========  ================
 Run      ECO change                             Setup    Hold    clk spread   SRAM clocks
-                                                (flow)   (flow)  at SS        at SS
+                                                (ECO)    (ECO)   at SS        at SS
 =======  =====================================  =======  ======  ===========  ================
-flow-F   none                                   +6.0     +15.1   --           -9.1 to +31.3
+flow-F   none                                   +6.7     +14.7   --           -9.1 to +31.3
 flow-G   BUFx4 on the leaf net at the far pins  +6.2     +12.6   81.1 (FAIL)  -9.2 to +30.2
                                                                               (FAIL)
 flow-H   BUFx4 fed from the gate's output at    +6.1     +15.0   88.0 (FAIL)  -9.1 to +12.8
@@ -199,7 +199,9 @@ it now runs only in the earlier rounds and only for an SRAM more than 15 ps
 from its mean. flow-I's clock check: clk insertion 326 ps at SS and 204 ps at
 FF, spread 41 ps at both, gate reach 61.7 um; ``apb_pclk`` 168 ps, spread 14
 ps. The ECO took three rounds (4,181, 41 and 8 new or resized cells) and
-left 8,310 hold cells (5.35% of cell area) and 7.8% SLVT.
+left 8,310 hold cells (5.35% of cell area) and 7.8% SLVT. Setup and hold in
+the table are the ECO stage's last figures; the final stage's report of
+flow-I read setup +5.4 ps and hold +15.0 ps.
 
 Sign-off
 --------
