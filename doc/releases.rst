@@ -57,6 +57,15 @@ Releases
        grade, a short README and CI under 30 minutes.
      - SIGNOFF PASS, 30 passed, four not applicable
      - ``runs/release_1_4_1.rst``
+   * - 2.0
+     - 3ae22a1
+     - The 1.2 GHz grade: one layout built against 833 ps and signed off with
+       both grades' configurations, ``NO_BLOCK`` merged into the RTL, the output
+       stage's select off the registered squash, two RTL faults mended (a held
+       loop's second block, a stale checkpoint read as live), in release 1.4's
+       outline, pins and supply wires.
+     - SIGNOFF PASS at both grades, 30 passed, four not applicable each
+     - ``runs/release_2_0.rst``
 
 Release 1.2's own commit stops at the ECO's netlist comparison on some
 machines of the same kind: one sweep of the equivalence checker there left
@@ -136,7 +145,7 @@ run on the ECO's layout. The 1.3 column is signoff-17 (commit 71c3ab1) with the
 block configuration, the 1.2 column signoff-15 (commit 9d7bfdc) on the ECO's
 layout, the 1.1 column signoff-12 (commit 56b95c5), and the 1.0 column
 release-1.0 (commit ffd0b86). Release 1.4.1 keeps release 1.4's layouts, and
-its figures are in the README.
+release 2.0's figures, at both grades, are in the README.
 
 .. list-table::
    :header-rows: 1

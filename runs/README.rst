@@ -172,6 +172,10 @@ before and after.
 | 24      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
 |         |         | grades, PASS     |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| 3ae22a1 | clean rebuild,   | +19.9  | 0   | +12.8| 0        | 0         | 10,125| release_2_0.rst        |
+| 2.0     |         | release of both  |        |     | (FF) |          |           |       |                        |
+|         |         | grades, PASS     |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's

@@ -13,14 +13,13 @@ of the core clock, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
 ![Routed layout of signoff-24, 181.44 x 113.40 um](doc/layout_routed.png)
 
-The head is release 2.0, the 1.2 GHz grade: release 1.4's `CTRL.NO_BLOCK`
+Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's `CTRL.NO_BLOCK`
 merged into `rtl/`, the output stage's data select moved off the registered
 squash, two RTL faults mended (a held loop blocked again took a second lookup
 block; the loop directory read a stale checkpoint entry as live), and a
 layout built against the 1.2 GHz constraints in release 1.4's outline, pins
-and pin order (the plan, Release 2.0). The release run of release 2.0 is
-made from a clean checkout of the commit that first carries these figures,
-and the releases table below names it once it has ended.
+and pin order (the plan, Release 2.0). Its release run ended **SIGNOFF PASS**
+with both grades' configurations (`runs/release_2_0.rst`).
 
 ## Targets and results
 
@@ -72,6 +71,7 @@ different stretch of the workload from the 2,416 at 909 ps.
 | 1.3 | 7874b49 | Re-spin with `MIN_TRIP` in the RTL and 44 spare groups | SIGNOFF PASS | `runs/release_1_3.rst` |
 | 1.4 | 86dacbe | `CTRL.NO_BLOCK` in metal only on 34 spares | SIGNOFF PASS | `runs/release_1_4.rst` |
 | 1.4.1 | d7ad104 | 1.4's layouts; testbench timed from its own clock, 1.2 GHz trial, CI under 30 minutes | SIGNOFF PASS | `runs/release_1_4_1.rst` |
+| 2.0 | 3ae22a1 | 1.2 GHz grade: one layout signed off at 909 and 833 ps, `NO_BLOCK` in the RTL, two RTL faults mended | SIGNOFF PASS at both grades | `runs/release_2_0.rst` |
 
 A release is named by its commit: `make signoff SIGNOFF_ARGS=--release` in a
 clean checkout of that commit rebuilds and signs it off. Since the testbench
@@ -132,10 +132,10 @@ loop directory read a stale checkpoint entry as live
 
 ## Status
 
-Release 1.4.1 is commit d7ad104, and its release run ended **SIGNOFF PASS**
-(`runs/release_1_4_1.rst`). Releases 1.0 to 1.4 each ended SIGNOFF PASS in
-their release runs. Release 2.0's recorded run, signoff-24, passed at both
-grades; its release run follows from a clean checkout. Open or weak:
+Release 2.0 is commit 3ae22a1, and its release run ended **SIGNOFF PASS** with
+`signoff/tekoa_lb.toml` and `signoff/tekoa_lb_1200mhz.toml`
+(`runs/release_2_0.rst`). Releases 1.0 to 1.4.1 each ended SIGNOFF PASS in
+their release runs. Open or weak:
 
 - Three placements from the data flow were tried and are not in the flow:
   the crossbar's lane registers beside their slot registers (the gathers lost
@@ -153,9 +153,12 @@ grades; its release run follows from a clean checkout. Open or weak:
   checks; the three model tests of the same rules exercise neither fault,
   and the model holds blocks without the bound of eight
   (`runs/blocks_liveness.rst`).
-- The integration notes and the clock report at the release commit still
-  give release 1.4's figures where they say so; they are renewed from
-  signoff-24 in the records that follow the release run.
+- The integration notes at the release commit still give release 1.4's
+  figures where they say so, and its clock report is signoff-21's; both were
+  renewed from signoff-24 in the records after it (5b09c54, 7e7d62a).
+- The clock gates' clock pins reach 59.9 ps of slew at TT, which no check
+  limits, and the 1.2 GHz replay window holds 2,049 steady replay cycles of
+  its 3,816, so the integration notes give no drop share for it.
 - The frozen check compares no supply pin shapes; the M8 and M9 wires under
   the pins stand for them.
 - The testbench cannot see a late `MIN_TRIP` floor before about 5,600 cycles
