@@ -120,8 +120,9 @@ module tekoa_predictor (
   // Lookup blocks
   // Each entry holds the predictor key, PC[25:2], of one blocked loop, and a write of
   // that key by the trainer clears it. With every entry taken, a new block replaces the
-  // entries in turn. A block of a key that is already held takes no entry and leaves the
-  // victim where it is, unless the trainer clears that entry in the same cycle.
+  // entries in turn. A block of a key that is already held takes no other entry and
+  // leaves the victim where it is; if the trainer clears that entry in the same cycle,
+  // the block reloads it, so the loop stays held in its own entry.
   localparam int BLOCKS = 8;
 
   logic [BLOCKS-1:0] blocked;
@@ -144,6 +145,8 @@ module tekoa_predictor (
           if (!blocked[e]) block_load = BLOCKS'(1) << e;
         end
       end
+    end else if (block_set) begin
+      block_load = block_same & block_clear;
     end
   end
 
@@ -153,7 +156,7 @@ module tekoa_predictor (
 
     assign block_clear[e] = train_grant && train_request && train_write && train_key == key;
     assign block_lookup[e] = blocked[e] && key == lookup_pc[25:2];
-    assign block_same[e] = blocked[e] && !block_clear[e] && key == block_pc[25:2];
+    assign block_same[e] = blocked[e] && key == block_pc[25:2];
 
     tekoa_clock_gate u_key_gate (
       .clk      (clk),
