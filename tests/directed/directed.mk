@@ -1,20 +1,22 @@
 # Directed runs of the lookup-block and capture-liveness rules, included by tests/Makefile
 
 # block_again checks that a loop already held takes no second lookup block (Tekoa-LB interface,
-# Training), and live_fresh that a loop slot is live only while a replay bundle that reads it is
-# outstanding (Tekoa-LB interface, Capture). Each runs at 16 and 8 lanes and at the core period
-# PERIOD_NS, on a testbench of its own, because the sign-off bench's back end cannot send
-# redirecting squashes of chosen replay bundles.
+# Training), block_write that a held loop blocked again in the cycle of its trainer write
+# displaces no other loop (same section), and live_fresh that a loop slot is live only while a
+# replay bundle that reads it is outstanding (Tekoa-LB interface, Capture). Each runs at 16 and
+# 8 lanes and at the core period PERIOD_NS, on a testbench of its own, because the sign-off
+# bench's back end cannot send redirecting squashes of chosen replay bundles.
 DIRECTED_DIR := $(ROOT)/tests/directed
 DIRECTED_BUILD = $(BUILD)/directed
 DIRECTED_RUNS_DIR = $(DIRECTED_BUILD)/period_$(PERIOD_NS)
 DIRECTED_TOPS := tekoa_lb_directed_tb tekoa_lb_directed_lanes8_tb
-DIRECTED_TESTS := block_again live_fresh
+DIRECTED_TESTS := block_again block_write live_fresh
 
 # Each faulty copy of rtl/ must fail the run named with it (FAULT:RUN) at both lane counts, with an
 # error from each form of the run. The errors are regular expressions, with '.' for a space.
-DIRECTED_FAULTS := block_again:block_again live_stale:live_fresh
+DIRECTED_FAULTS := block_again:block_again block_write:block_write live_stale:live_fresh
 directed_errors_block_again := blocked.loop.B. blocked.loop.C[1-8].
+directed_errors_block_write := blocked.loop.L[1-7].
 directed_errors_live_stale := live:.X.was.not.captured live:.E[1-8].was.captured.again
 
 # Starts TEST on the top TOP over the sources RTL in the background, and writes its log and exit

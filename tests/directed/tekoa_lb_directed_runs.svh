@@ -134,6 +134,158 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // A held loop blocked again in the cycle of its trainer write
+
+  // Cycles in which the predictor takes a lookup block while the trainer writes the entry of the
+  // same key, which is held: the case this run is written for. Counted from the block's own
+  // signals, so that the run can tell whether it reached the case.
+  int block_write_cycles = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && dut.u_predictor.block_set === 1'b1 &&
+        (|(dut.u_predictor.blocked & dut.u_predictor.block_clear)) === 1'b1 &&
+        dut.u_predictor.train_key === dut.u_predictor.block_pc[25:2])
+      block_write_cycles++;
+
+  // First lane of an outstanding bundle that holds the back branch of loop id, or -1
+  function automatic int branch_lane(int tag, int id);
+    for (int lane = 0; lane < LANES; lane++)
+      if (tag_slots[tag][lane*SLOT_W + F_VALID] &&
+          word_of(tag_pc[tag] + 4 * PC_W'(tag_offsets[tag][lane*6 +: 6])) == loop_start[id] + loop_length[id] - 1)
+        return lane;
+    return -1;
+  endfunction
+
+  // L1 to L7 are held. K replays with retirement stopped and is blocked by a redirecting squash of
+  // a younger replay bundle, which takes the eighth entry, then by one of an older bundle in the
+  // next cycle, while the records of one whole execution of K, trip count unchanged, reach the
+  // trainer. The lead of the exit record over the squashes steps one cycle per attempt until the
+  // trainer's write of K's entry falls in the cycle of the second block. Whichever of the two
+  // comes first, no other loop may lose its block: L1 to L7 may not replay until the trainer
+  // writes their entries. K may end held or free.
+  task automatic run_block_write();
+    localparam int TRIP_L = 24;
+    localparam int TRIP_K = 48;
+    int held [7];
+    int loop_k;
+    int base [7];
+    int young;
+    int old;
+    int lead;
+    int attempts;
+    int seen;
+    int left;
+    bit met;
+
+    program_clear();
+    emit_plain(5);
+    foreach (held[index]) held[index] = emit_loop($sformatf("L%0d", index + 1), 1, TRIP_L);
+    emit_plain(7);
+    align_to_slot(3);
+    loop_k = emit_loop("K", 12, TRIP_K);
+    emit_plain(9);
+    emit_jump(0);
+
+    power_on(CTRL_RUN, 3'd1);
+    foreach (held[index]) train(held[index], TRIP_L, 2);
+    train(loop_k, TRIP_K, 2);
+    arch_restart(0);
+    fetch_redirect(pc_of(0));
+    fetch_enable = 1'b1;
+
+    // all eight captured and replayed once
+    wait_replays(loop_k, 1, 8000, "first pass");
+    foreach (held[index]) expect_replays(held[index], 1, 2, "first pass");
+
+    // L1 to L7 blocked one after another, each by a redirecting squash of its first replay bundle
+    for (int index = 0; index < 7; index++) begin
+      hold_on_replay_of = held[index];
+      wait_replays(held[index], 2, 8000, "blocking pass");
+      squash_replay_bundle(replay_tags[0], 5);
+      clocks(6);
+      retire_hold = 1'b0;
+    end
+    if (blocked_total() != 7) fail($sformatf("bench: %0d loops held after the blocking pass, 7 expected", blocked_total()));
+
+    // K blocked twice with its trainer write moved one cycle per attempt
+    met = 1'b0;
+    attempts = 0;
+    for (lead = 0; lead <= 10 && !met && !stream_lost; lead++) begin
+      hold_on_replay_of = loop_k;
+      wait_replays(loop_k, loop_replays[loop_k] + 1, 8000, $sformatf("attempt %0d", attempts + 1));
+      wait_replay_bundles(10, 300, $sformatf("attempt %0d", attempts + 1));
+      if (stream_lost || replay_tags.size() < 10) break;
+      young = -1;
+      for (int index = 6; index < replay_tags.size() && young < 0; index++)
+        if (branch_lane(replay_tags[index], loop_k) >= 0) young = index;
+      old = -1;
+      for (int index = 2; index < young && old < 0; index++)
+        if (branch_lane(replay_tags[index], loop_k) >= 0) old = index;
+      if (young < 0 || old < 0) begin
+        fail("bench: no two replay bundles of K that hold its branch");
+        break;
+      end
+      attempts++;
+      seen = block_write_cycles;
+      young = replay_tags[young];
+      old = replay_tags[old];
+
+      // the records of one execution of K go out one a cycle, the exit record last, lead cycles
+      // before the second squash
+      left = TRIP_K - 1;
+      while (left > 16) begin
+        record_pc.push_back(branch_pc(loop_k));
+        record_count.push_back(16);
+        record_exit.push_back(1'b0);
+        left -= 16;
+      end
+      record_pc.push_back(branch_pc(loop_k));
+      record_count.push_back(left);
+      record_exit.push_back(1'b1);
+      if (record_pc.size() + lead > 2) clocks(record_pc.size() + lead - 2);
+      squash_replay_bundle(young, branch_lane(young, loop_k));
+      squash_replay_bundle(old, branch_lane(old, loop_k));
+      clocks(12);
+      retire_hold = 1'b0;
+      met = block_write_cycles > seen;
+      // K's block depends on which came first, so the bench no longer knows it
+      loop_blocked[loop_k] = 1'b0;
+      $display("bench: attempt %0d, exit record %0d cycles before the second squash of K (bundles %0d then %0d): %s",
+               attempts, lead, young, old, met ? "the trainer wrote K's entry in the cycle of the second block"
+                                                : "the write missed the second block");
+      if (!met) begin
+        // K free again, and trained, for the next attempt
+        pause_fetch("training K");
+        train(loop_k, TRIP_K, 1);
+        fetch_enable = 1'b1;
+      end
+    end
+    if (blocked_total() != 7)
+      fail($sformatf("bench: %0d loops held besides K after its blocks, L1 to L7 expected", blocked_total()));
+
+    // two whole passes of all eight loops, with L1 to L7 still held
+    wait_execution(held[6], arch_exec[held[6]] + 1, 8000, "first pass after K's blocks");
+    wait_execution(held[6], arch_exec[held[6]] + 1, 8000, "second pass after K's blocks");
+    wait_execution(loop_k, arch_exec[loop_k] + 1, 8000, "second pass after K's blocks");
+
+    // training clears them
+    pause_fetch("training L1 to L7");
+    foreach (held[index]) begin
+      train(held[index], TRIP_L, 1);
+      base[index] = loop_replays[held[index]];
+    end
+    fetch_enable = 1'b1;
+    wait_execution(held[6], arch_exec[held[6]] + 1, 8000, "pass after training L1 to L7");
+    wait_execution(held[6], arch_exec[held[6]] + 1, 8000, "pass after training L1 to L7");
+    foreach (held[index])
+      if (loop_replays[held[index]] == base[index]) begin
+        fail($sformatf("%s did not replay after the trainer wrote its entry", loop_name[held[index]]));
+        met = 1'b0;
+      end
+    finish_run(met);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Liveness of loop slots
 
   // A, sixteen instructions, replays 40 bundles, which all retire, so every tag was last used by
@@ -260,6 +412,7 @@
     $display("bench: run %s, %0d lanes", test_name, LANES);
     case (test_name)
       "block_again": run_block_again();
+      "block_write": run_block_write();
       "live_fresh": run_live_fresh();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
