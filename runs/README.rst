@@ -176,6 +176,9 @@ before and after.
 | 2.0     |         | release of both  |        |     | (FF) |          |           |       |                        |
 |         |         | grades, PASS     |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| flow-J  | cf2d7f0 | routed, ECO at   | +0.1   | 0   | +15.0| 0        | 0         | 10,155| block_write.rst        |
+|         |         | 833 ps           |        |     | (FF) |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -210,3 +213,6 @@ flow-E stopped at the global route stage's gate, then at 60 ps; flow-F is its ro
 at 75 ps, and signoff-23 failed its clock slew at 1.1 GHz and was stopped. flow-G to flow-I
 changed only the ECO stage on flow-F's routed database; flow-I's layout is the one of
 signoff-24, whose slack is sign-off's at 1.2 GHz (+66.7 ps at 1.1 GHz).
+
+flow-J is the layout of the predictor mended in cf2d7f0 (``block_write.rst``), every stage run again
+from synthesis on; its figures are the router's own at 833 ps after the ECO rounds.
