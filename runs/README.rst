@@ -179,6 +179,10 @@ before and after.
 | flow-J  | cf2d7f0 | routed, ECO at   | +0.1   | 0   | +15.0| 0        | 0         | 10,155| block_write.rst        |
 |         |         | 833 ps           |        |     | (FF) |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| signoff-| 48e77dd | routed, whole    | +13.2  | 0   | +12.0| 0        | 0         | 10,164| block_write.rst        |
+| 25      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
+|         |         | grades, PASS     |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -215,4 +219,6 @@ changed only the ECO stage on flow-F's routed database; flow-I's layout is the o
 signoff-24, whose slack is sign-off's at 1.2 GHz (+66.7 ps at 1.1 GHz).
 
 flow-J is the layout of the predictor mended in cf2d7f0 (``block_write.rst``), every stage run again
-from synthesis on; its figures are the router's own at 833 ps after the ECO rounds.
+from synthesis on; its figures are the router's own at 833 ps after the ECO rounds. signoff-25 is
+the recorded whole sign-off of flow-J's layout, whose slack is sign-off's at 1.2 GHz (+81.3 ps at
+1.1 GHz).

@@ -139,3 +139,46 @@ Sign-off's slack and electrical checks on this layout (``signoff run ...
 clock check (``make check-clock``) passed: clk insertion 330 ps at SS and
 206 ps at FF, spread 38 and 24 ps, gate reach 61.4 um, SRAM clocks -7.4 to
 -0.2 ps from their flops' mean at SS.
+
+Sign-off
+--------
+
+signoff-25 (``make signoff SIGNOFF_ARGS=--record`` at 48e77dd, flow-J's
+layout unchanged, started 11:42) ended **SIGNOFF PASS** with each grade's
+configuration, 29 checks passed and five not applicable (antenna, rebuilt,
+levels, faults, record) in each, and wrote both grades' rows of
+``runs/signoff.csv``::
+
+  SIGNOFF PASS tekoa_lb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tekoa_lb_1200mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ==============================  ==============================
+Figure                          ``tekoa_lb`` (909 ps)           ``tekoa_lb_1200mhz`` (833 ps)
+==============================  ==============================  ==============================
+Setup at SS                     +81.3 (``dq_lane_slot[617]``    +13.2 (body bank 15 copy B's
+                                output register to its port)    SRAM read into lane 14's
+                                                                ``e3_slot[31]``, an estimate)
+Hold at FF                      +12.0 (``u_pass.x1_slot[369]``  +12.0, the same end
+                                to ``x2_lane_slot[369]``)
+Clock slew at TT                34.9                            34.9
+Clock port skew, ``clk``        14.4 (limit 45.5)               14.4 (limit 41.7)
+Static drop, workload           1.35%                           1.33%
+Library power, workload         52.5 mW                         52.7 mW
+``power_mw``                    112.5 mW                        118.3 mW
+Static drop, replay window      2.11% (145.5 mW)                1.82% (141.6 mW)
+Coverage, mutants               99.6%, 98.9%; 29 of 30, 19 of   the same
+                                20
+Replay window                   2,416 cycles, 15.97 per cycle   2,049 cycles, 15.96 per cycle
+Cells                           46,477 synthesized, 63,521      the same
+                                placed; 69.72% final
+                                utilization
+==============================  ==============================  ==============================
+
+Against signoff-24 (release 2.0's layout), setup at 1.2 GHz went from +19.9
+to +13.2 ps and at 1.1 GHz from +66.7 to +81.3 ps, and hold from +12.8 to
++12.0 ps, still over the 10 ps kept for the top. The 1.2 GHz worst path
+crosses a body SRAM, whose timing views are typical only, so sign-off marks
+it an estimate. The worst register-to-register end is the crossbar's (lane
+12's ``e2_select[10]`` to ``e3_slot[31]``, +21.6 ps), then two more SRAM reads
+into the crossbar (+22.8 and +27.6 ps) and the input stage's ``read_ptr`` to
+the predictor's ``read_allowed`` (+42.5 ps), among the paths of its report.

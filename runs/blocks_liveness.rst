@@ -24,6 +24,8 @@ hit and replayed although the trainer had never written its entry.
 The mend (commit e74d9e2) compares the block's key with the eight held keys. A
 match takes no entry and leaves the victim pointer alone, unless the trainer
 clears that entry in the same cycle, in which case the block is taken as new.
+(With all eight entries held, that case still displaced another loop; commit
+cf2d7f0 mends it, ``block_write.rst``.)
 The interface's Training section now says that a loop already held takes no
 second entry.
 

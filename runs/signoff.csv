@@ -6,21 +6,21 @@ tekoa_lb,bench_replay_instructions_per_cycle,15.97
 tekoa_lb,bench_replay_window_cycles,2416
 tekoa_lb,bench_replay_window_end_ns,6503.4
 tekoa_lb,bench_replay_window_start_ns,3844.6
-tekoa_lb,cell_area_um2,10124.5
+tekoa_lb,cell_area_um2,10164.1
 tekoa_lb,core_area_um2,19943.1
 tekoa_lb,die_area_um2,20575.3
 tekoa_lb,die_aspect_ratio,1.6
 tekoa_lb,excepted_endpoints,1288
 tekoa_lb,exceptions,7
-tekoa_lb,hold_slack_ns,0.012812
-tekoa_lb,library_power_mw,52.534
+tekoa_lb,hold_slack_ns,0.011975
+tekoa_lb,library_power_mw,52.5293
 tekoa_lb,max_delays_ns,1.742
 tekoa_lb,period_ns,0.909
-tekoa_lb,power_mw,112.534
-tekoa_lb,setup_slack_ns,0.066709
-tekoa_lb,synth_cells,46475
-tekoa_lb,timed_endpoints,60310
-tekoa_lb,wire_length_um,845280
+tekoa_lb,power_mw,112.529
+tekoa_lb,setup_slack_ns,0.081347
+tekoa_lb,synth_cells,46477
+tekoa_lb,timed_endpoints,60306
+tekoa_lb,wire_length_um,847791
 tekoa_lb_1200mhz,bench_cycles,8405
 tekoa_lb_1200mhz,bench_passthrough_bundles_per_fetch_bundle,1
 tekoa_lb_1200mhz,bench_replay_bundles_per_cycle,1
@@ -28,21 +28,21 @@ tekoa_lb_1200mhz,bench_replay_instructions_per_cycle,15.96
 tekoa_lb_1200mhz,bench_replay_window_cycles,2049
 tekoa_lb_1200mhz,bench_replay_window_end_ns,6726.9
 tekoa_lb_1200mhz,bench_replay_window_start_ns,3548.2
-tekoa_lb_1200mhz,cell_area_um2,10124.5
+tekoa_lb_1200mhz,cell_area_um2,10164.1
 tekoa_lb_1200mhz,core_area_um2,19943.1
 tekoa_lb_1200mhz,die_area_um2,20575.3
 tekoa_lb_1200mhz,die_aspect_ratio,1.6
 tekoa_lb_1200mhz,excepted_endpoints,1288
 tekoa_lb_1200mhz,exceptions,7
-tekoa_lb_1200mhz,hold_slack_ns,0.012812
-tekoa_lb_1200mhz,library_power_mw,52.7372
+tekoa_lb_1200mhz,hold_slack_ns,0.011975
+tekoa_lb_1200mhz,library_power_mw,52.7364
 tekoa_lb_1200mhz,max_delays_ns,0.833
 tekoa_lb_1200mhz,period_ns,0.833
-tekoa_lb_1200mhz,power_mw,118.337
-tekoa_lb_1200mhz,setup_slack_ns,0.019912
-tekoa_lb_1200mhz,synth_cells,46475
-tekoa_lb_1200mhz,timed_endpoints,60310
-tekoa_lb_1200mhz,wire_length_um,845280
+tekoa_lb_1200mhz,power_mw,118.336
+tekoa_lb_1200mhz,setup_slack_ns,0.013169
+tekoa_lb_1200mhz,synth_cells,46477
+tekoa_lb_1200mhz,timed_endpoints,60306
+tekoa_lb_1200mhz,wire_length_um,847791
 tekoa_lb_min_trip,bench_cycles,7460
 tekoa_lb_min_trip,bench_passthrough_bundles_per_fetch_bundle,1
 tekoa_lb_min_trip,bench_replay_bundles_per_cycle,1

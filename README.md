@@ -11,54 +11,58 @@ is redirected to the exit. The block is one flat level, `tekoa_lb`, in ASAP7
 with 36 kit SRAM macros and about 46,000 cells. One layout serves two grades
 of the core clock, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
-![Routed layout of signoff-24, 181.44 x 113.40 um](doc/layout_routed.png)
+![Routed layout of signoff-25, 181.44 x 113.40 um](doc/layout_routed.png)
 
-Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's `CTRL.NO_BLOCK`
-merged into `rtl/`, the output stage's data select moved off the registered
-squash, two RTL faults mended (a held loop blocked again took a second lookup
-block; the loop directory read a stale checkpoint entry as live), and a
-layout built against the 1.2 GHz constraints in release 1.4's outline, pins
-and pin order (the plan, Release 2.0). Its release run ended **SIGNOFF PASS**
-with both grades' configurations (`runs/release_2_0.rst`).
+The head is release 2.1. It mends one more case of a lookup-block fault: a
+loop already held, blocked again in the cycle in which the trainer writes its
+entry, took another held loop's entry. The layout was built again from the
+mended RTL in the same outline, pins and pin order (`runs/block_write.rst`).
+The release run of release 2.1 is made from a clean checkout of the commit
+that first carries these figures, and the releases table below names it once
+it has ended. Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's
+`CTRL.NO_BLOCK` merged into `rtl/`, the output stage's data select moved off
+the registered squash, two RTL faults mended, and a layout built against the
+1.2 GHz constraints in release 1.4's outline, pins and pin order (the plan,
+Release 2.0).
 
 ## Targets and results
 
 The limits are the specification's. The measured figures are from
-signoff-24, the whole recorded sign-off at commit 40b0206, which ended
+signoff-25, the whole recorded sign-off at commit 48e77dd, which ended
 **SIGNOFF PASS** with `signoff/tekoa_lb.toml` and with
 `signoff/tekoa_lb_1200mhz.toml` on the same layout, 29 checks passed and five
-not applicable in each (`runs/blocks_liveness.rst`): the sign-off command, its
-replay-window runs, or the project's checks in the same run.
+not applicable in each (`runs/block_write.rst`): the sign-off command, its
+replay-window runs, or the project's checks on the same layout.
 
 | Target | Limit | 1.1 GHz | 1.2 GHz | Run |
 |---|---|---|---|---|
-| Setup at SS | WNS >= 0 | +66.7 ps (output port register) | +19.9 ps (tracker, `m1_distance` to `track_s`) | signoff-24 |
-| Hold at FF | +10 ps kept for the top | +12.8 ps | +12.8 ps | signoff-24 |
-| Clock insertion delay | <= 380 ps at SS | 326 ps at SS, 204 ps at FF | the same tree | signoff-24, clock check |
-| Clock spread, flops and SRAMs | <= 60 ps at SS | 41 ps at SS, 41 ps at FF | the same | signoff-24, clock check |
-| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -9.1 to +14.1 ps | the same | signoff-24, clock check |
-| Clock gate reach | <= 70 um (plan) | 61.7 um | the same | signoff-24, clock check |
-| Clock slew at TT | <= 60 ps | 37.8 ps | 37.8 ps | signoff-24 |
-| Clock port skew, `clk` | <= 5% of the period | 20.2 ps | 20.2 ps | signoff-24 |
-| Hold buffers | < 7% of cell area | 5.35% (8,311 cells) | the same cells | signoff-24, hold-buffer check |
-| SLVT cells | <= 32% | 7.76% | the same cells | signoff-24, Vt check |
-| Starting utilization | 62% | 62.30% (69.53% final) | the same | signoff-24, utilization check |
-| Die | 1.6:1, frozen outline | 181.44 x 113.40 um, 20,575 um2 | the same | signoff-24, `[frozen]` |
-| Router, DRC and LVS | no violation | none | none | signoff-24 |
-| Static IR drop, workload | <= 3% per rail | 1.35% | 1.33% | signoff-24 |
-| Static IR drop, replay window | <= 3% per rail | 2.12% | 1.82% | signoff-24, replay window |
-| Library power, workload at TT | <= 60 mW, <= 65 mW | 52.5 mW | 52.7 mW | signoff-24 |
-| Power with the macro estimates | reported | 112.5 mW | 118.3 mW | signoff-24 |
-| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 per cycle) | 1.0 (15.96) | signoff-24, bench |
-| Coverage | 90% lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | signoff-24 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff-24 |
-| Cells | about 46,000 | 46,475 synthesized, 62,158 placed | the same | signoff-24 |
-| Scan | every chain shifts | 17 chains, 13,591 flops | the same | signoff-24, scan check |
-| Spare groups | by kind and clock, every cell within 25 um | 44 groups, 17.2 um at worst | the same | signoff-24, spare check |
+| Setup at SS | WNS >= 0 | +81.3 ps (output port register) | +13.2 ps (body SRAM read into the crossbar) | signoff-25 |
+| Hold at FF | +10 ps kept for the top | +12.0 ps | +12.0 ps | signoff-25 |
+| Clock insertion delay | <= 380 ps at SS | 330 ps at SS, 206 ps at FF | the same tree | signoff-25, clock check |
+| Clock spread, flops and SRAMs | <= 60 ps at SS | 38 ps at SS, 24 ps at FF | the same | signoff-25, clock check |
+| SRAM clock against its flops' mean | within 20 ps at SS (plan) | -7.4 to -0.2 ps | the same | signoff-25, clock check |
+| Clock gate reach | <= 70 um (plan) | 61.4 um | the same | signoff-25, clock check |
+| Clock slew at TT | <= 60 ps | 34.9 ps | 34.9 ps | signoff-25 |
+| Clock port skew, `clk` | <= 5% of the period | 14.4 ps | 14.4 ps | signoff-25 |
+| Hold buffers | < 7% of cell area | 5.26% (8,415 cells) | the same cells | signoff-25, hold-buffer check |
+| SLVT cells | <= 32% | 8.72% | the same cells | signoff-25, Vt check |
+| Starting utilization | 62% | 62.29% (69.72% final) | the same | signoff-25, utilization check |
+| Die | 1.6:1, frozen outline | 181.44 x 113.40 um, 20,575 um2 | the same | signoff-25, `[frozen]` |
+| Router, DRC and LVS | no violation | none | none | signoff-25 |
+| Static IR drop, workload | <= 3% per rail | 1.35% | 1.33% | signoff-25 |
+| Static IR drop, replay window | <= 3% per rail | 2.11% | 1.82% | signoff-25, replay window |
+| Library power, workload at TT | <= 60 mW, <= 65 mW | 52.5 mW | 52.7 mW | signoff-25 |
+| Power with the macro estimates | reported | 112.5 mW | 118.3 mW | signoff-25 |
+| Replay throughput | 1.0 bundle per cycle | 1.0 (15.97 per cycle) | 1.0 (15.96) | signoff-25, bench |
+| Coverage | 90% lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | signoff-25 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff-25 |
+| Cells | about 46,000 | 46,477 synthesized, 63,521 placed | the same | signoff-25 |
+| Scan | every chain shifts | 17 chains, 13,591 flops | the same | signoff-25, scan check |
+| Spare groups | by kind and clock, every cell within 25 um | 44 groups, 17.1 um at worst | the same | signoff-25, spare check |
 
 The library power is what the cell and SRAM libraries charge; `power_mw` adds
-the specification's macro estimates, scaled by the clock at 1.2 GHz: 145.6
-and 141.7 mW over the replay window, whose 2,049 cycles at 833 ps hold a
+the specification's macro estimates, scaled by the clock at 1.2 GHz: 145.5
+and 141.6 mW over the replay window, whose 2,049 cycles at 833 ps hold a
 different stretch of the workload from the 2,416 at 909 ps.
 
 ## Releases
@@ -128,14 +132,17 @@ blocks and the clock gate's cell before release 1.0, the clock gates of 1.1,
 the output stage's select on the unflushed replay valid (2.0), and two faults
 mended in 2.0: a held loop blocked again took a second lookup block, and the
 loop directory read a stale checkpoint entry as live
-(`runs/blocks_liveness.rst`).
+(`runs/blocks_liveness.rst`), and in 2.1 a held loop blocked again in the
+cycle of its trainer write, which took another loop's entry
+(`runs/block_write.rst`).
 
 ## Status
 
-Release 2.0 is commit 3ae22a1, and its release run ended **SIGNOFF PASS** with
-`signoff/tekoa_lb.toml` and `signoff/tekoa_lb_1200mhz.toml`
-(`runs/release_2_0.rst`). Releases 1.0 to 1.4.1 each ended SIGNOFF PASS in
-their release runs. Open or weak:
+Release 2.1's recorded run, signoff-25, passed at both grades; its release run
+follows from a clean checkout. Release 2.0 is commit 3ae22a1, and its release
+run ended **SIGNOFF PASS** with `signoff/tekoa_lb.toml` and
+`signoff/tekoa_lb_1200mhz.toml` (`runs/release_2_0.rst`). Releases 1.0 to
+1.4.1 each ended SIGNOFF PASS in their release runs. Open or weak:
 
 - Three placements from the data flow were tried and are not in the flow:
   the crossbar's lane registers beside their slot registers (the gathers lost
@@ -145,17 +152,21 @@ their release runs. Open or weak:
   Release 2.0).
 - The global route gate is 75 ps, set from two readings of one class of
   path (flow-C and flow-E); flow-E stopped at the old 60 ps gate.
-- The gate clones' reach (60 um) let one leaf net run 56 um from its buffer,
-  and the ECO, not the tree, mends the clock slew that followed. The ECO's
-  SRAM retap guesses the new tap's arrival without its wire.
-- The directed runs of the two mended faults have a testbench of their own,
-  deterministic, without the locked bench's latency, credit and counter
-  checks; the three model tests of the same rules exercise neither fault,
-  and the model holds blocks without the bound of eight
-  (`runs/blocks_liveness.rst`).
-- The integration notes at the release commit still give release 1.4's
-  figures where they say so, and its clock report is signoff-21's; both were
-  renewed from signoff-24 in the records after it (5b09c54, 7e7d62a).
+- The gate clones' reach (60 um) can let a leaf net run far from its buffer
+  (56 um in flow-F), and then the ECO, not the tree, mends the clock slew.
+  The ECO's SRAM retap guesses the new tap's arrival without its wire. On
+  flow-J's layout the ECO split no leaf and retapped no SRAM.
+- The directed runs of the three mended faults have a testbench of their
+  own, deterministic, without the locked bench's latency, credit and counter
+  checks; `block_write` finds its case by reading the predictor's signals and
+  judges the victim pointer only through the displaced loop's replay, and no
+  run aims at a new loop's block in the cycle in which the trainer frees
+  another entry with all eight held. The three model tests of the same rules
+  exercise none of the faults, and the model holds blocks without the bound
+  of eight (`runs/blocks_liveness.rst`, `runs/block_write.rst`).
+- At 1.2 GHz the worst setup path, +13.2 ps, reads a body SRAM, whose timing
+  views are typical only, so sign-off marks it an estimate; the router's own
+  extraction read the same path at +0.1 ps.
 - The clock gates' clock pins reach 59.9 ps of slew at TT, which no check
   limits, and the 1.2 GHz replay window holds 2,049 steady replay cycles of
   its 3,816, so the integration notes give no drop share for it.
