@@ -55,9 +55,10 @@ def clock(source, target):
 
 def clock_macro(source, target):
     """A buffer put before the clock pin of one body macro, so that its clock comes after those of its flops
-    while the insertion delay and the spread stay within their limits."""
+    while the insertion delay and the spread stay within their limits. A BUFx4f adds about 35 ps, enough
+    for a macro whose clock comes early."""
     text, name = delay_macro_clock(open(source).read(), re.escape(r"u_replay.u_store.g_bank\[0\].u_copy_a.u_ram"),
-                                   "BUFx6f_ASAP7_75t_L", 1)
+                                   "BUFx4f_ASAP7_75t_L", 1)
     open(target, "w").write(text)
     return f"a buffer before {name} clk"
 
