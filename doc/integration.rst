@@ -22,16 +22,20 @@ block (Tekoa-LB interface, Training), and the loop directory's liveness leaves
 out the pass-through bundle in x1 whose checkpoint is not yet written
 (Tekoa-LB interface, Capture). Every cell is placed afresh. The top takes each
 grade's own functional SDC (see Views). The GDS, LEF, netlist and SPEF are the
-same for both grades, and in signoff-24 so are the timing models.
+same for both grades, and in signoff-25 so are the timing models, but for the
+last digits of one figure (see Views).
 
-The layout described here is that of commit 40b0206, built by ``make gds`` in
-the flow run flow-I. Its recorded whole run is signoff-24 (``make signoff
-SIGNOFF_ARGS=--record`` at 40b0206), which ended SIGNOFF PASS at both grades,
-with 29 checks passed and five not applicable at each. Every step that ``make
-signoff`` runs after the two whole runs passed as well, and every check failed
-its bad input. Every figure below is signoff-24's unless it names flow-I.
-The release's record is ``runs/blocks_liveness.rst`` and
-``runs/release_2_0.rst``.
+The layout described here is release 2.1's, that of commit cf2d7f0, built by
+``make gds`` in the flow run flow-J. Its RTL also mends a held loop blocked
+again in the cycle of its trainer write, which now reloads its own lookup-block
+entry. Its recorded whole run is signoff-25 (``make signoff
+SIGNOFF_ARGS=--record`` at 48e77dd, which adds a test to cf2d7f0), which ended
+SIGNOFF PASS at both grades, with 29 checks passed and five not applicable at
+each. The other steps of that ``make signoff`` passed but for one bad input
+of the clock check, which was made stronger after it (``runs/block_write.rst``).
+Every figure below is signoff-25's unless it names flow-J. The layout's
+record is ``runs/block_write.rst``, and release 2.0's is
+``runs/blocks_liveness.rst`` and ``runs/release_2_0.rst``.
 
 Releases 1.0 (commit ffd0b86), 1.1 (f1e8d81), 1.2 (548aba8), 1.3 (7874b49),
 1.4 (86dacbe) and 1.4.1 (d7ad104) are recorded in ``runs/release_1_0.rst`` to
@@ -74,35 +78,37 @@ File                    Contents                                    Read back
 ``tekoa_lb.shift.sdc``  Constraints of the shift mode, likewise     As above
 ======================  ==========================================  ==========================================
 
-The views' read-back in signoff-24 (``make views-grades``, which ``make signoff`` runs) passed
+The views' read-back in signoff-25 (``make views-grades``, which ``make signoff`` runs) passed
 at both grades and gave the figures below. The grades differ only in the setup of the
 functional mode.
 
 =================================  =========================================================
-Read-back                          Result in signoff-24
+Read-back                          Result in signoff-25
 =================================  =========================================================
-Netlist, SPEF and func SDC         62,194 cells, 2,006 ports, 64,561 nets. Setup at SS
-                                   +34.1 ps at 1.1 GHz and +6.1 ps at 1.2 GHz, hold at FF
-                                   +15.0 ps at both
-Netlist, SPEF and shift SDC        Setup +290.0 ps at SS, hold +15.0 ps at FF
+Netlist, SPEF and func SDC         63,557 cells, 2,006 ports, 65,923 nets. Setup at SS
+                                   +47.2 ps at 1.1 GHz and +0.1 ps at 1.2 GHz, hold at FF
+                                   +14.8 ps at both
+Netlist, SPEF and shift SDC        Setup +304.6 ps at SS, hold +14.8 ps at FF
 LEF                                181.440 x 113.400 um, 2,006 signal pins (93 on M4, 911
                                    on M5, 93 on M6, 909 on M7), ``VDD`` and ``VSS`` with
                                    17 shapes each on M9, obstructions on M1 to M8, access
                                    found on every pin
 Liberty, each corner               2,006 pins and 3,968 arcs. Clock to output over the
-                                   1,083 outputs 241.7 to 966.2 ps at SS and 134.5 to
-                                   475.4 ps at FF
+                                   1,083 outputs 264.3 to 972.0 ps at SS and 142.8 to
+                                   481.9 ps at FF
 =================================  =========================================================
 
-In signoff-24 the two grades' Liberty models came out byte for byte the same, because no
-arc of the model depends on the period. The latest outputs are ``apb_prdata``, which a read
-of the registers held on the APB side drives with no wait state through the read logic, in
-the 10 ns ``apb_pclk`` period. The two SPEF files have the same content, because the kit has
-one set of RC rules. The corners therefore differ only in the cell libraries. Sign-off
-extracts the layout again. In signoff-24 it read hold at FF as +12.8 ps at both grades,
-against +15.0 ps by the flow's extraction of the handed-off SPEF, and setup at SS as
-+66.7 ps at 1.1 GHz (the output ``dq_lane_slot[618]``) and +19.9 ps at 1.2 GHz
-(``u_tracker.m1_distance[0]`` to ``u_tracker.track_s[45]``), against +34.1 ps and +6.1 ps.
+In signoff-25 the two grades' Liberty models came out the same, because no arc of the model
+depends on the period, but for the last digits of the ``clk`` minimum period (833.07849 ps
+at 1.1 GHz and 833.07855 ps at 1.2 GHz, at SS). The latest outputs are ``apb_prdata``, which
+a read of the registers held on the APB side drives with no wait state through the read
+logic, in the 10 ns ``apb_pclk`` period. The two SPEF files have the same content, because
+the kit has one set of RC rules. The corners therefore differ only in the cell libraries.
+Sign-off extracts the layout again. In signoff-25 it read hold at FF as +12.0 ps at both
+grades, against +14.8 ps by the flow's extraction of the handed-off SPEF, and setup at SS as
++81.3 ps at 1.1 GHz (the output ``dq_lane_slot[617]``) and +13.2 ps at 1.2 GHz (the read of
+``u_replay.u_store.g_bank[15].u_copy_b`` into
+``u_replay.u_crossbar.g_lane[14].e3_slot[31]``), against +47.2 ps and +0.1 ps.
 
 The GDS holds the two SRAM masters as empty cells, since the kit has no layout
 for them, and the GDS merge (``flow/gds_merge.py``) allows empty cells for
@@ -114,7 +120,7 @@ Outline and macros
 The top places the block as a 1.6:1 rectangle. The outline was frozen at RTL
 freeze by ``flow/outline.py`` in ``flow/outline_frozen.json``, and the LEF has
 the same size. The figures below are release 1.4's frozen outline, which the
-``[frozen]`` check of signoff-24 found unchanged at both grades.
+``[frozen]`` check of signoff-25 found unchanged at both grades.
 
 ====================  ==========================================================
 Item                  Figure
@@ -126,7 +132,7 @@ Rows                  412 rows of 0.27 um, 3,320 sites of 0.054 um
 ====================  ==========================================================
 
 ``flow/macros.tcl`` computes the macro positions from the core and the
-floorplan settings in ``flow/settings.tcl``. In flow-I's final DEF the 36
+floorplan settings in ``flow/settings.tcl``. In flow-J's final DEF the 36
 macros stand where release 1.4 had them:
 
 ===========================  ==========================  ================  =================
@@ -151,8 +157,8 @@ layer settings in ``flow/settings.tcl`` (``pin_sides``,
 ``pin_layers_north_south``, ``pin_layers_east_west``, ``centre_pins``). Each
 edge spreads its pins evenly over a span, alternating between its two layers
 pin by pin, on each layer's track grid. The counts below are those of the LEF
-of signoff-24's views. The pins, their shapes and their order are release
-1.4's frozen figures, which the ``[frozen]`` check of signoff-24 found
+of signoff-25's views. The pins, their shapes and their order are release
+1.4's frozen figures, which the ``[frozen]`` check of signoff-25 found
 unchanged at both grades.
 
 =====  =============================================  =====  ===============  ==================  ================
@@ -187,9 +193,9 @@ Port                               Edge    Layer   Position (um)        Notes
 ``scan_in[16]``, ``scan_out[16]``  West    M4, M6  y 107.00, 107.86     Chain 16, on ``apb_pclk``
 =================================  ======  ======  ===================  ==================================
 
-The SS model of signoff-24's views (``tekoa_lb.slow.lib``, the same at both grades) gives the
-loads that the top drives: 19.9 fF on ``clk``, 14.1 fF on ``apb_pclk``, 31.5 fF on
-``scan_en`` and up to 31.8 fF on the other inputs (the largest on ``pd_slot[566]``). The port
+The SS model of signoff-25's views (``tekoa_lb.slow.lib``, the same loads at both grades) gives
+the loads that the top drives: 19.9 fF on ``clk``, 12.4 fF on ``apb_pclk``, 9.3 fF on
+``scan_en`` and up to 29.8 fF on the other inputs (the largest on ``pd_slot[662]``). The port
 buffers and trees behind them were built afresh, so these loads differ from release 1.4's. The
 constraints assume that each input is driven by ``BUFx4_ASAP7_75t_L`` and that each output
 sees 10 fF (see Port budgets).
@@ -200,8 +206,8 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are on M9, 17 vertical shapes each, 1.6 um
 wide and running from y 1.071 to 112.329 um. Their pitch is 10.8 um, the
 ``VSS`` shapes starting at x 2.28 um and the ``VDD`` shapes at x 4.88 um, so
-each pair is 1.0 um apart (LEF of signoff-24's views). These are release 1.4's
-frozen supply wires, and the ``[frozen]`` check of signoff-24 found M8 and M9
+each pair is 1.0 um apart (LEF of signoff-25's views). These are release 1.4's
+frozen supply wires, and the ``[frozen]`` check of signoff-25 found M8 and M9
 unchanged at both grades. They are the block's top straps, pins along their
 whole length, and the top's grid lands on them from above (V9 from the Pad
 layer) or continues them on M9 at the same positions. Each of the 34 shapes
@@ -235,72 +241,69 @@ Clocks
 session, writes the clock report and judges it against 380 ps of insertion and
 60 ps of spread at SS (Tekoa-LB requirements, Targets), 70 um of clock gate
 reach and 20 ps of SRAM clock offset. ``make signoff`` runs it with each
-grade's functional constraints, and in signoff-24 it passed at both. The report
+grade's functional constraints, and in signoff-25 it passed at both. The report
 at 1.2 GHz is ``doc/clock_report.txt``. The arrivals do not depend on the
 period, so the 1.1 GHz report (``build/checks/clock_tekoa_lb/``) differs only in
-the setup column of its macro table. The figures are late arrivals counted from
+the setup columns of its macro table. The figures are late arrivals counted from
 the clock port, with the 5% late derate of the constraints and the
 ``BUFx4_ASAP7_75t_L`` driving cell on the port.
 
 ======  ============  ======  =============  =========  ===========  ===========
 Corner  Clock         Pins    Earliest (ps)  Mean (ps)  Latest (ps)  Spread (ps)
 ======  ============  ======  =============  =========  ===========  ===========
-SS      ``clk``       13,499  284.6          300.3      325.9        41.3
-SS      SRAMs only    36      289.2          303.7      321.7        32.5
-SS      ``apb_pclk``  128     154.4          158.1      168.5        14.1
-FF      ``clk``       13,499  162.5          183.9      203.8        41.3
-FF      SRAMs only    36      171.1          189.0      202.2        31.1
-FF      ``apb_pclk``  128     92.0           94.0       103.1        11.1
+SS      ``clk``       13,495  292.2          312.8      330.1        37.9
+SS      SRAMs only    36      306.2          312.8      316.9        10.7
+SS      ``apb_pclk``  132     148.2          150.0      152.7        4.5
+FF      ``clk``       13,495  181.4          194.1      205.8        24.4
+FF      SRAMs only    36      188.5          196.2      203.3        14.7
+FF      ``apb_pclk``  132     87.2           89.5       92.3         5.1
 ======  ============  ======  =============  =========  ===========  ===========
 
-The ``clk`` pins are 13,463 flops and the 36 SRAMs. The counts include the 88
-spare flops, 76 on ``clk`` and 12 on ``apb_pclk``.
+The ``clk`` pins are 13,459 flops and the 36 SRAMs. The counts include the 88
+spare flops, 72 on ``clk`` and 16 on ``apb_pclk``.
 
 The ``clk`` tree starts at the north-centre pin with a ``BUFx24_ASAP7_75t_L``
 root and runs its trunks on M5 to M7 at double width and spacing. The two trees
-hold 260 clock gates in flow-I's netlist (x2 to x5, 186 from the RTL and 74
+hold 258 clock gates in flow-J's netlist (x2 to x4, 186 from the RTL and 72
 clones placed beside distant groups of their registers), and the widest reach
-from a gate to its registers is 61.7 um. ``clk`` reaches each pin through 5 to
-7 cells, and ``apb_pclk`` reaches its 128 flops through 4. Each SRAM clock pin
+from a gate to its registers is 61.4 um. ``clk`` reaches each pin through 5 or
+6 cells, and ``apb_pclk`` reaches its 132 flops through 4. Each SRAM clock pin
 hangs on its own clock gate and a leaf buffer beside it.
 
-Two flops of lane 5's crossbar stage, ``e3_slot[30]`` and ``e3_slot[45]``,
-stand 57.9 um from their gate clone and far from its other flops. They have a
-leaf buffer of their own, ``clock_leaf_split15806``, a ``BUFx12_ASAP7_75t_L``
-on the gate's output beside the leaf's buffer, because at the far end of the
-shared leaf their clock pin slew at TT was over 60 ps. Clock pin slew at TT is
-at most 37.8 ps on the flops (sign-off, on
-``u_replay.u_crossbar.g_lane[7].e3_slot[29]``) and 46.9 ps on the SRAMs,
-against 60 ps. The clock pins of the clock gates reach 59.9 ps, which no check
-limits. The SRAM and gate figures come from the session of ``make
-report-clock-slew`` on flow-I's layout.
+No register has a leaf buffer of its own in this layout. The ECO gives one to
+a register whose clock pin slew is over 60 ps at SS by the flow's extraction,
+and in flow-J's ECO no register clock pin was over it in either round, so no
+leaf was split. Clock pin slew at TT is at most 34.9 ps on the flops
+(sign-off, on ``u_replay.u_crossbar.g_lane[6].e3_offset[1]``) and 43.9 ps on
+the SRAMs (body bank 11 copy A), against 60 ps. The clock pins of the clock
+gates reach 50.7 ps (body bank 4's data gate), which no check limits. The SRAM
+and gate figures come from ``make report-clock-slew`` on flow-J's layout.
 
 What the top balances
 ~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top's tree should therefore see each instance's ``clk`` pin as a sink whose
-registers are clocked that mean later, about 278 ps at SS and 171 ps at FF,
-and likewise about 149 ps and 89 ps behind the ``apb_pclk`` pin. Sign-off
+registers are clocked that mean later, about 292 ps at SS and 183 ps at FF,
+and likewise about 142 ps and 85 ps behind the ``apb_pclk`` pin. Sign-off
 checks that the registers on port paths lie close to that mean. In
-signoff-24 the items ``port_skew`` gave the same figures at both grades:
+signoff-25 the items ``port_skew`` gave the same figures at both grades:
 
 ============  ======  =========  ===============================================  =========  ==============
 Clock         Corner  Mean       Farthest port register                           Port skew  Port registers
 ============  ======  =========  ===============================================  =========  ==============
-``clk``       SS      278.0 ps   ``u_replay.u_crossbar.g_lane[2].e3_slot[13]``,   20.2 ps    1,915
-                                 298.2 ps
-``clk``       TT      209.3 ps   The same, 225.1 ps                               15.8 ps
-``clk``       FF      171.3 ps   ``u_output.dq_lane_slot[350]``, 153.8 ps         17.6 ps
-``apb_pclk``  SS      149.3 ps   ``u_apb_regs.rdata_q[8]``, 145.3 ps              4.0 ps     86
-``apb_pclk``  TT      110.8 ps   ``u_sync_apb_reset.sync_stage1``, 113.8 ps       3.0 ps
-``apb_pclk``  FF      89.2 ps    The same, 92.5 ps                                3.3 ps
+``clk``       SS      292.2 ps   ``u_output.dq_lane_slot[168]``, 306.5 ps         14.4 ps    1,916
+``clk``       TT      222.5 ps   ``u_input.port_pc[47]``, 212.0 ps                10.5 ps
+``clk``       FF      183.5 ps   ``u_input.g_entry[0].slot_value[12]``, 193.0 ps  9.6 ps
+``apb_pclk``  SS      141.5 ps   ``u_sync_apb_reset.sync_stage1``, 144.4 ps       2.9 ps     86
+``apb_pclk``  TT      105.6 ps   The same, 108.1 ps                               2.5 ps
+``apb_pclk``  FF      85.1 ps    The same, 87.4 ps                                2.3 ps
 ============  ======  =========  ===============================================  =========  ==============
 
 The limit for ``clk`` is 5% of the period, 45.5 ps at 1.1 GHz and 41.7 ps at
 1.2 GHz, and for ``apb_pclk`` it is 500 ps. The clock report lists late
 arrivals, which carry the 5% late derate, so its mean for ``clk`` at SS is some
-22 ps above sign-off's. The Liberty model carries the tree's delay as
+21 ps above sign-off's. The Liberty model carries the tree's delay as
 clock-tree-path arcs on both clock pins, so a tree builder that reads the
 model sees it too.
 
@@ -312,34 +315,37 @@ macro samples at that edge, and a leaf buffer beside the pin. Gate, tap and leaf
 are chosen for an arrival up to 10 ps before the mean of the flops that the
 macro exchanges data with, at SS. The clock report gives each of the 36 macros'
 arrival against the mean of those flops, with the worst setup out of it and
-hold into it. In signoff-24:
+hold into it. In signoff-25:
 
 ==============================  ==================================  ==================================
 Figure                          SS                                  FF
 ==============================  ==================================  ==================================
-Macro clock arrival             289.2 to 321.7 ps                   171.1 to 202.2 ps
-Earliest against its flops      -9.1 ps, predictor way 3            -15.8 ps, ``g_bank[15].u_copy_b``
-Latest against its flops        +14.1 ps, ``g_bank[2].u_copy_b``    +15.2 ps, ``g_bank[4].u_copy_b``
+Macro clock arrival             306.2 to 316.9 ps                   188.5 to 203.3 ps
+Earliest against its flops      -7.4 ps, predictor way 0            -6.0 ps, predictor way 0
+Latest against its flops        -0.2 ps, predictor way 3            +8.7 ps, predictor way 3
 Macros more than 20 ps away     0                                   0
-Worst setup, macro to flop      +116.0 ps at 1.1 GHz and +40.0 ps
-                                at 1.2 GHz by the report,
-                                ``g_bank[15].u_copy_a``
-Worst hold, flop to macro                                           +17.6 ps by the report,
-                                                                    ``g_bank[2].u_copy_a``, and
-                                                                    +14.6 ps in sign-off, predictor
-                                                                    way 3, at both grades
-Clock pin slew at TT            21.3 to 46.9 ps (flow-I)
+Worst setup, macro to flop      +76.2 ps at 1.1 GHz and +0.2 ps at
+                                1.2 GHz by the report,
+                                ``g_bank[15].u_copy_b``
+Worst hold, flop to macro                                           +17.1 ps by the report,
+                                                                    ``g_bank[7].u_copy_b`` and
+                                                                    ``g_bank[12].u_copy_a``, and
+                                                                    +12.7 ps in sign-off,
+                                                                    ``g_bank[0].u_copy_b``, at both
+                                                                    grades
+Clock pin slew at TT            16.8 to 43.9 ps (flow-J)
 ==============================  ==================================  ==================================
 
-The bank names are those of ``u_replay.u_store``. Banks 4 and 6 copy B take
-their clock from ``clknet_leaf_27_clk``, an earlier leaf than their first tap,
-because on that tap the ECO's trim could not bring them within 20 ps of their
-flops. The report gives setup only out of each macro. Sign-off's worst setup
-through a macro runs from ``g_bank[15].u_copy_a`` into lane 15's
-``e3_slot[25]``, +120.5 ps at 1.1 GHz and +44.5 ps at 1.2 GHz, and its worst
-setup into a macro is +126.9 ps and +50.9 ps, from ``u_input.entry_valid[1]``
-to the address of predictor way 0. The offsets are internal to the block, and
-the top sees them only when it times the block flat.
+The bank names are those of ``u_replay.u_store``. No SRAM clock was moved to
+another tap in this layout. In flow-J the ECO brought each SRAM clock that
+routing had left outside its window back by a trim of its gate and leaf buffer
+(15 in its first round, and one of them again in its second). The report gives
+setup only out of each macro. Sign-off's worst setup through a macro runs from
+``g_bank[15].u_copy_b`` into lane 14's ``e3_slot[31]``, +89.2 ps at 1.1 GHz
+and +13.2 ps at 1.2 GHz, and its worst setup into a macro is +119.2 ps and
++43.2 ps, from ``u_input.read_ptr`` to the address of predictor way 3. The
+offsets are internal to the block, and the top sees them only when it times the
+block flat.
 
 Resets
 ------
@@ -375,7 +381,7 @@ clock latency ignored and no hold check (``constraints/tekoa_lb.async.sdc``).
 Scan
 ----
 
-Every flop is a scan flop. flow-I's netlist holds 13,591 scan flops and no
+Every flop is a scan flop. flow-J's netlist holds 13,591 scan flops and no
 other flop, 88 of them spare flops (see Spare cells). They stand in 17 chains,
 chains 0 to 15 on ``clk`` and chain 16 on ``apb_pclk``. The chains are stitched
 by location after the first global placement, once the spare cells are made,
@@ -384,7 +390,7 @@ chain *i* and ``scan_out[i]`` gives it out. The chain count and clocks are set
 in ``flow/settings.tcl`` (``scan_chains``, ``scan_chain_clocks``).
 
 ``make check-scan-shift``, which ``make signoff`` runs, traced and shifted the
-chains of the final netlist in signoff-24 as below. The pins are on the west
+chains of the final netlist in signoff-25 as below. The pins are on the west
 edge, at release 1.4's frozen positions. An inverting chain gives out the
 complement of what it was loaded with.
 
@@ -394,21 +400,21 @@ Chain  Clock         Flops   Spares  ``scan_in`` y (um)  ``scan_out`` y      Out
 =====  ============  ======  ======  ==================  ==================  ==========
 0      ``clk``       841     0       8.14, M6            9.04, M4            Inverted
 1      ``clk``       841     0       14.27, M4           15.12, M6           Inverted
-2      ``clk``       842     16      20.37, M6           21.28, M4           In phase
+2      ``clk``       841     16      20.37, M6           21.28, M4           Inverted
 3      ``clk``       841     0       27.41, M6           28.28, M4           Inverted
-4      ``clk``       842     0       33.52, M4           34.38, M6           In phase
-5      ``clk``       841     16      40.52, M4           41.36, M6           Inverted
-6      ``clk``       842     0       46.61, M6           47.53, M4           In phase
-7      ``clk``       841     12      52.76, M4           53.65, M6           Inverted
+4      ``clk``       841     16      33.52, M4           34.38, M6           Inverted
+5      ``clk``       842     0       40.52, M4           41.36, M6           In phase
+6      ``clk``       841     0       46.61, M6           47.53, M4           Inverted
+7      ``clk``       841     10      52.76, M4           53.65, M6           Inverted
 8      ``clk``       841     0       59.77, M4           60.62, M6           Inverted
-9      ``clk``       842     17      65.87, M6           66.78, M4           In phase
-10     ``clk``       841     3       72.01, M4           72.91, M6           Inverted
-11     ``clk``       842     0       79.02, M4           79.89, M6           In phase
+9      ``clk``       841     8       65.87, M6           66.78, M4           Inverted
+10     ``clk``       842     10      72.01, M4           72.91, M6           In phase
+11     ``clk``       841     0       79.02, M4           79.89, M6           Inverted
 12     ``clk``       841     0       85.14, M6           86.03, M4           Inverted
-13     ``clk``       842     12      92.11, M6           92.99, M4           In phase
+13     ``clk``       841     12      92.11, M6           92.99, M4           Inverted
 14     ``clk``       841     0       98.27, M4           99.15, M6           Inverted
 15     ``clk``       842     0       104.40, M6          105.28, M4          In phase
-16     ``apb_pclk``  128     12      107.00, M4          107.86, M6          In phase
+16     ``apb_pclk``  132     16      107.00, M4          107.86, M6          In phase
 All                  13,591  88
 =====  ============  ======  ======  ==================  ==================  ==========
 
@@ -416,14 +422,14 @@ In shift, ``scan_en`` is 1 and both clocks run at 100 MHz
 (``constraints/tekoa_lb.shift.sdc``). No chain mixes the two clocks. The
 check loads and unloads each chain with its own pattern in the simulator
 (1,692 cycles, zero delay). Shift timing is checked by sign-off. In the shift
-mode signoff-24 has setup +299.6 ps at SS and hold +12.8 ps at FF, at both
+mode signoff-25 has setup +312.8 ps at SS and hold +12.0 ps at FF, at both
 grades.
 
 ``scan_en`` is a static mode pin. Both modes hold it by case analysis, at 0 in
 the functional mode and at 1 in shift, so its switching between shift and
 capture is not timed. It drives a buffer tree, with 12 loads at the port by
-``make check-floorplan`` in signoff-24, to the scan flops and to the test
-enables of all 260 clock gates.
+``make check-floorplan`` in signoff-25, to the scan flops and to the test
+enables of all 258 clock gates.
 
 Spare cells
 -----------
@@ -434,20 +440,19 @@ inverters, an ``XOR2``, an ``AO22``, an ``OAI21``, a ``BUFx4``, two scan flops
 (``SDFHx1``) and a tie-low cell, all RVT. The mix, the grid and the rule that picks each
 group's clock are in the Tekoa-LB plan, Spare cells. ``make check-spares``, which ``make
 signoff`` runs, judges the groups, ties, clocks and reach on the routed layout, and in
-signoff-24 it gave:
+signoff-25 it gave:
 
 =================================  ==============================================================
-Figure                             signoff-24
+Figure                             signoff-25
 =================================  ==============================================================
-Groups                             44, 6 of them with ``apb_pclk`` flops (``spare_0_0``,
-                                   ``spare_0_1``, ``spare_0_3``, ``spare_0_4``, ``spare_0_5`` and
-                                   ``spare_1_4``, in the two western columns), 38 with ``clk``
-                                   flops
+Groups                             44, 8 of them with ``apb_pclk`` flops (``spare_0_0`` to
+                                   ``spare_0_5``, ``spare_1_3`` and ``spare_1_4``, in the two
+                                   western columns), 36 with ``clk`` flops
 Cells                              572: 440 gates, 88 flops, 44 ties
-Area                               76.3 um2, 0.75% of the 10,124.5 um2 of standard cells
-Flops                              76 on ``clk`` in chains 2, 5, 7, 9, 10 and 13, and 12 on
+Area                               76.3 um2, 0.75% of the 10,164.1 um2 of standard cells
+Flops                              72 on ``clk`` in chains 2, 4, 7, 9, 10 and 13, and 16 on
                                    ``apb_pclk`` in chain 16
-Farthest logic cell from a group   17.2 um (the plan asks for 25 um at most)
+Farthest logic cell from a group   17.1 um (the plan asks for 25 um at most)
 Power on the workload at TT        0.10 mW of the library power at 1.1 GHz and 0.11 mW at
                                    1.2 GHz, in sign-off's power runs
 =================================  ==============================================================
@@ -470,7 +475,7 @@ east, rows 0 to 5 from south to north, kinds ``nand``, ``nor``, ``inv``, ``xor``
 ``oai``, ``buf``, ``flop`` and ``tie``, and indexes from 0 (``spare_4_0_nand1``). A grid
 point that fell on a macro or channel was moved off it, or dropped where another group stood
 within 10 um, so ten column and row pairs have no group. ``make picture-spares`` draws the
-groups by clock into ``doc/layout_spares.png``, which signoff-24 redrew from this layout.
+groups by clock into ``doc/layout_spares.png``, which signoff-25 redrew from this layout.
 
 A fix picks the spares near its logic by a name query, such as ``get_cells spare_*_nand*``,
 and by their placement. It moves the inputs it needs from the tie onto its own nets and
@@ -495,10 +500,10 @@ interface, Registers.
 ``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:12]`` are not read, so
 their timing does not matter to the block. ``MIN_TRIP`` reads
 ``apb_pwdata[11:0]``, and each bit read has a port buffer. The registers run of
-the testbench checks ``MIN_TRIP``, and signoff-24 ran it on the RTL and on both
+the testbench checks ``MIN_TRIP``, and signoff-25 ran it on the RTL and on both
 gate-level netlists at both grades. The ``NO_BLOCK`` runs under ``tests/``
 (its cases in the registers, blocks, core reset and APB reset runs) and the
-``MIN_TRIP`` run there (17 cases) passed in signoff-24 at 0.909 and 0.833 ns.
+``MIN_TRIP`` run there (17 cases) passed in signoff-25 at 0.909 and 0.833 ns.
 
 Port budgets
 ------------
@@ -553,14 +558,14 @@ latency ignored and the hold check removed, and so are the reset ports
 treatment for the wires that feed ``rst_n`` and ``apb_presetn``.
 
 In the handed-off SDC each port delay counts from a named reference pin, the
-clock pin of the register nearest the mean arrival of its clock. In signoff-24's
-views this is ``u_replay.u_sequencer.start_pc[25]`` for ``clk`` and
-``u_apb_regs.cmd_req`` for ``apb_pclk``, in both modes and at both grades. These
+clock pin of the register nearest the mean arrival of its clock. In signoff-25's
+views this is ``u_checkpoint.g_entry[25].value[48]`` for ``clk`` and
+``u_apb_regs.cfg_data[7]`` for ``apb_pclk``, in both modes and at both grades. These
 are internal register clock pins, so the handed-off SDC applies with the netlist
 and SPEF, not with the Liberty model, which has no such pins. The pin follows
 the extraction and the corner, and at SS sign-off's own extraction in
-signoff-24 picks ``u_pass.x2_lane_slot[499]`` for ``clk`` and
-``u_apb_regs.cfg_data[16]`` for ``apb_pclk``, at both grades. With the Liberty
+signoff-25 picks ``u_replay.u_lanes.e1_lane_index[28]`` for ``clk`` and
+``u_apb_regs.state[0]`` for ``apb_pclk``, at both grades. With the Liberty
 model the top times the port paths from the model's arcs, which count from the
 block's clock pins and hold the tree's delay.
 
@@ -578,11 +583,11 @@ which sign-off adds for the drop. The library power leaves them out.
 Part                                                                Workload    Workload    Replay      Replay
                                                                     1.1 GHz     1.2 GHz     1.1 GHz     1.2 GHz
 ==================================================================  ==========  ==========  ==========  ==========
-Standard cells (clock tree, registers, logic, hold cells, spares)   18.1 mW     20.0 mW     18.1 mW     20.5 mW
-SRAMs, from their Liberty (gated clocks)                            34.4 mW     32.7 mW     67.5 mW     55.6 mW
-Library power, the design's own                                     52.5 mW     52.7 mW     85.6 mW     76.1 mW
+Standard cells (clock tree, registers, logic, hold cells, spares)   18.2 mW     20.0 mW     18.1 mW     20.5 mW
+SRAMs, from their Liberty (gated clocks)                            34.4 mW     32.7 mW     67.4 mW     55.5 mW
+Library power, the design's own                                     52.5 mW     52.7 mW     85.5 mW     76.0 mW
 SRAMs, the specification's estimates (32 body and 4 predictor)      60.0 mW     65.6 mW     60.0 mW     65.6 mW
-``power_mw``, with the estimates                                    112.5 mW    118.3 mW    145.6 mW    141.7 mW
+``power_mw``, with the estimates                                    112.5 mW    118.3 mW    145.5 mW    141.6 mW
 ==================================================================  ==========  ==========  ==========  ==========
 
 The estimates are 1.5 mW per body macro and 3 mW per predictor macro at
@@ -601,26 +606,26 @@ so glitch power is left out, and that the SRAMs' power is only what their
 Liberty and the power settings state, so the power and the IR drop are
 estimates.
 
-The static IR drop of signoff-24, against 3% of 0.7 V (21 mV) on each rail:
+The static IR drop of signoff-25, against 3% of 0.7 V (21 mV) on each rail:
 
 ========================  =====  ==========  =======  ================================================
 Power window              Rail   Drop        mV       Worst point
 ========================  =====  ==========  =======  ================================================
-Workload, 1.1 GHz         VDD    1.3517 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Workload, 1.1 GHz         VSS    1.2511 %    8.76     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-Workload, 1.2 GHz         VDD    1.3349 %    9.34     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload, 1.1 GHz         VDD    1.3513 %    9.46     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Workload, 1.1 GHz         VSS    1.2506 %    8.75     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Workload, 1.2 GHz         VDD    1.3344 %    9.34     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
 Workload, 1.2 GHz         VSS    1.2567 %    8.80     ``g_bank[5].u_copy_b`` at (55.2, 40.368) um
-Replay window, 1.1 GHz    VDD    2.1156 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Replay window, 1.1 GHz    VSS    1.9516 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
-Replay window, 1.2 GHz    VDD    1.8181 %    12.7     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
-Replay window, 1.2 GHz    VSS    1.6817 %    11.8     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window, 1.1 GHz    VDD    2.1143 %    14.8     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window, 1.1 GHz    VSS    1.9503 %    13.7     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
+Replay window, 1.2 GHz    VDD    1.8171 %    12.7     ``g_bank[3].u_copy_a`` at (48.12, 52.656) um
+Replay window, 1.2 GHz    VSS    1.6806 %    11.8     ``g_bank[9].u_copy_a`` at (74.36, 52.656) um
 ========================  =====  ==========  =======  ================================================
 
 The analysis is static, with an ideal supply on each of the 17 M9 pin shapes of
 each rail. Whatever the top's grid drops before the pins, or any difference
 between the shapes, adds to these figures. The top should budget with the
 replay window's figures at its grade. If the 3% is to hold for the sum of both
-levels, the top's share at 1.1 GHz is 0.88% (6.2 mV) on VDD and 1.05% (7.3 mV)
+levels, the top's share at 1.1 GHz is 0.89% (6.2 mV) on VDD and 1.05% (7.3 mV)
 on VSS. At 1.2 GHz the window's figures would leave 1.18% (8.3 mV) and 1.32%
 (9.2 mV), but that window pauses its replay more often, so no share has been
 measured at 1.2 GHz for a replay that never pauses.
@@ -635,11 +640,14 @@ The top should keep the following in mind when it times with them.
   through an SRAM is an estimate at both corners.
 * The model carries the block's derates, 5% on cells and nets and 10% on the
   SRAMs. The top must not derate the instance again.
-* The ``minimum_period`` of ``clk`` in signoff-24's models (822.4 ps at SS and
-  622.0 ps at FF, at both grades) and of ``apb_pclk`` (1,110.1 ps and 543.1 ps)
+* The ``minimum_period`` of ``clk`` in signoff-25's models (833.1 ps at SS and
+  656.1 ps at FF, at both grades) and of ``apb_pclk`` (1,087.7 ps and 534.9 ps)
   includes the block's 27 ps setup uncertainty. The port setup and hold arcs
   carry no uncertainty, so the uncertainty that the top sets is the only one on
-  the port paths.
+  the port paths. At SS the ``clk`` figure is 0.1 ps over the 833 ps period of
+  the 1.2 GHz grade, so a top that checks the model's minimum period at that
+  grade will flag it, although sign-off's own extraction reads setup +13.2 ps
+  there (see Views).
 * The writer leaves out exceptions with ``-to`` or ``-through``, and says that
   the model may then be too tight. Paths that the block bounds across its two
   clocks are therefore timed as ordinary paths. At the ports this shows on
@@ -656,14 +664,14 @@ The top should keep the following in mind when it times with them.
   without ``set_driving_cell`` on the clock ports, so that the drive does not
   count into each arc.
 
-The block keeps hold margin inside for flat timing at the top. In signoff-24
-the worst hold inside the block is +12.8 ps at FF at both grades, on the scan
-input of ``u_checkpoint.g_entry[15].value[69]`` from ``u_pass.x2_pc[3]``, and
-the worst into a macro is +14.6 ps, the write data of predictor way 3. The
+The block keeps hold margin inside for flat timing at the top. In signoff-25
+the worst hold inside the block is +12.0 ps at FF at both grades, on the data
+input of ``u_pass.x2_lane_slot[369]`` from ``u_pass.x1_slot[369]``, and the
+worst into a macro is +12.7 ps, the address of ``g_bank[0].u_copy_b``. The
 flow's ECO rounds on the extracted routes run while an end is under 12 ps by
 the router's figure, and mend such ends to 15 ps and the SRAM input pins to
 17 ps (``flow/settings.tcl``), because sign-off reads hold a few ps worse than
-the router (+12.8 ps in signoff-24 against +15.0 ps after flow-I's ECO). Hold
+the router (+12.0 ps in signoff-25 against +15.0 ps after flow-J's ECO). Hold
 inside a block reads a few ps worse in flat timing at the top than when the
 block is timed alone, and the model cannot show that loss. If the top's margin
 is under that figure, the top should be timed flat, with both netlists and both
@@ -677,12 +685,12 @@ Not checked
   access points on every pin. No wire was routed to a pin, and no neighbouring,
   mirrored or rotated instance was tried. The LEF states no ``SYMMETRY``.
 * The GDS is copied and not read back by ``make views``, and its SRAM cells are
-  empty. Sign-off's DRC in signoff-24 ran its deck on 46 of the die's 228
-  windows at each grade and did not judge 55,632 markers in 13 rules that stock
+  empty. Sign-off's DRC in signoff-25 ran its deck on 46 of the die's 228
+  windows at each grade and did not judge 57,546 markers in 13 rules that stock
   blocks also break. Its LVS traced metal and vias to the cells' pins and extracted no
   devices, since the kit has no LVS deck.
 * The LEF has no antenna data. The kit has no antenna rules, and sign-off's
-  antenna check does not apply (signoff-24).
+  antenna check does not apply (signoff-25).
 * Flat timing of the top has not been run, and the Liberty model has not been
   compared with timing of the netlist. Its read-back only links it, counts its
   pins and arcs, times it and compares the corners.

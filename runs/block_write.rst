@@ -70,16 +70,16 @@ The case was reached at the third attempt, lead 2 (exit record in the cycle
 before the first squash, as in the fault's description), at both lane counts
 and both periods.
 
-===================================  ===============================  =========================
-Sources                              0.909 ns                         0.833 ns
-===================================  ===============================  =========================
-Faulty copy                          fails at 16 and 8 lanes:         the same
-``tests/cases/rtl/block_write.patch``  'blocked loop L1 ... replayed
-(the predictor's logic before the    before the trainer wrote its
-mend, as in release 2.0)             entry', twice each
-Head (48e77dd)                       6 of 6 directed runs             6 of 6 BENCH PASS
-                                     BENCH PASS
-===================================  ===============================  =========================
+=======================================  ===============================  =====================
+Sources                                  0.909 ns                         0.833 ns
+=======================================  ===============================  =====================
+Faulty copy                              fails at 16 and 8 lanes:         the same
+``tests/cases/rtl/block_write.patch``    'blocked loop L1 ... replayed
+(the predictor's logic before the mend,  before the trainer wrote its
+as in release 2.0)                       entry', twice each
+Head (48e77dd)                           6 of 6 directed runs             6 of 6 BENCH PASS
+                                         BENCH PASS
+=======================================  ===============================  =====================
 
 ``make -C tests directed-fails`` requires the faulty copy to fail the
 ``block_write`` run at both lane counts with that error; CI's bench lanes and
@@ -182,3 +182,30 @@ it an estimate. The worst register-to-register end is the crossbar's (lane
 12's ``e2_select[10]`` to ``e3_slot[31]``, +21.6 ps), then two more SRAM reads
 into the crossbar (+22.8 and +27.6 ps) and the input stage's ``read_ptr`` to
 the predictor's ``read_allowed`` (+42.5 ps), among the paths of its report.
+
+The rest of the same make passed (107.9 minutes in all): both replay windows
+(drop 2.11% and 1.82%, ``power_mw`` 145.5 and 141.6 mW); ``make checks``
+(clock tree, hold buffers 5.26% with 8,415 cells, SLVT 8.72%, utilization
+62.29% at the start and 69.72% final, 17 scan chains traced and shifted with
+13,591 flops, the four-state run, 44 spare groups with 8 on ``apb_pclk`` and
+the farthest logic cell 17.1 um from its group); the floorplan check; the
+equivalence of the routed netlist with the RTL; the three proofs; the
+NO_BLOCK, MIN_TRIP and directed runs at 0.909 and 0.833 ns (the directed runs'
+faulty copies, ``block_write`` among them, failed at both periods).
+
+One bad input was not refused, so the make ended with an error::
+
+  PASS clock tree: ... macro offsets at SS -1...
+  FAIL check-clock passed a bad input
+  bad inputs that a check passed or could not judge: checks-fail
+
+The clock check's third bad input puts a buffer before the clock pin of body
+bank 0 copy A's SRAM. On flow-J's layout that SRAM's clock comes 5.1 ps before
+its flops' mean, and the BUFx6f brought it only to +17.9 ps (placement
+estimates), inside the 20 ps window. On release 2.0's layout the same buffer
+had been enough. The fault now takes a BUFx4f: on flow-J's layout the check
+fails it at +30.7 ps, with insertion (354 ps) and spread (50 ps) inside their
+limits, so the macro window alone catches it. BUFx3 and BUFx4 went over the
+spread limit as well (62.6 and 60 ps), and the hold buffers HB1 and HB2 added
+about 270 ps. ``make check-clock-fails`` on flow-J's layout then failed all
+three bad inputs, each for its own fault.

@@ -166,8 +166,12 @@ run ended **SIGNOFF PASS** with `signoff/tekoa_lb.toml` and
   of eight (`runs/blocks_liveness.rst`, `runs/block_write.rst`).
 - At 1.2 GHz the worst setup path, +13.2 ps, reads a body SRAM, whose timing
   views are typical only, so sign-off marks it an estimate; the router's own
-  extraction read the same path at +0.1 ps.
-- The clock gates' clock pins reach 59.9 ps of slew at TT, which no check
+  extraction read the same path at +0.1 ps. The timing model's minimum period
+  of `clk` at SS is 833.1 ps, 0.1 ps over the 1.2 GHz period, where sign-off
+  reads setup +13.2 ps; the difference was not traced, and a top that checks
+  the model's minimum period at that grade will flag it (integration notes,
+  Timing model).
+- The clock gates' clock pins reach 50.7 ps of slew at TT, which no check
   limits, and the 1.2 GHz replay window holds 2,049 steady replay cycles of
   its 3,816, so the integration notes give no drop share for it.
 - The frozen check compares no supply pin shapes; the M8 and M9 wires under
