@@ -17,8 +17,8 @@ The head is release 2.1. It mends one more case of a lookup-block fault: a
 loop already held, blocked again in the cycle in which the trainer writes its
 entry, took another held loop's entry. The layout was built again from the
 mended RTL in the same outline, pins and pin order (`runs/block_write.rst`).
-The release run of release 2.1 is made from a clean checkout of the commit
-that first carries these figures, and the releases table below names it once
+The release run of release 2.1 is made from a clean checkout of a commit
+that carries these figures, and the releases table below names it once
 it has ended. Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's
 `CTRL.NO_BLOCK` merged into `rtl/`, the output stage's data select moved off
 the registered squash, two RTL faults mended, and a layout built against the
