@@ -66,6 +66,14 @@ Releases
        outline, pins and supply wires.
      - SIGNOFF PASS at both grades, 30 passed, four not applicable each
      - ``runs/release_2_0.rst``
+   * - 2.1
+     - 8e7567e
+     - Release 2.0 with one more case of a lookup-block fault mended (a held
+       loop blocked again in the cycle of its trainer write took another loop's
+       entry), and a layout built again from the mended RTL in the same outline,
+       pins and supply wires.
+     - SIGNOFF PASS at both grades, 30 passed, four not applicable each
+     - ``runs/release_2_1.rst``
 
 Release 1.2's own commit stops at the ECO's netlist comparison on some
 machines of the same kind: one sweep of the equivalence checker there left
@@ -144,8 +152,9 @@ ECO's configuration, its replay-window run or the project's checks of the same
 run on the ECO's layout. The 1.3 column is signoff-17 (commit 71c3ab1) with the
 block configuration, the 1.2 column signoff-15 (commit 9d7bfdc) on the ECO's
 layout, the 1.1 column signoff-12 (commit 56b95c5), and the 1.0 column
-release-1.0 (commit ffd0b86). Release 1.4.1 keeps release 1.4's layouts, and
-release 2.0's figures, at both grades, are in the README.
+release-1.0 (commit ffd0b86). Release 1.4.1 keeps release 1.4's layouts.
+Release 2.0's figures, at both grades, are signoff-24's in
+``runs/blocks_liveness.rst``, and release 2.1's are in the README.
 
 .. list-table::
    :header-rows: 1

@@ -183,6 +183,10 @@ before and after.
 | 25      |         | sign-off of both |        |     | (FF) |          |           |       |                        |
 |         |         | grades, PASS     |        |     |      |          |           |       |                        |
 +---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
+| release-| 8e7567e | clean rebuild,   | +13.2  | 0   | +12.0| 0        | 0         | 10,164| release_2_1.rst        |
+| 2.1     |         | release of both  |        |     | (FF) |          |           |       |                        |
+|         |         | grades, PASS     |        |     |      |          |           |       |                        |
++---------+---------+------------------+--------+-----+------+----------+-----------+-------+------------------------+
 
 The WNS and hold of eco-1, eco-2 and eco-4 are the router's (its own extraction after release
 1.1's ECO rounds; eco-4's hold is sign-off's), those of eco-3 and eco-5 sign-off's
@@ -222,3 +226,4 @@ flow-J is the layout of the predictor mended in cf2d7f0 (``block_write.rst``), e
 from synthesis on; its figures are the router's own at 833 ps after the ECO rounds. signoff-25 is
 the recorded whole sign-off of flow-J's layout, whose slack is sign-off's at 1.2 GHz (+81.3 ps at
 1.1 GHz).
+release-2.1 rebuilt flow-J's layout byte for byte from a clean checkout of 8e7567e.

@@ -13,13 +13,12 @@ of the core clock, 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
 ![Routed layout of signoff-25, 181.44 x 113.40 um](doc/layout_routed.png)
 
-The head is release 2.1. It mends one more case of a lookup-block fault: a
+Release 2.1, commit 8e7567e, mends one more case of a lookup-block fault: a
 loop already held, blocked again in the cycle in which the trainer writes its
 entry, took another held loop's entry. The layout was built again from the
 mended RTL in the same outline, pins and pin order (`runs/block_write.rst`).
-The release run of release 2.1 is made from a clean checkout of a commit
-that carries these figures, and the releases table below names it once
-it has ended. Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's
+Its release run ended **SIGNOFF PASS** with both grades' configurations
+(`runs/release_2_1.rst`). Release 2.0, commit 3ae22a1, is the 1.2 GHz grade: release 1.4's
 `CTRL.NO_BLOCK` merged into `rtl/`, the output stage's data select moved off
 the registered squash, two RTL faults mended, and a layout built against the
 1.2 GHz constraints in release 1.4's outline, pins and pin order (the plan,
@@ -76,6 +75,7 @@ different stretch of the workload from the 2,416 at 909 ps.
 | 1.4 | 86dacbe | `CTRL.NO_BLOCK` in metal only on 34 spares | SIGNOFF PASS | `runs/release_1_4.rst` |
 | 1.4.1 | d7ad104 | 1.4's layouts; testbench timed from its own clock, 1.2 GHz trial, CI under 30 minutes | SIGNOFF PASS | `runs/release_1_4_1.rst` |
 | 2.0 | 3ae22a1 | 1.2 GHz grade: one layout signed off at 909 and 833 ps, `NO_BLOCK` in the RTL, two RTL faults mended | SIGNOFF PASS at both grades | `runs/release_2_0.rst` |
+| 2.1 | 8e7567e | A held loop blocked again in the cycle of its trainer write no longer takes another loop's entry; layout built again | SIGNOFF PASS at both grades | `runs/release_2_1.rst` |
 
 A release is named by its commit: `make signoff SIGNOFF_ARGS=--release` in a
 clean checkout of that commit rebuilds and signs it off. Since the testbench
@@ -138,11 +138,11 @@ cycle of its trainer write, which took another loop's entry
 
 ## Status
 
-Release 2.1's recorded run, signoff-25, passed at both grades; its release run
-follows from a clean checkout. Release 2.0 is commit 3ae22a1, and its release
-run ended **SIGNOFF PASS** with `signoff/tekoa_lb.toml` and
-`signoff/tekoa_lb_1200mhz.toml` (`runs/release_2_0.rst`). Releases 1.0 to
-1.4.1 each ended SIGNOFF PASS in their release runs. Open or weak:
+Release 2.1 is commit 8e7567e, and its release run ended **SIGNOFF PASS** with
+`signoff/tekoa_lb.toml` and `signoff/tekoa_lb_1200mhz.toml`
+(`runs/release_2_1.rst`). Releases 1.0 to 2.0 each ended SIGNOFF PASS in their
+release runs. CI (`.ci/run`) was not run on the release commit here. Open or
+weak:
 
 - Three placements from the data flow were tried and are not in the flow:
   the crossbar's lane registers beside their slot registers (the gathers lost
